@@ -1,0 +1,42 @@
+{
+  "top": "xpic_rls",
+  "files": [
+    "rtl/ihp/xpic_sram_512x64.sv",
+    "rtl/ihp/xpic_sram_64x64.sv",
+    "rtl/ihp/xpic_clock_gate.sv",
+    "rtl/ihp/xpic_sync.sv",
+    "rtl/ihp/xpic_reset_sync.sv",
+    "rtl/xpic_rsqrt_table.sv",
+    "rtl/xpic_history.sv",
+    "rtl/xpic_sequencer.sv",
+    "rtl/xpic_vectoring.sv",
+    "rtl/xpic_rotation_cell.sv",
+    "rtl/xpic_filter.sv",
+    "rtl/xpic_tapload.sv",
+    "rtl/xpic_apb_regs.sv",
+    "rtl/xpic_cdc.sv",
+    "rtl/xpic_rls.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_core", "period_ns": 8.51, "target_ns": 8.51},
+    {"port": "clk_apb", "period_ns": 20.0, "target_ns": 20.0}
+  ],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_apb_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "xpic_rls_tb",
+    "files": ["tb/xpic_rls_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/xpic_model.py",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/xpic_rls_func.sdc"]},
+  "goal": {"figure": "bench_update_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Fast Processor for Detector MD-1", "The FPS T Series"]}
+}

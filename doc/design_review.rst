@@ -1,0 +1,136 @@
+==============================
+Fernier-XPIC: design review
+==============================
+
+1 Findings
+==========
+
+The plan was reviewed against the statement of work before design work
+started, by reviewers who had no part in it. A second reading of the plan
+added the cases R2-1 to R2-4. Each finding is listed below with its failing
+case, its severity, the fix taken or the reason for none, and the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - DR-1
+     - A rotation with a real cosine and a complex sine costs 10 to 12 real
+       products an entry, so three cycles on four multipliers. Two cells then
+       need 327 to 340 cycles an update, over 320.
+     - serious
+     - Accumulated-gain form of the column update, 8 real products an entry
+       with three-multiply complex products (plan, section 2.3).
+     - Model test of the form against the textbook update, bench figure
+       ``update_cycles`` in the workload run
+   * - DR-2
+     - Rows split by parity give the cells 72 and 64 entries, so one cell
+       finishes each odd column late.
+     - serious
+     - Rows to cells in the pattern 0, 1, 1, 0, giving 68 entries each and
+       every column split within one entry (plan, section 3.1).
+     - Model test of the split, bench throughput figure
+   * - DR-3
+     - With one rotation cell its 136 entries need 68 words, more than one
+       64-word bank.
+     - minor
+     - One cell uses all four macros, two per bank. Three cells use six.
+     - Synthesis at 1, 2 and 3 cells, counts in the run table
+   * - DR-4
+     - The centre gap between the cell channels cannot hold the vectoring
+       unit, and its width moves with the synthesized area.
+     - serious
+     - Vectoring unit in the middle band south of the gap. The gap carries
+       wiring and the clock trunk only.
+     - Floorplan check in CI (region densities after placement)
+   * - DR-5
+     - The southwest corner cannot hold the APB registers and crossings with
+       their scan flops next to about 100 port buffers.
+     - serious
+     - APB registers and crossings in the west end of the middle band. The
+       corner keeps ports, port buffers, reset synchronizers and the clock
+       entry.
+     - Floorplan check in CI (region densities after placement)
+   * - DR-6
+     - SRAM data and mask inputs need 1.05 ns of hold at the slow corner and
+       0.41 ns at the fast one. The read registers and hold cells were not
+       in the cell budget.
+     - minor
+     - Wrapper read registers and hold buffers counted in the wrapper row.
+       Hold is repaired at both corners.
+     - Sign-off hold at slow and fast, insertion and skew script
+   * - DR-7
+     - After a core reset the synchronizer releases in one of two cycles,
+       so the modem cannot know which sample became address 0.
+     - serious
+     - The core ignores valids at the first three edges after the reset
+       rises. The modem holds them low through the fourth edge and restarts
+       its count (interface, section 3.1).
+     - Bench run with a sample in each of the first five cycles after release
+   * - DR-8
+     - The locked cell ceiling of 66,000 lets the size check pass up to
+       99,000 cells.
+     - serious as reported
+     - No change. The ceiling guards against a runaway netlist. The planned
+       size is held by the count at first synthesis and the sizing
+       parameter.
+     - Cell count at first synthesis in the run table and the README
+   * - DR-9
+     - A core reset in mid tap-load leaves the XPIC filter with beats of two
+       updates.
+     - minor
+     - A cut set is abandoned. The filter applies a set only at ``tap_last``
+       and clears its beat count with the core reset.
+     - Bench run with a core reset at each beat of a set
+   * - DR-10
+     - Back-to-back samples during a regressor fetch starve the reads and
+       can overwrite the oldest tap of a 384-late decision.
+     - minor
+     - Sample writes during the fetch are counted and the regressor is
+       discarded when ``L + 3 + W > 511``. Close samples set ``OVERRUN``.
+     - Bench run with back-to-back samples during a 384-late fetch
+   * - DR-11
+     - Traces of the sky130 netlist at 80 MHz and the IHP netlist at
+       117.5 MHz differ at every crossing, because crossing timing depends
+       on the clock ratio.
+     - minor
+     - Both netlists are compared at the same clock periods in zero-delay
+       simulation, and the sky130 netlist also passes the bench at 80 MHz.
+     - Trace comparison script in ``make signoff``
+   * - R2-1
+     - An antenna fails and its inputs deliver zeros. The columns of its
+       taps are only scaled by ``lambda^-1/2`` at every update and leave the
+       16-bit range within a few thousand updates.
+     - serious
+     - Hold flag per column. A column that stored a part of magnitude 4.0
+       or more skips the forgetting scale in its next update, with
+       saturation as a backstop (plan, section 2.6).
+     - Model test of a long single-antenna outage
+   * - R2-2
+     - Decisions still in the slicer at a core reset carry tags of the old
+       count and are paired with new samples.
+     - serious
+     - Decisions are dropped until 385 sample sets have been written since
+       the reset, and counted in ``DROP_WARMUP``.
+     - Bench run with stale decisions in flight across a core reset
+   * - R2-3
+     - At ``lambda`` = 0.999 the growth of a small factor part in one update
+       is below half an LSB, so plain rounding freezes it during a fade.
+     - serious
+     - Stored parts are rounded with an 8-bit LFSR dither (plan,
+       section 2.6).
+     - Model test of a 20 dB fade after convergence at ``lambda`` = 0.999
+   * - R2-4
+     - An asynchronous reset of one domain clears the source flops of a
+       crossing while the other domain captures them.
+     - serious
+     - Payloads sit in source-domain hold flops without functional reset.
+       Only the handshakes are reset, and the core asks for the
+       configuration again after its reset.
+     - Bench runs with each reset at every cycle of a transfer

@@ -1,0 +1,265 @@
+=====================================
+Fernier-XPIC RLS engine: interface
+=====================================
+
+1 Overview
+==========
+
+``xpic_rls`` takes four complex sample streams and the decisions of the
+modem's slicer, adapts 32 complex weights by RLS, and sends each new weight
+set to the XPIC filter. Software configures it and reads its status and
+weights over APB3. The arithmetic of an update is given in the plan,
+section 2, and the reference model in ``model/`` computes the same bits.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+All ports are listed below. Inputs are sampled on the rising edge of their
+clock.
+
+==================  ===  =====  =========  ==========================================
+Port                Dir  Width  Clock      Function
+==================  ===  =====  =========  ==========================================
+clk_core            in   1                 core clock, 117.5 MHz
+rst_core_n          in   1      async      core reset, low active
+clk_apb             in   1                 APB clock, 50 MHz
+rst_apb_n           in   1      async      APB reset, low active
+apb_sel             in   1      clk_apb    PSEL
+apb_enable          in   1      clk_apb    PENABLE
+apb_write           in   1      clk_apb    PWRITE
+apb_addr            in   12     clk_apb    PADDR, byte address
+apb_wdata           in   32     clk_apb    PWDATA
+apb_rdata           out  32     clk_apb    PRDATA
+apb_ready           out  1      clk_apb    PREADY
+apb_slverr          out  1      clk_apb    PSLVERR
+smp_valid           in   1      clk_core   sample valid
+smp_data            in   96     clk_core   four complex samples
+dec_valid           in   1      clk_core   decision valid
+dec_tag             in   9      clk_core   history address of the decided symbol
+dec_data            in   48     clk_core   two complex decisions
+tap_valid           out  1      clk_core   tap-load beat valid
+tap_ready           in   1      clk_core   XPIC filter takes the beat
+tap_last            out  1      clk_core   last beat of a weight set
+tap_data            out  64     clk_core   two complex weights
+scan_mode           in   1      static     test mode, 0 in functional operation
+scan_en             in   1      static     scan shift enable
+scan_in             in   8      clk_*      scan chain inputs
+scan_out            out  8      clk_*      scan chain outputs
+==================  ===  =====  =========  ==========================================
+
+2.2 Data packing
+----------------
+
+A complex 12-bit value is 24 bits with the real part in the low 12 bits, and
+a complex 16-bit weight is 32 bits with the real part in the low 16 bits.
+All parts are two's complement.
+
+==================  ===========  ============================================
+Field               Bits         Content
+==================  ===========  ============================================
+smp_data            [24n+23:24n] input n (0 to 3), Q1.11 parts
+dec_data            [24m+23:24m] decision of output m (0, 1), Q1.11 parts
+tap_data            [31:0]       weight 2b of beat b, Q2.14 parts
+tap_data            [63:32]      weight 2b + 1 of beat b
+==================  ===========  ============================================
+
+Inputs 0 and 1 are the two polarizations of antenna 0, inputs 2 and 3 those
+of antenna 1. Weight index ``16 m + k`` is tap ``k`` of output ``m``, and tap
+``k = 4 n + delay`` multiplies input ``n`` delayed by ``delay`` symbols.
+
+3 Samples and decisions
+=======================
+
+3.1 Samples
+-----------
+
+A sample set is written to the history when ``smp_valid`` is high at a
+``clk_core`` edge. Sets must be at least two cycles apart. The first set
+after a core reset is written at history address 0 and each later set at
+the next address, modulo 512. A set that follows the previous one in the
+next cycle is still written, and sets the sticky flag ``STATUS.OVERRUN``.
+
+After ``rst_core_n`` rises the core ignores ``smp_valid`` and ``dec_valid`` at
+the first three ``clk_core`` edges. From the fourth edge on they are taken
+when ``rst_core_n`` met its recovery time before the first edge, and from the
+fifth edge otherwise. The modem must hold both low through the fourth edge
+and must restart its symbol count at zero with every core reset, so the
+first sample set it sends after the fourth edge is address 0.
+
+3.2 Decisions
+-------------
+
+A decision is taken when ``dec_valid`` is high at a ``clk_core`` edge.
+``dec_tag`` is the history address of the symbol, and its lateness is
+``L = (A - dec_tag) mod 512``, where ``A`` is the address of the newest
+sample set, counting a set written at the same edge. The decision is
+checked in the order below, and the first rule that applies decides.
+
+===  =========================================================  ==================
+No.  Condition                                                  Outcome
+===  =========================================================  ==================
+1    adaptation disabled (``CTRL.ENABLE`` = 0) or no config yet  ignored, no count
+2    fewer than 385 sample sets written since the core reset    dropped, ``DROP_WARMUP``
+3    not the decision selected by decimation                    ignored, no count
+4    ``L`` > 384                                                dropped, ``DROP_LATE``
+5    regressor register busy (fetch or a waiting regressor)     dropped, ``DROP_FULL``
+6    otherwise                                                  accepted, fetch starts
+===  =========================================================  ==================
+
+Rule 2 discards decisions that the slicer still held for symbols sent before
+the core reset, since the modem restarts its count at zero. Decimation
+counts the decisions that pass rules 1 and 2: with ``DECIM.VALUE`` = D - 1,
+the first and then every D-th one is selected.
+
+An accepted decision starts a fetch of the four history words per SRAM at
+``dec_tag``, ``dec_tag - 1``, ``dec_tag - 2`` and ``dec_tag - 3``, in cycles in
+which no sample set is written. If ``L + 3 + W > 511``, where ``W`` counts the
+sample sets written from the acceptance to the last read, the oldest tap may
+have been overwritten, so the regressor is discarded and counted in
+``DROP_LATE``. A word not yet written since the core reset reads as zero. The
+regressor register is free again when the engine has taken the product of the
+last column of the update that uses it.
+
+4 Tap-load
+==========
+
+After every update the new weight set is sent in 16 beats. Beat ``b`` (0 to
+15) carries weights ``2b`` and ``2b + 1``, and ``tap_last`` is high with beat
+15. ``tap_valid`` stays high and ``tap_data`` and ``tap_last`` stay stable
+until ``tap_ready`` is high at a ``clk_core`` edge. ``tap_valid`` never falls
+without a transfer except at a core reset. The weight update of the next
+update waits until beat 15 has been taken, so a set always comes from one
+update. ``tap_ready`` may be held low for any time. The engine then finishes
+the current update up to its weight update and stalls, and decisions keep
+being checked and counted.
+
+A core reset abandons a set in progress. ``tap_valid`` is low while
+``rst_core_n`` is low and after it rises until the next update completes. The
+XPIC filter applies a set only at ``tap_last`` and clears its beat count with
+``rst_core_n``, so a cut set is never applied.
+
+5 Registers
+===========
+
+5.1 Access
+----------
+
+Registers are 32 bits wide at word addresses. Configuration registers
+(``CTRL`` to ``INIT_SCALE``) live in ``clk_apb`` and complete with no wait
+state. Status and weight registers live in ``clk_core`` and are read through a
+crossing, so a read completes with ``apb_ready`` low for 4 to 8 ``clk_apb``
+cycles. An access to an unmapped address, a write to a read-only register
+and a read of a ``clk_core`` register while the core is in reset complete with
+``apb_slverr`` high, read as zero and change nothing. Byte strobes are not
+supported, so every write sets the whole register.
+
+5.2 Register map
+----------------
+
+The registers are listed below. Fields not listed read as zero and ignore
+writes.
+
+=======  ===========  ===  ====  ===========  ====================================================
+Address  Register     Dom  Acc   Reset        Fields
+=======  ===========  ===  ====  ===========  ====================================================
+0x000    ID           apb  RO    0x58500100   identification and version
+0x004    CTRL         apb  RW    0x00000001   [0] ENABLE, [1] INIT (W1), [2] CLEAR (W1)
+0x008    FORGET       apb  RW    0x00000294   [12:0] FORGET, G = 2^17 + FORGET
+0x00C    DECIM        apb  RW    0x00000000   [7:0] VALUE, decimation VALUE + 1
+0x010    INIT_SCALE   apb  RW    0x00002000   [14:0] sigma, Q4.12 (2.0)
+0x014    STATUS       core RO    0x00000000   [0] READY, [1] BUSY, [2] OVERRUN, [3] HELD, [31:16] UPDATES
+0x018    DROP_FULL    core RO    0x00000000   [15:0] count, saturating
+0x01C    DROP_LATE    core RO    0x00000000   [15:0] count, saturating
+0x020    DROP_WARMUP  core RO    0x00000000   [15:0] count, saturating
+0x024    HOLD         core RO    0x00000000   [15:0] hold flag of column j at bit j
+0x100    WEIGHT[n]    core RO    0x00000000   n = 0 to 31 at 0x100 + 4n, [15:0] real, [31:16] imaginary
+=======  ===========  ===  ====  ===========  ====================================================
+
+``FORGET`` sets ``lambda = (2^17 / G)^2``. The reset value 660 gives
+``lambda`` = 0.98999, and the supported range is 66 (0.99899) to 7090
+(0.90000). ``READY`` is high when the core holds a configuration from the APB
+side. ``BUSY`` is high from the start of an update to its weight update.
+``HELD`` is the OR of the hold flags. ``UPDATES`` counts completed updates
+modulo 2^16. ``INIT`` and ``CLEAR`` read as zero.
+
+5.3 Configuration transfer
+--------------------------
+
+The core works on a copy of ``CTRL.ENABLE``, ``FORGET``, ``DECIM`` and
+``INIT_SCALE``. A write to any of them starts a transfer of all four to the
+core, after the transfer in progress if there is one, so the core always
+holds a set that software wrote together. The core takes a new set between
+updates. An update in progress completes with the set it started with, and
+the next update uses the new one. A new ``DECIM`` takes effect with the next
+decision checked after the set arrives.
+
+``INIT`` and ``CLEAR`` travel with the next transfer and act once when it
+arrives. ``INIT`` reinitializes the factor, the weights and the hold flags
+before the next update (plan, section 2.7). ``CLEAR`` zeroes the three drop
+counters, ``OVERRUN`` and ``UPDATES``. Until the core holds a set, it takes no
+decision.
+
+5.4 Reads of core registers
+---------------------------
+
+A read of a core register captures the value in one ``clk_core`` cycle and
+returns it. A weight read during a weight update returns that weight either
+from before or from after the update, whole, and which of the two is free.
+A set of 32 reads may mix two updates. To read a consistent set, software
+reads ``STATUS.UPDATES`` before and after and repeats when it changed.
+
+6 Resets
+========
+
+6.1 Each reset
+--------------
+
+``rst_core_n`` and ``rst_apb_n`` are asserted asynchronously and released
+through a reset synchronizer in their own clock. Each must be held low for
+at least 4 cycles of its own clock, and each clock must run during its
+reset.
+
+==========================  ==========================================================
+Event                       Outcome
+==========================  ==========================================================
+``rst_core_n`` alone        History, factor, weights, counters and flags are cleared.
+                            The core requests the configuration again and takes
+                            the set that the APB side holds. A tap-load in progress
+                            is abandoned. A pending core register read completes
+                            with ``apb_slverr`` high once the APB side sees the reset.
+``rst_apb_n`` alone         Configuration registers return to their reset values and
+                            are sent to the core, which takes them between updates.
+                            The core keeps running, and an APB access cut by the reset
+                            is lost.
+both together               Both sides start from reset values, and the core takes
+                            the reset configuration.
+==========================  ==========================================================
+
+A reset of either domain never lets the other capture a mixture of old and
+new bits. The payload of each crossing is held in flops that the functional
+reset does not clear, and only the handshake is reset.
+
+6.2 First access after a reset
+------------------------------
+
+An APB access in the first ``clk_apb`` cycle after ``rst_apb_n`` is released
+completes normally. The first sample and decision after a core reset follow
+section 3.1. The first weight set after a core reset is sent after the first
+completed update.
+
+7 Modes
+=======
+
+==========  ===========  =========  ==========================================
+Mode        scan_mode    scan_en    Function
+==========  ===========  =========  ==========================================
+func        0            0          normal operation
+shift       1            1          scan shift through 8 chains at 25 MHz
+==========  ===========  =========  ==========================================
+
+In ``scan_mode`` the flops take their resets straight from the reset ports,
+so a shift never resets a flop. Chains 0 to 6 hold the ``clk_core`` flops and
+chain 7 the ``clk_apb`` flops. ``scan_out`` is low in functional operation.

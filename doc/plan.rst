@@ -1,0 +1,428 @@
+==========================================
+Fernier-XPIC RLS adaptation engine: plan
+==========================================
+
+1 Design
+========
+
+The block ``xpic_rls`` is the 4x2 RLS adaptation engine of a diversity
+cross-polarization interference canceller. Four complex 12-bit sample
+streams (two polarizations on two diversity antennas) are kept 512 symbols
+deep. For each accepted decision the engine forms the 16-tap joint regressor,
+computes both a priori errors, updates the 136-entry inverse-QR factor by
+column rotations, and updates 32 complex 16-bit weights (two outputs of 16
+taps each). Every new weight set is sent to the XPIC filter over the tap-load
+port. Registers are reached over APB3.
+
+The block is hardened flat on IHP SG13G2 at 117.5 MHz (8.51 ns) at the slow
+corner. A sky130 build of the same RTL, synthesized at 80 MHz, is kept as the
+reference of the first source. Only the wrapper files differ between the two
+builds.
+
+2 Arithmetic
+============
+
+2.1 Number formats
+------------------
+
+Every datapath value is a two's complement or unsigned fixed-point integer.
+``Qm.n`` is signed with ``m`` integer bits (sign included) and ``n`` fraction
+bits, and ``Um.n`` is unsigned. A complex value holds two parts of the same
+format, real in the low half of a word and imaginary in the high half.
+
+The formats are listed below.
+
+=========================  ============  ======  ===========================
+Quantity                   Symbol        Format  Range or note
+=========================  ============  ======  ===========================
+Sample, regressor tap      u_k           Q1.11   complex, from ``smp_data``
+Decision                   d_m           Q1.11   complex, from ``dec_data``
+Weight                     w_{m,k}       Q2.14   complex, m = 0, 1, k = 0..15
+Factor entry               S_ij          Q4.12   complex, i <= j
+Forgetting gain            G             U1.17   2^17 + FORGET
+Column product             P_j           34 bit  exact, units of 2^-23
+Rounded product            q_j           Q7.17   complex, 24 bit
+Scaled product             f_j           Q5.15   complex, 20 bit
+Gain product               fg_j          Q5.15   complex, 20 bit
+Conversion factor          alpha_j       U10.22  32 bit, alpha_-1 = 1.0
+Reciprocal square root     r_j           U1.17   of the mantissa of alpha_j
+Square root                s_j           U1.17   of the mantissa of alpha_j
+Scale coefficient          c_p           U1.17   real
+Cross coefficient          c_h           Q2.16   complex
+Accumulated gain           h_i           Q6.14   complex, i = 0..15
+A priori error             xi_m          Q3.15   complex
+Scaled error               eps_m         Q3.15   complex
+=========================  ============  ======  ===========================
+
+Two operators are used throughout. ``rnd(x, s)`` is ``floor((x + 2^(s-1)) /
+2^s)`` for ``s >= 1``, which rounds half up, and ``x`` itself for ``s = 0``.
+``sat_n(x)`` clamps ``x`` to the signed ``n``-bit range, and ``usat_n(x)`` to
+``0 .. 2^n - 1``. Products and sums before a ``rnd`` are exact, so the order of
+accumulation does not change a result unless a saturation is named at that
+step.
+
+2.2 Regressor and decisions
+---------------------------
+
+Tap ``k = 4 * input + delay`` of the regressor holds the sample of input
+``input`` (0 to 3) at history address ``(tag - delay) mod 512``, with
+``delay`` from 0 to 3 and ``tag`` the decision's ``dec_tag``. Input order in
+``smp_data`` and the decision order in ``dec_data`` are given in the interface
+specification. A history word that has not been written since the core reset
+reads as zero.
+
+2.3 Algorithm
+-------------
+
+The engine keeps an upper-triangular factor ``S`` with ``P = S S^H``, where
+``P`` is the inverse correlation matrix of the regressor. The forgetting
+factor enters as ``g = lambda^-1/2 = G / 2^17``. Each column ``j`` has its own
+gain ``G_j``, which is ``G`` unless the column is held (section 2.6), and then
+``2^17``. With ``D = diag(g_j)`` an update computes ``f = D S^H u``,
+``alpha = 1 + f^H f``, and the new factor ``S' = S D T``, where ``T`` is the
+upper-triangular factor of ``I - f f^H / alpha``. Column ``j`` of ``S'`` then is
+
+    S'_ij = g_j sqrt(alpha_{j-1} / alpha_j) S_ij - (conj(f_j) / sqrt(alpha_{j-1} alpha_j)) h_i
+
+with ``alpha_j = 1 + sum_{k<=j} |f_k|^2`` and the accumulated gain
+``h_i = sum_{k<j} g_k S_ik f_k``, updated after its use as
+``h_i = h_i + g_j S_ij f_j``. After column 15, ``h / alpha_15`` is the Kalman
+gain ``K = P_prior u / (1 + u^H P_prior u)`` with ``P_prior = S D^2 S^H``.
+This accumulated-gain form costs 8 real products an entry with three-multiply
+complex products (DR-1), against 10 to 12 for a Givens rotation with a complex
+sine. With every ``g_j = g`` it equals the textbook inverse-QR RLS update, which
+the model tests check (section 9).
+
+The filter output is ``y_m = sum_k w_{m,k} u_k`` without conjugation. The a
+priori error is ``xi_m = d_m - y_m``, and the weight update is
+``w_{m,k} = w_{m,k} + conj(K_k) xi_m``.
+
+2.4 Bit-exact update
+--------------------
+
+One update runs the steps below in this order. The reference model in
+``model/`` implements them literally.
+
+Column product, for each column ``j`` (cells, section 4.4)::
+
+    P_j   = sum_{i<=j} conj(S_ij) u_i                  exact, units 2^-23
+    q_j   = sat24(rnd(P_j, 6))                          each part
+
+Vectoring, for each column ``j = 0..15`` in order (section 4.3). The state
+carried from the previous column is ``alpha'``, ``E'``, ``s'`` and ``r'``,
+which start at ``2^22``, 0, ``2^17`` and ``2^17``::
+
+    f_j     = sat20(rnd(q_j * G_j, 19))                 each part
+    fg_j    = sat20(rnd(f_j * G_j, 17))                 each part
+    alpha_j = usat32(alpha' + rnd(fr^2 + fi^2, 8))      fr, fi parts of f_j
+    E_j     = largest E in 0..4 with alpha_j >= 2^(22 + 2E)
+    m       = floor(alpha_j / 2^(2 E_j))                in [2^22, 2^24)
+    index, phi from m (section 2.5)
+    r_j     = T[index] + rnd((T[index+1] - T[index]) * phi, 16)
+    s_j     = usat18(rnd(floor(m / 2^6) * r_j, 16))
+    a_j     = rnd(G_j * s', 17)
+    c_p     = usat18(rnd(a_j * r_j, 17 + E_j - E'))
+    t_j     = rnd(r' * r_j, 17)
+    c_h.re  = sat18(rnd( fr * t_j, 16 + E' + E_j))
+    c_h.im  = sat18(rnd(-fi * t_j, 16 + E' + E_j))
+    alpha', E', s', r' = alpha_j, E_j, s_j, r_j
+
+Rotation of column ``j``, for each entry ``i <= j``, in the order of
+section 4.4, with the old ``S_ij`` and the old ``h_i``::
+
+    x.re    = 2 c_p S.re - (c_h.re h.re - c_h.im h.im)  units 2^-30
+    x.im    = 2 c_p S.im - (c_h.re h.im + c_h.im h.re)
+    S'.re   = sat16(floor((x.re + dither.re * 2^10) / 2^18))
+    S'.im   = sat16(floor((x.im + dither.im * 2^10) / 2^18))
+    h.re    = sat20(h.re + rnd(S.re fg.re - S.im fg.im, 13))
+    h.im    = sat20(h.im + rnd(S.re fg.im + S.im fg.re, 13))
+
+Every ``h_i`` is zero at the start of an update. Gain and errors, after
+column 15::
+
+    inv     = rnd(r_15 * r_15, 17)                      1 / alpha_15 = inv 2^-(17 + 2 E_15)
+    xi_m    = sat18(rnd(d_m 2^14 - sum_k w_{m,k} u_k, 10))
+    eps_m   = sat18(rnd(xi_m * inv, 17 + 2 E_15))       each part
+    w_{m,k} = sat16(w_{m,k} + rnd(conj(h_k) eps_m, 15))
+
+The products of ``xi_m`` use the weights from before the update. The complex
+products are ``w u = (wr ur - wi ui) + j (wr ui + wi ur)`` and
+``conj(h) eps = (hr er + hi ei) + j (hr ei - hi er)``.
+
+2.5 Reciprocal square root table
+--------------------------------
+
+The mantissa ``m`` of ``alpha_j`` lies in ``[1, 4)`` (units ``2^-22``). Its
+range is cut into 64 intervals, 32 of width 1/32 on ``[1, 2)`` and 32 of width
+1/16 on ``[2, 4)``, so every index and fraction is a bit field. A table of the
+function at the 65 interval ends is read twice and the two values are
+interpolated linearly with one multiply. This is the table method of Fast
+Processor for Detector MD-1 (hardware units, function table unit), with
+interval ends aligned to powers of two.
+
+=================  =====================================  ==========================================
+Mantissa           index                                  phi (16 bit)
+=================  =====================================  ==========================================
+m < 2^23           (m - 2^22) >> 17                       ((m - 2^22) >> 1) mod 2^16
+m >= 2^23          32 + ((m - 2^23) >> 18)                ((m - 2^23) >> 2) mod 2^16
+=================  =====================================  ==========================================
+
+The table holds ``T[k] = floor(2^17 / sqrt(x_k) + 1/2)`` with
+``x_k = 1 + k/32`` for ``k <= 32`` and ``x_k = 2 + (k - 32)/16`` for ``k >= 32``,
+so ``T[0] = 131072``, ``T[32] = 92682`` and ``T[64] = 65536``. The RTL table is
+generated by ``model/rsqrt_table.py``. The interpolation error against the
+exact reciprocal square root stays below 1.2e-4 of full scale (section 9).
+
+2.6 Factor bound and dither
+---------------------------
+
+A column whose inputs are silent is only scaled by ``g`` at every update, and
+would leave the range of its entries within a few milliseconds at
+``lambda = 0.99``. Each column therefore carries a hold flag. A flag is set
+when the rotation of its column stores a part whose magnitude is at least
+``2^14`` (4.0), and cleared when a rotation of the column stores none. A held
+column uses ``G_j = 2^17`` in its next update, so it is not scaled by the
+forgetting factor but still takes the rotation, which keeps ``S S^H`` a valid
+inverse correlation. Saturation of every stored part stays as a backstop. The
+flags are cleared at factor initialization and read in ``HOLD``.
+
+Near ``lambda = 0.999`` the growth of a small part in one update is a fraction
+of an LSB, and plain rounding would freeze it. Stored parts are therefore
+rounded with dither. Each rotation cell holds a 16-bit Fibonacci LFSR with
+the feedback ``s[15] ^ s[14] ^ s[12] ^ s[3]`` shifted in at bit 0. Before each
+entry the LFSR takes 16 steps, and then ``dither.re = s[7:0]`` and
+``dither.im = s[15:8]``. The LFSR of cell ``c`` is loaded with
+``16'hACE1 ^ (c << 8)`` at every factor initialization.
+
+2.7 Factor initialization
+-------------------------
+
+After a core reset and after ``CTRL.INIT``, the factor is ``sigma I``, with
+``sigma = INIT_SCALE`` on the diagonal (real part) and zero elsewhere. The
+weights, hold flags and accumulated gains are cleared and the LFSRs reloaded.
+The first update starts only after the initialization has written both banks'
+read half.
+
+3 Update schedule
+=================
+
+3.1 Phases
+----------
+
+Rows of the factor are assigned to the rotation cells in a boustrophedon
+pattern. With ``C = ROT_CELLS`` and ``p = i mod 2C``, row ``i`` belongs to cell
+``p`` for ``p < C`` and to cell ``2C - 1 - p`` otherwise. With two cells this
+is the pattern 0, 1, 1, 0 (cell 0 holds rows 0, 3, 4, 7, 8, 11, 12 and 15), so
+each cell holds 68 entries and every column splits within one entry (DR-2).
+Each row keeps its accumulated gain ``h_i`` in the same cell.
+
+An update runs column by column as a three-stage pipeline. The cells form
+the product of column ``j + 1`` while the vectoring unit works on column
+``j`` and the cells rotate column ``j - 1``. The filter computes both a
+priori errors while the first columns run, and applies the gain after the
+last rotation.
+
+The budget for two cells is given below.
+
+============================  ===================  ===================================
+Phase                         Resource             Cycles
+============================  ===================  ===================================
+Regressor fetch               history              at most 8, during the previous update
+Product of a column           each cell            one entry a cycle, at most 8
+Vectoring, 16 columns         vectoring unit       at most 11 a column
+Rotation of a column          each cell            two cycles an entry, at most 16
+A priori errors               filter               32, during the first columns
+Gain and weight update        filter               about 36, after the last rotation
+One full update               all                  at most 320
+============================  ===================  ===================================
+
+The product of column 0 and the vectoring of 16 columns take about 190
+cycles, the rotation of the last column 16 more, and the weight update
+about 36. The late columns hold up to 8 entries a cell, so their rotation
+takes longer than their vectoring step, and the vectoring unit waits for a
+cell that still holds coefficients.
+
+3.2 Bank ping-pong
+------------------
+
+Each cell has banks A and B. An update reads the old factor from one bank
+and writes the new factor into the other, and the roles swap at the next
+update. This is the two-bank store of The FPS T Series (section II, memory),
+in which one bank supplies operands while the other takes results. After
+initialization the factor is read from bank A.
+
+3.3 Overlap and stalls
+----------------------
+
+The regressor register is released once the product of column 15 has been
+taken, so the fetch for the next update overlaps the rest of the current
+one. The tap-load of update ``n`` must complete before the weight update of
+update ``n + 1`` starts, so a filter that holds ``tap_ready`` low stalls the
+engine and never receives a mix of two updates.
+
+4 Units
+=======
+
+4.1 Module list
+---------------
+
+The RTL has one module per file. The kit wrappers in ``rtl/ihp`` and
+``rtl/sky130`` have the same names and ports.
+
+The modules are listed below.
+
+=====================  =====================  ===============================================
+Module                 Instance               Function
+=====================  =====================  ===============================================
+xpic_rls               top                    ports, reset synchronizers, unit wiring
+xpic_history           u_history              sample writes, decision checks, regressor
+xpic_sequencer         u_sequencer            update phases, bank select, initialization
+xpic_rotation_cell     u_cell[c]              product and rotation of its rows
+xpic_vectoring         u_vectoring            column coefficients, reciprocal square root
+xpic_rsqrt_table       u_table                65-entry function table
+xpic_filter            u_filter               weights, a priori errors, weight update
+xpic_tapload           u_tapload              weight beats to the XPIC filter
+xpic_apb_regs          u_apb_regs             APB3 slave and configuration registers
+xpic_cdc               u_cdc                  configuration and readback crossings
+xpic_sram_512x64       u_ram0, u_ram1         history SRAM wrapper
+xpic_sram_64x64        u_bank_a, u_bank_b     factor bank wrapper
+xpic_clock_gate        various                clock gate wrapper
+xpic_sync              various                two-flop synchronizer wrapper
+xpic_reset_sync        u_rst_core, u_rst_apb  reset synchronizer wrapper
+=====================  =====================  ===============================================
+
+4.2 Internal interfaces
+-----------------------
+
+All internal signals are in ``clk_core`` except those of ``xpic_apb_regs`` and
+the APB side of ``xpic_cdc``. A valid/ready pair transfers in a cycle where
+both are high. Complex values are packed with the real part in the low half.
+
+Sequencer to cells and vectoring:
+
+=======================  =====  ======================================================
+Signal                   Width  Meaning
+=======================  =====  ======================================================
+init_start               1      pulse, write ``sigma I`` into the read bank of each cell
+init_scale               16     ``sigma`` (Q4.12), stable while ``init_start`` is sent
+init_done                1      per cell, pulse when its initialization is written
+update_start             1      pulse, start an update with the regressor below
+read_bank                1      0 reads bank A and writes bank B, 1 the reverse
+column_gain              18     ``G``, stable during the update
+hold                     16     hold flags of the previous update, bit j for column j
+regressor_u              384    16 complex Q1.11 taps, tap k at bits [24k+23:24k]
+=======================  =====  ======================================================
+
+Cells to vectoring (one set per cell):
+
+=======================  =====  ======================================================
+Signal                   Width  Meaning
+=======================  =====  ======================================================
+product_valid            1      the cell's partial ``P_j`` of the next column is ready
+product                  68     partial sum, real [33:0], imaginary [67:34]
+product_ready            1      from the vectoring unit, to every cell at once
+=======================  =====  ======================================================
+
+The vectoring unit takes a column when every cell shows ``product_valid``,
+adds the partial sums, and raises ``product_ready`` to all cells in the same
+cycle. Cells present columns 0 to 15 in order, and a cell without entries in
+a column presents a zero sum.
+
+Vectoring to cells:
+
+=======================  =====  ======================================================
+Signal                   Width  Meaning
+=======================  =====  ======================================================
+coef_valid               1      coefficients of the next column are ready
+coef_cp                  18     ``c_p`` (U1.17)
+coef_ch                  36     ``c_h`` (Q2.16), real [17:0], imaginary [35:18]
+coef_fg                  40     ``fg_j`` (Q5.15), real [19:0], imaginary [39:20]
+coef_ready               1      per cell, the cell has taken the coefficients
+gain_valid               1      ``inv`` and ``inv_shift`` are valid, after column 15
+inv                      18     ``inv`` (U1.17)
+inv_shift                4      ``2 E_15``
+=======================  =====  ======================================================
+
+Coefficients go out in column order and are taken when every cell's
+``coef_ready`` is high. A cell may hold one column in waiting besides the one it
+is rotating.
+
+Cells to sequencer and filter:
+
+=======================  =====  ======================================================
+Signal                   Width  Meaning
+=======================  =====  ======================================================
+rotation_done            1      per cell, pulse after the last entry of column 15 is written
+cell_hold                16     per cell, bit j set if column j stored a part of magnitude >= 2^14
+gain_row                 4      from the filter, row index ``i`` of ``h_i``
+gain_value               40     the cell's ``h_i`` for that row (Q6.14 parts), one cycle later
+=======================  =====  ======================================================
+
+Sequencer to history, filter and tap-load:
+
+=======================  =====  ======================================================
+Signal                   Width  Meaning
+=======================  =====  ======================================================
+regressor_valid          1      history holds a regressor and its two decisions
+regressor_d              48     decisions, complex Q1.11, output 0 at [23:0]
+regressor_release        1      pulse, the sequencer no longer needs the regressor
+error_start, error_done  1      a priori errors of both outputs
+weight_start             1      pulse, apply ``inv``, ``inv_shift`` and the gains
+weight_done              1      pulse, the 32 weights are written
+weights_clear            1      pulse, at initialization
+load_start, load_busy    1      tap-load of the current weight set
+=======================  =====  ======================================================
+
+4.3 Vectoring unit
+------------------
+
+The vectoring unit runs the vectoring steps of section 2.4 for one column at
+a time and must accept a new column at most 11 cycles after it accepted the
+previous one, when the cells are ready. The table lookup, the interpolation
+multiply and the coefficient scaling each have a registered stage of their
+own. At most four multipliers are used. After column 15 it also forms
+``inv``.
+
+4.4 Rotation cell
+-----------------
+
+Cell ``c`` holds the entries ``S_ij`` of its rows in column-major order,
+rows ascending within a column. Entry ``n`` of that order lies in word
+``n >> 1`` of a bank, in bits [31:0] for even ``n`` and [63:32] for odd ``n``.
+With two cells each bank uses 34 of its 64 words. With one cell a bank is two
+macros (68 words), and with three cells each bank is one macro.
+
+The product pass reads the entries of the next column and forms
+``conj(S_ij) u_i`` on the four multipliers, one entry a cycle. The rotation
+pass reads the same entries again, computes the new entry and the new
+``h_i`` in two cycles on the same multipliers with three-multiply complex
+products, and writes the new entry into the other bank with the macro's bit
+mask. Dither and hold flags follow section 2.6.
+
+4.5 Filter and tap-load
+-----------------------
+
+The filter holds the 32 weights in flops. One complex multiply-accumulate
+serves both the a priori errors (32 products) and the weight update (32
+products), fed through a 32:1 weight mux. The tap-load unit reads weight pairs
+``2b`` and ``2b + 1`` for beat ``b`` through its own port.
+
+5 Memories
+==========
+
+Six single-port SRAMs are used with two rotation cells. Each wrapper
+registers its read data in the cycle after the access, so the wrapper read
+latency is two cycles in both kits (address in cycle ``n``, data at the
+wrapper output in cycle ``n + 2``). The memory map document gives the cell of
+every logical memory in each kit.
+
+=====================  =========================  ===================================
+Logical memory         Instances                  IHP macro
+=====================  =========================  ===================================
+Sample history         u_history/u_ram0, u_ram1   RM_IHPSG13_1P_512x64_c2_bm_bist
+Factor banks           u_cell[c]/u_bank_a, _b     RM_IHPSG13_1P_64x64_c2_bm_bist
+=====================  =========================  ===================================
+
+``u_ram0`` holds inputs 0 and 1 of a symbol, ``u_ram1`` inputs 2 and 3, each
+input as a complex Q1.11 pair, so 48 of 64 bits are written. The BIST inputs
+are tied inactive and ``A_DLY`` is tied to 1.
