@@ -110,9 +110,13 @@ No.  Condition                                                  Outcome
 ===  =========================================================  ==================
 
 Rule 2 discards decisions that the slicer still held for symbols sent before
-the core reset, since the modem restarts its count at zero. Decimation
-counts the decisions that pass rules 1 and 2: with ``DECIM.VALUE`` = D - 1,
-the first and then every D-th one is selected.
+the core reset, since the modem restarts its count at zero. For rule 3 a
+counter holds the number of decisions that passed rules 1 and 2 since the
+last selected one. A decision is selected when the counter is at least
+``DECIM.VALUE``, and the counter then restarts at zero. The first decision
+after a core reset that passes rules 1 and 2 is selected. A new
+``DECIM.VALUE`` applies from the next decision checked. ``CLEAR``, ``INIT`` and
+``ENABLE`` leave the counter alone.
 
 An accepted decision starts a fetch of the four history words per SRAM at
 ``dec_tag``, ``dec_tag - 1``, ``dec_tag - 2`` and ``dec_tag - 3``, in cycles in
