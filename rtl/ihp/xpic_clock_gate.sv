@@ -1,0 +1,19 @@
+// ============================================================================
+// xpic_clock_gate.sv : latch-based clock gate, IHP cell
+// ============================================================================
+
+module xpic_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_enable,
+  output logic gated_clk
+);
+
+  sg13g2_slgcp_1 u_cell (
+    .GATE (enable),
+    .SCE  (test_enable),
+    .CLK  (clk),
+    .GCLK (gated_clk)
+  );
+
+endmodule
