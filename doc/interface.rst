@@ -125,7 +125,9 @@ sample sets written from the acceptance to the last read, the oldest tap may
 have been overwritten, so the regressor is discarded and counted in
 ``DROP_LATE``. A word not yet written since the core reset reads as zero. The
 regressor register is free again when the engine has taken the product of the
-last column of the update that uses it.
+last column of the update that uses it, and a decision at that same edge is
+accepted. A late decision and a discarded fetch in the same cycle add two to
+``DROP_LATE``.
 
 4 Tap-load
 ==========
@@ -155,9 +157,10 @@ Registers are 32 bits wide at word addresses. Configuration registers
 (``CTRL`` to ``INIT_SCALE``) live in ``clk_apb`` and complete with no wait
 state. Status and weight registers live in ``clk_core`` and are read through a
 crossing, so a read completes with ``apb_ready`` low for 4 to 8 ``clk_apb``
-cycles. An access to an unmapped address, a write to a read-only register
-and a read of a ``clk_core`` register while the core is in reset complete with
-``apb_slverr`` high, read as zero and change nothing. Byte strobes are not
+cycles. An access to an unmapped or unaligned address (``apb_addr[1:0]`` not zero), a
+write to a read-only register and a read of a ``clk_core`` register while the
+core is in reset complete with ``apb_slverr`` high, read as zero and change
+nothing. Such a read completes within 2 cycles. Byte strobes are not
 supported, so every write sets the whole register.
 
 5.2 Register map
@@ -203,7 +206,8 @@ decision checked after the set arrives.
 ``INIT`` and ``CLEAR`` travel with the next transfer and act once when it
 arrives. ``INIT`` reinitializes the factor, the weights and the hold flags
 before the next update (plan, section 2.7). ``CLEAR`` zeroes the three drop
-counters, ``OVERRUN`` and ``UPDATES``. Until the core holds a set, it takes no
+counters, ``OVERRUN`` and ``UPDATES``, and wins over an increment in the same
+cycle. Until the core holds a set, it takes no
 decision.
 
 5.4 Reads of core registers
@@ -242,6 +246,14 @@ both together               Both sides start from reset values, and the core tak
                             the reset configuration.
 ==========================  ==========================================================
 
+A core reset can be shorter than two ``clk_apb`` cycles, so the APB side may
+not see it. A read that was waiting when the core left reset then completes
+with ``apb_slverr`` high, and reads of core registers can return
+``apb_slverr`` for up to 3 ``clk_apb`` cycles after a core reset ends. If a core
+reset falls after the core took a transfer but before the APB side saw the
+acknowledge, the core takes the same set again, and an ``INIT`` or ``CLEAR`` in
+it acts a second time on state that the reset has already cleared.
+
 A reset of either domain never lets the other capture a mixture of old and
 new bits. The payload of each crossing is held in flops that the functional
 reset does not clear, and only the handshake is reset.
@@ -250,7 +262,8 @@ reset does not clear, and only the handshake is reset.
 ------------------------------
 
 An APB access in the first ``clk_apb`` cycle after ``rst_apb_n`` is released
-completes normally. The first sample and decision after a core reset follow
+completes normally. Its setup phase falls inside the reset synchronizer, so
+it can take one wait state, also on a configuration register. The first sample and decision after a core reset follow
 section 3.1. The first weight set after a core reset is sent after the first
 completed update.
 
