@@ -19,24 +19,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 8.51, "target_ns": 8.51},
-    {"port": "clk_apb", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk_core",
+      "period_ns": 8.51,
+      "target_ns": 8.51
+    },
+    {
+      "port": "clk_apb",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_apb_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_apb_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "xpic_rls_tb",
-    "files": ["tb/xpic_rls_tb.sv"],
+    "files": [
+      "tb/xpic_rls_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stall",
+      "+test=stall +seed=2",
+      "+test=config",
+      "+test=resets",
+      "+test=reset_min",
+      "+test=dr7",
+      "+test=dr9",
+      "+test=dr10",
+      "+test=extremes"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/xpic_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_64x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_64x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["flow/constraints/xpic_rls_func.sdc"]},
-  "goal": {"figure": "bench_update_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Fast Processor for Detector MD-1", "The FPS T Series"]}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "flow/constraints/xpic_rls_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_update_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Fast Processor for Detector MD-1",
+      "The FPS T Series"
+    ]
+  }
 }

@@ -211,10 +211,25 @@ module xpic_cdc (
   logic value_complete;
   logic value_abort;
 
+  // The synchronizer of the core's state restarts low with the APB reset, so
+  // a read in the first cycles after that reset waits until it has settled
+  // instead of being taken for a read during a core reset.
+  logic [1:0] settle_count;
+  logic       settled;
+
+  always_ff @(posedge clk_apb or negedge rst_apb_n) begin
+    if (!rst_apb_n)
+      settle_count <= 2'd0;
+    else if (!settled)
+      settle_count <= settle_count + 2'd1;
+  end
+
+  assign settled = (settle_count == 2'd3);
+
   assign value_launch   = read_request & core_running_apb & ~value_request &
                           ~value_acknowledge_apb & ~read_done;
   assign value_complete = value_request & value_acknowledge_apb & core_running_apb;
-  assign value_abort    = read_request & ~core_running_apb & ~read_done;
+  assign value_abort    = read_request & settled & ~core_running_apb & ~read_done;
 
   always_ff @(posedge clk_apb or negedge rst_apb_n) begin
     if (!rst_apb_n) begin

@@ -26,7 +26,7 @@ module xpic_filter #(
 );
 
   // ==========================================================================
-  // Arithmetic helpers
+  // Arithmetic functions
   // ==========================================================================
 
   function automatic logic [17:0] saturate_18(input logic signed [40:0] value);
@@ -386,8 +386,10 @@ module xpic_filter #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      eps_re <= '{default: '0};
-      eps_im <= '{default: '0};
+      eps_re[0] <= '0;
+      eps_re[1] <= '0;
+      eps_im[0] <= '0;
+      eps_im[1] <= '0;
     end else if (s5_valid && s5_op == OP_SCALE) begin
       eps_re[s5_index[4]] <= saturate_18(41'(scaled_re));
       eps_im[s5_index[4]] <= saturate_18(41'(scaled_im));
@@ -505,8 +507,10 @@ module xpic_filter #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      xi_re <= '{default: '0};
-      xi_im <= '{default: '0};
+      xi_re[0] <= '0;
+      xi_re[1] <= '0;
+      xi_im[0] <= '0;
+      xi_im[1] <= '0;
     end else if (s7_valid && s7_index[3:0] == 4'd15) begin
       xi_re[s7_index[4]] <= saturate_18(41'(error_round_re));
       xi_im[s7_index[4]] <= saturate_18(41'(error_round_im));

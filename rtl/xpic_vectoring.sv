@@ -26,7 +26,7 @@ module xpic_vectoring #(
 );
 
   // ==========================================================================
-  // Arithmetic helpers
+  // Arithmetic functions
   // ==========================================================================
 
   function automatic logic signed [47:0] round_half_up(input logic signed [47:0] value, input int shift);
@@ -169,7 +169,7 @@ module xpic_vectoring #(
   always_comb begin
     operand_a0 = '0;
     operand_b0 = '0;
-    unique case (1'b1)
+    case (1'b1)
       step[1]: begin
         operand_a0 = q_re;
         operand_b0 = {1'b0, gain};
@@ -198,7 +198,7 @@ module xpic_vectoring #(
   always_comb begin
     operand_a1 = '0;
     operand_b1 = '0;
-    unique case (1'b1)
+    case (1'b1)
       step[1]: begin
         operand_a1 = q_im;
         operand_b1 = {1'b0, gain};
@@ -219,7 +219,7 @@ module xpic_vectoring #(
   always_comb begin
     operand_a2 = '0;
     operand_b2 = '0;
-    unique case (1'b1)
+    case (1'b1)
       step[3]: begin
         operand_a2 = 21'(f_re);
         operand_b2 = f_re;
@@ -244,7 +244,7 @@ module xpic_vectoring #(
   always_comb begin
     operand_a3 = '0;
     operand_b3 = '0;
-    unique case (1'b1)
+    case (1'b1)
       step[3]: begin
         operand_a3 = f_im;
         operand_b3 = f_im;
@@ -509,5 +509,18 @@ module xpic_vectoring #(
       sqrt_previous <= 18'(clamp_unsigned(round_half_up(48'(product0), 17), 18));
     end
   end
+
+  // ===========================================================================
+  // Multiplier schedule
+  // ===========================================================================
+  // Steps that share a multiplier must never be active in the same cycle.
+  multiplier_0_schedule: assert property (@(posedge clk) disable iff (!rst_n)
+    (3'(step[1]) + 3'(step[3]) + 3'(step[9]) + 3'(step[11]) + 3'(step[13])) <= 3'd1);
+  multiplier_1_schedule: assert property (@(posedge clk) disable iff (!rst_n)
+    (2'(step[1]) + 2'(step[3]) + 2'(step[9])) <= 2'd1);
+  multiplier_2_schedule: assert property (@(posedge clk) disable iff (!rst_n)
+    (3'(step[3]) + 3'(step[7]) + 3'(step[9]) + 3'(step[11])) <= 3'd1);
+  multiplier_3_schedule: assert property (@(posedge clk) disable iff (!rst_n)
+    (3'(step[3]) + 3'(step[7]) + 3'(step[9]) + 3'(step[11])) <= 3'd1);
 
 endmodule

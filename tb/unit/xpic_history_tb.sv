@@ -195,7 +195,7 @@ module xpic_history_tb;
   end
 
   // ===========================================================================
-  // Stimulus helpers
+  // Stimulus tasks
   // ===========================================================================
   // Inputs change at the falling edge, one clock cycle per call of step().
   bit auto_release = 1'b1;
