@@ -75,7 +75,8 @@
   "flow": {
     "config": "flow/config.mk",
     "sdc": [
-      "flow/constraints/xpic_rls_func.sdc"
+      "flow/constraints/xpic_rls_func.sdc",
+      "flow/constraints/xpic_rls.sdc"
     ]
   },
   "goal": {

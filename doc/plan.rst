@@ -398,7 +398,9 @@ load_start, load_busy    1      tap-load of the current weight set
 
 The vectoring unit runs the vectoring steps of section 2.4 for one column at
 a time and must accept a new column at most 11 cycles after it accepted the
-previous one, when the cells are ready. The table lookup, the interpolation
+previous one, when the cells are ready. The partial sums arrive from the far
+ends of the north band, so they are registered at the unit's input before
+they are added, and ``product_ready`` answers for that input register. The table lookup, the interpolation
 multiply and the coefficient scaling each have a registered stage of their
 own. At most four multipliers are used. After column 15 it also forms
 ``inv``.

@@ -68,15 +68,52 @@ module xpic_vectoring #(
   logic        stall;
   logic        advance;
   logic        accept;
+  logic        partial_valid;
 
   // Step 12 waits while the coefficient register still holds the previous column.
   // product_ready and coef_valid follow the cells' valid and ready in the same
   // cycle, because a cell sees only its own handshake signal.
   assign stall      = step[12] & coef_pending;
   assign advance    = !stall;
-  assign accept     = !columns_taken[4] & !(|step[8:1]) & !step[10] & !step[12] & advance & !update_start & (&product_valid);
+  assign accept     = !columns_taken[4] & !(|step[8:1]) & !step[10] & !step[12] & advance & !update_start & partial_valid;
 
-  assign product_ready = accept;
+  // ==========================================================================
+  // Input register
+  // ==========================================================================
+  // The cells' partial sums come from the far ends of the north band, so they
+  // are registered here before the sum. A column is taken from the cells while
+  // the register is empty or being emptied.
+  logic                    capture;
+  logic [68*ROT_CELLS-1:0] partial;
+
+  logic [4:0]              columns_captured;
+
+  assign capture       = !columns_captured[4] & !update_start & (&product_valid) & (!partial_valid | accept);
+  assign product_ready = capture;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_valid      <= 1'b0;
+      columns_captured   <= 5'd16;
+      product_taken_last <= 1'b0;
+    end else begin
+      product_taken_last <= capture & (columns_captured == 5'd15);
+      if (update_start) begin
+        partial_valid    <= 1'b0;
+        columns_captured <= '0;
+      end else if (capture) begin
+        partial_valid    <= 1'b1;
+        columns_captured <= columns_captured + 5'd1;
+      end else if (accept) begin
+        partial_valid    <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture)
+      partial <= product;
+  end
   assign coef_valid    = coef_pending & (&coef_ready);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -85,9 +122,7 @@ module xpic_vectoring #(
       final_step         <= '0;
       columns_taken      <= 5'd16;
       column             <= '0;
-      product_taken_last <= 1'b0;
     end else begin
-      product_taken_last <= accept & (columns_taken == 5'd15);
       if (update_start) begin
         step          <= '0;
         final_step    <= '0;
@@ -120,8 +155,8 @@ module xpic_vectoring #(
     sum_re = 36'sd32;
     sum_im = 36'sd32;
     for (int c = 0; c < ROT_CELLS; c++) begin
-      sum_re = sum_re + 36'(signed'(product[68*c +: 34]));
-      sum_im = sum_im + 36'(signed'(product[68*c+34 +: 34]));
+      sum_re = sum_re + 36'(signed'(partial[68*c +: 34]));
+      sum_im = sum_im + 36'(signed'(partial[68*c+34 +: 34]));
     end
   end
 
