@@ -62,7 +62,8 @@
       "+test=dr7",
       "+test=dr9",
       "+test=dr10",
-      "+test=extremes"
+      "+test=extremes",
+      "+test=outage"
     ]
   },
   "spec": "doc/plan.rst",

@@ -246,10 +246,11 @@ both together               Both sides start from reset values, and the core tak
                             the reset configuration.
 ==========================  ==========================================================
 
-A core reset can be shorter than two ``clk_apb`` cycles, so the APB side may
-not see it. A read that was waiting when the core left reset then completes
-with ``apb_slverr`` high, and reads of core registers can return
-``apb_slverr`` for up to 3 ``clk_apb`` cycles after a core reset ends. If a core
+The core shows its reset to the APB side from the fall of ``rst_core_n`` until
+two ``clk_core`` cycles after its release, at least 51 ns with the minimum
+reset, which is longer than two ``clk_apb`` cycles, so the APB side always
+sees a core reset. Reads of core registers can return ``apb_slverr`` for up to
+3 ``clk_apb`` cycles after a core reset ends. If a core
 reset falls after the core took a transfer but before the APB side saw the
 acknowledge, the core takes the same set again, and an ``INIT`` or ``CLEAR`` in
 it acts a second time on state that the reset has already cleared.

@@ -33,14 +33,20 @@ FORGET_EXTREME = 7090
 SCALE_EXTREME  = 0x7FFF
 SCALE_STRONG   = 0x6000
 
+# Antenna outage: updates before, during and after inputs 2 and 3 fall silent
+OUTAGE_BEFORE  = 4
+OUTAGE_SETS    = 500
+OUTAGE_AFTER   = 40
+
 
 # ============================================================================
 # Scenarios
 # ============================================================================
 
-# Each step is ("init", sigma), ("update", forget) or ("cut", forget). A cut
-# update is sent to the engine but abandoned by a core reset, so it has a
-# decision entry and no expected weights.
+# Each step is ("init", sigma), ("update", forget), ("cut", forget) or
+# ("pattern", name). A cut update is sent to the engine but abandoned by a
+# core reset, so it has a decision entry and no expected weights. A pattern
+# step switches the sample pattern of the updates that follow.
 
 def repeat(count, forget=FORGET_DEFAULT):
     return [("update", forget)] * count
@@ -56,6 +62,9 @@ SCENARIOS = {
                   ("update", FORGET_CONFIG),
                   ("init", SCALE_CONFIG),
                   ("update", FORGET_CONFIG),
+                  ("update", FORGET_CONFIG),
+                  ("update", FORGET_CONFIG),
+                  ("init", SCALE_CONFIG),
                   ("update", FORGET_CONFIG)],
     "resets":    [("init", SCALE_DEFAULT),
                   ("update", FORGET_RESETS),
@@ -73,6 +82,9 @@ SCENARIOS = {
     "dr10":      [("init", SCALE_DEFAULT)] + repeat(3),
     "extremes":  [("init", SCALE_EXTREME)] + repeat(6, FORGET_EXTREME)
                  + [("init", SCALE_STRONG)] + repeat(8, FORGET_EXTREME),
+    "outage":    [("init", SCALE_DEFAULT)] + repeat(OUTAGE_BEFORE)
+                 + [("pattern", "outage")] + repeat(OUTAGE_SETS)
+                 + [("pattern", "regular")] + repeat(OUTAGE_AFTER),
 }
 
 # Tests that use the full-scale pattern, whose fourth input is silent, and
@@ -142,6 +154,10 @@ def make_full_scale(rng):
     return samples
 
 
+def make_outage(samples):
+    return [row[:2] + [(0, 0), (0, 0)] for row in samples]
+
+
 def full_scale_decisions(rng):
     return [(rng.choice((-2048, 2047)), rng.choice((-2048, 2047))) for _ in range(model.OUTPUTS)]
 
@@ -181,8 +197,9 @@ def samples_word(row):
     return model.pack_vector(row, 12)
 
 
-def build(test, steps, samples, seed):
+def build(test, steps, patterns, seed):
     rng = random.Random(seed)
+    samples = patterns["full_scale" if test in FULL_SCALE else "regular"]
     weights = true_weights(rng)
     engine = model.Engine(rot_cells=2)
     dec_words = []
@@ -192,6 +209,9 @@ def build(test, steps, samples, seed):
     for kind, value in steps:
         if kind == "init":
             engine.init(value)
+            continue
+        if kind == "pattern":
+            samples = patterns[value]
             continue
         residue = FIXED_RESIDUE.get((test, index), rng.randrange(PERIOD))
         taps = regressor(samples, residue)
@@ -221,10 +241,12 @@ def main():
     rng = random.Random(2026)
     samples = make_samples(rng)
     full_scale = make_full_scale(rng)
-    write_hex("samples.hex", [samples_word(row) for row in samples + full_scale], 24,
-              "smp_data of sample n modulo %d, regular pattern then full-scale pattern" % PERIOD)
+    outage = make_outage(samples)
+    patterns = {"regular": samples, "full_scale": full_scale, "outage": outage}
+    write_hex("samples.hex", [samples_word(row) for row in samples + full_scale + outage], 24,
+              "smp_data of sample n modulo %d, regular, full-scale and outage patterns" % PERIOD)
     for number, (test, steps) in enumerate(SCENARIOS.items()):
-        build(test, steps, full_scale if test in FULL_SCALE else samples, SEEDS.get(test, 100 + number))
+        build(test, steps, patterns, SEEDS.get(test, 100 + number))
     return 0
 
 
