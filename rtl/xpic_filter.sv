@@ -215,7 +215,7 @@ module xpic_filter #(
         s2_op    <= OP_SCALE;
         s2_index <= {scale_part, 4'd0};
       end else begin
-        s2_op    <= s1_update ? OP_UPDATE : OP_ERROR;
+        s2_op    <= op_t'(s1_update ? OP_UPDATE : OP_ERROR);
         s2_index <= s1_index;
       end
     end

@@ -69,43 +69,53 @@ module xpic_vectoring #(
   logic        advance;
   logic        accept;
   logic        partial_valid;
+  logic        sum_valid;
 
   // Step 12 waits while the coefficient register still holds the previous column.
   // product_ready and coef_valid follow the cells' valid and ready in the same
   // cycle, because a cell sees only its own handshake signal.
   assign stall      = step[12] & coef_pending;
   assign advance    = !stall;
-  assign accept     = !columns_taken[4] & !(|step[8:1]) & !step[10] & !step[12] & advance & !update_start & partial_valid;
+  assign accept     = !columns_taken[4] & !(|step[8:1]) & !step[10] & !step[12] & advance & !update_start & sum_valid;
 
   // ==========================================================================
   // Input register
   // ==========================================================================
   // The cells' partial sums come from the far ends of the north band, so they
-  // are registered here before the sum. A column is taken from the cells while
-  // the register is empty or being emptied.
+  // are registered here, and their sum is registered once more before the
+  // rounding. Each register takes a column while it is empty or being emptied.
   logic                    capture;
+  logic                    sum_load;
   logic [68*ROT_CELLS-1:0] partial;
-
   logic [4:0]              columns_captured;
 
-  assign capture       = !columns_captured[4] & !update_start & (&product_valid) & (!partial_valid | accept);
+  assign sum_load      = partial_valid & (!sum_valid | accept);
+  assign capture       = !columns_captured[4] & !update_start & (&product_valid) & (!partial_valid | sum_load);
   assign product_ready = capture;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       partial_valid      <= 1'b0;
+      sum_valid          <= 1'b0;
       columns_captured   <= 5'd16;
       product_taken_last <= 1'b0;
     end else begin
       product_taken_last <= capture & (columns_captured == 5'd15);
       if (update_start) begin
         partial_valid    <= 1'b0;
+        sum_valid        <= 1'b0;
         columns_captured <= '0;
-      end else if (capture) begin
-        partial_valid    <= 1'b1;
-        columns_captured <= columns_captured + 5'd1;
-      end else if (accept) begin
-        partial_valid    <= 1'b0;
+      end else begin
+        if (capture) begin
+          partial_valid    <= 1'b1;
+          columns_captured <= columns_captured + 5'd1;
+        end else if (sum_load) begin
+          partial_valid    <= 1'b0;
+        end
+        if (sum_load)
+          sum_valid <= 1'b1;
+        else if (accept)
+          sum_valid <= 1'b0;
       end
     end
   end
@@ -147,6 +157,8 @@ module xpic_vectoring #(
 
   logic signed [35:0] sum_re;
   logic signed [35:0] sum_im;
+  logic signed [35:0] column_sum_re;
+  logic signed [35:0] column_sum_im;
   logic signed [23:0] q_re;
   logic signed [23:0] q_im;
   logic        [17:0] gain;
@@ -161,9 +173,16 @@ module xpic_vectoring #(
   end
 
   always_ff @(posedge clk) begin
+    if (sum_load) begin
+      column_sum_re <= sum_re;
+      column_sum_im <= sum_im;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (accept) begin
-      q_re <= 24'(clamp_signed(48'(sum_re >>> 6), 24));
-      q_im <= 24'(clamp_signed(48'(sum_im >>> 6), 24));
+      q_re <= 24'(clamp_signed(48'(column_sum_re >>> 6), 24));
+      q_im <= 24'(clamp_signed(48'(column_sum_im >>> 6), 24));
       gain <= hold[columns_taken[3:0]] ? 18'h20000 : column_gain;
     end
   end

@@ -1,0 +1,66 @@
+# ============================================================================
+# ref.mk : sky130 reference build and port checks
+# ============================================================================
+
+REF_BUILD     ?= build/ref
+SKY130_HD      = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SKY130_SRAM    = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+IHP_STDCELL    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
+IHP_SRAM       = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+REF_RTL        = $(wildcard rtl/*.sv)
+
+.PHONY: ref-synth ref-ihp-synth ref-bench ref-traces ref-wrappers reset-x ref-checks
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The kit's SRAM Liberty exists only at the typical corner, so the macros are
+# timed there while the standard cells use the slow corner.
+$(REF_BUILD)/xpic_rls_sky130.v: ref/sky130/synth.tcl $(REF_RTL) $(wildcard rtl/sky130/*.sv)
+	mkdir -p $(REF_BUILD)
+	REF_LIBERTY=$(SKY130_HD)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	REF_MACRO_LIBS="$(SKY130_SRAM)/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib $(SKY130_SRAM)/lib/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib" \
+	REF_WRAPPERS=rtl/sky130 \
+	REF_DONT_USE="*lpflow* *probe*" \
+	REF_PERIOD_PS=12500 \
+	REF_TIE_HIGH="sky130_fd_sc_hd__conb_1 HI" \
+	REF_TIE_LOW="sky130_fd_sc_hd__conb_1 LO" \
+	REF_REPORT=$(REF_BUILD)/sky130_stat.txt \
+	REF_NETLIST=$@ \
+	yosys -q -l $(REF_BUILD)/sky130_synth.log -c ref/sky130/synth.tcl
+
+# Stand-in for the IHP flow netlist until that flow writes its own
+$(REF_BUILD)/xpic_rls_ihp.v: ref/sky130/synth.tcl $(REF_RTL) $(wildcard rtl/ihp/*.sv)
+	mkdir -p $(REF_BUILD)
+	REF_LIBERTY=$(IHP_STDCELL)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+	REF_MACRO_LIBS="$(IHP_SRAM)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib $(IHP_SRAM)/lib/RM_IHPSG13_1P_64x64_c2_bm_bist_slow_1p08V_125C.lib" \
+	REF_WRAPPERS=rtl/ihp \
+	REF_DONT_USE="sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2" \
+	REF_PERIOD_PS=8510 \
+	REF_TIE_HIGH="sg13g2_tiehi L_HI" \
+	REF_TIE_LOW="sg13g2_tielo L_LO" \
+	REF_REPORT=$(REF_BUILD)/ihp_stat.txt \
+	REF_NETLIST=$@ \
+	yosys -q -l $(REF_BUILD)/ihp_synth.log -c ref/sky130/synth.tcl
+
+ref-synth: $(REF_BUILD)/xpic_rls_sky130.v
+
+ref-ihp-synth: $(REF_BUILD)/xpic_rls_ihp.v
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+ref-bench: ref-synth
+	bash scripts/compare_traces.sh bench
+
+# The IHP flow netlist is compared once that flow has written it.
+ref-traces: ref-synth $(if $(wildcard build/xpic_rls/synth.v),,ref-ihp-synth)
+	bash scripts/compare_traces.sh traces
+
+ref-wrappers:
+	bash scripts/check_wrappers.sh
+
+reset-x:
+	bash scripts/reset_x_check.sh
+
+ref-checks: ref-wrappers reset-x ref-bench ref-traces

@@ -1,0 +1,20 @@
+// ============================================================================
+// sg13g2_slgcp_1.v : behavioural clock gate cell for simulation
+// ============================================================================
+
+module sg13g2_slgcp_1 (
+  output GCLK,
+  input  GATE,
+  input  CLK,
+  input  SCE
+);
+
+  reg enable_latch;
+
+  always @(CLK or GATE or SCE)
+    if (!CLK)
+      enable_latch = GATE | SCE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
