@@ -1,0 +1,99 @@
+# ============================================================================
+# config.mk : ORFS settings for xpic_rls on IHP SG13G2
+# ============================================================================
+
+FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
+# The kit's own SRAM views: the platform's copies of the Liberty files give
+# A_DOUT a maximum capacitance of 6.4e-14 pF, which stops repair_design.
+SRAM_DIR      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS         = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
+
+# ============================================================================
+# Design
+# ============================================================================
+export DESIGN_NAME      = xpic_rls
+export DESIGN_NICKNAME  = xpic_rls
+export PLATFORM         = ihp-sg13g2
+
+export VERILOG_FILES    = $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv)) \
+                          $(sort $(wildcard $(PROJECT_ROOT)/rtl/ihp/*.sv))
+export XPIC_CONSTRAINTS = $(FLOW_DIR)/constraints
+export SDC_FILE         = $(XPIC_CONSTRAINTS)/xpic_rls_flow.sdc
+
+export ADDITIONAL_LEFS      = $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS       = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_LIBS      = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_TYP_LIBS  = $(ADDITIONAL_LIBS)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# Both corners are loaded in every stage, so repair sees setup at slow and
+# hold at fast as sign-off does.
+export CORNERS = slow fast
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# synth.tcl keeps every module as a level of its own, so each cell's name
+# starts with its unit's instance path.
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_SCRIPT           = $(FLOW_DIR)/scripts/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 8510
+export XPIC_ABC_LIBERTY       = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+export XPIC_ADDER_MAP        ?= $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# The outline is recomputed in floorplan.tcl from the area without ABC's
+# buffers; this figure only seeds initialize_floorplan.
+export CORE_UTILIZATION   = 52
+export CORE_ASPECT_RATIO  = 0.6667
+export CORE_MARGIN        = 10
+export XPIC_UTILIZATION   = 0.52
+export XPIC_ASPECT        = 1.5
+export XPIC_MACRO_HALO    = 10
+export XPIC_CHANNEL       = 300
+export XPIC_CORNER_WIDTH  = 170
+
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
+export MAKE_TRACKS        = $(FLOW_DIR)/scripts/make_tracks.tcl
+export FASTROUTE_TCL      = $(FLOW_DIR)/scripts/fastroute.tcl
+export MIN_ROUTING_LAYER  = Metal2
+export MAX_ROUTING_LAYER  = TopMetal1
+
+export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/scripts/pins.tcl
+export PLACE_PINS_ARGS      = -corner_avoidance 0 -min_distance 2 -min_distance_in_tracks
+
+export POST_TAPCELL_TCL   = $(FLOW_DIR)/scripts/scan_replace.tcl
+export PDN_TCL            = $(FLOW_DIR)/scripts/pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_RESIZE_TCL        = $(FLOW_DIR)/scripts/place_repair.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_connect.tcl
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 0.03
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# Liberty's fanout limit of 8 binds clock nets too.
+export CTS_CLUSTER_SIZE       = 8
+export CTS_CLUSTER_DIAMETER   = 50
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_repair.tcl
+
+# ============================================================================
+# Route and finish
+# ============================================================================
+# Decap cells next to some cells break M1.b, so plain fill only.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

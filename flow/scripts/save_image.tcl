@@ -1,0 +1,44 @@
+# ============================================================================
+# save_image.tcl : layout picture of a stage
+# ============================================================================
+
+set stage [expr {[info exists ::env(XPIC_STAGE)] ? $::env(XPIC_STAGE) : "3_place"}]
+
+# The picture needs the GUI's renderer, which runs this file once more.
+if {![info exists ::xpic_image_pass]} {
+  set ::xpic_image_pass 1
+  read_db $::env(RESULTS_DIR)/$stage.odb
+  gui::show "source [file normalize [info script]]" false
+  exit
+}
+
+gui::fit
+gui::set_display_controls "*"                        visible false
+gui::set_display_controls "Layers/*"                 visible true
+gui::set_display_controls "Instances/*"              visible true
+gui::set_display_controls "Instances/Physical/*"     visible false
+gui::set_display_controls "Nets/*"                   visible false
+gui::set_display_controls "Shape Types/*"            visible false
+gui::set_display_controls "Misc/Instances/Blockages" visible true
+gui::set_display_controls "Misc/Scale bar"           visible true
+
+# Units in the highlight colours, so that the regions of the plan show
+set units {
+  0 {u_cell\[0\]*}
+  1 {u_cell\[1\]*}
+  2 {u_vectoring*}
+  3 {u_filter*}
+  4 {u_history*}
+  5 {u_apb_regs* u_cdc* u_rst_*}
+  6 {u_sequencer* u_tapload*}
+}
+foreach {group patterns} $units {
+  foreach pattern $patterns {
+    select -type Inst -name $pattern -highlight $group
+  }
+}
+gui::clear_selections
+
+set image [file normalize $::env(REPORTS_DIR)/xpic_rls_$stage.png]
+save_image -width 1000 $image
+puts "Image $image"
