@@ -3,11 +3,13 @@
 # ============================================================================
 
 SHELL   := /bin/bash
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT  ?= /opt/pdk
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/xpic_rls.toml
 
-.PHONY: all model vectors units bench mutants ci signoff clean
+.PHONY: all model vectors units bench mutants early ci clean
 
 all: place
 
@@ -34,17 +36,23 @@ mutants:
 # Implementation
 # ----------------------------------------------------------------------------
 
--include flow/flow.mk
+include flow/flow.mk
+
+early: place
+	$(SIGNOFF) run $(CONFIG) --early build/xpic_rls/placed.odb --out build/signoff/early
+
+# ----------------------------------------------------------------------------
+# sky130 reference and the port checks
+# ----------------------------------------------------------------------------
+
+include ref/sky130/ref.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
 ci:
-	bash .ci/checks.sh
-
-signoff:
-	bash signoff/run_all.sh
+	bash scripts/ci_checks.sh
 
 clean:
 	rm -rf build/*

@@ -448,3 +448,140 @@ Factor banks           u_cell[c]/u_bank_a, _b     RM_IHPSG13_1P_64x64_c2_bm_bist
 ``u_ram0`` holds inputs 0 and 1 of a symbol, ``u_ram1`` inputs 2 and 3, each
 input as a complex Q1.11 pair, so 48 of 64 bits are written. The BIST inputs
 are tied inactive and ``A_DLY`` is tied to 1.
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+Two clocks enter at the southwest corner and are asynchronous in every mode.
+Every crossing between them is one of the handshakes of ``xpic_cdc``, whose
+request and acknowledge pass through ``xpic_sync`` and whose payload is held
+stable in the source domain while it is captured.
+
+The clocks of each mode are listed below.
+
+==========  ==============  ==============  ===========  =========
+Mode        clk_core        clk_apb         scan_mode    scan_en
+==========  ==============  ==============  ===========  =========
+func        8.51 ns         20 ns           0            0
+shift       40 ns           40 ns           1            1
+==========  ==============  ==============  ===========  =========
+
+Setup uncertainty is 0.25 ns and hold uncertainty 0.05 ns on every clock,
+with 5% early and late derates on cells and nets. The core clock's insertion
+delay must stay at or below 2.7 ns and its skew at or below 0.6 ns at every
+corner. Crossing paths are bounded with ``set_max_delay -ignore_clock_latency``
+and their hold checks cut. No clock group is used.
+
+6.2 Resets
+----------
+
+Each reset is asserted asynchronously and released through ``xpic_reset_sync``
+(two flops) in its own clock. Each must be held low for at least 4 cycles of
+its own clock, which covers the two synchronizer flops, the handshake flops of
+its side and the 2-cycle settling of the other side's synchronizers. In
+``scan_mode`` the flops take their resets straight from the ports, so a shift
+never resets a flop. The outcome of each reset alone and of both together is
+given in the interface specification, section 6.
+
+6.3 Scan
+--------
+
+Scan flops replace every flop before the power grid is built, and eight chains
+are stitched by location after global placement. Chains 0 to 6 hold the
+``clk_core`` flops and chain 7 the ``clk_apb`` flops, so no chain crosses a
+clock domain and no lockup latch is needed. Clock gates take ``scan_en`` on
+their test enable. Each ``scan_out`` is gated by ``scan_en``, so it stays low in
+functional operation, and no chain ends on a synchronizer's first stage.
+
+7 Floorplan
+===========
+
+7.1 Outline
+-----------
+
+The outline is computed by ``flow/scripts/floorplan.tcl`` from the synthesized
+area at 52% starting utilization and an aspect ratio of 1.5. The figures
+below come from run ``d_ks`` (records in ``runs/``).
+
+=================================  ==========================
+Quantity                           Value
+=================================  ==========================
+Standard cells after synthesis     1,059,816 um2
+Macros                             502,161 um2
+Core                               2122.56 x 1413.72 um
+Starting utilization               52.05%
+Utilization after placement        59.7%
+=================================  ==========================
+
+The plan's first estimate of 550,000 um2 of standard cells assumed about
+33,000 cells. The synthesized block has 63,868 cells without buffers, so the
+core is larger than first planned and the centre gap is wider.
+
+7.2 Regions
+-----------
+
+Macros are placed by query, with their pins facing the logic they serve. The
+SRAMs obstruct Metal1 to Metal4, so connections between the bands pass through
+the centre gap and the strip west of the history SRAMs.
+
+The regions are listed below.
+
+===========================  ===================================================
+Region                       Contents
+===========================  ===================================================
+North band, west and east    Cell 0 and cell 1, each between its banks. Bank B is
+                             on the north edge (R0, pins south), bank A below the
+                             channel (MX, pins north), 300 um channel between them
+Centre gap (554 x 431 um)    Wiring and the clock trunk only, kept by a blockage
+                             (DR-4)
+South edge, east             History SRAMs 0 and 1 (MX, pins north), flush with
+                             the south and east edges
+Southwest corner             Clock, reset and APB ports, port buffers, reset
+(170 x 191 um)               synchronizers and the clock entry (DR-5)
+Strip west of the history    History control and the APB registers and crossings
+Middle band                  Vectoring unit south of the gap, sequencer and
+                             filter in the centre, weights and tap-load east
+===========================  ===================================================
+
+A halo of 10 um around every macro is kept free of cells. Samples and
+decisions enter on the west edge, the tap-load port leaves on the east edge,
+and scan ports sit on the south edge next to the corner.
+
+7.3 Power grid
+--------------
+
+The grid is Metal1 rails, Metal5 straps and TopMetal1 straps. Metal5 straps
+cross every SRAM's Metal4 supply pins (``VDD!``, ``VDDARRAY!``, ``VSS!``) in a
+macro grid. The block's supply pins are its TopMetal1 straps, and TopMetal2
+carries no shape of the block.
+
+8 Timing budgets
+================
+
+At the slow corner the SRAMs' clock to ``A_DOUT`` takes 6.6 ns (512x64) and
+5.3 ns (64x64), so each wrapper captures read data in a flop with no logic in
+between. The macros' data inputs need about 0.9 ns of hold at the slow corner
+(DR-6), which is repaired with delay cells after the clock tree.
+
+The port budgets are those of the specification. Input and output delays
+count from the mean clock arrival at the port registers.
+
+==========  ==============  ===============  ================
+Mode        Ports           Input max (ns)   Output max (ns)
+==========  ==============  ===============  ================
+func        smp_*           3.4
+func        dec_*           4.25
+func        tap_*           3.8              3.8
+func        apb_*           8.0              8.0
+shift       every port      10.0             10.0
+==========  ==============  ===============  ================
+
+All minimum delays are 0 ns. Every port is driven by ``sg13g2_buf_4`` and
+loaded with 20 fF. The long paths inside the block are the cells' partial
+sums into the vectoring unit, registered twice on arrival, the multiplier
+operands of the vectoring unit, selected from a coded register of each
+multiplier, and the 32:1 weight mux of the filter, registered before the
+multiplier.

@@ -188,6 +188,41 @@ module xpic_vectoring #(
   end
 
   // ==========================================================================
+  // Operand selects
+  // ==========================================================================
+  // Each multiplier has a coded select register of its own, loaded with the
+  // step that the column will be at in the next cycle. The one-hot step bits
+  // fan out to all four operand muxes and were the slowest start of the
+  // multiplier paths at placement.
+  logic [14:1] step_next;
+  logic [2:0]  select0;
+  logic [1:0]  select1;
+  logic [2:0]  select2;
+  logic [2:0]  select3;
+
+  always_comb begin
+    step_next = step;
+    if (update_start)
+      step_next = '0;
+    else if (advance)
+      step_next = {step[13:1], accept};
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select0 <= '0;
+      select1 <= '0;
+      select2 <= '0;
+      select3 <= '0;
+    end else begin
+      select0 <= step_next[1] ? 3'd1 : step_next[3] ? 3'd2 : step_next[9] ? 3'd3 : step_next[11] ? 3'd4 : step_next[13] ? 3'd5 : 3'd0;
+      select1 <= step_next[1] ? 2'd1 : step_next[3] ? 2'd2 : step_next[9] ? 2'd3 : 2'd0;
+      select2 <= step_next[3] ? 3'd1 : step_next[7] ? 3'd2 : step_next[9] ? 3'd3 : step_next[11] ? 3'd4 : 3'd0;
+      select3 <= step_next[3] ? 3'd1 : step_next[7] ? 3'd2 : step_next[9] ? 3'd3 : step_next[11] ? 3'd4 : 3'd0;
+    end
+  end
+
+  // ==========================================================================
   // Shared multipliers
   // ==========================================================================
 
@@ -223,24 +258,24 @@ module xpic_vectoring #(
   always_comb begin
     operand_a0 = '0;
     operand_b0 = '0;
-    case (1'b1)
-      step[1]: begin
+    case (select0)
+      3'd1: begin
         operand_a0 = q_re;
         operand_b0 = {1'b0, gain};
       end
-      step[3]: begin
+      3'd2: begin
         operand_a0 = 24'(f_re);
         operand_b0 = {1'b0, gain};
       end
-      step[9]: begin
+      3'd3: begin
         operand_a0 = {6'd0, mantissa_high};
         operand_b0 = {1'b0, root};
       end
-      step[11]: begin
+      3'd4: begin
         operand_a0 = {6'd0, sqrt_estimate};
         operand_b0 = {1'b0, root};
       end
-      step[13]: begin
+      3'd5: begin
         operand_a0 = {6'd0, sqrt_estimate};
         operand_b0 = newton_factor;
       end
@@ -252,16 +287,16 @@ module xpic_vectoring #(
   always_comb begin
     operand_a1 = '0;
     operand_b1 = '0;
-    case (1'b1)
-      step[1]: begin
+    case (select1)
+      2'd1: begin
         operand_a1 = q_im;
         operand_b1 = {1'b0, gain};
       end
-      step[3]: begin
+      2'd2: begin
         operand_a1 = 24'(f_im);
         operand_b1 = {1'b0, gain};
       end
-      step[9]: begin
+      2'd3: begin
         operand_a1 = {6'd0, root_previous};
         operand_b1 = {1'b0, root};
       end
@@ -273,20 +308,20 @@ module xpic_vectoring #(
   always_comb begin
     operand_a2 = '0;
     operand_b2 = '0;
-    case (1'b1)
-      step[3]: begin
+    case (select2)
+      3'd1: begin
         operand_a2 = 21'(f_re);
         operand_b2 = f_re;
       end
-      step[7]: begin
+      3'd2: begin
         operand_a2 = {3'd0, gain};
         operand_b2 = {2'd0, sqrt_previous};
       end
-      step[9]: begin
+      3'd3: begin
         operand_a2 = {1'b0, scale_gain};
         operand_b2 = {2'd0, root};
       end
-      step[11]: begin
+      3'd4: begin
         operand_a2 = f_im_negated;
         operand_b2 = {2'd0, cross_scale};
       end
@@ -298,20 +333,20 @@ module xpic_vectoring #(
   always_comb begin
     operand_a3 = '0;
     operand_b3 = '0;
-    case (1'b1)
-      step[3]: begin
+    case (select3)
+      3'd1: begin
         operand_a3 = f_im;
         operand_b3 = f_im;
       end
-      step[7]: begin
+      3'd2: begin
         operand_a3 = 20'(table_delta);
         operand_b3 = {4'd0, mantissa_fraction};
       end
-      step[9]: begin
+      3'd3: begin
         operand_a3 = {2'd0, root};
         operand_b3 = {2'd0, root};
       end
-      step[11]: begin
+      3'd4: begin
         operand_a3 = f_re;
         operand_b3 = {2'd0, cross_scale};
       end
