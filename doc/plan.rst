@@ -504,20 +504,20 @@ functional operation, and no chain ends on a synchronizer's first stage.
 
 The outline is computed by ``flow/scripts/floorplan.tcl`` from the synthesized
 area at 52% starting utilization and an aspect ratio of 1.5. The figures
-below come from run ``d_ks`` (records in ``runs/``).
+below come from run ``e`` (records in ``runs/``).
 
 =================================  ==========================
 Quantity                           Value
 =================================  ==========================
-Standard cells after synthesis     1,059,816 um2
+Standard cells after synthesis     1,062,905 um2
 Macros                             502,161 um2
-Core                               2122.56 x 1413.72 um
-Starting utilization               52.05%
-Utilization after placement        59.7%
+Core                               2124.96 x 1417.50 um
+Starting utilization               51.96%
+Utilization after placement        59.4%
 =================================  ==========================
 
 The plan's first estimate of 550,000 um2 of standard cells assumed about
-33,000 cells. The synthesized block has 63,868 cells without buffers, so the
+33,000 cells. The synthesized block has 64,077 cells without buffers and ties, so the
 core is larger than first planned and the centre gap is wider.
 
 7.2 Regions
@@ -535,7 +535,7 @@ Region                       Contents
 North band, west and east    Cell 0 and cell 1, each between its banks. Bank B is
                              on the north edge (R0, pins south), bank A below the
                              channel (MX, pins north), 300 um channel between them
-Centre gap (554 x 431 um)    Wiring and the clock trunk only, kept by a blockage
+Centre gap (556 x 431 um)    Wiring and the clock trunk only, kept by a blockage
                              (DR-4)
 South edge, east             History SRAMs 0 and 1 (MX, pins north), flush with
                              the south and east edges

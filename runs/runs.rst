@@ -1,0 +1,24 @@
+==========
+Run table
+==========
+
+Every run below is timed at the slow corner in ``func`` with ideal clocks,
+5% derates and 0.25 ns of setup uncertainty. No run has reached the clock
+tree, so overflow and DRC counts do not apply yet.
+
+=====  ========================  ================  ================  ==========  ==========  ======================
+Run    Stage reached             WNS (ns)          TNS (ns)          Hold (ns)   Cells       Core (um)
+=====  ========================  ================  ================  ==========  ==========  ======================
+base   detailed placement        -0.602            -16.84            -0.614      130,088     2281 x 1520
+run2   detailed placement        -1.439            -51.87            -0.60       135,390     2282 x 1520
+b_hc   detailed placement        -3.79             -472              -0.56       62,065      2076 x 1383
+c_hc   detailed placement        -1.67             -159              -0.60       63,772      2099 x 1399
+c_ks   repair (stopped)          -0.93 (global)    -37 (global)                  67,009      2119 x 1414
+c_none global placement          -1.43             -116                          62,264      2091 x 1395
+d_ks   detailed placement        -0.45             -12.7             -0.62       67,273      2123 x 1415
+e      detailed placement        -0.07             -0.41             -0.63       67,427      2125 x 1418
+=====  ========================  ================  ================  ==========  ==========  ======================
+
+Records: ``2026-12-24_synth_first.rst`` (base and the rotation cell count),
+``2026-12-24_place_base.rst`` (base, run2), ``2026-12-24_place_booth.rst``
+(b to d), ``2026-12-24_place_e.rst`` (e).

@@ -12,18 +12,24 @@ port to IHP SG13G2 at 117.5 MHz, with a sky130 reference build of the same RTL.
 
 **Status: not signed off.** The RTL, testbench, model and the flow through
 placement are in place. Clock tree, routing, GDS and the full sign-off run have
-not been done yet, so most sign-off checks have not run.
+not been done yet, so most sign-off checks have not run and stand in
+`signoff/pending`. The block is about twice the size that the statement of work
+estimated (see `runs/2026-12-24_synth_first.rst`): two rotation cells are kept,
+because one cell, which comes nearest 33,000 cells, needs 482 cycles an update
+against the limit of 320.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Update interval, two cells | at most 320 cycles | 291 cycles | `signoff --only bench`, commit 17cef37 |
-| Vectoring step | at most 11 cycles a column | 9 cycles | `tb/unit/run_vectoring.sh`, commit 17cef37 |
-| Synthesized cells | about 33,000 (ceiling 99,000 for the netlist) | see the placement record | `make place`, `runs/` |
-| Placed WNS, slow, func | no worse than -0.43 ns | see the placement record | `make place`, `runs/` |
-| Line and branch coverage | 90% | 100% and 99.7% | `signoff --only coverage`, run `lead_mut` |
-| Mutants caught, all / control | 85% / 70% | 96.7% / 80% | `signoff --only mutants`, run `lead_mut` |
+| Update interval, two cells | at most 320 cycles | 291 cycles | `signoff --only bench`, commit 93c2673 |
+| Vectoring step | at most 11 cycles a column | 9 cycles | `tb/unit/run_vectoring.sh`, commit 93c2673 |
+| Synthesized cells | about 33,000 (netlist ceiling 99,000) | 64,077 without buffers and ties, 67,427 in all | run e, `runs/` |
+| Placed WNS / TNS, slow, func | WNS no worse than -0.43 ns | -0.07 / -0.41 ns | run e, `runs/` |
+| Starting utilization, aspect | 52%, 1.5:1 | 51.96%, 1.50 (core 2125 x 1418 um) | run e |
+| Scan chains | 8 (7 on clk_core, 1 on clk_apb) | 8, 1,091 to 1,092 flops and 172 | run e |
+| Line and branch coverage | 90% | 100% and 99.7% | `signoff --only coverage`, commit 93c2673 |
+| Mutants caught, all / control | 85% / 70% | 96.7% / 80% | `signoff --only mutants`, commit 93c2673 |
 | Reciprocal square root error | below 1.2e-4 | 9.285e-5 | `tb/unit/run_vectoring.sh` |
 | sky130 reference, 80 MHz | synthesizes, passes the bench | 51,194 cells, all 11 runs pass | `scripts/compare_traces.sh bench` |
 | sky130 and IHP traces | identical | 25,998 cycles identical | `scripts/compare_traces.sh traces` |
