@@ -18,7 +18,14 @@ if {$::env(XPIC_ADDER_MAP) ne ""} {
 }
 synth -top $::env(DESIGN_NAME) -run :coarse
 keep_hierarchy
-synth -top $::env(DESIGN_NAME) -flatten -booth -run coarse:fine {*}$adder_map
+
+# Every register is kept until the flops are mapped, because opt_merge joins
+# registers with equal inputs and the proof against the RTL then finds no
+# partner for them. fsm is off, since it recodes the select registers and its
+# fsm_extract crashes on kept ones.
+yosys proc
+setattr -set keep 1 {t:$*dff*}
+synth -top $::env(DESIGN_NAME) -flatten -booth -nofsm -run coarse:fine {*}$adder_map
 synth -top $::env(DESIGN_NAME) -run fine: -noabc {*}$adder_map
 
 chformal -remove
@@ -32,6 +39,9 @@ delete t:\$print
 splitnets
 yosys rename -wire -suffix _reg {t:$_*DFF*}
 opt -purge
+
+# Released here, so the mapping's opt still removes flops that nothing reads
+setattr -unset keep {t:$_*DFF*}
 
 # ----------------------------------------------------------------------------
 # Mapping
