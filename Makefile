@@ -9,7 +9,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/xpic_rls.toml
 
-.PHONY: all model vectors units bench mutants early signoff signoff-run scan-check scan-self-test ci clean
+.PHONY: all model vectors units bench mutants early signoff signoff-run scan-check ci clean
 
 all: place
 
@@ -68,9 +68,6 @@ signoff-run:
 
 scan-check:
 	bash scripts/scan_shift_check.sh build/xpic_rls/final.v
-
-scan-self-test:
-	bash scripts/scan_shift_check.sh --self-test build/xpic_rls/final.v
 
 ci:
 	bash scripts/ci_checks.sh

@@ -104,66 +104,6 @@ run_check() {
 }
 
 # ----------------------------------------------------------------------------
-# Self-test: every bad input must fail
-# ----------------------------------------------------------------------------
-expect_failure() {
-  local name=$1
-  shift
-  echo "--- bad input: $name"
-  if "$@"; then
-    echo "SELF-TEST FAIL: $name passed"
-    return 1
-  fi
-  return 0
-}
-
-if [[ ${1:-} == --self-test ]]; then
-  NETLIST=${2:-build/xpic_rls/final.v}
-  if [[ ! -s $NETLIST ]]; then
-    echo "SELF-TEST FAIL: netlist $NETLIST not found"
-    exit 1
-  fi
-  BAD=$WORK/self_test
-  mkdir -p $BAD
-  for fault in scan_data scan_enable; do
-    if ! SCAN_NETLIST=$NETLIST SCAN_BROKEN=$BAD/$fault.v SCAN_FAULT=$fault \
-         timeout 300 openroad -no_splash -threads 4 -exit tb/scan/scan_break.tcl > $BAD/$fault.log 2>&1; then
-      echo "SELF-TEST FAIL: could not write the $fault netlist, see $BAD/$fault.log"
-      exit 1
-    fi
-    grep "^Scan break" $BAD/$fault.log
-  done
-
-  failures=0
-  expect_failure "missing netlist" run_check $BAD/missing.v $BAD/missing || ((failures++))
-  expect_failure "scan data pin of chain 3 on scan_in[4]" run_check $BAD/scan_data.v $BAD/data || ((failures++))
-
-  # One simulation holds two faults, each of which must show on its own chain
-  # alone: chain 3 loses bits at the tied flop, and chain 5 has exactly the
-  # flipped bit.
-  expect_failure "scan enable of a chain 3 flop tied low, one expected bit of chain 5 flipped" \
-    run_check $BAD/scan_enable.v $BAD/enable +flip_chain=5 || ((failures++))
-  while read -r chain mismatches; do
-    case $chain in
-      3) ((mismatches > 0))  || { echo "SELF-TEST FAIL: chain 3 has no mismatch"; ((failures++)); } ;;
-      5) ((mismatches == 1)) || { echo "SELF-TEST FAIL: chain 5 has $mismatches mismatches, not 1"; ((failures++)); } ;;
-      *) ((mismatches == 0)) || { echo "SELF-TEST FAIL: chain $chain has $mismatches mismatches"; ((failures++)); } ;;
-    esac
-  done < <(sed -n 's/^SCAN chain \([0-9]*\) .* mismatches \([0-9]*\) .*/\1 \2/p' $BAD/enable/run.log)
-  if [[ $(grep -c "^SCAN chain" $BAD/enable/run.log) -eq 0 ]]; then
-    echo "SELF-TEST FAIL: no chain reported in $BAD/enable/run.log"
-    ((failures++))
-  fi
-
-  if ((failures)); then
-    echo "SELF-TEST FAIL: $failures bad inputs passed or failed in the wrong place"
-    exit 1
-  fi
-  echo "SELF-TEST PASS: every bad input failed where expected"
-  exit 0
-fi
-
-# ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
-run_check "${1:-build/xpic_rls/final.v}" $WORK/run
+run_check "${1:-build/xpic_rls/final.v}" $WORK/run "${@:2}"

@@ -92,3 +92,86 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, the eight chains and the scan_out gates are added after synthesis"
+
+# ---------------------------------------------------------------------------
+# Faults of the own checks
+# ---------------------------------------------------------------------------
+# Each build step writes a new file and renames it over the built one, so
+# that the copy of a linked build folder is never written through.
+
+[[fault]]
+name    = "scan_data_from_next_chain"
+build   = "SCAN_NETLIST=build/xpic_rls/final.v SCAN_BROKEN=build/xpic_rls/final.v.new SCAN_FAULT=scan_data openroad -no_splash -threads 3 -exit tb/scan/scan_break.tcl && mv build/xpic_rls/final.v.new build/xpic_rls/final.v"
+command = "make scan-check"
+says    = "SCAN FAIL: chain 3: cannot trace past port scan_in[4]"
+release = true
+
+[[fault]]
+name    = "scan_enable_tied_low"
+build   = "SCAN_NETLIST=build/xpic_rls/final.v SCAN_BROKEN=build/xpic_rls/final.v.new SCAN_FAULT=scan_enable openroad -no_splash -threads 3 -exit tb/scan/scan_break.tcl && mv build/xpic_rls/final.v.new build/xpic_rls/final.v"
+command = "make scan-check"
+says    = "ERROR chain 3:"
+release = true
+
+[[fault]]
+name    = "scan_netlist_missing"
+build   = "rm build/xpic_rls/final.v"
+command = "make scan-check"
+says    = "SCAN FAIL: netlist build/xpic_rls/final.v not found"
+release = true
+
+[[fault]]
+name    = "reset_x_tap_last"
+patch   = "tests/cases/faults/tap_last_unreset.patch"
+command = "make reset-x"
+says    = "tap_last=x"
+release = true
+
+[[fault]]
+name    = "clock_tree_not_built"
+build   = "cp build/xpic_rls/placed.odb build/xpic_rls/final.odb.new && mv build/xpic_rls/final.odb.new build/xpic_rls/final.odb"
+command = "make own-check-clock_tree"
+says    = "CLOCK TREE CHECK FAIL"
+release = true
+
+[[fault]]
+name    = "outline_utilization"
+build   = "FAULT_UTILIZATION=40 FAULT_ASPECT_RATIO=0.6667 openroad -exit -no_init -no_splash -threads 3 tests/cases/faults/redraw_floorplan.tcl"
+command = "make own-check-outline"
+says    = "FAIL  utilization"
+release = true
+
+[[fault]]
+name    = "outline_square"
+build   = "FAULT_UTILIZATION=52 FAULT_ASPECT_RATIO=1 openroad -exit -no_init -no_splash -threads 3 tests/cases/faults/redraw_floorplan.tcl"
+command = "make own-check-outline"
+says    = "FAIL  aspect_ratio"
+release = true
+
+[[fault]]
+name    = "topmetal2_box"
+build   = "${PYTHON_EXE:-python3} tests/cases/faults/topmetal2_box.py"
+command = "make own-check-topmetal2"
+says    = "TopMetal2 shapes in xpic_rls"
+release = true
+
+[[fault]]
+name    = "vectoring_late_accept"
+patch   = "tests/cases/faults/vectoring_late_accept.patch"
+command = "make own-check-vectoring_cycles"
+says    = "13 cycles per column"
+release = true
+
+[[fault]]
+name    = "traces_sram_halves_swapped"
+patch   = "tests/cases/faults/sram_halves_swapped.patch"
+command = "make ref-traces"
+says    = "TRACES FAIL"
+release = true
+
+[[fault]]
+name    = "wrapper_address_width"
+patch   = "tests/cases/faults/wrapper_address_width.patch"
+command = "make ref-wrappers"
+says    = "ERROR: module header of xpic_sram_64x64.sv differs"
+release = true

@@ -74,8 +74,8 @@ packages and stops on a missing tool.
 | `make place` | ORFS synthesis, floorplan, grid, scan and placement into `build/xpic_rls/` |
 | `make final` | clock tree, routing, fill and GDS into `build/xpic_rls/final.*` |
 | `make signoff` | `make final`, the full `signoff run` in both modes, `make own-checks` (views, clock tree, outline, TopMetal2, vectoring cycles), `make scan-check` and `make ref-checks` |
-| `make own-checks-selftest`, `make scan-self-test` | each own check run on a bad input, which it must fail |
 | `make ref-checks` | sky130 reference synthesis, bench on its netlist, trace comparison, wrapper check, four-state reset check |
+| `signoff run signoff/xpic_rls.toml --release` | every check, and the planted faults of the own checks (`[[fault]]`, inputs in `tests/cases/faults/`), each of which its check must fail |
 | `make ci` | the checks of every landing (`.ci/run`) |
 
 The test command of continuous integration is `make ci`. On a clean checkout
