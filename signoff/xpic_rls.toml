@@ -175,3 +175,10 @@ patch   = "tests/cases/faults/wrapper_address_width.patch"
 command = "make ref-wrappers"
 says    = "ERROR: module header of xpic_sram_64x64.sv differs"
 release = true
+
+[[fault]]
+name    = "memory_map_gate_cell"
+build   = "make ref-synth && sed -i '0,/sky130_fd_sc_hd__sdlclkp_1 /s//sky130_fd_sc_hd__dlclkp_1 /' build/ref/xpic_rls_sky130.v"
+command = "make ref-memory-map"
+says    = "MEMORY MAP FAIL: memory_map.rst differs from the netlists"
+release = true

@@ -9,7 +9,7 @@ IHP_STDCELL    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell
 IHP_SRAM       = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 REF_RTL        = $(wildcard rtl/*.sv)
 
-.PHONY: ref-synth ref-ihp-synth ref-bench ref-traces ref-wrappers reset-x ref-checks
+.PHONY: ref-synth ref-ihp-synth ref-bench ref-traces ref-wrappers reset-x memory-map ref-memory-map ref-checks
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -63,4 +63,15 @@ ref-wrappers:
 reset-x:
 	bash scripts/reset_x_check.sh
 
-ref-checks: ref-wrappers reset-x ref-bench ref-traces
+# ----------------------------------------------------------------------------
+# Memory and clock gate map
+# ----------------------------------------------------------------------------
+# The IHP side must be the ORFS netlist, which keeps the wrapper modules.
+# The stand-in netlist is flat and would leave the memory sizes unnamed.
+memory-map: ref-synth
+	$(PYTHON) scripts/gen_memory_map.py
+
+ref-memory-map: ref-synth
+	$(PYTHON) scripts/gen_memory_map.py --check
+
+ref-checks: ref-wrappers reset-x ref-bench ref-traces ref-memory-map

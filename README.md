@@ -50,6 +50,7 @@ record `runs/2026-12-25_signoff_j.rst`) and `make own-checks` on it.
 | sky130 reference, 80 MHz | synthesizes, passes the bench | 51,194 cells, all 11 runs pass | `make ref-checks`, commit b77a45c |
 | sky130 and IHP traces | identical | 25,998 cycles identical | `make ref-checks`, commit b77a45c |
 | Four-state reset | no unknown control output | 854 core and 362 APB cycles | `make ref-checks`, commit b77a45c |
+| Memory and clock gate map | every memory and gate, both kits | 6 memories on 6 IHP and 12 sky130 macros, 58 gates in each kit | `make ref-memory-map`, run j netlist |
 
 Timing through the SRAMs rests on the kit's Liberty views of them (slow,
 typical and fast), and LVS takes them as black boxes, so figures at the SRAM
@@ -74,7 +75,8 @@ packages and stops on a missing tool.
 | `make place` | ORFS synthesis, floorplan, grid, scan and placement into `build/xpic_rls/` |
 | `make final` | clock tree, routing, fill and GDS into `build/xpic_rls/final.*` |
 | `make signoff` | `make final`, the full `signoff run` in both modes, `make own-checks` (views, clock tree, outline, TopMetal2, vectoring cycles), `make scan-check` and `make ref-checks` |
-| `make ref-checks` | sky130 reference synthesis, bench on its netlist, trace comparison, wrapper check, four-state reset check |
+| `make ref-checks` | sky130 reference synthesis, bench on its netlist, trace comparison, wrapper check, four-state reset check, memory map check |
+| `make memory-map` | the memory and clock gate tables of the memory map, from both synthesized netlists |
 | `signoff run signoff/xpic_rls.toml --release` | every check, and the planted faults of the own checks (`[[fault]]`, inputs in `tests/cases/faults/`), each of which its check must fail |
 | `make ci` | the checks of every landing (`.ci/run`) |
 
