@@ -166,7 +166,7 @@ release = true
 name    = "traces_sram_halves_swapped"
 patch   = "tests/cases/faults/sram_halves_swapped.patch"
 command = "make ref-traces"
-says    = "TRACES FAIL"
+says    = "cycles differ, first:"
 release = true
 
 [[fault]]
