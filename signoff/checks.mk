@@ -10,33 +10,93 @@ FINAL_GDS       ?= $(CURDIR)/build/xpic_rls/final.gds
 # synthesized netlist, before scan flops replace the plain ones.
 FLOORPLAN_ODB   ?= $(CURDIR)/build/flow/results/ihp-sg13g2/xpic_rls/$(FLOW_VARIANT)/2_1_floorplan.odb
 PLACED_ODB      ?= $(CURDIR)/build/xpic_rls/placed.odb
-VIEWS_DIR       ?= $(CURDIR)/build/xpic_rls/views
 OWN_CHECKS      ?= $(CURDIR)/build/xpic_rls/own_checks.txt
 OPENROAD_BATCH  ?= openroad -exit -no_init -no_splash -threads 4
 KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
-VIEW_CORNERS    ?= slow fast typ
 
-.PHONY: views own-checks own-checks-selftest \
+.PHONY: handoff handoff-check handoff-commit handoff-selftest views own-checks own-checks-selftest \
         own-check-clock_tree own-check-outline own-check-topmetal2 own-check-vectoring_cycles
 
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-# One openroad session per corner, then the corner-free views, which read
-# the slow corner's SPEF.
-views:
-	mkdir -p $(VIEWS_DIR) $(CHECKS_WORK)
-	set -e; for corner in $(VIEW_CORNERS); do \
-	  VIEWS_CORNER=$$corner VIEWS_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR) \
-	    $(OPENROAD_BATCH) scripts/write_views.tcl > $(CHECKS_WORK)/views_$$corner.log 2>&1 \
-	    || { tail -n 20 $(CHECKS_WORK)/views_$$corner.log; exit 1; }; \
-	  grep '^view ' $(CHECKS_WORK)/views_$$corner.log; \
+HANDOFF_DIR      ?= $(CURDIR)/build/handoff
+HANDOFF_OPENROAD ?= openroad -exit -no_init -no_splash -threads 3
+HANDOFF_MODELS   := func_slow func_typ func_fast shift_slow shift_fast
+HANDOFF_VIEWS    := xpic_rls.gds xpic_rls.lef xpic_rls.v \
+                    $(foreach model,$(HANDOFF_MODELS),xpic_rls_$(model).lib) \
+                    xpic_rls_slow.spef xpic_rls_typ.spef xpic_rls_fast.spef \
+                    xpic_rls_func.sdc xpic_rls_shift.sdc
+VIEWS_DIR        ?= $(HANDOFF_DIR)
+COMMITTED_VIEWS  := views
+
+# handoff_session LOG, VARIABLES: one openroad session of write_views.tcl
+handoff_session = VIEWS_ODB=$(FINAL_ODB) VIEWS_DIR=$(HANDOFF_DIR) $(2) \
+  $(HANDOFF_OPENROAD) scripts/write_views.tcl > $(HANDOFF_DIR)/logs/$(1).log 2>&1 \
+  || { tail -n 20 $(HANDOFF_DIR)/logs/$(1).log; exit 1; }
+
+# Every timing view is written in a session of its own. With two corners
+# loaded, the fast view would take the slow corner's clock-to-output.
+handoff:
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/logs
+	$(call handoff_session,parasitics,VIEWS_STEP=parasitics)
+	$(call handoff_session,abstract,VIEWS_STEP=abstract)
+	set -e; for model in $(HANDOFF_MODELS); do \
+	  $(call handoff_session,$$model,VIEWS_STEP=model VIEWS_MODE=$${model%_*} VIEWS_CORNER=$${model#*_}); \
 	done
-	VIEWS_ODB=$(FINAL_ODB) VIEWS_DIR=$(VIEWS_DIR) \
-	  $(OPENROAD_BATCH) scripts/write_views.tcl > $(CHECKS_WORK)/views_common.log 2>&1 \
-	  || { tail -n 20 $(CHECKS_WORK)/views_common.log; exit 1; }
-	grep '^view ' $(CHECKS_WORK)/views_common.log
-	cp $(FINAL_GDS) $(VIEWS_DIR)/xpic_rls.gds
+	cp $(FINAL_GDS) $(HANDOFF_DIR)/xpic_rls.gds
+	PINS_ODB=$(FINAL_ODB) PINS_OUT=$(HANDOFF_DIR)/xpic_rls_pins.rst \
+	  $(HANDOFF_OPENROAD) scripts/write_pin_order.tcl > $(HANDOFF_DIR)/logs/pins.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL) ' $(HANDOFF_DIR)/logs/pins.log; exit $$status
+	$(MAKE) --no-print-directory handoff-check
+
+# Each view read back on its own
+handoff-check:
+	status=0; \
+	for view in $(HANDOFF_VIEWS); do \
+	  log=$(HANDOFF_DIR)/logs/check_$$view.log; \
+	  if [ "$${view##*.}" = gds ]; then \
+	    $(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(HANDOFF_DIR)/$$view > $$log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL) ' $$log | sed "s/^\(PASS\|FAIL\) /\1  $$view  /"; \
+	  else \
+	    CHECK_VIEW=$(HANDOFF_DIR)/$$view CHECK_ODB=$(FINAL_ODB) \
+	      $(HANDOFF_OPENROAD) scripts/check_views.tcl > $$log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL) ' $$log || { echo "FAIL  $$view  no result, see $$log"; status=1; }; \
+	  fi; \
+	done; \
+	exit $$status
+
+# Copies of the LEF, Liberty and pin order that the repository keeps
+handoff-commit:
+	set -e; for view in xpic_rls.lef $(foreach model,$(HANDOFF_MODELS),xpic_rls_$(model).lib); do \
+	  test -s $(HANDOFF_DIR)/$$view; cp $(HANDOFF_DIR)/$$view $(COMMITTED_VIEWS)/$$view; \
+	done
+	cp $(HANDOFF_DIR)/xpic_rls_pins.rst doc/pin_order.inc
+
+# The clock tree check reads the SPEF of the hand-off views.
+views: handoff
+
+# Bad views: a func model that lost one hold arc, a LEF without VSS, and a
+# layout with tap_valid moved to the west edge. Each check must fail.
+HANDOFF_SELFTEST = $(CHECKS_WORK)/handoff_selftest
+
+handoff-selftest:
+	rm -rf $(HANDOFF_SELFTEST) && mkdir -p $(HANDOFF_SELFTEST)
+	sed '0,/timing_type : hold_rising;/{//d}' $(HANDOFF_DIR)/xpic_rls_func_slow.lib > $(HANDOFF_SELFTEST)/xpic_rls_func_slow.lib
+	! CHECK_VIEW=$(HANDOFF_SELFTEST)/xpic_rls_func_slow.lib CHECK_ODB=$(FINAL_ODB) \
+	  $(HANDOFF_OPENROAD) scripts/check_views.tcl > $(HANDOFF_SELFTEST)/liberty.log 2>&1
+	grep -E '^FAIL +xpic_rls_func_slow.lib .*hold 185.* 1 ports wrong' $(HANDOFF_SELFTEST)/liberty.log
+	sed '/PIN VSS/,/END VSS/d' $(HANDOFF_DIR)/xpic_rls.lef > $(HANDOFF_SELFTEST)/xpic_rls.lef
+	! CHECK_VIEW=$(HANDOFF_SELFTEST)/xpic_rls.lef CHECK_ODB=$(FINAL_ODB) \
+	  $(HANDOFF_OPENROAD) scripts/check_views.tcl > $(HANDOFF_SELFTEST)/lef.log 2>&1
+	grep -E '^FAIL +xpic_rls.lef +VSS pin: none' $(HANDOFF_SELFTEST)/lef.log
+	printf '%s\n' "read_db $(FINAL_ODB)" \
+	  "place_pin -pin_name tap_valid -layer Metal3 -location {0 700} -pin_size {0.72 0.2} -force_to_die_boundary" \
+	  "write_db $(HANDOFF_SELFTEST)/moved.odb" > $(HANDOFF_SELFTEST)/moved.tcl
+	$(HANDOFF_OPENROAD) $(HANDOFF_SELFTEST)/moved.tcl > $(HANDOFF_SELFTEST)/moved.log 2>&1
+	! PINS_ODB=$(HANDOFF_SELFTEST)/moved.odb PINS_OUT=$(HANDOFF_SELFTEST)/pins.rst \
+	  $(HANDOFF_OPENROAD) scripts/write_pin_order.tcl > $(HANDOFF_SELFTEST)/pins.log 2>&1
+	grep -E '^FAIL +pin order +tap_valid is on the west edge' $(HANDOFF_SELFTEST)/pins.log
 
 # ----------------------------------------------------------------------------
 # Own checks
