@@ -92,3 +92,15 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, the eight chains and the scan_out gates are added after synthesis"
+
+# ---------------------------------------------------------------------------
+# Hand-off views kept in the repository
+# ---------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/xpic_rls.lef"
+built     = "build/handoff/xpic_rls.lef"
+
+[[rebuilt]]
+committed = "views/xpic_rls_*.lib"
+built     = "build/handoff/xpic_rls_*.lib"
