@@ -5,32 +5,201 @@ Fernier-XPIC RLS engine: integration
 1 Block views
 =============
 
-The block is delivered as a hard macro ``xpic_rls`` for the modem ASIC. The
-hand-off views are built by ``make handoff`` into ``build/handoff/``.
+1.1 Views
+---------
 
-=================  ====================================================
-View               Content
-=================  ====================================================
-GDS                final layout, TopMetal2 free
-LEF                abstract with pins, obstructions up to TopMetal1
-Liberty            timing views at the slow, typical and fast corners
-Netlist            final Verilog netlist with scan
-SPEF               parasitics at the slow and fast corners
-SDC                constraints of the ``func`` and ``shift`` modes
-=================  ====================================================
+The block is delivered as the hard macro ``xpic_rls`` for the modem ASIC.
+Every view is written from the final database by ``make handoff`` into
+``build/handoff/``, and each view is read back there before the target
+passes. The LEF and Liberty views are also kept in ``views/``, copied by
+``make handoff-commit``, and sign-off compares the kept copies with the
+built ones.
 
-2 Clocks and resets
+The views are listed below.
+
+=============================  ==========================================================
+File                           Content
+=============================  ==========================================================
+``xpic_rls.gds``               final layout, with no TopMetal2 shape
+``xpic_rls.lef``               abstract: signal pins, ``VDD`` and ``VSS`` on their
+                               TopMetal1 straps, obstructions on Metal1 to TopMetal1
+``xpic_rls.v``                 final netlist with the scan chains, without fill and
+                               antenna cells
+``xpic_rls_func_slow.lib``     timing model, ``func`` mode, slow corner
+``xpic_rls_func_typ.lib``      timing model, ``func`` mode, typical corner
+``xpic_rls_func_fast.lib``     timing model, ``func`` mode, fast corner
+``xpic_rls_shift_slow.lib``    timing model, ``shift`` mode, slow corner
+``xpic_rls_shift_fast.lib``    timing model, ``shift`` mode, fast corner
+``xpic_rls_slow.spef``         parasitics at maximum RC
+``xpic_rls_typ.spef``          parasitics at nominal RC
+``xpic_rls_fast.spef``         parasitics at minimum RC
+``xpic_rls_func.sdc``          clocks, port budgets and exceptions of ``func``
+``xpic_rls_shift.sdc``         clocks, port budgets and exceptions of ``shift``
+=============================  ==========================================================
+
+1.2 Corners
+-----------
+
+Each Liberty view pairs the kit's cell and SRAM libraries of one corner with
+the SPEF of its RC corner, as sign-off does.
+
+==========  =========================  ===================  ============
+Corner      Cells                      SRAMs                RC
+==========  =========================  ===================  ============
+slow        1.08 V, 125 C              1.08 V, 125 C        maximum
+typical     1.20 V, 25 C               1.20 V, 25 C         nominal
+fast        1.32 V, -40 C              1.32 V, -55 C        minimum
+==========  =========================  ===================  ============
+
+The kit has one set of extraction rules (``IHP_rcx_patterns.rules``), at
+nominal RC. The layout is extracted once with them, with the via resistances
+of the kit's technology LEF. The maximum RC corner scales every capacitance
+by 1.12 and the minimum by 0.88, which is the spread of the kit's other rule
+sets. The scale is written as the SPEF's ``*C_UNIT`` (1.12 PF and 0.88 PF),
+so a reader must honour that unit. Resistance stays nominal at every corner.
+The kit has no fast SRAM view at -40 C, so the SRAMs are timed with their
+-55 C view at the fast corner.
+
+1.3 Timing models
+-----------------
+
+Each timing model is written in an OpenROAD session with one corner loaded,
+because with several corners loaded the fast model takes the slow
+clock-to-output delays. The models hold the following arcs, and
+``make handoff`` counts them for every port:
+
+* a setup and a hold arc at every data input, and a setup arc alone at
+  ``rst_core_n`` and ``rst_apb_n``, whose release is synchronized inside the
+  block,
+* a clock-to-output arc at every output,
+* the minimum and maximum clock insertion delay at ``clk_core`` and
+  ``clk_apb``.
+
+Ports held by case analysis (``scan_mode``, ``scan_en``, and in ``func`` the
+scan inputs and outputs) and the unread bits ``apb_wdata[31:15]`` have no
+arc.
+
+The models are written with no driving cell on any port and no clock
+uncertainty, because the modem top brings its own drivers and clock margins.
+The setup and hold arcs are scalars for an ideal edge at the pin, so a slow
+edge at the block's pins is not covered. Sign-off timed every input driven by
+``sg13g2_buf_4``, and the top must not drive the block's pins with a slower
+edge. The arcs include the 5% early and late derates of the block's
+sign-off on its own cells and nets, so the block instance needs no further
+derate at the top.
+
+1.4 Constraints
+---------------
+
+The SDC views hold the clocks, their uncertainty, case analysis, port delays,
+the reset bounds and the crossing exceptions of each mode. Loads, driving
+cells, derates and clock propagation belong to the block's sign-off and are
+left out. A port delay counts from the mean clock arrival at the port
+registers, so each one names, by ``-reference_pin``, the clock pin of the
+port register nearest to that mean at the slow corner. The SDC views must
+therefore be read with the netlist ``xpic_rls.v``.
+
+2 Pins
+======
+
+Clocks, resets and scan pins are on the south edge of the southwest corner,
+and the APB pins on its west edge, next to the modem's clock generator.
+Samples and decisions are on the west edge, and the tap-load pins on the east
+edge. No pin is on the north edge. ``make handoff`` fails if a pin leaves the
+side of its interface.
+
+The tables below are generated from the final database of run j by
+``make handoff`` and kept by ``make handoff-commit``. Positions are pin
+centres from the die's lower left corner.
+
+.. include:: pin_order.inc
+
+3 Clocks and resets
 ===================
 
-``clk_core`` (117.5 MHz) and ``clk_apb`` (50 MHz) are asynchronous to each
-other and enter at the southwest corner, next to the modem's clock
-generator. Both resets are asserted asynchronously and released inside the
-block through reset synchronizers. The modem's reset controller must hold
-each reset low for at least 4 cycles of its clock with the clock running,
-and must keep ``smp_valid`` and ``dec_valid`` low through the fourth
-``clk_core`` edge after ``rst_core_n`` rises (interface, section 3.1).
+3.1 Clocks
+----------
 
-3 XPIC filter side
+``clk_core`` and ``clk_apb`` are asynchronous to each other in every mode and
+enter at the southwest corner. Their periods are given below.
+
+==========  =============  =============
+Mode        clk_core       clk_apb
+==========  =============  =============
+func        8.51 ns        20 ns
+shift       40 ns          40 ns
+==========  =============  =============
+
+3.2 Clock insertion delay
+-------------------------
+
+The insertion delay from each clock pin to the block's registers and SRAMs is
+given below, from the ``func`` timing models of run j (rise edge, with the
+block's 5% derates). These figures come from a layout that misses the
+specification's insertion and skew limits of 2.7 ns and 0.6 ns. They will be
+replaced by those of the release run, and the top's clock tree must be
+balanced to the released views.
+
+==========  ==========  =============  =============  ==========
+Clock       Corner      Minimum (ns)   Maximum (ns)   Spread (ns)
+==========  ==========  =============  =============  ==========
+clk_core    slow        1.012          3.033          2.021
+clk_core    typical     0.653          1.937          1.284
+clk_core    fast        0.454          1.302          0.848
+clk_apb     slow        0.458          0.516          0.058
+clk_apb     typical     0.292          0.353          0.061
+clk_apb     fast        0.199          0.263          0.064
+==========  ==========  =============  =============  ==========
+
+3.3 Resets
+----------
+
+Both resets are asserted asynchronously and released inside the block
+through reset synchronizers. The modem's reset controller must meet the
+minimum lengths below, with the reset's clock running throughout.
+
+==============  ==============  =====================  ==================
+Reset           Clock           Minimum low time       At the func period
+==============  ==============  =====================  ==================
+``rst_core_n``  ``clk_core``    4 cycles               34.04 ns
+``rst_apb_n``   ``clk_apb``     4 cycles               80 ns
+==============  ==============  =====================  ==================
+
+``smp_valid`` and ``dec_valid`` must stay low through the fourth ``clk_core``
+edge after ``rst_core_n`` rises (interface specification, section 3.1). In
+``scan_mode`` the flops take the resets straight from the pins.
+
+4 Port budgets
+==============
+
+The port budgets below were given to the block by the specification, and
+the block is signed off against them. An input budget is the time after the
+clock edge at the block's port registers by which the modem top must have
+settled an input. An output budget is the time that the top keeps for its own
+path and setup before the next clock edge. Every minimum delay is 0 ns, so
+the top must not change an input before the clock edge reaches the port
+registers, and its capture of an output must not need hold time beyond that
+edge.
+
+==========  ====================================  ==========  ==========  ==========
+Mode        Ports                                 Clock       Input (ns)  Output (ns)
+==========  ====================================  ==========  ==========  ==========
+func        ``smp_valid``, ``smp_data``           clk_core    3.4
+func        ``dec_valid``, ``dec_tag``,           clk_core    4.25
+            ``dec_data``
+func        ``tap_ready``, ``tap_valid``,         clk_core    3.8         3.8
+            ``tap_last``, ``tap_data``
+func        ``apb_*``                             clk_apb     8.0         8.0
+shift       ``scan_in[7:0]``, ``scan_out[7:0]``   by chain    10.0        10.0
+shift       every other port                      its clock   10.0        10.0
+==========  ====================================  ==========  ==========  ==========
+
+Sign-off drove every input with ``sg13g2_buf_4`` and loaded every output
+with 20 fF. The clock edge at the port registers follows the pin by the
+insertion delay of section 3.2, so the timing models, which hold that delay,
+are the check of the top's side of each port.
+
+5 XPIC filter side
 ==================
 
 The XPIC filter must apply a weight set only when it takes the beat with
@@ -38,22 +207,88 @@ The XPIC filter must apply a weight set only when it takes the beat with
 A set cut by a core reset is then never applied. ``tap_ready`` may stay low
 for any time, which stalls the engine after its current update.
 
-4 Power
+6 Power
 =======
 
-The block's supply pins are its TopMetal1 straps. TopMetal2 carries no shape
-of the block and is left to the chip grid, which is expected to cross the
-TopMetal1 straps and feed them through TopMetal1 to TopMetal2 vias. The
-static IR drop of the block is computed with feed points where such a chip
-grid crosses the straps. The statement of work allows 3% per rail for the
-block and the chip grid together, so the chip's own share must be agreed
-with the chip integration team.
+6.1 Supply pins
+---------------
 
-5 Test
+The block's supply pins are its TopMetal1 straps, which run north to south
+over the whole core. They are listed below from the LEF of run j.
+
+=====  ======  ========  ==========  ===================  ===================
+Net    Straps  Width     Pitch       First strap (x)      Extent (y)
+=====  ======  ========  ==========  ===================  ===================
+VDD    28      2.2 um    75.6 um     60.38 um             11.12 to 1429.06 um
+VSS    28      2.2 um    75.6 um     22.58 um             10.71 to 1429.06 um
+=====  ======  ========  ==========  ===================  ===================
+
+TopMetal2 carries no shape of the block and belongs to the chip grid, which
+must cross the straps east to west and feed them through TopVia2 at the
+crossings.
+
+6.2 IR drop
+-----------
+
+The specification allows 3% of static IR drop per rail, shared between the
+block and the chip grid, because their drops add. The block's own drop was
+computed by sign-off of run j with every TopMetal1 pin shape held at the
+supply voltage, which is the case where the chip grid feeds every strap along
+its length. The figure comes from the bench activity in ``func`` at the
+typical corner (89.96 mW).
+
+===========================  ===================================
+Share of the 3% limit        Static IR drop per rail
+===========================  ===================================
+Block, run j                 0.30% (3.7 mV)
+Left for the chip grid       2.70% (32.4 mV at 1.20 V)
+===========================  ===================================
+
+The chip grid's share covers every drop from the bumps down to the
+TopMetal1 straps, including the drop along each strap between its TopVia2
+feed points. The drop of the released layout will replace the run j figure.
+
+6.3 TopMetal2 over the block
+----------------------------
+
+Chip straps on TopMetal2 over the block must keep 5 um from each other where
+a line is wider than 5 um and runs beside another for over 50 um (the kit's
+rule TM2.bR). The block has no TopMetal2 shape, so the rule binds only the
+chip's own straps and rings.
+
+7 Test
 ======
 
-Scan uses eight chains. Chains 0 to 6 hold the ``clk_core`` flops and chain 7
-the ``clk_apb`` flops, so no chain crosses a clock domain. ``scan_mode`` must
-be high and ``scan_en`` high during shift at up to 25 MHz. In ``scan_mode`` the
-resets come straight from the reset ports. The SRAMs' BIST ports are tied
-inactive inside the block.
+7.1 Scan
+--------
+
+The netlist holds eight scan chains, stitched by placement. In the
+``shift`` mode ``scan_mode`` and ``scan_en`` are high, and both clocks run at
+up to 25 MHz. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The
+chains of run j are given below, with the first and last flop of each.
+
+=====  ==========  =====  ===============================================  =============================================
+Chain  Clock       Flops  First flop                                       Last flop
+=====  ==========  =====  ===============================================  =============================================
+0      clk_core    1091   ``u_rst_core/stage1_reg``                        ``status_value[30]_reg``
+1      clk_core    1092   ``status_value[29]_reg``                         ``u_filter/g_weight[12].value[13]_reg``
+2      clk_core    1092   ``u_filter/g_weight[5].value[14]_reg``           ``u_filter/g_weight[13].value[0]_reg``
+3      clk_core    1092   ``u_cell[1].u_cell/g_gain[6].value[36]_reg``     ``u_vectoring/fg_im[13]_reg``
+4      clk_core    1092   ``u_vectoring/fg_re[1]_reg``                     ``u_cell[1].u_cell/pending[7]_reg``
+5      clk_core    1092   ``u_cell[1].u_cell/pending[5]_reg``              ``u_cell[1].u_cell/multiply1[28]_reg``
+6      clk_core    1092   ``u_cell[1].u_cell/multiply1[32]_reg``           ``u_cell[0].u_cell/bank_wdata[0]_reg``
+7      clk_apb     172    ``u_rst_apb/stage1_reg``                         ``u_cdc/hold_forget[11]_reg``
+=====  ==========  =====  ===============================================  =============================================
+
+No chain crosses between the clocks, so no lockup latch is needed. The chain
+order inside each chain follows placement and will change with the release
+run. The tester must take it from the released netlist. Each ``scan_out`` is
+gated by ``scan_en`` and stays low in functional operation, and
+``scan_mode`` must be low in functional operation.
+
+7.2 SRAM BIST
+-------------
+
+The SRAMs' BIST ports are not brought out. Inside the wrappers every
+``A_BIST_*`` input is tied low, so BIST is never selected, and ``A_DLY`` is
+tied high as the SRAM datasheet requires.
