@@ -56,7 +56,7 @@ nominal RC. The layout is extracted once with them, with the via resistances
 of the kit's technology LEF. The maximum RC corner scales every capacitance
 by 1.12 and the minimum by 0.88, which is the spread of the kit's other rule
 sets. The scale is written as the SPEF's ``*C_UNIT`` (1.12 PF and 0.88 PF),
-so a reader must honour that unit. Resistance stays nominal at every corner.
+so a reader must honor that unit. Resistance stays nominal at every corner.
 The kit has no fast SRAM view at -40 C, so the SRAMs are timed with their
 -55 C view at the fast corner.
 
@@ -79,14 +79,13 @@ Ports held by case analysis (``scan_mode``, ``scan_en``, and in ``func`` the
 scan inputs and outputs) and the unread bits ``apb_wdata[31:15]`` have no
 arc.
 
-The models are written with no driving cell on any port and no clock
-uncertainty, because the modem top brings its own drivers and clock margins.
-The setup and hold arcs are scalars for an ideal edge at the pin, so a slow
-edge at the block's pins is not covered. Sign-off timed every input driven by
-``sg13g2_buf_4``, and the top must not drive the block's pins with a slower
-edge. The arcs include the 5% early and late derates of the block's
-sign-off on its own cells and nets, so the block instance needs no further
-derate at the top.
+The models are written with no driving cell on any port, no clock
+uncertainty and no derate, because the modem top brings its own drivers,
+clock margins and derates, and these must be applied to the block instance
+too. The setup and hold arcs are scalars for an ideal edge at the pin, so a
+slow edge at the block's pins is not covered. Sign-off timed every input
+driven by ``sg13g2_buf_4``, and the top must not drive the block's pins with a
+slower edge.
 
 1.4 Constraints
 ---------------
@@ -110,7 +109,7 @@ side of its interface.
 
 The tables below are generated from the final database of run j by
 ``make handoff`` and kept by ``make handoff-commit``. Positions are pin
-centres from the die's lower left corner.
+centers from the die's lower left corner.
 
 .. include:: pin_order.inc
 
@@ -133,9 +132,9 @@ shift       40 ns          40 ns
 3.2 Clock insertion delay
 -------------------------
 
-The insertion delay from each clock pin to the block's registers and SRAMs is
-given below, from the ``func`` timing models of run j (rise edge, with the
-block's 5% derates). These figures come from a layout that misses the
+The insertion delay from each clock pin to the block's flops and SRAMs is
+given below, from the ``func`` timing models of run j (rising edge, ideal edge
+at the clock pin, no derate). These figures come from a layout that misses the
 specification's insertion and skew limits of 2.7 ns and 0.6 ns. They will be
 replaced by those of the release run, and the top's clock tree must be
 balanced to the released views.

@@ -151,7 +151,6 @@ read_spef $spef
 # ----------------------------------------------------------------------------
 # set_driving_cell is dropped, because write_timing_model counts the clock
 # port's driver into every arc, and the modem top drives the block itself.
-rename set_driving_cell set_driving_cell_of_the_flow
 proc set_driving_cell {args} {}
 
 set ::clock_tree_built 1
@@ -199,9 +198,10 @@ if {$corner eq "slow"} {
 # ----------------------------------------------------------------------------
 # Timing model
 # ----------------------------------------------------------------------------
-# Clock uncertainty belongs to the modem top's clocks, so the model is
-# written without it. The derates of sign-off stay in.
+# Clock uncertainty and derates belong to the modem top's analysis, so the
+# model is written without them.
 set_clock_uncertainty 0 [all_clocks]
+unset_timing_derate
 set model $out/${design}_${mode}_$corner.lib
 write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $model
 prepend_banner $model "/* %s */"
