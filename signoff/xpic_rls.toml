@@ -182,3 +182,15 @@ build   = "make ref-synth && sed -i '0,/sky130_fd_sc_hd__sdlclkp_1 /s//sky130_fd
 command = "make ref-memory-map"
 says    = "MEMORY MAP FAIL: memory_map.rst differs from the netlists"
 release = true
+
+# ---------------------------------------------------------------------------
+# Hand-off views kept in the repository
+# ---------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/xpic_rls.lef"
+built     = "build/handoff/xpic_rls.lef"
+
+[[rebuilt]]
+committed = "views/xpic_rls_*.lib"
+built     = "build/handoff/xpic_rls_*.lib"
