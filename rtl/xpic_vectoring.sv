@@ -190,15 +190,16 @@ module xpic_vectoring #(
   // ==========================================================================
   // Operand selects
   // ==========================================================================
-  // Each multiplier has a coded select register of its own, loaded with the
-  // step that the column will be at in the next cycle. The one-hot step bits
-  // fan out to all four operand muxes and were the slowest start of the
-  // multiplier paths at placement.
+  // Each multiplier has a one-hot select register of its own, loaded with
+  // the step that the column will be at in the next cycle. The one-hot step
+  // bits fan out to all four operand muxes and were the slowest start of the
+  // multiplier paths at placement, and coded selects added a decoder to the
+  // same paths (2.1 ns over at placement once synthesis kept them coded).
   logic [14:1] step_next;
-  logic [2:0]  select0;
-  logic [1:0]  select1;
-  logic [2:0]  select2;
-  logic [2:0]  select3;
+  logic [5:1]  select0;
+  logic [3:1]  select1;
+  logic [4:1]  select2;
+  logic [4:1]  select3;
 
   always_comb begin
     step_next = step;
@@ -215,10 +216,10 @@ module xpic_vectoring #(
       select2 <= '0;
       select3 <= '0;
     end else begin
-      select0 <= step_next[1] ? 3'd1 : step_next[3] ? 3'd2 : step_next[9] ? 3'd3 : step_next[11] ? 3'd4 : step_next[13] ? 3'd5 : 3'd0;
-      select1 <= step_next[1] ? 2'd1 : step_next[3] ? 2'd2 : step_next[9] ? 2'd3 : 2'd0;
-      select2 <= step_next[3] ? 3'd1 : step_next[7] ? 3'd2 : step_next[9] ? 3'd3 : step_next[11] ? 3'd4 : 3'd0;
-      select3 <= step_next[3] ? 3'd1 : step_next[7] ? 3'd2 : step_next[9] ? 3'd3 : step_next[11] ? 3'd4 : 3'd0;
+      select0 <= {step_next[13], step_next[11], step_next[9], step_next[3], step_next[1]};
+      select1 <= {step_next[9], step_next[3], step_next[1]};
+      select2 <= {step_next[11], step_next[9], step_next[7], step_next[3]};
+      select3 <= {step_next[11], step_next[9], step_next[7], step_next[3]};
     end
   end
 
@@ -256,102 +257,46 @@ module xpic_vectoring #(
 
   // Multiplier 0: q.re G, f.re G, (m >> 6) r, s0 r, s0 (2^18 - v)
   always_comb begin
-    operand_a0 = '0;
-    operand_b0 = '0;
-    case (select0)
-      3'd1: begin
-        operand_a0 = q_re;
-        operand_b0 = {1'b0, gain};
-      end
-      3'd2: begin
-        operand_a0 = 24'(f_re);
-        operand_b0 = {1'b0, gain};
-      end
-      3'd3: begin
-        operand_a0 = {6'd0, mantissa_high};
-        operand_b0 = {1'b0, root};
-      end
-      3'd4: begin
-        operand_a0 = {6'd0, sqrt_estimate};
-        operand_b0 = {1'b0, root};
-      end
-      3'd5: begin
-        operand_a0 = {6'd0, sqrt_estimate};
-        operand_b0 = newton_factor;
-      end
-      default: ;
-    endcase
+    operand_a0 = ({24{select0[1]}} & q_re)
+               | ({24{select0[2]}} & 24'(f_re))
+               | ({24{select0[3]}} & {6'd0, mantissa_high})
+               | ({24{select0[4] | select0[5]}} & {6'd0, sqrt_estimate});
+    operand_b0 = ({19{select0[1] | select0[2]}} & {1'b0, gain})
+               | ({19{select0[3] | select0[4]}} & {1'b0, root})
+               | ({19{select0[5]}} & newton_factor);
   end
 
   // Multiplier 1: q.im G, f.im G, r' r
   always_comb begin
-    operand_a1 = '0;
-    operand_b1 = '0;
-    case (select1)
-      2'd1: begin
-        operand_a1 = q_im;
-        operand_b1 = {1'b0, gain};
-      end
-      2'd2: begin
-        operand_a1 = 24'(f_im);
-        operand_b1 = {1'b0, gain};
-      end
-      2'd3: begin
-        operand_a1 = {6'd0, root_previous};
-        operand_b1 = {1'b0, root};
-      end
-      default: ;
-    endcase
+    operand_a1 = ({24{select1[1]}} & q_im)
+               | ({24{select1[2]}} & 24'(f_im))
+               | ({24{select1[3]}} & {6'd0, root_previous});
+    operand_b1 = ({19{select1[1] | select1[2]}} & {1'b0, gain})
+               | ({19{select1[3]}} & {1'b0, root});
   end
 
   // Multiplier 2: f.re f.re, G s', a r, -f.im t
   always_comb begin
-    operand_a2 = '0;
-    operand_b2 = '0;
-    case (select2)
-      3'd1: begin
-        operand_a2 = 21'(f_re);
-        operand_b2 = f_re;
-      end
-      3'd2: begin
-        operand_a2 = {3'd0, gain};
-        operand_b2 = {2'd0, sqrt_previous};
-      end
-      3'd3: begin
-        operand_a2 = {1'b0, scale_gain};
-        operand_b2 = {2'd0, root};
-      end
-      3'd4: begin
-        operand_a2 = f_im_negated;
-        operand_b2 = {2'd0, cross_scale};
-      end
-      default: ;
-    endcase
+    operand_a2 = ({21{select2[1]}} & 21'(f_re))
+               | ({21{select2[2]}} & {3'd0, gain})
+               | ({21{select2[3]}} & {1'b0, scale_gain})
+               | ({21{select2[4]}} & f_im_negated);
+    operand_b2 = ({20{select2[1]}} & f_re)
+               | ({20{select2[2]}} & {2'd0, sqrt_previous})
+               | ({20{select2[3]}} & {2'd0, root})
+               | ({20{select2[4]}} & {2'd0, cross_scale});
   end
 
   // Multiplier 3: f.im f.im, (T[k+1] - T[k]) phi, r r, f.re t
   always_comb begin
-    operand_a3 = '0;
-    operand_b3 = '0;
-    case (select3)
-      3'd1: begin
-        operand_a3 = f_im;
-        operand_b3 = f_im;
-      end
-      3'd2: begin
-        operand_a3 = 20'(table_delta);
-        operand_b3 = {4'd0, mantissa_fraction};
-      end
-      3'd3: begin
-        operand_a3 = {2'd0, root};
-        operand_b3 = {2'd0, root};
-      end
-      3'd4: begin
-        operand_a3 = f_re;
-        operand_b3 = {2'd0, cross_scale};
-      end
-      default: ;
-    endcase
+    operand_a3 = ({20{select3[1]}} & f_im)
+               | ({20{select3[2]}} & 20'(table_delta))
+               | ({20{select3[3]}} & {2'd0, root})
+               | ({20{select3[4]}} & f_re);
+    operand_b3 = ({20{select3[1]}} & f_im)
+               | ({20{select3[2]}} & {4'd0, mantissa_fraction})
+               | ({20{select3[3]}} & {2'd0, root})
+               | ({20{select3[4]}} & {2'd0, cross_scale});
   end
 
   always_ff @(posedge clk) begin
