@@ -134,3 +134,60 @@ that covers it.
        Only the handshakes are reset, and the core asks for the
        configuration again after its reset.
      - Bench runs with each reset at every cycle of a transfer
+
+2 Revision after the first full pass
+====================================
+
+The first routed layout (run ``j``) replaced the size and floorplan
+estimates, and the revised floorplan, clock tree and size of plan sections
+7.1 to 7.4 were reviewed again against the budgets by a reviewer who had
+only the statement of work and the plan. Each finding is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R3-1
+     - With the vectoring unit (255,000 um2) held to the 556 um strip south
+       of the centre gap, its zone is at 81% and the filter's zone east of
+       it at 80%, while the west end is at 20%, although the band as a whole
+       is at 59%. Both zones hold critical paths.
+     - serious
+     - Zone widths derived from the routed areas at the band's density
+       (plan, section 7.3): west zone 200 um, vectoring unit 820 um, filter
+       1,105 um. The units of the middle band are placed without fences.
+     - Zone densities and each unit's share of its zone in the placed-design
+       check (``check_floorplan.tcl``), run ``n``
+   * - R3-2
+     - The farthest sinks (northeast of cell 1's channel) are about 3,500 um
+       from the southwest clock entry, and the first tree already reached
+       2.93 ns there. Balancing to 0.6 ns raises early sinks and cannot lower
+       the latest one.
+     - serious
+     - One tree from the port over every sink, balanced across the clock
+       gates, clock wires that drive buffers on Metal5 and TopMetal1, and
+       an insertion budget in parts (plan, section 7.4), confirmed by a
+       trial tree on the placed design before routing.
+     - Own insertion and skew check at every corner and mode, trial trees
+       in ``runs/2026-12-25_clock_tree_n.rst``
+   * - R3-3
+     - The corrected size (67,400 synthesized, 88,600 routed instances)
+       exceeds the locked 66,000 cells.
+     - wrong as stated
+     - The size check bounds the synthesized netlist at 1.5 times the planned
+       cells (99,000). Routed instances are not counted against it.
+     - Sign-off ``size`` check (64,182 logic cells, synthesis of run ``n``)
+   * - R3-4
+     - At a 530 um channel the region holds its cell at 59% before keep-outs
+       and at about 62% after 20 um pin-edge rings, and the height taken from
+       the middle band worsens R3-1.
+     - minor
+     - Channel height derived with the rings subtracted, so that both bands
+       come out at the same density: 505 um and 60% from run ``j``'s routed
+       areas (plan, section 7.3).
+     - Region densities in the placed-design check, run ``n``

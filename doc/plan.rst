@@ -499,86 +499,143 @@ functional operation, and no chain ends on a synchronizer's first stage.
 7 Floorplan
 ===========
 
-7.1 Outline
------------
+7.1 Size and outline
+--------------------
 
-The outline is computed by ``flow/scripts/floorplan.tcl`` from the synthesized
-area at 52% starting utilization and an aspect ratio of 1.5. The figures
-below come from run ``e`` (records in ``runs/``).
+With two rotation cells the frozen RTL synthesizes to 64,182 cells without
+buffers and ties and 1,063,957 um2 of standard cells (synthesis that keeps
+every register, ``runs/2026-12-25_rtl_registers.rst``). One cell would come
+nearer the first estimate of 33,000 cells but needs 482 cycles an update
+against the limit of 320, so two cells are kept. After scan, the clock tree
+and repair, the first routed layout (run ``j``) held 1,416,898 um2 of
+standard cells, 1.33 times the synthesized area.
+
+The outline was fixed at RTL freeze from the synthesized area at 52% and
+1.5:1, and it is not recomputed from later syntheses. The figures below are
+those of run ``e``, and ``flow/config.mk`` holds the core's size.
 
 =================================  ==========================
 Quantity                           Value
 =================================  ==========================
-Standard cells after synthesis     1,062,905 um2
+Standard cells after synthesis     1,062,905 um2 (run ``e``)
 Macros                             502,161 um2
 Core                               2124.96 x 1417.50 um
+Die                                2145.12 x 1440.18 um (3,089,359 um2)
 Starting utilization               51.96%
-Utilization after placement        59.4%
 =================================  ==========================
 
-The plan's first estimate of 550,000 um2 of standard cells assumed about
-33,000 cells. The synthesized block has 64,077 cells without buffers and ties, so the
-core is larger than first planned and the centre gap is wider.
+7.2 Routed area by unit
+-----------------------
 
-7.2 Regions
+Regions are sized from the routed area of each unit in run ``j``. Each
+cell is counted in the unit of its instance path. The 105,614 um2 of clock,
+repair and port buffers that carry no unit's path are shared out in
+proportion (a factor of 1.081).
+
+The routed areas are listed below.
+
+==============================================  ============  =============
+Unit                                            Run ``j``     With buffers
+                                                (um2)         (um2)
+==============================================  ============  =============
+Rotation cell 0                                 298,070       322,300
+Rotation cell 1                                 292,035       315,800
+Filter and tap-load                             343,458       371,400
+Vectoring unit                                  254,344       275,000
+History, APB registers, crossings, sequencer    111,902       121,000
+==============================================  ============  =============
+
+The core outside the SRAMs and their keep-out rings has about 2.35 mm2 of
+free area, so the routed cells fill about 60% of it on average, and every
+region is sized for that density.
+
+7.3 Regions
 -----------
 
 Macros are placed by query, with their pins facing the logic they serve. The
-SRAMs obstruct Metal1 to Metal4, so connections between the bands pass through
-the centre gap and the strip west of the history SRAMs.
+SRAMs obstruct Metal1 to Metal4, and routing blockages close Metal5 and
+TopMetal1 over them too, so no signal net crosses an SRAM. Nets between the
+north band and the middle band pass through the centre gap.
 
 The regions are listed below.
 
 ===========================  ===================================================
 Region                       Contents
 ===========================  ===================================================
-North band, west and east    Cell 0 and cell 1, each between its banks. Bank B is
-                             on the north edge (R0, pins south), bank A below the
-                             channel (MX, pins north), 300 um channel between them
-Centre gap (556 x 431 um)    Wiring and the clock trunk only, kept by a blockage
-                             (DR-4)
+North band, west and east    Cell 0 and cell 1. Each cell's region is its
+                             channel between bank B (north edge, R0, pins
+                             south) and bank A (MX, pins north), with the half
+                             of the centre gap beside it, from the north edge
+                             down to bank A's south edge. Every cell of a
+                             rotation unit is placed inside its region.
+Middle band                  From west to east: APB registers, crossings and
+                             history control (west zone, 200 um), the vectoring
+                             unit (820 um) and the filter with the weights and
+                             the tap-load output (1,105 um)
 South edge, east             History SRAMs 0 and 1 (MX, pins north), flush with
-                             the south and east edges
+                             the south and east edges and 20 um apart
 Southwest corner             Clock, reset and APB ports, port buffers, reset
 (170 x 191 um)               synchronizers and the clock entry (DR-5)
 Strip west of the history    History control and the APB registers and crossings
-Middle band                  Vectoring unit south of the gap, sequencer and
-                             filter in the centre, weights and tap-load east
 ===========================  ===================================================
 
-A halo of 10 um around every macro is kept free of cells. Samples and
-decisions enter on the west edge, the tap-load port leaves on the east edge,
-and scan ports sit on the south edge next to the corner.
+Each SRAM has a keep-out ring of 10 um, widened to 20 um along its pin edge,
+where the signal pins, the SRAM's Metal4 supply pins and the antenna diodes
+of the SRAM inputs need room for access. The diodes are placed beyond that
+ring. Two SRAMs never stand closer than 20 um, the two rings, which also
+keeps the kit's spacing rules between their edges. Samples and decisions
+enter on the west edge, the tap-load port leaves on the east edge, and scan
+ports sit on the south edge next to the corner.
 
-7.3 Clock tree
+The channel height ``h`` gives both bands the same density. A cell's region
+has ``784.48 (h - 40) + 278 (h + 128.72) - 10 (128.72 + 40)`` um2 of free
+area (the channel less its two pin-edge rings, and the half gap less the
+banks' side rings), and the middle band has ``2124.96 (1067.44 - h)`` um2
+plus the 75,000 um2 of the strip west of the history SRAMs. With 322,300 um2
+in each cell's region and 760,800 um2 in the middle band, both bands come to
+60% at ``h`` = 505 um, which ``XPIC_CHANNEL`` holds. The middle band's zones
+are sized from the same areas at that density and a band height of 561 um.
+Their widths only set the zones that the placed-design check reports,
+because the middle band's units are placed without fences.
+
+The fences of the rotation cells are set after global placement, because the
+global placer of this OpenROAD counts the block's whole fixed area against
+each fence and stops (``GPL-0301``). The cells of a rotation unit that the
+global placer left outside their region are moved to the nearest place inside
+it, the other cells inside a region are moved south to the middle band, and
+the detailed placer then legalizes every cell within its side of each fence.
+The fences are removed after placement, so that the tree builder and later
+repair add cells freely. ``flow/scripts/regions.tcl`` holds these steps.
+
+7.4 Clock tree
 --------------
 
-The core clock enters at the southwest corner. A trunk of two buffers carries
-it north through the strip west of the history SRAMs and east along the middle
-band to a root below the centre gap. From the root, four branches of two
-buffers each reach five taps:
+Each clock has one tree from its port at the southwest corner over all of
+its sinks: flops, clock gates and SRAMs. Buffers that placement repair put
+on the port nets are removed first, so the tree starts at the port. Each
+clock gate is moved to the centre of its registers, and the tree builder
+roots each gated subtree at its gate. It balances the gated and the free
+branches against each other with delay buffers, and ``-balance_levels``
+keeps the number of levels alike across them. Every clock buffer is
+``sg13g2_buf_16``. Leaves have at most 8 sinks and 50 um of spread, and
+buffers stand every 200 um along long clock wires, so every driver stays
+within the kit's fanout limit of 8. A root that still drives more than 8
+branches is split into buffers of at most 8 loads each after the tree is
+built. Gates that legalization left more than 20 um from their subtree
+roots are moved beside them.
 
-=======================  ===================================  =============================
-Tap                      Place                                Sinks (run g)
-=======================  ===================================  =============================
-Channel west             cell 0 channel, through the gap      705
-Channel east             cell 1 channel, through the gap      713
-Band west                west end of the middle band           1,351
-Band centre              below the root                        1,430
-Band east                weights and tap-load registers        984
-=======================  ===================================  =============================
+Clock nets that drive buffers are routed on Metal5 and TopMetal1, and the
+tree builder times its wires as Metal5. Clock nets that drive buffers over
+more than 300 um, the trunk of each tree, carry a non-default rule of double
+width and spacing on those layers. Skew is the spread of the arrival over
+the registers (flops and SRAM clock pins). A clock gate's pin is a point
+inside the tree, so it bounds the insertion delay, and sign-off checks its
+enable timing. The scripts are ``flow/scripts/clock_tree.tcl`` and
+``flow/scripts/cts_repair.tcl``.
 
-Every trunk and branch buffer is ``sg13g2_buf_16``, and the nets between them
-carry a non-default rule of double width and spacing on Metal5 and TopMetal1.
-Global routing drops the rule from a net where it would overflow, which in run
-g was the root net. Clock nets that drive buffers route on Metal5 and TopMetal1, and leaf nets
-route as signals. Each clock gate is moved to the centre of its registers
-before the tree is built, and the tree builder then adds the levels below each
-tap and each gate, with leaves of at most 8 sinks (the kit's fanout limit). The
-script is ``flow/scripts/clock_trunk.tcl``. The APB clock gets a tree of its
-own from its port.
+INSERTION_BUDGET
 
-7.4 Power grid
+7.5 Power grid
 --------------
 
 The grid is Metal1 rails, Metal5 straps and TopMetal1 straps. Metal5 straps

@@ -47,16 +47,25 @@ export XPIC_ADDER_MAP        ?= $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 # ============================================================================
 # Floorplan
 # ============================================================================
-# The outline is recomputed in floorplan.tcl from the area without ABC's
-# buffers; this figure only seeds initialize_floorplan.
+# The core and die are those fixed at RTL freeze; CORE_UTILIZATION only
+# seeds the stock initialize_floorplan that floorplan.tcl replaces. The
+# channel height gives the north and middle bands the same density.
 export CORE_UTILIZATION   = 52
 export CORE_ASPECT_RATIO  = 0.6667
 export CORE_MARGIN        = 10
 export XPIC_UTILIZATION   = 0.52
 export XPIC_ASPECT        = 1.5
+export XPIC_CORE_WIDTH    = 2124.96
+export XPIC_CORE_HEIGHT   = 1417.50
 export XPIC_MACRO_HALO    = 10
-export XPIC_CHANNEL       = 300
+export XPIC_PIN_HALO      = 20
+export XPIC_MACRO_SPACING = 20
+export XPIC_CHANNEL       = 505
 export XPIC_CORNER_WIDTH  = 170
+# Middle band zones for the placed-design check, west to east: APB, crossings
+# and history control, then the vectoring unit; the filter takes the rest.
+export XPIC_ZONE_WEST      = 200
+export XPIC_ZONE_VECTORING = 820
 
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/floorplan.tcl
@@ -77,7 +86,7 @@ export PDN_TCL            = $(FLOW_DIR)/scripts/pdn.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/global_place_post.tcl
 export POST_RESIZE_TCL        = $(FLOW_DIR)/scripts/place_repair.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_DIR)/scripts/place_connect.tcl
 export SETUP_SLACK_MARGIN     = 0
@@ -86,14 +95,14 @@ export HOLD_SLACK_MARGIN      = 0.03
 # ============================================================================
 # Clock tree
 # ============================================================================
-# Liberty's fanout limit of 8 binds clock nets too. The trunk script builds
-# the long runs, so the tree below each tap buffers its wires sparsely: at
-# 100 um a tap took eight levels.
+# Liberty's fanout limit of 8 binds clock nets too. Trial trees on run e's
+# placement: buffers every 300 um left seven roots over 8 (clkbuf_0_clk_apb
+# at 32), every 200 um two, every 150 um two and 0.19 ns more insertion.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 50
-export CTS_BUF_DISTANCE       = 300
+export CTS_BUF_DISTANCE       = 200
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/clock_trunk.tcl
+export PRE_CTS_TCL            = $(FLOW_DIR)/scripts/clock_tree.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_repair.tcl
 
 # ============================================================================

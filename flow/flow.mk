@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # A Tcl stage of our own on the variant's results, logged beside ORFS's logs
 flow_script = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1) $(2)
 
-.PHONY: synth floorplan place place-timing place-image place-checks cts route final final-image flow-clean
+.PHONY: synth floorplan place place-timing place-image place-checks cts grt route final final-image flow-clean
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -51,8 +51,14 @@ place-checks:
 cts: place
 	$(ORFS) cts
 
-# Global routing with its repair, SRAM edge diodes, detailed routing, fill
-route: cts
+# Global routing with its repair and SRAM edge diodes, then the check that
+# no signal net crosses an SRAM
+grt: cts
+	$(ORFS) grt
+	$(call flow_script,check_global_route)
+
+# Detailed routing and fill
+route: grt
 	$(ORFS) route
 
 # Metal fill, final report and GDS, published for sign-off

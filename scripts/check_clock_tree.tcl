@@ -172,6 +172,7 @@ set early   {}
 set unknown {}
 set register_late  {}
 set register_early {}
+set gate_late      {}
 foreach sink $sinks {
   lassign $sink pin kind
   set name [get_full_name $pin]
@@ -186,6 +187,8 @@ foreach sink $sinks {
   if {$kind ne "gate"} {
     lappend register_late  $max
     lappend register_early $min
+  } else {
+    lappend gate_late $max
   }
 }
 set late  [lsort -real -decreasing -index 0 $late]
@@ -195,9 +198,18 @@ if {![llength $late]} {
   puts "FAIL  $corner $mode  no clk_core sink has an arrival"
   exit 1
 }
+# Skew is the spread over the registers (flops and SRAMs). A clock gate is a
+# cell of the tree whose own enable timing sign-off checks, so its pin is
+# reported apart and only bounds the insertion.
 set insertion_max [lindex $late 0 0]
 set insertion_min [lindex $early 0 0]
-set skew          [expr {$insertion_max - $insertion_min}]
+if {![llength $register_late]} {
+  puts "FAIL  $corner $mode  no flop or SRAM among the clk_core sinks"
+  exit 1
+}
+set register_max [tcl::mathfunc::max {*}$register_late]
+set register_min [tcl::mathfunc::min {*}$register_early]
+set skew         [expr {$register_max - $register_min}]
 
 set passed [expr {$insertion_max <= $max_insertion && $skew <= $max_skew && !$missed && ![llength $unknown]
                   && [dict get $kinds sram] > 0 && [dict get $kinds flop] > 0}]
@@ -208,13 +220,10 @@ set passed [expr {$insertion_max <= $max_insertion && $skew <= $max_skew && !$mi
 puts [format "%s  %-5s %-5s sinks %d (flops %d, gates %d, SRAMs %d, other %d), insertion %.3f to %.3f ns, skew %.3f ns%s, specification's limits %.1f and %.1f ns" \
   [expr {$passed ? "PASS" : "FAIL"}] $corner $mode [llength $sinks] \
   [dict get $kinds flop] [dict get $kinds gate] [dict get $kinds sram] [dict get $kinds other] \
-  $insertion_min $insertion_max $skew $mark $max_insertion $max_skew]
+  $register_min $insertion_max $skew $mark $max_insertion $max_skew]
 puts "      parasitics $parasitics"
-if {[llength $register_late]} {
-  set register_max [tcl::mathfunc::max {*}$register_late]
-  set register_min [tcl::mathfunc::min {*}$register_early]
-  puts [format "      flops and SRAMs alone: insertion %.3f to %.3f ns, skew %.3f ns" \
-    $register_min $register_max [expr {$register_max - $register_min}]]
+if {[llength $gate_late]} {
+  puts [format "      clock gate pins: %.3f to %.3f ns" [tcl::mathfunc::min {*}$gate_late] [tcl::mathfunc::max {*}$gate_late]]
 }
 foreach entry [lrange $late 0 2] {
   puts [format "      latest   %.3f ns  %s" {*}$entry]

@@ -92,6 +92,7 @@ set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set die   [$block getDieArea]
 set halo  [expr {round($::env(XPIC_MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+set pin_halo [expr {round($::env(XPIC_PIN_HALO) * [$block getDbUnitsPerMicron])}]
 
 # ----------------------------------------------------------------------------
 # Macros
@@ -127,7 +128,7 @@ proc expect_macro {label inst orient edges} {
 
 if {[dict size $history] == 2 && [dict size $banks] == 4} {
   set ram1_west [[[dict get $history 1] getBBox] xMin]
-  expect_macro history_ram0 [dict get $history 0] MX [list south [$core yMin] east $ram1_west]
+  expect_macro history_ram0 [dict get $history 0] MX [list south [$core yMin]]
   expect_macro history_ram1 [dict get $history 1] MX [list south [$core yMin] east [$core xMax]]
   set bank_a_north [[[dict get $banks 0a] getBBox] yMax]
   expect_macro cell0_bank_b [dict get $banks 0b] R0 [list north [$core yMax] west [$core xMin]]
@@ -139,6 +140,13 @@ if {[dict size $history] == 2 && [dict size $banks] == 4} {
   set gap_x1    [[[dict get $banks 0b] getBBox] xMax]
   set gap_x2    [[[dict get $banks 1b] getBBox] xMin]
   set gap_y1    [[[dict get $banks 0a] getBBox] yMin]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set gap_centre [expr {round(($gap_x1 + $gap_x2) / 2.0 / $site_width) * $site_width}]
+  set channel_y1 [[[dict get $banks 0a] getBBox] yMax]
+  set channel_y2 [[[dict get $banks 0b] getBBox] yMin]
+  set rotation_regions [dict create \
+    0 [list [list [$core xMin] $channel_y1 $gap_x1 $channel_y2] [list $gap_x1 $gap_y1 $gap_centre [$core yMax]]] \
+    1 [list [list $gap_x2 $channel_y1 [$core xMax] $channel_y2] [list $gap_centre $gap_y1 $gap_x2 [$core yMax]]]]
   set corner_x2 [expr {[$core xMin] + round($::env(XPIC_CORNER_WIDTH) * [$block getDbUnitsPerMicron])}]
   set corner_y2 [[[dict get $history 0] getBBox] yMax]
   set strip_x2  [expr {[[[dict get $history 0] getBBox] xMin] - $halo}]
@@ -147,6 +155,26 @@ if {[dict size $history] == 2 && [dict size $banks] == 4} {
 } else {
   error "check: the macros are not those of the plan, so no region can be derived"
 }
+
+# Macros keep the kit's spacing and a routing halo between them: the two
+# history SRAMs of run j abutted and broke M1.b and NW.b1 there.
+set spacing [expr {round($::env(XPIC_MACRO_SPACING) * [$block getDbUnitsPerMicron])}]
+set closest 1e12
+set close_pairs {}
+foreach first $macros {
+  foreach second $macros {
+    if {[$first getName] >= [$second getName]} continue
+    set a [$first getBBox]
+    set b [$second getBBox]
+    set dx [expr {max(0, max([$a xMin] - [$b xMax], [$b xMin] - [$a xMax]))}]
+    set dy [expr {max(0, max([$a yMin] - [$b yMax], [$b yMin] - [$a yMax]))}]
+    set distance [expr {sqrt(double($dx) * $dx + double($dy) * $dy)}]
+    set closest [expr {min($closest, $distance)}]
+    if {$distance < $spacing} { lappend close_pairs "[$first getName]-[$second getName]" }
+  }
+}
+verdict macro_spacing [expr {[llength $close_pairs] == 0}] \
+  [format "closest pair %.2f um apart, limit %.2f um %s" [microns $closest] [microns $spacing] [lrange $close_pairs 0 1]]
 
 # ----------------------------------------------------------------------------
 # Keep-outs and regions
@@ -170,7 +198,6 @@ verdict corner_keepout [expr {$corner_blockages == 1 && $strip_blocked == 0}] \
     $strip_blocked [microns [expr {$strip_x2 - $corner_x2}]]]
 
 set in_halo    {}
-set in_gap     {}
 set in_corner  {}
 set corner_area 0.0
 set unplaced   0
@@ -183,13 +210,12 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   foreach macro $macros {
     set m [$macro getBBox]
-    if {[overlaps $box [expr {[$m xMin] - $halo}] [expr {[$m yMin] - $halo}] \
-                       [expr {[$m xMax] + $halo}] [expr {[$m yMax] + $halo}]]} {
+    set south [expr {[$macro getOrient] eq "R0" ? $pin_halo : $halo}]
+    set north [expr {[$macro getOrient] eq "MX" ? $pin_halo : $halo}]
+    if {[overlaps $box [expr {[$m xMin] - $halo}] [expr {[$m yMin] - $south}] \
+                       [expr {[$m xMax] + $halo}] [expr {[$m yMax] + $north}]]} {
       lappend in_halo [$inst getName]
     }
-  }
-  if {[overlaps $box $gap_x1 $gap_y1 $gap_x2 [$core yMax]] && ![is_clock_cell $inst]} {
-    lappend in_gap [$inst getName]
   }
   if {[overlaps $box [$core xMin] [$core yMin] $corner_x2 $corner_y2]} {
     set corner_area [expr {$corner_area + double([$box getDX]) * [$box getDY]}]
@@ -204,10 +230,38 @@ set corner_density [expr {$corner_area / (double($corner_x2 - [$core xMin]) * ($
 
 verdict placed [expr {$unplaced == 0}] "$unplaced cells without a place"
 verdict keepouts [expr {[llength $in_halo] == 0}] \
-  "[llength $in_halo] cells within [microns $halo] um of a macro [lrange $in_halo 0 2]"
-verdict centre_gap [expr {[llength $in_gap] == 0}] \
-  [format "%d logic cells in %.1f x %.1f um %s" [llength $in_gap] \
-    [microns [expr {$gap_x2 - $gap_x1}]] [microns [expr {[$core yMax] - $gap_y1}]] [lrange $in_gap 0 2]]
+  "[llength $in_halo] cells within [microns $halo] um of a macro or [microns $pin_halo] um of its pin edge [lrange $in_halo 0 2]"
+
+# Every cell of a rotation unit lies inside its region, so no net of the
+# unit has to cross a bank
+proc inside_boxes {box boxes} {
+  foreach corner [list [list [$box xMin] [$box yMin]] [list [$box xMax] [$box yMin]] \
+                       [list [$box xMin] [$box yMax]] [list [$box xMax] [$box yMax]]] {
+    lassign $corner x y
+    set found 0
+    foreach bounds $boxes {
+      lassign $bounds x1 y1 x2 y2
+      if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} { set found 1 }
+    }
+    if {!$found} { return 0 }
+  }
+  return 1
+}
+foreach cell {0 1} {
+  set members 0
+  set outside {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [is_physical $inst] || ![$inst isPlaced]} continue
+    if {[string first "u_cell\[$cell\]." [string map {\\ ""} [$inst getName]]] != 0} continue
+    incr members
+    if {![inside_boxes [$inst getBBox] [dict get $rotation_regions $cell]]} {
+      lappend outside [$inst getName]
+    }
+  }
+  verdict rotation_cell_$cell [expr {$members > 0 && [llength $outside] == 0}] \
+    [format "%d of %d cells inside the region (%.2f %%) %s" [expr {$members - [llength $outside]}] $members \
+      [expr {$members ? 100.0 * ($members - [llength $outside]) / $members : 0.0}] [lrange $outside 0 2]]
+}
 verdict southwest_corner [expr {[llength $in_corner] == 0 && $corner_density <= 0.7}] \
   [format "%d cells other than port buffers, reset synchronizers and clock, density %.2f %s" \
     [llength $in_corner] $corner_density [lrange $in_corner 0 2]]
@@ -216,22 +270,29 @@ verdict southwest_corner [expr {[llength $in_corner] == 0 && $corner_density <= 
 # Region densities
 # ----------------------------------------------------------------------------
 # Cell area over free area, each cell counted in the region of its centre
+set zone_x1 [expr {[$core xMin] + round($::env(XPIC_ZONE_WEST) * [$block getDbUnitsPerMicron])}]
+set zone_x2 [expr {$zone_x1 + round($::env(XPIC_ZONE_VECTORING) * [$block getDbUnitsPerMicron])}]
 set regions [dict create \
-  southwest_corner [list [$core xMin] [$core yMin] $corner_x2 $corner_y2] \
-  west_strip       [list $corner_x2 [$core yMin] $strip_x2 $corner_y2] \
-  middle_band      [list [$core xMin] $band_y1 [$core xMax] $band_y2] \
-  cell0_channel    [list [$core xMin] $band_y2 $gap_x1 [$core yMax]] \
-  centre_gap       [list $gap_x1 $gap_y1 $gap_x2 [$core yMax]] \
-  cell1_channel    [list $gap_x2 $band_y2 [$core xMax] [$core yMax]]]
+  southwest_corner [list [list [$core xMin] [$core yMin] $corner_x2 $corner_y2]] \
+  west_strip       [list [list $corner_x2 [$core yMin] $strip_x2 $corner_y2]] \
+  west_zone        [list [list [$core xMin] $band_y1 $zone_x1 $band_y2]] \
+  vectoring_zone   [list [list $zone_x1 $band_y1 $zone_x2 $band_y2]] \
+  filter_zone      [list [list $zone_x2 $band_y1 [$core xMax] $band_y2]] \
+  rotation_cell_0  [dict get $rotation_regions 0] \
+  rotation_cell_1  [dict get $rotation_regions 1]]
 set region_area [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [is_physical $inst] || ![$inst isPlaced]} continue
   set box [$inst getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  dict for {region bounds} $regions {
-    lassign $bounds x1 y1 x2 y2
-    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} {
+  dict for {region boxes} $regions {
+    set found 0
+    foreach bounds $boxes {
+      lassign $bounds x1 y1 x2 y2
+      if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} { set found 1 }
+    }
+    if {$found} {
       dict incr region_area $region [expr {[$box getDX] * [$box getDY]}]
       break
     }
@@ -253,19 +314,48 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 puts [format "  INFO  utilization            cells %.0f um2, macros %.0f um2, core %.0f um2, %.1f %%" \
   [expr {$cell_area / 1e6}] [expr {$macro_area / 1e6}] [expr {$core_area / 1e6}] \
   [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
-dict for {region bounds} $regions {
-  lassign $bounds x1 y1 x2 y2
-  set free [expr {double($x2 - $x1) * ($y2 - $y1)}]
-  foreach macro $macros {
-    set m [$macro getBBox]
-    set dx [expr {min($x2, [$m xMax]) - max($x1, [$m xMin])}]
-    set dy [expr {min($y2, [$m yMax]) - max($y1, [$m yMin])}]
-    if {$dx > 0 && $dy > 0} { set free [expr {$free - double($dx) * $dy}] }
+# Free area is the region less its macros and keep-out rings
+dict for {region boxes} $regions {
+  set total 0.0
+  set free  0.0
+  foreach bounds $boxes {
+    lassign $bounds x1 y1 x2 y2
+    set area [expr {double($x2 - $x1) * ($y2 - $y1)}]
+    set total [expr {$total + $area}]
+    foreach blockage [$block getBlockages] {
+      if {[$blockage isSoft]} continue
+      set m [$blockage getBBox]
+      set dx [expr {min($x2, [$m xMax]) - max($x1, [$m xMin])}]
+      set dy [expr {min($y2, [$m yMax]) - max($y1, [$m yMin])}]
+      if {$dx > 0 && $dy > 0} { set area [expr {$area - double($dx) * $dy}] }
+    }
+    set free [expr {$free + $area}]
   }
   set used [expr {[dict exists $region_area $region] ? [dict get $region_area $region] : 0}]
-  puts [format "  INFO  density %-16s %6.1f x %6.1f um, %5.1f %% of %9.0f um2 free" $region \
-    [microns [expr {$x2 - $x1}]] [microns [expr {$y2 - $y1}]] \
-    [expr {$free > 0 ? 100.0 * $used / $free : 0.0}] [expr {$free / 1e6}]]
+  puts [format "  INFO  density %-16s %5.1f %% of %9.0f um2 free (%9.0f um2 in all)" $region \
+    [expr {$free > 0 ? 100.0 * $used / $free : 0.0}] [expr {$free / 1e6}] [expr {$total / 1e6}]]
+}
+
+# Where the middle band's units were placed
+foreach {unit zone} {u_vectoring vectoring_zone u_filter filter_zone u_tapload filter_zone
+                     u_history west_zone u_apb_regs west_zone u_cdc west_zone u_sequencer west_zone} {
+  lassign [lindex [dict get $regions $zone] 0] x1 y1 x2 y2
+  set count 0
+  set inside 0
+  set sum_x 0.0
+  foreach inst [$block getInsts] {
+    if {![string match $unit/* [$inst getName]] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    incr count
+    set sum_x [expr {$sum_x + $x}]
+    if {$x >= $x1 && $x < $x2 && $y >= $y1 && $y < $y2} { incr inside }
+  }
+  if {$count} {
+    puts [format "  INFO  unit %-14s %5d cells, %5.1f %% in %s, centre x %.0f um" $unit $count \
+      [expr {100.0 * $inside / $count}] $zone [microns [expr {$sum_x / $count}]]]
+  }
 }
 
 # ----------------------------------------------------------------------------

@@ -15,8 +15,8 @@ proc dbu {value} {
 # ============================================================================
 # Outline
 # ============================================================================
-# ABC's buffers are gone by now, so the outline follows the logic that the
-# RTL needs and not the buffering of one synthesis run.
+# The core and die were fixed at RTL freeze (52% of the synthesized area at
+# 1.5:1), so they no longer follow later syntheses.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -32,10 +32,8 @@ foreach inst [$block getInsts] {
 set site        [[lindex [$block getRows] 0] getSite]
 set site_width  [microns [$site getWidth]]
 set row_height  [microns [$site getHeight]]
-
-set core_target [expr {($cell_area + $macro_area) / $::env(XPIC_UTILIZATION)}]
-set core_width  [expr {round(sqrt($core_target * $::env(XPIC_ASPECT)) / $site_width) * $site_width}]
-set core_height [expr {round($core_target / $core_width / $row_height) * $row_height}]
+set core_width  $::env(XPIC_CORE_WIDTH)
+set core_height $::env(XPIC_CORE_HEIGHT)
 
 # The margin is a whole number of sites and rows, so that rows and tracks
 # start on the same grid as the die.
@@ -44,8 +42,8 @@ set margin_y [expr {round($::env(CORE_MARGIN) / $row_height) * $row_height}]
 set die_width  [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
 
-puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, utilization %.2f %%" \
-  $cell_area $macro_area $core_width $core_height \
+puts [format "Outline: cells %.0f um2, macros %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f %%" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan \
@@ -99,47 +97,55 @@ set bank_width     [microns [$bank_master getWidth]]
 set bank_height    [microns [$bank_master getHeight]]
 set channel        $::env(XPIC_CHANNEL)
 set halo           $::env(XPIC_MACRO_HALO)
+set pin_halo       $::env(XPIC_PIN_HALO)
+set spacing        $::env(XPIC_MACRO_SPACING)
 
-# History SRAMs along the south edge, flush with the east edge
-set history_xmin [expr {$core_xmax - 2 * $history_width}]
+# History SRAMs along the south edge, flush with the east edge. They are
+# parted by two halos: abutting, they broke M1.b and NW.b1 where their
+# edges met.
+set ram1_x [expr {$core_xmax - $history_width}]
+set ram0_x [expr {floor(($ram1_x - $spacing - $history_width - $core_xmin) / $site_width) * $site_width + $core_xmin}]
 set history_ymax [expr {$core_ymin + $history_height}]
-place_macro_at [dict get $history 0] $history_xmin $core_ymin MX
-place_macro_at [dict get $history 1] [expr {$core_xmax - $history_width}] $core_ymin MX
+place_macro_at [dict get $history 0] $ram0_x $core_ymin MX
+place_macro_at [dict get $history 1] $ram1_x $core_ymin MX
+set history_xmin $ram0_x
 
 # Cell sandwiches in the north band: bank B on the north edge, bank A below
 # the cell's channel, cell 0 to the west and cell 1 to the east
-set bank_b_y   [expr {$core_ymax - $bank_height}]
-set bank_a_y   [expr {floor(($bank_b_y - $channel - $bank_height - $core_ymin) / $row_height) * $row_height + $core_ymin}]
-set band_ymin  $bank_a_y
-set gap_xmin   [expr {$core_xmin + $bank_width}]
-set gap_xmax   [expr {$core_xmax - $bank_width}]
-if {$gap_xmax - $gap_xmin < 2 * $halo || $band_ymin - $history_ymax < 4 * $halo} {
+set bank_b_y  [expr {$core_ymax - $bank_height}]
+set bank_a_y  [expr {floor(($bank_b_y - $channel - $bank_height - $core_ymin) / $row_height) * $row_height + $core_ymin}]
+set band_ymin $bank_a_y
+set gap_xmin  [expr {$core_xmin + $bank_width}]
+set gap_xmax  [expr {$core_xmax - $bank_width}]
+set gap_centre [expr {round(($gap_xmin + $gap_xmax) / 2.0 / $site_width) * $site_width}]
+if {$gap_xmax - $gap_xmin < 2 * $halo || $band_ymin - $history_ymax < 4 * $pin_halo} {
   error [format "floorplan: a %.1f x %.1f um core leaves no centre gap or middle band" $core_width $core_height]
 }
 foreach {cell x} [list 0 $core_xmin 1 $gap_xmax] {
   place_macro_at [dict get $banks $cell b] $x $bank_b_y R0
   place_macro_at [dict get $banks $cell a] $x $bank_a_y MX
 }
-puts [format "Centre gap %.1f x %.1f um, middle band %.1f um high" \
-  [expr {$gap_xmax - $gap_xmin}] [expr {$core_ymax - $band_ymin}] [expr {$band_ymin - $history_ymax}]]
+puts [format "Channel %.1f um, centre gap %.1f um wide, middle band %.1f um high" \
+  [expr {$bank_b_y - $bank_a_y - $bank_height}] [expr {$gap_xmax - $gap_xmin}] \
+  [expr {$band_ymin - $history_ymax}]]
 
 # ============================================================================
 # Keep-outs
 # ============================================================================
-# A ring around every macro keeps cells off its pin edge and its supply straps.
+# A ring around every macro keeps cells off its supply straps, and a wider
+# one off its pin edge, where the signal pins, the Metal4 supply pins and
+# the diodes need room for access.
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set box [$inst getBBox]
-  set x1 [expr {max([$box xMin] - [dbu $halo], [$core xMin])}]
-  set y1 [expr {max([$box yMin] - [dbu $halo], [$core yMin])}]
-  set x2 [expr {min([$box xMax] + [dbu $halo], [$core xMax])}]
-  set y2 [expr {min([$box yMax] + [dbu $halo], [$core yMax])}]
+  set box   [$inst getBBox]
+  set south [expr {[$inst getOrient] eq "R0" ? $pin_halo : $halo}]
+  set north [expr {[$inst getOrient] eq "MX" ? $pin_halo : $halo}]
+  set x1 [expr {max([$box xMin] - [dbu $halo],  [$core xMin])}]
+  set y1 [expr {max([$box yMin] - [dbu $south], [$core yMin])}]
+  set x2 [expr {min([$box xMax] + [dbu $halo],  [$core xMax])}]
+  set y2 [expr {min([$box yMax] + [dbu $north], [$core yMax])}]
   odb::dbBlockage_create $block $x1 $y1 $x2 $y2
 }
-
-# The centre gap carries the wiring between the bands and the clock trunk,
-# and no logic, because its width moves with the synthesized area.
-odb::dbBlockage_create $block [dbu $gap_xmin] [dbu $band_ymin] [dbu $gap_xmax] [dbu $core_ymax]
 
 # The southwest corner keeps the clock entry, the port buffers and the reset
 # synchronizers. A soft blockage keeps the placer's logic out of it and lets

@@ -10,6 +10,8 @@
 set block       [ord::get_db_block]
 set dbu         [$block getDbUnitsPerMicron]
 set diode_count 0
+set row_height  [[[lindex [$block getRows] 0] getSite] getHeight]
+set clearance   [expr {round(($::env(XPIC_PIN_HALO) + 2.0) * $dbu)}]
 
 proc place_diode {name x y net} {
   set inst [odb::dbInst_create [ord::get_db_block] \
@@ -34,9 +36,10 @@ foreach macro [$block getInsts] {
     set pin_box [$pin getBBox]
     set x [$pin_box xMin]
 
-    # SRAM input: a diode just outside the pin edge
+    # SRAM input: a diode just beyond the pin edge's halo, which is kept
+    # free for pin access
     if {[$pin isInputSignal]} {
-      set y [expr {[$pin_box yMin] > $centre ? [$box yMax] + 12 * $dbu : [$box yMin] - 16 * $dbu}]
+      set y [expr {[$pin_box yMin] > $centre ? [$box yMax] + $clearance : [$box yMin] - $clearance - $row_height}]
       place_diode "antenna_macro_$diode_count" $x $y $net
       incr diode_count
       continue

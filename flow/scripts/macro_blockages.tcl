@@ -6,9 +6,9 @@
 # counts the gaps between them, and between the Metal4 supply pins, as
 # capacity. Detailed routing of run g then could not fit the nets that crossed
 # the banks there (shorts with VDD and VSS on Metal4 over bank A of cell 1).
-# Metal2 to Metal4 are blocked over each SRAM, except a strip along its pin
-# edge, so such nets cross on TopMetal1 or pass through the centre gap.
-
+# Every routing layer is blocked over each SRAM, except a strip along its pin
+# edge, so no signal net crosses an SRAM: nets between the bands pass through
+# the centre gap and the strip west of the history SRAMs.
 set block      [ord::get_db_block]
 set tech       [ord::get_db_tech]
 set dbu        [$block getDbUnitsPerMicron]
@@ -30,7 +30,7 @@ foreach macro [$block getInsts] {
   } else {
     set y0 [expr {$y0 + $pin_strip}]
   }
-  foreach layer {Metal2 Metal3 Metal4} {
+  foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
     odb::dbObstruction_create $block [$tech findLayer $layer] $x0 $y0 $x1 $y1
   }
 }

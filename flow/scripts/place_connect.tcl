@@ -1,15 +1,21 @@
 # ============================================================================
-# place_connect.tcl : last setup repair and supply pins after placement
+# place_connect.tcl : regions, last repair and supply pins after placement
 # ============================================================================
 
-# Legalization moves the buffers that the repair after global placement
-# inserted, and left a few long nets of run e with 2 ns slews and -1.35 ns of
-# slack against -0.01 ns before it. Repair once more here and legalize only
-# the cells that this adds or resizes.
+# Cells of the rotation units are moved into their regions and the others
+# out, and all are legalized between placement blockages (regions.tcl).
+source $::env(XPIC_SCRIPTS)/regions.tcl
+project_region_cells
+legalize_in_regions
+
+# Those moves and legalization lengthen some wires: run e's legalization
+# alone left a few long nets with 2 ns slews and -1.35 ns of slack. Repair
+# runs once more, and its new buffers are legalized within the regions too.
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper -setup -skip_last_gasp -max_iterations 300
-detailed_placement
+project_region_cells
+legalize_in_regions
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -10,3 +10,6 @@ estimate_parasitics -placement
 repair_timing_helper -setup -skip_last_gasp -max_iterations 300
 report_worst_slack -max
 report_tns
+
+source $::env(XPIC_SCRIPTS)/regions.tcl
+project_region_cells
