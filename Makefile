@@ -52,10 +52,10 @@ include ref/sky130/ref.mk
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
-# Every result from committed files: the layout to GDS, the full sign-off in
-# both modes, then the project's own checks. Each step runs even when an
-# earlier one failed, and the target fails if any did.
-signoff: final
+# Every result from committed files: the layout to GDS with its ECO, the full
+# sign-off in both modes, then the project's own checks. Each step runs even
+# when an earlier one failed, and the target fails if any did.
+signoff: eco
 	status=0; \
 	$(MAKE) --no-print-directory signoff-run  || status=1; \
 	$(MAKE) --no-print-directory own-checks   || status=1; \

@@ -17,7 +17,20 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # A Tcl stage of our own on the variant's results, logged beside ORFS's logs
 flow_script = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1) $(2)
 
-.PHONY: synth floorplan place place-timing place-image place-checks cts route final final-image flow-clean
+# The ECO writes a variant of its own, which the ORFS finishing steps read
+ECO_VARIANT           ?= $(FLOW_VARIANT)_eco
+ECO_RESULTS            = $(FLOW_WORK)/results/ihp-sg13g2/xpic_rls/$(ECO_VARIANT)
+ECO_REPORTS            = $(FLOW_WORK)/reports/ihp-sg13g2/xpic_rls/$(ECO_VARIANT)
+ECO_ROUTE_ITERATIONS  ?= 8
+ECO_ANTENNA_ROUNDS    ?= 1
+
+ECO_ORFS   = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+             DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+             WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_CORES)
+eco_script = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3)
+
+.PHONY: synth floorplan place place-timing place-image place-checks cts route finish eco final \
+        final-image flow-clean
 
 # ----------------------------------------------------------------------------
 # Stages
@@ -55,14 +68,31 @@ cts: place
 route: cts
 	$(ORFS) route
 
-# Metal fill, final report and GDS, published for sign-off
-final: route
+# Metal fill, final report and GDS of the routed design, the ECO's input
+finish: route
 	$(ORFS) finish
-	mkdir -p $(FLOW_OUT)
-	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_OUT)/final.odb
-	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_OUT)/final.gds
-	cp $(FLOW_RESULTS)/6_final.v   $(FLOW_OUT)/final.v
-	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_OUT)/final.sdc
+
+# Timing repair on extracted parasitics, incremental routing and fill, then
+# the ORFS final report and GDS of the ECO's variant, published for sign-off.
+# The routed SDC goes with it unchanged.
+eco: finish
+	mkdir -p $(ECO_RESULTS) $(FLOW_OUT)
+	$(call eco_script,eco_timing,eco_timing_before,XPIC_ECO_DB=$(FLOW_RESULTS)/6_final.odb XPIC_ECO_LABEL=before)
+	$(call eco_script,eco,eco,XPIC_ECO_SOURCE=$(FLOW_RESULTS) \
+	  XPIC_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) XPIC_ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS))
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	$(ECO_ORFS) do-6_report do-gds
+	$(call eco_script,eco_timing,eco_timing_after,XPIC_ECO_DB=$(ECO_RESULTS)/6_final.odb XPIC_ECO_LABEL=after)
+	cat $(ECO_REPORTS)/eco_before_func.txt $(ECO_REPORTS)/eco_after_func.txt > $(FLOW_OUT)/eco_timing.txt
+	cp $(ECO_REPORTS)/eco_hold_clocks.txt $(FLOW_OUT)/eco_hold_clocks.txt
+	cp $(ECO_RESULTS)/6_final.odb $(FLOW_OUT)/final.odb
+	cp $(ECO_RESULTS)/6_final.gds $(FLOW_OUT)/final.gds
+	cp $(ECO_RESULTS)/6_final.v   $(FLOW_OUT)/final.v
+	cp $(ECO_RESULTS)/6_final.sdc $(FLOW_OUT)/final.sdc
+
+# The published layout is the ECO's
+final: eco
 
 # ----------------------------------------------------------------------------
 # Reports

@@ -1,0 +1,221 @@
+# ============================================================================
+# eco.tcl : timing repair and incremental routing of the routed design
+# ============================================================================
+
+source $::env(XPIC_SCRIPTS)/parasitics.tcl
+
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(XPIC_ECO_SOURCE)/6_final.odb
+plain_names
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Parasitics and constraints
+# ----------------------------------------------------------------------------
+# The SPEF files were extracted from this database in a session of their own,
+# because extraction drops the router's patches from the database it reads.
+set spefs $::env(RESULTS_DIR)/eco_before
+read_corner_spefs $spefs
+set ::clock_tree_built 1
+source $::env(XPIC_CONSTRAINTS)/xpic_rls_flow.sdc
+set_propagated_clock [all_clocks]
+read_corner_spefs $spefs
+require_annotation
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Cells and nets before the repair
+# ----------------------------------------------------------------------------
+proc net_pins {net} {
+  set pins [lmap pin [$net getITerms] { $pin getName }]
+  foreach port [$net getBTerms] { lappend pins [$port getName] }
+  return [lsort $pins]
+}
+
+remove_fillers
+set original {}
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] [[$inst getMaster] getName]
+}
+set original_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  dict set original_pins [$net getName] [net_pins $net]
+}
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Setup repair
+# ----------------------------------------------------------------------------
+# The global routes kept in a routed database cover only part of some nets.
+# Rebuffering stops on them (RSZ-0074) and buffer removal crashes in the same
+# trees, so setup is repaired by sizing, pin swaps and cloning.
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
+  -skip_buffering -skip_buffer_removal -verbose
+
+# ----------------------------------------------------------------------------
+# Hold endpoints and their clocks
+# ----------------------------------------------------------------------------
+# A hold miss whose capture clock arrives more than the specification's skew
+# limit after the mean is the clock tree's fault, and a delay buffer would only
+# hide it. Each such endpoint is listed and kept out of the repair by a hold
+# false path in this session alone. The stage's SDC is the routed one.
+set skew_limit 0.6
+set hold_report [open $::env(REPORTS_DIR)/eco_hold_clocks.txt w]
+puts $hold_report [format "%-6s %8s %8s %8s %8s %-7s %s" corner slack launch capture mean action endpoint]
+set skipped {}
+set repaired {}
+foreach corner $::env(CORNERS) {
+  set means {}
+  foreach clock [all_clocks] {
+    dict set means [get_name $clock] [mean_clock_arrival [get_name $clock] $corner]
+  }
+  set ends [find_timing_paths -corner $corner -path_delay min -slack_max 0 \
+              -group_path_count 100000 -endpoint_path_count 1]
+  foreach end $ends {
+    set endpoint [get_full_name [get_property $end endpoint]]
+    set clock    [get_name [$end target_clk]]
+    set start    [[$end path] start_path]
+    set launch   [expr {$start eq "NULL" ? 0.0 : [sta::time_sta_ui [$start arrival]]}]
+    set capture  [sta::time_sta_ui [$end target_clk_delay]]
+    set mean     [dict get $means $clock]
+    set action   [expr {$capture - $mean > $skew_limit ? "skip" : "repair"}]
+    puts $hold_report [format "%-6s %8.3f %8.3f %8.3f %8.3f %-7s %s" $corner \
+                         [get_property $end slack] $launch $capture $mean $action $endpoint]
+    if {$action eq "skip"} {
+      dict set skipped $endpoint [get_property $end endpoint]
+    } else {
+      dict set repaired $endpoint 1
+    }
+  }
+}
+close $hold_report
+foreach endpoint [dict keys $skipped] {
+  dict unset repaired $endpoint
+}
+puts "Hold endpoints: [dict size $repaired] to repair, [dict size $skipped] skipped for a late capture clock"
+
+dict for {name endpoint} $skipped {
+  set_false_path -hold -to $endpoint
+}
+
+# ----------------------------------------------------------------------------
+# Hold repair
+# ----------------------------------------------------------------------------
+repair_timing -hold -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Legalization of the new and resized cells
+# ----------------------------------------------------------------------------
+# Every cell that the repair left alone is locked, so only the new and
+# resized ones move.
+set inserted {}
+set resized {}
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $original $name]} {
+    lappend inserted $inst
+  } elseif {[dict get $original $name] ne [[$inst getMaster] getName]} {
+    lappend resized $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set removed 0
+dict for {name master} $original {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+  }
+}
+puts "ECO cells: [llength $inserted] inserted, [llength $resized] resized, $removed removed"
+
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Wires of the touched nets
+# ----------------------------------------------------------------------------
+# A net is rerouted when its pins changed or one of its cells moved or took
+# another master. The global router has already destroyed the wires of the
+# nets that the repair changed (none were left in the trial on run j), and
+# this pass catches any that it missed.
+set touched {}
+foreach inst [concat $inserted $resized] {
+  foreach pin [$inst getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $original_pins $name] || [dict get $original_pins $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO nets: [dict size $touched] touched, $destroyed wires destroyed"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed routing and antennas
+# ----------------------------------------------------------------------------
+# The violations over the SRAM banks come from the floorplan and stay, so the
+# router's iterations are capped.
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+                     -droute_end_iter $::env(XPIC_ECO_ROUTE_ITERATIONS) -verbose 1]
+detailed_route {*}$route_args
+
+set rounds 0
+while {[check_antennas] && $rounds < $::env(XPIC_ECO_ANTENNA_ROUNDS)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+report_design_area
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
