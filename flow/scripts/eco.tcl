@@ -160,9 +160,8 @@ check_placement -verbose
 # Wires of the touched nets
 # ----------------------------------------------------------------------------
 # A net is rerouted when its pins changed or one of its cells moved or took
-# another master. The global router has already destroyed the wires of the
-# nets that the repair changed (none were left in the trial on run j), and
-# this pass catches any that it missed.
+# another master. The global router has already destroyed the wires of most
+# nets that the repair changed, and this pass catches any that it missed.
 set touched {}
 foreach inst [concat $inserted $resized] {
   foreach pin [$inst getITerms] {
