@@ -139,9 +139,12 @@ that covers it.
 ====================================
 
 The first routed layout (run ``j``) replaced the size and floorplan
-estimates, and the revised floorplan, clock tree and size of plan sections
-7.1 to 7.4 were reviewed again against the budgets by a reviewer who had
-only the statement of work and the plan. Each finding is listed below.
+estimates. The revision of the plan was reviewed against the budgets (R3-1
+to R3-4), and the revised sections 7.1 to 7.4, which depart from that
+revision in the zone widths, the channel height, the way the rotation cells
+are kept in their regions and the clock tree, were reviewed once more by a
+reviewer who had only the statement of work and the plan (R4-1 to R4-7).
+Each finding is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -191,3 +194,60 @@ only the statement of work and the plan. Each finding is listed below.
        come out at the same density: 505 um and 60% from run ``j``'s routed
        areas (plan, section 7.3).
      - Region densities in the placed-design check, run ``n``
+   * - R4-1
+     - The plan bounds the routed tree at 2.67 ns without derate. With the
+       5% late derate that is 2.80 ns, over the 2.7 ns limit.
+     - serious
+     - Insertion is read with the late derate, so the latest arrival must
+       stay at or below 2.57 ns without it (plan, section 7.4). The 2.67 ns
+       figure is the pessimistic platform wire, not a bound.
+     - Own insertion and skew check, which reads insertion with the derate
+   * - R4-2
+     - A chain of buffers every 200 um to the northeast corner of cell 1's
+       channel (3,458 um) arrives at 2.70 ns before derate, so the budget
+       follows the wrong register.
+     - serious
+     - The tree reaches the far corners through its H-tree branches: in the
+       trial, 1.75 ns at the northeast corner of cell 1's channel and
+       1.87 ns at the northwest corner of cell 0's (plan, section 7.4).
+     - Trial tree of run ``n``, own check on the routed tree
+   * - R4-3
+     - Splitting a root after the tree adds a buffer level that balancing
+       never saw, 0.12 to 0.15 ns below that root.
+     - serious
+     - No change before routing. The trial's 0.29 ns of register skew
+       includes the eight splits. A split subtree that comes out late is
+       measured by the own check on the routed tree.
+     - Own insertion and skew check at every corner and mode
+   * - R4-4
+     - The budgeted latest path carries three balancing delay buffers
+       (0.36 ns), so either it is not the latest path or the buffers raise
+       insertion.
+     - wrong as stated
+     - The budget is the trial's latest register as built. The tree builder
+       balanced that gated branch against the deeper register branches by
+       its own estimate. Insertion stays within the limit with them.
+     - Trial tree of run ``n``
+   * - R4-5
+     - With buffers every 200 um, no trunk net is longer than 300 um, so the
+       non-default rule chosen by length never reaches the trunk.
+     - wrong as stated
+     - The rule is set on every clock net that drives clock buffers, from
+       the port down to the leaf buffers (``cts_repair.tcl``).
+     - Count of ruled nets in the tree step's log
+   * - R4-6
+     - The middle band's units add up to 767,400 um2, not 760,800, which
+       gives equal densities at 502 um. The zone widths add up to 2,146 um in
+       a 2,125 um band, so the west zone is at 65%.
+     - minor
+     - Figures corrected (plan, section 7.3). The 505 um channel stays
+       (59.8% north, 60.4% middle), and the west zone is planned at 65%.
+     - Region densities in the placed-design check
+   * - R4-7
+     - The plan rejects one rotation cell for needing 482 cycles against a
+       limit of 320, but the statement of work accepts one cell at about 460
+       cycles.
+     - wrong as stated
+     - Two cells are the planned count. One cell needs 482 cycles, more than
+       the 460 allowed for it (plan, section 7.1).
+     - Sign-off bench (291 cycles with two cells)

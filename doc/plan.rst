@@ -504,9 +504,11 @@ functional operation, and no chain ends on a synchronizer's first stage.
 
 With two rotation cells the frozen RTL synthesizes to 64,182 cells without
 buffers and ties and 1,063,957 um2 of standard cells (synthesis that keeps
-every register, ``runs/2026-12-25_rtl_registers.rst``). One cell would come
-nearer the first estimate of 33,000 cells but needs 482 cycles an update
-against the limit of 320, so two cells are kept. After scan, the clock tree
+every register, ``runs/2026-12-25_rtl_registers.rst``). Two cells are the
+planned count, and the limit of 320 cycles an update holds for them (291
+cycles). One cell would come nearer the first estimate of 33,000 cells, but
+it needs 482 cycles, more than the 460 that the statement of work allows
+for one cell. After scan, the clock tree
 and repair, the first routed layout (run ``j``) held 1,416,898 um2 of
 standard cells, 1.33 times the synthesized area.
 
@@ -530,7 +532,8 @@ Starting utilization               51.96%
 Regions are sized from the routed area of each unit in run ``j``. Each
 cell is counted in the unit of its instance path. The 105,614 um2 of clock,
 repair and port buffers that carry no unit's path are shared out in
-proportion (a factor of 1.081).
+proportion (a factor of 1.081). The other 11,475 um2 of run ``j``'s
+1,416,898 um2 are tap cells and antenna diodes.
 
 The routed areas are listed below.
 
@@ -591,21 +594,25 @@ The channel height ``h`` gives both bands the same density. A cell's region
 has ``784.48 (h - 40) + 278 (h + 128.72) - 10 (128.72 + 40)`` um2 of free
 area (the channel less its two pin-edge rings, and the half gap less the
 banks' side rings), and the middle band has ``2124.96 (1067.44 - h)`` um2
-plus the 75,000 um2 of the strip west of the history SRAMs. With 322,300 um2
-in each cell's region and 760,800 um2 in the middle band, both bands come to
-60% at ``h`` = 505 um, which ``XPIC_CHANNEL`` holds. The middle band's zones
-are sized from the same areas at that density and a band height of 561 um.
-Their widths only set the zones that the placed-design check reports,
-because the middle band's units are placed without fences.
+plus the 75,000 um2 of the strip west of the history SRAMs. With the larger
+cell's 322,300 um2 in each region and the middle band's 767,400 um2, both
+bands come to 60% at ``h`` = 502 um. The channel is 505 um (``XPIC_CHANNEL``),
+which leaves the north band at 59.8% and the middle band at 60.4%. The
+middle band's zones are sized from the same areas at that density and a
+band height of 562 um. The three widths add up to 2,146 um in a 2,125 um
+band, so the west zone is planned at about 65% (200 um wide). The widths
+only set the zones that the placed-design check reports, because the middle
+band's units are placed without fences.
 
-The fences of the rotation cells are set after global placement, because the
-global placer of this OpenROAD counts the block's whole fixed area against
-each fence and stops (``GPL-0301``). The cells of a rotation unit that the
-global placer left outside their region are moved to the nearest place inside
-it, the other cells inside a region are moved south to the middle band, and
-the detailed placer then legalizes every cell within its side of each fence.
-The fences are removed after placement, so that the tree builder and later
-repair add cells freely. ``flow/scripts/regions.tcl`` holds these steps.
+The regions are kept without fences, because the global placer of this
+OpenROAD counts the block's whole fixed area against each fence and stops
+(``GPL-0301``), and its detailed placer misaligned cells to a fence's edges.
+After global placement, the cells of a rotation unit that the global placer
+left outside their region are moved to the nearest place inside it. After
+the last repair of placement, each rotation unit's cells are legalized with
+everything outside its region blocked, and the other cells are legalized
+around them. Other cells may stay in a region. ``flow/scripts/regions.tcl``
+holds these steps, and the tree builder and later repair add cells freely.
 
 7.4 Clock tree
 --------------
@@ -625,15 +632,41 @@ built. Gates that legalization left more than 20 um from their subtree
 roots are moved beside them.
 
 Clock nets that drive buffers are routed on Metal5 and TopMetal1, and the
-tree builder times its wires as Metal5. Clock nets that drive buffers over
-more than 300 um, the trunk of each tree, carry a non-default rule of double
-width and spacing on those layers. Skew is the spread of the arrival over
+tree builder times its wires as Metal5. Those nets, from the port down to
+the leaf buffers, carry a non-default rule of double width and spacing on
+those layers. Insertion is read with the 5% late derate of the SDC, so the
+latest arrival must stay at or below 2.57 ns without it. Skew is the spread
+of the arrival over
 the registers (flops and SRAM clock pins). A clock gate's pin is a point
 inside the tree, so it bounds the insertion delay, and sign-off checks its
 enable timing. The scripts are ``flow/scripts/clock_tree.tcl`` and
 ``flow/scripts/cts_repair.tcl``.
 
-INSERTION_BUDGET
+Balancing cannot lower the latest arrival, so insertion is budgeted on its
+own. The budget below follows the latest register of a trial tree on run
+``n``'s placement (slow corner, no derate, wires estimated from placement as
+Metal5), a weight register of the filter behind its clock gate.
+
+=========================================  ==========  ===========
+Part                                       Delay (ns)  Arrival (ns)
+=========================================  ==========  ===========
+Port to the root, one buffer on the way    0.38        0.38
+Balancing delay buffers (three)            0.36        0.74
+Four levels of the tree to the gate        0.59        1.33
+Clock gate (``sg13g2_slgcp_1``)            0.23        1.56
+Three levels of the gated subtree          0.46        2.02
+=========================================  ==========  ===========
+
+The trial's registers arrived between 1.72 and 2.02 ns (0.29 ns of skew)
+and its clock gates between 1.01 and 1.47 ns. The registers nearest the
+northeast corner of cell 1's channel (3,458 um from the port by way of the
+centre gap) arrived at 1.75 ns and those nearest the northwest corner of
+cell 0's channel at 1.87 ns, since the tree reaches them through branches
+of the H-tree and not through a chain of buffers every 200 um. With the platform's own clock
+wire in place of Metal5 the same tree reads 2.31 to 2.67 ns, which bounds
+what the routed tree can reach. Both are estimates, and the own check
+(``scripts/check_clock_tree.tcl``) measures the routed tree with extracted
+parasitics at every corner and mode.
 
 7.5 Power grid
 --------------

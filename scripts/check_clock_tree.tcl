@@ -105,9 +105,6 @@ foreach file [dict get $modes $mode] {
 }
 set_propagated_clock [all_clocks]
 
-# Derates are taken off, so that skew is the spread of the tree itself and
-# not the OCV margin that timing adds to every latency.
-unset_timing_derate
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -129,6 +126,18 @@ if {[file exists $spef]} {
   set mark " (estimated)"
   puts "NOTE  $corner $mode  no SPEF at $spef, so parasitics are $parasitics"
 }
+
+# Insertion is read with the SDC's 5% late derate, so that extraction and
+# OCV together stay within the limit. Derates are then taken off, so that
+# skew is the spread of the tree itself and not the OCV margin that timing
+# adds to every latency.
+set derated_late {}
+foreach pin [get_pins -hierarchical -filter "direction == input && is_clock == 1"] {
+  if {[lsearch -exact [get_property $pin clocks] [get_clocks clk_core]] < 0} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival] && $arrival < 1e10} { lappend derated_late $arrival }
+}
+unset_timing_derate
 
 # ----------------------------------------------------------------------------
 # Sinks
@@ -201,7 +210,12 @@ if {![llength $late]} {
 # Skew is the spread over the registers (flops and SRAMs). A clock gate is a
 # cell of the tree whose own enable timing sign-off checks, so its pin is
 # reported apart and only bounds the insertion.
-set insertion_max [lindex $late 0 0]
+if {![llength $derated_late]} {
+  puts "FAIL  $corner $mode  no clk_core clock pin has a derated arrival"
+  exit 1
+}
+set insertion_max [tcl::mathfunc::max {*}$derated_late]
+set underated_max [lindex $late 0 0]
 set insertion_min [lindex $early 0 0]
 if {![llength $register_late]} {
   puts "FAIL  $corner $mode  no flop or SRAM among the clk_core sinks"
@@ -217,10 +231,10 @@ set passed [expr {$insertion_max <= $max_insertion && $skew <= $max_skew && !$mi
 # ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
-puts [format "%s  %-5s %-5s sinks %d (flops %d, gates %d, SRAMs %d, other %d), insertion %.3f to %.3f ns, skew %.3f ns%s, specification's limits %.1f and %.1f ns" \
+puts [format "%s  %-5s %-5s sinks %d (flops %d, gates %d, SRAMs %d, other %d), insertion %.3f to %.3f ns (%.3f with the late derate), skew %.3f ns%s, specification's limits %.1f and %.1f ns" \
   [expr {$passed ? "PASS" : "FAIL"}] $corner $mode [llength $sinks] \
   [dict get $kinds flop] [dict get $kinds gate] [dict get $kinds sram] [dict get $kinds other] \
-  $register_min $insertion_max $skew $mark $max_insertion $max_skew]
+  $register_min $underated_max $insertion_max $skew $mark $max_insertion $max_skew]
 puts "      parasitics $parasitics"
 if {[llength $gate_late]} {
   puts [format "      clock gate pins: %.3f to %.3f ns" [tcl::mathfunc::min {*}$gate_late] [tcl::mathfunc::max {*}$gate_late]]

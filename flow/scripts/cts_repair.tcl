@@ -101,10 +101,10 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Trunk rule
 # ----------------------------------------------------------------------------
-# Double width and spacing on Metal5 and TopMetal1 for the clock nets that
-# drive other clock buffers over more than 300 um, the trunk of each tree.
-# It is set after repair, since repair_timing stops on a rule set by the
-# tree builder (ODB-0445).
+# Double width and spacing on Metal5 and TopMetal1 for every clock net that
+# drives other clock buffers, from the port down to the leaf buffers. It is
+# set after repair, since repair_timing stops on a rule set by the tree
+# builder (ODB-0445).
 create_ndr -name clock_trunk \
   -width   {Metal1 0.16 Metal2 0.20 Metal3 0.20 Metal4 0.20 Metal5 0.40 TopMetal1 3.28} \
   -spacing {Metal1 0.18 Metal2 0.21 Metal3 0.21 Metal4 0.21 Metal5 0.42 TopMetal1 3.28}
@@ -112,28 +112,12 @@ set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  set drives_buffers 0
-  set x1 1e12
-  set y1 1e12
-  set x2 -1e12
-  set y2 -1e12
   foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
-      set drives_buffers 1
+    if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+      $net setNonDefaultRule $trunk_rule
+      incr trunk_nets
+      break
     }
-    set location [$inst getLocation]
-    set x1 [expr {min($x1, [lindex $location 0])}]
-    set y1 [expr {min($y1, [lindex $location 1])}]
-    set x2 [expr {max($x2, [lindex $location 0])}]
-    set y2 [expr {max($y2, [lindex $location 1])}]
-  }
-  foreach bterm [$net getBTerms] {
-    set drives_buffers [expr {$drives_buffers || [llength [$net getITerms]] > 0}]
-  }
-  if {$drives_buffers && ($x2 - $x1) + ($y2 - $y1) > 300000} {
-    $net setNonDefaultRule $trunk_rule
-    incr trunk_nets
   }
 }
 puts "Clock nets on the trunk rule: $trunk_nets"

@@ -68,31 +68,25 @@ proc movable_cells {} {
 
 # The global placer spreads a cell's logic past its region's edges, where it
 # shares nets with the middle band. Each cell of a rotation unit outside its
-# region moves to the nearest place inside it, and every other cell inside a
-# region moves south to the middle band, below bank A's keep-out, at half its
-# height above bank A's south edge, so that they do not pile up in one row.
+# region moves to the nearest place inside it. Other cells stay where the
+# global placer put them, in a region too: moved out of run n's regions, the
+# vectoring unit's multiplier 2 missed setup by 2.8 ns at placement.
 proc project_region_cells {} {
   set geometry [region_geometry]
-  set band_y   [dict get $geometry band_y]
-  set band_top [expr {$band_y - round($::env(XPIC_MACRO_HALO) * [[ord::get_db_block] getDbUnitsPerMicron])}]
-  set core_y   [lindex [dict get $geometry core] 1]
-  set all_boxes [concat [dict get $geometry 0] [dict get $geometry 1]]
   set members_moved 0
-  set others_moved  0
   foreach inst [movable_cells] {
     lassign [$inst getLocation] x y
     set width  [[$inst getMaster] getWidth]
     set height [[$inst getMaster] getHeight]
     set region [region_of $inst $geometry]
-    set boxes  [expr {$region >= 0 ? [dict get $geometry $region] : $all_boxes}]
-    set inside  0
-    set overlap 0
+    if {$region < 0} continue
+    set boxes  [dict get $geometry $region]
+    set inside 0
     foreach bounds $boxes {
       lassign $bounds x1 y1 x2 y2
       if {$x >= $x1 && $x + $width <= $x2 && $y >= $y1 && $y + $height <= $y2} { set inside 1 }
-      if {$x < $x2 && $x + $width > $x1 && $y < $y2 && $y + $height > $y1} { set overlap 1 }
     }
-    if {$region >= 0 && !$inside} {
+    if {!$inside} {
       set best 1e18
       foreach bounds $boxes {
         lassign $bounds x1 y1 x2 y2
@@ -106,17 +100,14 @@ proc project_region_cells {} {
       }
       $inst setLocation {*}$target
       incr members_moved
-    } elseif {$region < 0 && $overlap} {
-      $inst setLocation $x [expr {max($core_y, $band_top - $height - ($y - $band_y) / 2)}]
-      incr others_moved
     }
   }
-  puts "Region cells moved: $members_moved members in, $others_moved others out"
+  puts "Region cells moved in: $members_moved"
 }
 
 # Legalization in three passes: each rotation cell's logic with everything
-# outside its half of the north band blocked, then the rest with the north
-# band blocked. Cells outside the pass are fixed meanwhile.
+# outside its half of the north band blocked, then the rest around them.
+# Cells outside the pass are fixed meanwhile.
 proc legalize_in_regions {} {
   set block    [ord::get_db_block]
   set geometry [region_geometry]
@@ -126,13 +117,12 @@ proc legalize_in_regions {} {
   set south [list $core_x1 $core_y1 $core_x2 $band_y]
   set west  [list $core_x1 $band_y $centre $core_y2]
   set east  [list $centre $band_y $core_x2 $core_y2]
-  set north [list $core_x1 $band_y $core_x2 $core_y2]
 
   set cells [movable_cells]
   foreach inst $cells {
     dict set membership $inst [region_of $inst $geometry]
   }
-  foreach {pass blocked} [list 0 [list $south $east] 1 [list $south $west] -1 [list $north]] {
+  foreach {pass blocked} [list 0 [list $south $east] 1 [list $south $west] -1 {}] {
     set blockages {}
     foreach bounds $blocked {
       lappend blockages [odb::dbBlockage_create $block {*}$bounds]
