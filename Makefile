@@ -57,14 +57,19 @@ include ref/sky130/ref.mk
 # when an earlier one failed, and the target fails if any did.
 signoff: eco
 	status=0; \
+	$(MAKE) --no-print-directory handoff      || status=1; \
 	$(MAKE) --no-print-directory signoff-run  || status=1; \
 	$(MAKE) --no-print-directory own-checks   || status=1; \
 	$(MAKE) --no-print-directory scan-check   || status=1; \
 	$(MAKE) --no-print-directory ref-checks   || status=1; \
 	exit $$status
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_ARGS ?=
+
 signoff-run:
-	$(SIGNOFF) run $(CONFIG) --out build/signoff/full
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full
 
 scan-check:
 	bash scripts/scan_shift_check.sh build/xpic_rls/final.v
