@@ -101,10 +101,11 @@ check_placement -verbose
 # ----------------------------------------------------------------------------
 # Trunk rule
 # ----------------------------------------------------------------------------
-# Double width and spacing on Metal5 and TopMetal1 for every clock net that
-# drives other clock buffers, from the port down to the leaf buffers. It is
-# set after repair, since repair_timing stops on a rule set by the tree
-# builder (ODB-0445).
+# Double width and spacing on Metal5 and TopMetal1 for the clock nets that
+# drive other clock buffers over more than 300 um, the trunk of each tree. On
+# every net that drives clock buffers (run p), global routing overflowed and
+# dropped the rule from 52 nets. It is set after repair, since repair_timing
+# stops on a rule set by the tree builder (ODB-0445).
 create_ndr -name clock_trunk \
   -width   {Metal1 0.16 Metal2 0.20 Metal3 0.20 Metal4 0.20 Metal5 0.40 TopMetal1 3.28} \
   -spacing {Metal1 0.18 Metal2 0.21 Metal3 0.21 Metal4 0.21 Metal5 0.42 TopMetal1 3.28}
@@ -112,12 +113,23 @@ set trunk_rule [$block findNonDefaultRule clock_trunk]
 set trunk_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
+  set drives_buffers 0
+  set xs {}
+  set ys {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
-      $net setNonDefaultRule $trunk_rule
-      incr trunk_nets
-      break
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      set drives_buffers 1
     }
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {!$drives_buffers} continue
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span > 300000} {
+    $net setNonDefaultRule $trunk_rule
+    incr trunk_nets
   }
 }
 puts "Clock nets on the trunk rule: $trunk_nets"
