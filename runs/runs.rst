@@ -30,12 +30,33 @@ l           detailed route,                                                     
 j           GDS, full sign-off    -1.40           -37.3         -0.44 (slow)    0         2,380          sign-off,
                                                                 -0.16 (fast)              (750 in        extracted
                                                                                           sign-off)
+m           global placement      not timed                                     107                      global route,
+                                                                                                         10 extra iter
+n           detailed placement    -2.55           -261.5                                                 placement RC
+p           global route,         -2.79 (placed)  -272 (placed)                 not                      placement RC
+            stopped                                                             finished
+q           global route,         -0.19 (tree)    -2.2 (tree)   0.03 (tree)     8,299                    placement RC;
+            stopped                                                                                      global route,
+                                                                                                         10 extra iter
+r           detailed placement    -2.64           -218                          8,472                    as q
+s           detailed placement    -10.02          -1,680                        33,315                   as q
 ==========  ====================  ==============  ============  ==============  ========  =============  ==============
 
 Run ``j``'s final database holds 88,569 instances besides fill and tap cells,
 with 1,416,898 um2 of standard cells (63.7% of the core with the SRAMs). Records:
 ``2026-12-24_clock_tree.rst`` (f, g), ``2026-12-25_route_j.rst`` (g, j, l),
 ``2026-12-25_signoff_j.rst`` (the full sign-off run).
+
+Runs ``m`` to ``s`` place the revised floorplan (plan section 7.3). Run
+``m`` has the RTL of commit 93c2673 and the earlier synthesis, run ``n`` the
+synthesis that keeps every register, and runs ``p`` to ``s`` also the
+one-hot selects of the vectoring unit (commit aac0a47). Run ``q`` is
+``make signoff`` from a clean checkout at commit 992e264, stopped in global
+routing. Records: ``2026-12-25_floorplan_n.rst`` (m, n),
+``2026-12-25_clock_tree_n.rst`` (trial trees on e and n),
+``2026-12-25_route_q.rst`` (p, q, r, s, and m's global route),
+``2026-12-25_rtl_registers.rst`` (synthesis that keeps registers),
+``2026-12-25_eco_trial.rst`` (the ECO stage on run j).
 
 Records of the earlier runs: ``2026-12-24_synth_first.rst`` (base and the rotation cell count),
 ``2026-12-24_place_base.rst`` (base, run2), ``2026-12-24_place_booth.rst``

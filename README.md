@@ -10,17 +10,24 @@ port to IHP SG13G2 at 117.5 MHz, with a sky130 reference build of the same RTL.
 
 ![Routed layout, run j](runs/final.png)
 
-**Status: not signed off.** The first pass has gone from RTL to GDS (run j,
-commit b77a45c flow on the RTL frozen at 93c2673) and through a full
-`signoff run` in both modes. That run ended SIGNOFF FAIL, because pending rows
-left from the unrouted state stood against checks that now pass; those rows
-are removed, and every check that fails has a row in `signoff/pending`. The open items are routing (the detailed router
-stopped with violations along the pin edge of bank A of both cells), setup
-and hold slack, clock skew and slew, and electrical limits at the SRAM pins
-and clock roots. The block is about twice the size that the statement of work
-estimated (see `runs/2026-12-24_synth_first.rst`): two rotation cells are kept,
-because one cell, which comes nearest 33,000 cells, needs 482 cycles an update
-against the limit of 320.
+**Status: not signed off.** The only routed layout is that of the first
+pass (run j, commit b77a45c flow on the RTL frozen at 93c2673), which went
+through a full `signoff run` in both modes and fails on routing, DRC and LVS
+over bank A, setup and hold, clock skew and slew, electrical limits at the
+SRAM pins and clock roots, and the proof against the RTL. Every such check
+has a row in `signoff/pending`. The flow has since been revised (plan
+section 7): each rotation cell in its own region of the north band with
+505 um channels, the history SRAMs parted, wider keep-outs along the SRAM
+pin edges, no signal routing over any SRAM, one clock tree from each port
+balanced across the clock gates, synthesis that keeps every register, and an
+ECO stage on the routed database. That flow is placed and its clock tree
+built, but not yet routed: its global route overflows in cell 1's channel,
+where the step that keeps the rotation cells in their regions piles up the
+cells that the placer had put south of bank A
+(`runs/2026-12-25_route_q.rst`). The block is about twice the size that
+the statement of work estimated (`runs/2026-12-24_synth_first.rst`). Two
+rotation cells are the planned count, and one cell would need 482 cycles an
+update, more than the 460 allowed for it.
 
 ## Targets and results
 
@@ -32,12 +39,12 @@ record `runs/2026-12-25_signoff_j.rst`) and `make own-checks` on it.
 |---|---|---|---|
 | Update interval, two cells | at most 320 cycles | 291 cycles | sign-off bench, run j |
 | Vectoring step | at most 11 cycles a column | 9 cycles | `scripts/check_vectoring_cycles.sh`, run j |
-| Synthesized cells | about 33,000 (netlist ceiling 99,000) | 64,077 without buffers and ties, 67,427 in all | run e |
+| Synthesized cells | about 33,000 (netlist ceiling 99,000) | 64,077 without buffers and ties, 67,427 in all (64,182 logic cells with every register kept, `runs/2026-12-25_rtl_registers.rst`) | run e |
 | Starting utilization, aspect | 52%, 1.5:1 | 51.96%, 1.4991 (core 2124.96 x 1417.50 um) | `scripts/check_outline.tcl`, run e |
 | Setup, slow, func | slack at least 0 | -1.40 ns, 127 endpoints | sign-off, run j |
 | Hold, slow / fast | slack at least 0 | -0.44 / -0.16 ns | sign-off, run j |
-| Core clock insertion, slow | at most 2.7 ns | 1.02 to 2.93 ns | `scripts/check_clock_tree.tcl`, run j |
-| Core clock skew, slow, every sink | at most 0.6 ns | 1.91 ns | `scripts/check_clock_tree.tcl`, run j |
+| Core clock insertion, slow | at most 2.7 ns | 1.02 to 2.93 ns without derate, nominal-RC SPEF; 3.10 ns with sign-off's maximum-RC SPEF | `scripts/check_clock_tree.tcl`, run j |
+| Core clock skew, slow | at most 0.6 ns | 1.91 ns over every sink, gates included (2.05 ns with maximum-RC SPEF); the check now takes skew over flops and SRAMs and insertion with the 5% late derate, and has not been run on a routed tree since | `scripts/check_clock_tree.tcl`, run j |
 | Scan shift, 8 chains | every bit through | 7,815 flops, 0 mismatches | `scripts/scan_shift_check.sh`, run j |
 | TopMetal2 shapes | none | none | `scripts/check_topmetal2.py`, run j |
 | Routing violations | none | 750, all over bank A of both cells | sign-off, run j |
@@ -73,8 +80,11 @@ packages and stops on a missing tool.
 | `make units` | unit testbenches |
 | `make bench` | `signoff run signoff/xpic_rls.toml --only lock,design,bench` |
 | `make place` | ORFS synthesis, floorplan, grid, scan and placement into `build/xpic_rls/` |
-| `make final` | clock tree, routing, fill and GDS into `build/xpic_rls/final.*` |
-| `make signoff` | `make final`, the full `signoff run` in both modes, `make own-checks` (views, clock tree, outline, TopMetal2, vectoring cycles), `make scan-check` and `make ref-checks` |
+| `make cts`, `make grt` | clock tree with its repair; global routing with its repair, then the check that no signal net crosses an SRAM |
+| `make finish` | detailed routing, fill, final report and GDS of the routed design |
+| `make eco` (or `make final`) | timing repair on the routed database with extracted parasitics, incremental routing, published as `build/xpic_rls/final.*` |
+| `make handoff` | GDS, LEF, netlist, Liberty by mode and corner, SPEF at maximum and minimum RC and SDC by mode into `build/handoff/`, each read back |
+| `make signoff` | `make eco`, `make handoff`, the full `signoff run` in both modes, `make own-checks` (clock tree, outline, TopMetal2, vectoring cycles), `make scan-check` and `make ref-checks` |
 | `make ref-checks` | sky130 reference synthesis, bench on its netlist, trace comparison, wrapper check, four-state reset check, memory map check |
 | `make memory-map` | the memory and clock gate tables of the memory map, from both synthesized netlists |
 | `signoff run signoff/xpic_rls.toml --release` | every check, and the planted faults of the own checks (`[[fault]]`, inputs in `tests/cases/faults/`), each of which its check must fail |
@@ -92,9 +102,13 @@ the testbench. At that commit the ORFS synthesis (Booth multipliers,
 Kogge-Stone adders, ABC's buffers removed) gives 1,062,905 um2 of standard
 cells, and with the SRAMs' 502,161 um2 the outline at 52% starting
 utilization and 1.5:1 is a core of 2124.96 x 1417.50 um inside a die of
-2145.12 x 1440.18 um (run e, `runs/2026-12-24_place_e.rst`). Since the freeze,
-CI runs coverage as well, and each RTL change cites a report, a review
-finding or a failing test.
+2145.12 x 1440.18 um (run e, `runs/2026-12-24_place_e.rst`). The core and
+die are fixed at those figures, and the outline is a goal of the locked
+limits. Since the freeze, CI runs coverage as well, and each RTL change cites
+a report, a review finding or a failing test. One change followed: commit
+aac0a47 gives each vectoring multiplier a one-hot select register, because
+the coded selects, kept as written once synthesis stopped recoding them,
+missed setup by 2.1 ns at placement (run n, `runs/2026-12-25_floorplan_n.rst`).
 
 ## Documents
 
@@ -106,11 +120,14 @@ and the memory and clock gate map `doc/memory_map.rst`. Run records are in
 
 ## Open items
 
-The rows of `signoff/pending` list what is not met, with its figure. The
-project's own checks that fail are the clock insertion and skew above. The
-next steps, from the run records: keep nets off the SRAM banks and give the
-pin edge of bank A room for access (`runs/2026-12-25_route_j.rst`), place each
-clock gate beside the root of its subtree after the tree is built, and
-balance the gated subtrees against the taps or give each gate at most eight
-registers (`runs/2026-12-24_clock_tree.rst`), then repair setup and hold on
-the routed database as an ECO stage.
+The rows of `signoff/pending` list what is not met, with its figure, all
+from run j. The project's own clock insertion and skew check fails on run
+j, so the planted fault of that check (`[[fault]]` clock_tree_not_built)
+cannot be caught until the check passes on a clean copy, and a `--release`
+run will report it. The committed hand-off views (`views/`) are run j's.
+The next step is the revised flow's routing (`runs/2026-12-25_route_q.rst`):
+the rotation cells must be kept in their regions by the global placer
+itself, since moving them in after global placement piles them up in cell
+1's channel, while a free placement of the same floorplan routed globally
+with 107 overflows. Then the full `make signoff` from a clean checkout, its
+record, and release 1.0.
