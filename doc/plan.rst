@@ -613,6 +613,7 @@ the last repair of placement, each rotation unit's cells are legalized with
 everything outside its region blocked, and the other cells are legalized
 around them. Other cells may stay in a region. ``flow/scripts/regions.tcl``
 holds these steps, and the tree builder and later repair add cells freely.
+``XPIC_REGIONS=0`` leaves the global placer's result for comparison runs.
 
 7.4 Clock tree
 --------------

@@ -84,6 +84,9 @@ export PDN_TCL            = $(FLOW_DIR)/scripts/pdn.tcl
 # Placement
 # ============================================================================
 export PLACE_DENSITY          = 0.60
+# 1 keeps each rotation cell in its region (regions.tcl), 0 leaves the
+# global placer's result, for comparison runs
+export XPIC_REGIONS          ?= 1
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/global_place_post.tcl

@@ -72,6 +72,7 @@ proc movable_cells {} {
 # global placer put them, in a region too: moved out of run n's regions, the
 # vectoring unit's multiplier 2 missed setup by 2.8 ns at placement.
 proc project_region_cells {} {
+  if {!$::env(XPIC_REGIONS)} return
   set geometry [region_geometry]
   set members_moved 0
   foreach inst [movable_cells] {
@@ -109,6 +110,10 @@ proc project_region_cells {} {
 # outside its half of the north band blocked, then the rest around them.
 # Cells outside the pass are fixed meanwhile.
 proc legalize_in_regions {} {
+  if {!$::env(XPIC_REGIONS)} {
+    detailed_placement
+    return
+  }
   set block    [ord::get_db_block]
   set geometry [region_geometry]
   lassign [dict get $geometry core] core_x1 core_y1 core_x2 core_y2
