@@ -232,9 +232,11 @@ Each finding is listed below.
      - With buffers every 200 um, no trunk net is longer than 300 um, so the
        non-default rule chosen by length never reaches the trunk.
      - wrong as stated
-     - The rule is set on every clock net that drives clock buffers, from
-       the port down to the leaf buffers (``cts_repair.tcl``).
-     - Count of ruled nets in the tree step's log
+     - The rule was set on every clock net that drives clock buffers, and
+       global routing overflowed and dropped it from 52 nets (run ``p``).
+       It stays on the nets that span more than 800 um (two in run ``u``),
+       the port-to-root net among them (``cts_repair.tcl``).
+     - Count of ruled nets in the tree step's log, global route of run ``u``
    * - R4-6
      - The middle band's units add up to 767,400 um2, not 760,800, which
        gives equal densities at 502 um. The zone widths add up to 2,146 um in

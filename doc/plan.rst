@@ -632,10 +632,12 @@ branches is split into buffers of at most 8 loads each after the tree is
 built. Gates that legalization left more than 20 um from their subtree
 roots are moved beside them.
 
-Clock nets that drive buffers are routed on Metal5 and TopMetal1, and the
-tree builder times its wires as Metal5. Those nets, from the port down to
-the leaf buffers, carry a non-default rule of double width and spacing on
-those layers. Insertion is read with the 5% late derate of the SDC, so the
+Clock nets that drive buffers are routed on Metal3 to TopMetal1, and the
+tree builder times its wires as Metal5. The longest of them, which drive
+clock buffers over more than 800 um, carry a non-default rule of double
+width and spacing on Metal5 and TopMetal1. A wider use of the rule and a
+narrower layer range both overflowed global routing
+(``runs/2026-12-25_route_q.rst``). Insertion is read with the 5% late derate of the SDC, so the
 latest arrival must stay at or below 2.57 ns without it. Skew is the spread
 of the arrival over
 the registers (flops and SRAM clock pins). A clock gate's pin is a point

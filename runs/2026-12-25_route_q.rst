@@ -81,6 +81,26 @@ pass through the centre gap as the plan intends. The overflow of runs ``q``
 to ``s`` therefore comes from moving cells into the regions after global
 placement, not from the floorplan.
 
+Run ``u`` is a free placement of the current flow (``XPIC_REGIONS=0``),
+placed at WNS -0.14 ns (TNS -1.13 ns) and at -0.078 ns after the tree's
+repair, with 401 hold buffers. Its global route with the trunk rule on the
+98 clock nets that span over 300 um dropped the rule from 41 nets and kept
+iterating, and was stopped. Diagnosis routes of its tree (10 extra
+iterations each):
+
+======================================  ========  ==================
+Clock layers and trunk rule             Overflow  Of it on TopMetal1
+======================================  ========  ==================
+Metal5 to TopMetal1, no rule            777       758
+Metal3 to TopMetal1, no rule            160       144
+Metal3 to TopMetal1, rule over 800 um   74
+(2 nets)
+======================================  ========  ==================
+
+The overflow on TopMetal1 lies below bank A of cell 1, where clock nets to
+the channel climb to the top layers. The flow now routes clock nets that
+drive buffers on Metal3 to TopMetal1 and sets the rule only over 800 um.
+
 Next step
 =========
 
