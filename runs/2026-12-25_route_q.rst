@@ -101,6 +101,22 @@ The overflow on TopMetal1 lies below bank A of cell 1, where clock nets to
 the channel climb to the top layers. The flow now routes clock nets that
 drive buffers on Metal3 to TopMetal1 and sets the rule only over 800 um.
 
+With those settings (commit e326f6c), run ``u``'s tree and global route were
+built again by the flow's own steps (8 threads, 16 minutes for the global
+route with its repair). The global route converged after 13 extra
+iterations with no overflow::
+
+    Total          1974025        589851           29.88%             0 /  0 /  0
+
+Its repair left setup at WNS -0.615 ns with global-route parasitics
+(``RSZ-0062``, 141 endpoints at the last iteration), repaired hold to
++0.030 ns, and antenna repair took the count from 144 to 0. The global-route
+check passed::
+
+    PASS  sram_crossings         0 of 83957 routed nets cross an SRAM
+
+Run ``u`` was not routed in detail in this session.
+
 Next step
 =========
 

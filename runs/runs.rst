@@ -40,6 +40,8 @@ q           global route,         -0.19 (tree)    -2.2 (tree)   0.03 (tree)     
                                                                                                          10 extra iter
 r           detailed placement    -2.64           -218                          8,472                    as q
 s           detailed placement    -10.02          -1,680                        33,315                   as q
+u           global route          -0.615          -17.4         +0.030          0                        global route
+            (free placement)      (-0.14 placed)
 ==========  ====================  ==============  ============  ==============  ========  =============  ==============
 
 Run ``j``'s final database holds 88,569 instances besides fill and tap cells,
@@ -52,9 +54,10 @@ Runs ``m`` to ``s`` place the revised floorplan (plan section 7.3). Run
 synthesis that keeps every register, and runs ``p`` to ``s`` also the
 one-hot selects of the vectoring unit (commit aac0a47). Run ``q`` is
 ``make signoff`` from a clean checkout at commit 992e264, stopped in global
-routing. Records: ``2026-12-25_floorplan_n.rst`` (m, n),
+routing. Run ``u`` is a free placement (``XPIC_REGIONS=0``) taken to global
+routing with the clock layers and trunk rule of commit e326f6c. Records: ``2026-12-25_floorplan_n.rst`` (m, n),
 ``2026-12-25_clock_tree_n.rst`` (trial trees on e and n),
-``2026-12-25_route_q.rst`` (p, q, r, s, and m's global route),
+``2026-12-25_route_q.rst`` (p, q, r, s, u, and m's global route),
 ``2026-12-25_rtl_registers.rst`` (synthesis that keeps registers),
 ``2026-12-25_eco_trial.rst`` (the ECO stage on run j).
 

@@ -128,6 +128,7 @@ run will report it. The committed hand-off views (`views/`) are run j's.
 The next step is the revised flow's routing (`runs/2026-12-25_route_q.rst`):
 the rotation cells must be kept in their regions by the global placer
 itself, since moving them in after global placement piles them up in cell
-1's channel, while a free placement of the same floorplan routed globally
-with 107 overflows. Then the full `make signoff` from a clean checkout, its
+1's channel, while a free placement of the same floorplan (run u) routed
+globally with no overflow, no signal net over an SRAM and WNS -0.615 ns
+after repair, with its rotation cells partly south of bank A. Then the full `make signoff` from a clean checkout, its
 record, and release 1.0.
