@@ -115,7 +115,10 @@ check passed::
 
     PASS  sram_crossings         0 of 83957 routed nets cross an SRAM
 
-Run ``u`` was not routed in detail in this session.
+Run ``u`` was not routed in detail in this session. Its placement is in
+``placed_u.png``: the rotation cells (grey) fill both channels and the
+centre gap, the vectoring unit (cyan) reaches up into the gap, and part of
+cell 1 lies south of bank A, at the east end of the middle band.
 
 Next step
 =========
