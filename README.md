@@ -91,8 +91,10 @@ packages and stops on a missing tool.
 | `make ci` | the checks of every landing (`.ci/run`) |
 
 The test command of continuous integration is `make ci`. On a clean checkout
-at commit 9ccd706, with an empty home folder, it printed `ci: 8 passed, 0
-failed` (placement 1,241 s, sign-off of bench, coverage and mutants 232 s).
+at commit c414af1, with an empty home folder, it printed `ci: 8 passed, 0
+failed` in 29 min 57 s (placement 1,384 s, sign-off of bench, coverage and
+mutants 226 s), over the 20 minutes aimed at; at commit 992e264 the same
+placement took 902 s and the run 20 min 8 s.
 `build/` may be a link to a folder outside the checkout.
 
 ## RTL freeze
