@@ -590,6 +590,16 @@ keeps the kit's spacing rules between their edges. Samples and decisions
 enter on the west edge, the tap-load port leaves on the east edge, and scan
 ports sit on the south edge next to the corner.
 
+Every SRAM pin is driven or loaded from just beyond its ring, so that no
+SRAM pin sees a long wire. After global placement, the one cell on an SRAM
+pin's net (a capture flop, a read-enable multiplexer with the flop behind
+it, or the flop that drives an input) is moved beside the pin. An input net
+that reaches more than one SRAM, such as the bit masks that both banks of a
+rotation cell share, gets a buffer for each SRAM beside its pins on that
+net. Left to the global placer, history ``A_DOUT`` pins drove up to 91 fF
+against their limit of 64 fF (run ``j``), and the shared ``A_BM`` nets gave
+1.03 ns slews against 0.60 ns at global route (run ``u``).
+
 The channel height ``h`` gives both bands the same density. A cell's region
 has ``784.48 (h - 40) + 278 (h + 128.72) - 10 (128.72 + 40)`` um2 of free
 area (the channel less its two pin-edge rings, and the half gap less the
@@ -604,16 +614,33 @@ band, so the west zone is planned at about 65% (200 um wide). The widths
 only set the zones that the placed-design check reports, because the middle
 band's units are placed without fences.
 
-The regions are kept without fences, because the global placer of this
-OpenROAD counts the block's whole fixed area against each fence and stops
+The regions are planned, not fenced. The global placer of this OpenROAD
+counts the block's whole fixed area against each fence and stops
 (``GPL-0301``), and its detailed placer misaligned cells to a fence's edges.
-After global placement, the cells of a rotation unit that the global placer
-left outside their region are moved to the nearest place inside it. After
-the last repair of placement, each rotation unit's cells are legalized with
-everything outside its region blocked, and the other cells are legalized
-around them. Other cells may stay in a region. ``flow/scripts/regions.tcl``
-holds these steps, and the tree builder and later repair add cells freely.
-``XPIC_REGIONS=0`` leaves the global placer's result for comparison runs.
+Three ways of moving a rotation unit's outlying cells into its region after
+global placement were tried: to the nearest place inside it (run ``q``), to
+the centre of its connected cells first (run ``r``), and from south of bank
+A into the half of the centre gap (run ``s``). Each met the region share and
+overflowed global routing (8,299, 8,472 and 33,315 overflows), the first two
+where the moved cells piled up along the region's edge above bank A, the
+third at the mouth of the centre gap with setup missed by 10 ns at
+placement. Placing each unit again inside its region with the global placer
+stopped with ``GPL-0305`` and ``GPL-0301``
+(``runs/2026-12-25_route_q.rst``).
+
+The flow therefore keeps the global placer's result (``XPIC_REGIONS = 0``,
+the default). In run ``u`` it left 89.9% and 89.0% of the two rotation
+units' cells inside their regions, at 55.5% and 52.6% density, with the
+middle band's zones at 54 to 57%, so both bands come out at about the same
+density as planned. The rest of each unit lies in the middle band south of
+bank A. Its nets reach the channel through the centre gap, because routing
+blockages close every layer over every SRAM, and run ``u``'s global route
+has no overflow and no signal net over an SRAM (0 of 83,957). Nets that
+crossed bank A were the cause of run ``j``'s routing, DRC and LVS failures.
+The placed-design check prints each unit's share of its region as an unmet
+requirement. ``XPIC_REGIONS = 1`` keeps the steps of
+``flow/scripts/regions.tcl`` that move the units' cells into their regions
+and legalize them there, and the check then requires every cell inside.
 
 7.4 Clock tree
 --------------

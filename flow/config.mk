@@ -84,9 +84,11 @@ export PDN_TCL            = $(FLOW_DIR)/scripts/pdn.tcl
 # Placement
 # ============================================================================
 export PLACE_DENSITY          = 0.60
-# 1 keeps each rotation cell in its region (regions.tcl), 0 leaves the
-# global placer's result, for comparison runs
-export XPIC_REGIONS          ?= 1
+# 0 leaves the global placer's result, which routes globally without
+# overflow and with no net over an SRAM (run u); 1 moves each rotation cell
+# into its region (regions.tcl), which overflowed global routing in runs q,
+# r and s (plan section 7.3)
+export XPIC_REGIONS          ?= 0
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scripts/global_place_post.tcl

@@ -21,7 +21,7 @@ flow_script = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAM
 ECO_VARIANT           ?= $(FLOW_VARIANT)_eco
 ECO_RESULTS            = $(FLOW_WORK)/results/ihp-sg13g2/xpic_rls/$(ECO_VARIANT)
 ECO_REPORTS            = $(FLOW_WORK)/reports/ihp-sg13g2/xpic_rls/$(ECO_VARIANT)
-ECO_ROUTE_ITERATIONS  ?= 8
+ECO_ROUTE_ITERATIONS  ?= 64
 ECO_ANTENNA_ROUNDS    ?= 1
 
 ECO_ORFS   = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -56,7 +56,7 @@ place-checks:
 	$(call flow_script,check_placed)
 	$(call flow_script,check_floorplan)
 	mkdir -p $(FLOW_OUT)
-	grep -h -E '^  (PASS|FAIL|INFO)' $(FLOW_LOGS)/check_placed.log $(FLOW_LOGS)/check_floorplan.log \
+	grep -h -E '^  (PASS|FAIL|INFO|UNMET)' $(FLOW_LOGS)/check_placed.log $(FLOW_LOGS)/check_floorplan.log \
 	  > $(FLOW_OUT)/placed_checks.txt
 	grep -h '^Scan chain' $(FLOW_LOGS)/3_3_place_gp.log > $(FLOW_OUT)/placed_chains.txt
 

@@ -258,9 +258,17 @@ foreach cell {0 1} {
       lappend outside [$inst getName]
     }
   }
-  verdict rotation_cell_$cell [expr {$members > 0 && [llength $outside] == 0}] \
-    [format "%d of %d cells inside the region (%.2f %%) %s" [expr {$members - [llength $outside]}] $members \
-      [expr {$members ? 100.0 * ($members - [llength $outside]) / $members : 0.0}] [lrange $outside 0 2]]
+  set share [format "%d of %d cells inside the region (%.2f %%) %s" [expr {$members - [llength $outside]}] \
+               $members [expr {$members ? 100.0 * ($members - [llength $outside]) / $members : 0.0}] \
+               [lrange $outside 0 2]]
+  if {$::env(XPIC_REGIONS) || $members == 0} {
+    verdict rotation_cell_$cell [expr {$members > 0 && [llength $outside] == 0}] $share
+  } else {
+    # A free placement (XPIC_REGIONS = 0) is not held to the regions: the
+    # share is printed as an unmet requirement, not counted as a failure.
+    puts [format "  UNMET %-22s %s; free placement (XPIC_REGIONS = 0), regions not required" \
+            rotation_cell_$cell $share]
+  }
 }
 verdict southwest_corner [expr {[llength $in_corner] == 0 && $corner_density <= 0.7}] \
   [format "%d cells other than port buffers, reset synchronizers and clock, density %.2f %s" \

@@ -195,8 +195,8 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_co
 # ----------------------------------------------------------------------------
 # Detailed routing and antennas
 # ----------------------------------------------------------------------------
-# The violations over the SRAM banks come from the floorplan and stay, so the
-# router's iterations are capped.
+# The router runs to its own end condition (XPIC_ECO_ROUTE_ITERATIONS, 64 as
+# in the flow's detailed routing).
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
                      -droute_end_iter $::env(XPIC_ECO_ROUTE_ITERATIONS) -verbose 1]
 detailed_route {*}$route_args
