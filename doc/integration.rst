@@ -41,7 +41,7 @@ File                           Content
 -----------
 
 Each Liberty view pairs the kit's cell and SRAM libraries of one corner with
-the SPEF of its RC corner, as sign-off does.
+the SPEF of its RC corner, as sign-off does. The corners are listed below.
 
 ==========  =========================  ===================  ============
 Corner      Cells                      SRAMs                RC
@@ -202,9 +202,10 @@ are the check of the top's side of each port.
 ==================
 
 The XPIC filter must apply a weight set only when it takes the beat with
-``tap_last`` and must clear its beat count whenever ``rst_core_n`` is low.
-A set cut by a core reset is then never applied. ``tap_ready`` may stay low
-for any time, which stalls the engine after its current update.
+``tap_last`` and must clear its beat count whenever ``rst_core_n`` is low
+(interface specification, section 4). A set cut by a core reset is then
+never applied. ``tap_ready`` may stay low for any time, which stalls the
+engine after its current update.
 
 6 Power
 =======
@@ -233,8 +234,8 @@ The specification allows 3% of static IR drop per rail, shared between the
 block and the chip grid, because their drops add. The block's own drop was
 computed by sign-off of run j with every TopMetal1 pin shape held at the
 supply voltage, which is the case where the chip grid feeds every strap along
-its length. The figure comes from the bench activity in ``func`` at the
-typical corner (89.96 mW).
+its length. The figure comes from the testbench activity in ``func`` at the
+typical corner (89.96 mW). The limit is shared as given below.
 
 ===========================  ===================================
 Share of the 3% limit        Static IR drop per rail

@@ -8,8 +8,9 @@ Fernier-XPIC RLS engine: interface
 ``xpic_rls`` takes four complex sample streams and the decisions of the
 modem's slicer, adapts 32 complex weights by RLS, and sends each new weight
 set to the XPIC filter. Software configures it and reads its status and
-weights over APB3. The arithmetic of an update is given in the plan,
-section 2, and the reference model in ``model/`` computes the same bits.
+weights over APB3. The arithmetic of an update is given in section 2 of
+the plan (*Fernier-XPIC RLS adaptation engine: plan*), and the reference
+model in ``model/`` computes the same bits.
 
 2 Ports
 =======
@@ -55,16 +56,17 @@ scan_out            out  8      clk_*      scan chain outputs
 
 A complex 12-bit value is 24 bits with the real part in the low 12 bits, and
 a complex 16-bit weight is 32 bits with the real part in the low 16 bits.
-All parts are two's complement.
+All parts are two's complement. The fields of the data ports are given
+below.
 
-==================  ===========  ============================================
-Field               Bits         Content
-==================  ===========  ============================================
-smp_data            [24n+23:24n] input n (0 to 3), Q1.11 parts
-dec_data            [24m+23:24m] decision of output m (0, 1), Q1.11 parts
-tap_data            [31:0]       weight 2b of beat b, Q2.14 parts
-tap_data            [63:32]      weight 2b + 1 of beat b
-==================  ===========  ============================================
+==================  ============  ============================================
+Field               Bits          Content
+==================  ============  ============================================
+smp_data            [24n+23:24n]  input n (0 to 3), Q1.11 parts
+dec_data            [24m+23:24m]  decision of output m (0, 1), Q1.11 parts
+tap_data            [31:0]        weight 2b of beat b, Q2.14 parts
+tap_data            [63:32]       weight 2b + 1 of beat b
+==================  ============  ============================================
 
 Inputs 0 and 1 are the two polarizations of antenna 0, inputs 2 and 3 those
 of antenna 1. Weight index ``16 m + k`` is tap ``k`` of output ``m``, and tap
@@ -98,16 +100,16 @@ A decision is taken when ``dec_valid`` is high at a ``clk_core`` edge.
 sample set, counting a set written at the same edge. The decision is
 checked in the order below, and the first rule that applies decides.
 
-===  =========================================================  ==================
-No.  Condition                                                  Outcome
-===  =========================================================  ==================
+===  ==========================================================  ======================
+No.  Condition                                                   Outcome
+===  ==========================================================  ======================
 1    adaptation disabled (``CTRL.ENABLE`` = 0) or no config yet  ignored, no count
-2    fewer than 385 sample sets written since the core reset    dropped, ``DROP_WARMUP``
-3    not the decision selected by decimation                    ignored, no count
-4    ``L`` > 384                                                dropped, ``DROP_LATE``
-5    regressor register busy (fetch or a waiting regressor)     dropped, ``DROP_FULL``
-6    otherwise                                                  accepted, fetch starts
-===  =========================================================  ==================
+2    fewer than 385 sample sets written since the core reset     dropped, ``DROP_WARMUP``
+3    not the decision selected by decimation                     ignored, no count
+4    ``L`` > 384                                                 dropped, ``DROP_LATE``
+5    regressor register busy (fetch or a waiting regressor)      dropped, ``DROP_FULL``
+6    otherwise                                                   accepted, fetch starts
+===  ==========================================================  ======================
 
 Rule 2 discards decisions that the slicer still held for symbols sent before
 the core reset, since the modem restarts its count at zero. For rule 3 a
@@ -157,11 +159,11 @@ Registers are 32 bits wide at word addresses. Configuration registers
 (``CTRL`` to ``INIT_SCALE``) live in ``clk_apb`` and complete with no wait
 state. Status and weight registers live in ``clk_core`` and are read through a
 crossing, so a read completes with ``apb_ready`` low for 4 to 8 ``clk_apb``
-cycles. An access to an unmapped or unaligned address (``apb_addr[1:0]`` not zero), a
-write to a read-only register and a read of a ``clk_core`` register while the
-core is in reset complete with ``apb_slverr`` high, read as zero and change
-nothing. Such a read completes within 2 cycles. Byte strobes are not
-supported, so every write sets the whole register.
+cycles. An access to an unmapped or unaligned address (``apb_addr[1:0]``
+not zero), a write to a read-only register and a read of a ``clk_core``
+register while the core is in reset complete with ``apb_slverr`` high, read
+as zero and change nothing. Such a read completes within 2 cycles. Byte
+strobes are not supported, so every write sets the whole register.
 
 5.2 Register map
 ----------------
@@ -169,21 +171,21 @@ supported, so every write sets the whole register.
 The registers are listed below. Fields not listed read as zero and ignore
 writes.
 
-=======  ===========  ===  ====  ===========  ====================================================
-Address  Register     Dom  Acc   Reset        Fields
-=======  ===========  ===  ====  ===========  ====================================================
-0x000    ID           apb  RO    0x58500100   identification and version
-0x004    CTRL         apb  RW    0x00000001   [0] ENABLE, [1] INIT (W1), [2] CLEAR (W1)
-0x008    FORGET       apb  RW    0x00000294   [12:0] FORGET, G = 2^17 + FORGET
-0x00C    DECIM        apb  RW    0x00000000   [7:0] VALUE, decimation VALUE + 1
-0x010    INIT_SCALE   apb  RW    0x00002000   [14:0] sigma, Q4.12 (2.0)
-0x014    STATUS       core RO    0x00000000   [0] READY, [1] BUSY, [2] OVERRUN, [3] HELD, [31:16] UPDATES
-0x018    DROP_FULL    core RO    0x00000000   [15:0] count, saturating
-0x01C    DROP_LATE    core RO    0x00000000   [15:0] count, saturating
-0x020    DROP_WARMUP  core RO    0x00000000   [15:0] count, saturating
-0x024    HOLD         core RO    0x00000000   [15:0] hold flag of column j at bit j
-0x100    WEIGHT[n]    core RO    0x00000000   n = 0 to 31 at 0x100 + 4n, [15:0] real, [31:16] imaginary
-=======  ===========  ===  ====  ===========  ====================================================
+=======  ===========  ====  ====  ===========  ====================================================
+Address  Register     Dom   Acc   Reset        Fields
+=======  ===========  ====  ====  ===========  ====================================================
+0x000    ID           apb   RO    0x58500100   identification and version
+0x004    CTRL         apb   RW    0x00000001   [0] ENABLE, [1] INIT (W1), [2] CLEAR (W1)
+0x008    FORGET       apb   RW    0x00000294   [12:0] FORGET, G = 2^17 + FORGET
+0x00C    DECIM        apb   RW    0x00000000   [7:0] VALUE, decimation VALUE + 1
+0x010    INIT_SCALE   apb   RW    0x00002000   [14:0] sigma, Q4.12 (2.0)
+0x014    STATUS       core  RO    0x00000000   [0] READY, [1] BUSY, [2] OVERRUN, [3] HELD, [31:16] UPDATES
+0x018    DROP_FULL    core  RO    0x00000000   [15:0] count, saturating
+0x01C    DROP_LATE    core  RO    0x00000000   [15:0] count, saturating
+0x020    DROP_WARMUP  core  RO    0x00000000   [15:0] count, saturating
+0x024    HOLD         core  RO    0x00000000   [15:0] hold flag of column j at bit j
+0x100    WEIGHT[n]    core  RO    0x00000000   n = 0 to 31 at 0x100 + 4n, [15:0] real, [31:16] imaginary
+=======  ===========  ====  ====  ===========  ====================================================
 
 ``FORGET`` sets ``lambda = (2^17 / G)^2``. The reset value 660 gives
 ``lambda`` = 0.98999, and the supported range is 66 (0.99899) to 7090
@@ -207,8 +209,7 @@ decision checked after the set arrives.
 arrives. ``INIT`` reinitializes the factor, the weights and the hold flags
 before the next update (plan, section 2.7). ``CLEAR`` zeroes the three drop
 counters, ``OVERRUN`` and ``UPDATES``, and wins over an increment in the same
-cycle. Until the core holds a set, it takes no
-decision.
+cycle. Until the core holds a set, it takes no decision.
 
 5.4 Reads of core registers
 ---------------------------
@@ -228,7 +229,7 @@ reads ``STATUS.UPDATES`` before and after and repeats when it changed.
 ``rst_core_n`` and ``rst_apb_n`` are asserted asynchronously and released
 through a reset synchronizer in their own clock. Each must be held low for
 at least 4 cycles of its own clock, and each clock must run during its
-reset.
+reset. The outcome of each reset is given below.
 
 ==========================  ==========================================================
 Event                       Outcome
@@ -249,11 +250,11 @@ both together               Both sides start from reset values, and the core tak
 The core shows its reset to the APB side from the fall of ``rst_core_n`` until
 two ``clk_core`` cycles after its release, at least 51 ns with the minimum
 reset, which is longer than two ``clk_apb`` cycles, so the APB side always
-sees a core reset. Reads of core registers can return ``apb_slverr`` for up to
-3 ``clk_apb`` cycles after a core reset ends. If a core
-reset falls after the core took a transfer but before the APB side saw the
-acknowledge, the core takes the same set again, and an ``INIT`` or ``CLEAR`` in
-it acts a second time on state that the reset has already cleared.
+sees a core reset. Reads of core registers can return ``apb_slverr`` for up
+to 3 ``clk_apb`` cycles after a core reset ends. If a core reset falls after
+the core took a transfer but before the APB side saw the acknowledge, the
+core takes the same set again, and an ``INIT`` or ``CLEAR`` in it acts a
+second time on state that the reset has already cleared.
 
 A reset of either domain never lets the other capture a mixture of old and
 new bits. The payload of each crossing is held in flops that the functional
@@ -264,12 +265,15 @@ reset does not clear, and only the handshake is reset.
 
 An APB access in the first ``clk_apb`` cycle after ``rst_apb_n`` is released
 completes normally. Its setup phase falls inside the reset synchronizer, so
-it can take one wait state, also on a configuration register. The first sample and decision after a core reset follow
-section 3.1. The first weight set after a core reset is sent after the first
-completed update.
+it can take one wait state, also on a configuration register. The first
+sample and decision after a core reset follow section 3.1. The first weight
+set after a core reset is sent after the first completed update.
 
 7 Modes
 =======
+
+The block has the two modes below, selected by ``scan_mode`` and
+``scan_en``.
 
 ==========  ===========  =========  ==========================================
 Mode        scan_mode    scan_en    Function
