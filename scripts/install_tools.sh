@@ -24,7 +24,7 @@ fi
 # Python packages of the model
 python3 -c 'import numpy' 2>/dev/null || python3 -m pip install -q numpy
 
-# EDA tools of the machine image; a missing one stops the build here
+# EDA tools of the machine image
 for command in signoff yosys openroad verilator iverilog klayout; do
   if ! command -v "$command" >/dev/null 2>&1; then
     echo "missing tool: $command" >&2

@@ -70,7 +70,7 @@ foreach bterm [$block getBTerms] {
   }
   dict lappend edges $side [list $position $name [[$box getTechLayer] getName]]
 
-  # Sides of the statement of work
+  # Side of each interface
   if {[regexp {^(clk_|rst_|scan_)} $name]} {
     set good [expr {$side eq "south" && $x <= $corner_xmax}]
     set place "the south edge of the southwest corner"
