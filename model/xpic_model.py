@@ -509,7 +509,8 @@ class Block:
 
     def decide(self, tag, decisions, regressor_busy=None, writes_during_fetch=0):
         # The register is busy for a cycle-dependent time, so a caller with
-        # the timing passes regressor_busy; otherwise a waiting regressor counts.
+        # the timing passes regressor_busy. Without it, a waiting regressor
+        # makes the register busy.
         if regressor_busy is None:
             regressor_busy = self.regressor is not None
         config = self.config

@@ -2,8 +2,6 @@
 # ============================================================================
 # run_filter.sh : unit benches of the filter and the tap-load output
 # ============================================================================
-# Usage: tb/unit/run_filter.sh            (from the repository root or anywhere)
-#        RTL_DIR=path tb/unit/run_filter.sh   runs the benches on another copy of the two RTL files
 
 set -u
 
@@ -16,7 +14,7 @@ failed=0
 mkdir -p "$BUILD"
 
 # ----------------------------------------------------------------------------
-# One Verilator build and run; the last line of the run must be BENCH PASS
+# One bench build and run
 # ----------------------------------------------------------------------------
 run_bench() {
   local name=$1

@@ -2,8 +2,6 @@
 # ============================================================================
 # run_smoke.sh : integration smoke runs of xpic_rls against the model
 # ============================================================================
-# With arguments, one run at ROT_CELLS (default 2) with those plusargs.
-# Without, the standard cases at 2 cells and a short run at 1 and 3.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -54,6 +52,8 @@ run_case() {
 }
 
 failed=0
+
+# Single run with the given plusargs
 if [ $# -gt 0 ]; then
   cells=${ROT_CELLS:-2}
   build_bench "$cells" || exit 1

@@ -370,7 +370,7 @@ module xpic_smoke_tb;
         if (error) fail("CTRL write");
       end
 
-      // Core reset alone in mid-traffic; the modem restarts its symbol count
+      // Core reset alone in mid-traffic, with the modem restarting its symbol count
       if (core_reset_after >= 0 && sets == core_reset_after) begin
         core_reset_after = -1;
         repeat (37) @(posedge clk_core);
