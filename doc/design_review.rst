@@ -144,7 +144,9 @@ to R3-4), and the revised sections 7.1 to 7.4, which depart from that
 revision in the zone widths, the channel height, the way the rotation cells
 are kept in their regions and the clock tree, were reviewed once more by a
 reviewer who had only the statement of work and the plan (R4-1 to R4-7).
-Each finding is listed below.
+The later change to a free placement with cells beside the SRAM pins (plan,
+section 7.3) was reviewed the same way (R5-1 to R5-7). Each finding is
+listed below.
 
 .. list-table::
    :header-rows: 1
@@ -253,3 +255,61 @@ Each finding is listed below.
      - Two cells are the planned count. One cell needs 482 cycles, more than
        the 460 allowed for it (plan, section 7.1).
      - Sign-off bench (291 cycles with two cells)
+   * - R5-1
+     - Timed with the platform's clock wire, the trial tree reaches 2.67 ns,
+       or 2.80 ns with the late derate, over the 2.7 ns limit.
+     - serious
+     - The platform wire is not the routed tree's. Clock nets that drive
+       buffers are routed on Metal3 to TopMetal1, and insertion is judged on
+       the routed tree with extracted parasitics.
+     - Own insertion and skew check of ``make signoff`` (run ``w``)
+   * - R5-2
+     - The rotation units' cells left south of bank A reach the channel
+       through the centre gap, about 1,500 um instead of 100 um, and the plan
+       gives no setup figure for the free placement.
+     - serious
+     - Setup is judged by sign-off on the routed design. Run ``u``'s free
+       placement met setup within 0.14 ns at placement and 0.078 ns after
+       the tree. The global placer is timing-driven, so it keeps the bank
+       reads and multipliers in the channel.
+     - Sign-off ``timing`` of run ``w``
+   * - R5-3
+     - The read data passes a multiplexer before its capture flop, against
+       plan section 8. The cells moved beside the pins of bank A may pile up
+       along its pin edge, where runs ``q`` and ``r`` overflowed.
+     - serious
+     - The multiplexer is the read register's enable, because the kit's scan
+       flop has none, and the flop is moved one row behind it. The pile-up is
+       judged at global route.
+     - Global-route overflow and SRAM pin slews of run ``w``
+   * - R5-4
+     - The region table still places every cell of a rotation unit in its
+       region, and the check no longer fails below that.
+     - minor
+     - Table corrected. The share is the project's own miss, listed in
+       ``signoff/pending`` with its figure and the three attempts.
+     - Placed-design check (``UNMET`` line), run ``w``
+   * - R5-5
+     - Run ``u``'s region densities (53 to 57%) cannot all hold with the
+       routed areas of plan section 7.2 at about 60%.
+     - minor
+     - Run ``u``'s densities are at placement, before the tree, repair and
+       fill, so they lie below the routed figures.
+     - Region densities in the placed-design check
+   * - R5-6
+     - The power grid has no derived strap width or pitch, and the routing
+       blockages over the SRAMs could stop the macro grid.
+     - minor
+     - The grid is built before the blockages are placed, and routing
+       blockages do not remove the grid's shapes. The drop is judged by
+       sign-off against the 3% limit.
+     - Sign-off ``power`` check of run ``w``
+   * - R5-7
+     - Size and cycle figures: 64,182 cells against about 33,000, and 291
+       cycles an update against the 242 of plan section 3.1.
+     - question
+     - The size is within the locked ceiling, and plan section 7.2 gives it
+       by unit. The 242 cycles of section 3.1 leave out the waits of the
+       vectoring unit for late columns, which take longer to rotate, and the
+       bench measures the whole update.
+     - Sign-off ``size`` check and bench (291 cycles)

@@ -569,8 +569,8 @@ North band, west and east    Cell 0 and cell 1. Each cell's region is its
                              channel between bank B (north edge, R0, pins
                              south) and bank A (MX, pins north), with the half
                              of the centre gap beside it, from the north edge
-                             down to bank A's south edge. Every cell of a
-                             rotation unit is placed inside its region.
+                             down to bank A's south edge. About 90% of each
+                             rotation unit's cells are placed inside it.
 Middle band                  From west to east: APB registers, crossings and
                              history control (west zone, 200 um), the vectoring
                              unit (820 um) and the filter with the weights and
@@ -710,8 +710,9 @@ carries no shape of the block.
 ================
 
 At the slow corner the SRAMs' clock to ``A_DOUT`` takes 6.6 ns (512x64) and
-5.3 ns (64x64), so each wrapper captures read data in a flop with no logic in
-between. The macros' data inputs need about 0.9 ns of hold at the slow corner
+5.3 ns (64x64), so each wrapper captures read data in a flop beside the pin,
+with only the read enable's multiplexer in front of it, because the kit's scan
+flop has no enable. The macros' data inputs need about 0.9 ns of hold at the slow corner
 (DR-6), which is repaired with delay cells after the clock tree.
 
 The port budgets are those of the specification. Input and output delays
