@@ -46,6 +46,41 @@ proc port_net {name} {
   return $net
 }
 
+# Every port reaches logic through a buffer at the port. The scan ports get
+# their loads only here, after port buffering, so the buffers are added here.
+proc port_buffer {name} {
+  set block  [ord::get_db_block]
+  set bterm  [$block findBTerm $name]
+  set label  [string map {[ _ ] ""} $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_2] "port_buffer_$label"]
+  set pin    [[lindex [$bterm getBPins] 0] getBBox]
+  set core   [$block getCoreArea]
+  $buffer setLocation [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - 20000)}] [$core yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# The net that an input port's logic reads: the output of its port buffer
+proc port_input_net {name} {
+  set net [port_net $name]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      return [[$inst findITerm X] getNet]
+    }
+  }
+  set buffer [port_buffer $name]
+  set output [odb::dbNet_create [ord::get_db_block] "[$buffer getName]_out"]
+  foreach load $loads {
+    $load disconnect
+    $load connect $output
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  return $output
+}
+
 # ============================================================================
 # Scan flops by clock
 # ============================================================================
@@ -91,7 +126,8 @@ lappend chains $apb_flops
 # ============================================================================
 # Stitching
 # ============================================================================
-set scan_enable [port_net scan_en]
+set scan_enable [port_input_net scan_en]
+port_input_net scan_mode
 set and_master  [[ord::get_db] findMaster sg13g2_and2_1]
 
 set chain 0
@@ -107,7 +143,7 @@ foreach members $chains {
     set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
   }
 
-  set previous [port_net "scan_in\[$chain\]"]
+  set previous [port_input_net "scan_in\[$chain\]"]
   foreach inst $members {
     set scan_data [$inst findITerm SCD]
     if {[$scan_data getNet] ne "NULL"} { $scan_data disconnect }
@@ -116,17 +152,29 @@ foreach members $chains {
   }
 
   # scan_out is low in functional operation, so the last flop reaches the
-  # port through an AND with scan_en, placed at the port.
+  # port's buffer through an AND with scan_en, placed at the port.
   set port [$block findBTerm "scan_out\[$chain\]"]
   if {[$port getNet] ne "NULL"} { $port disconnect }
   set out_net [odb::dbNet_create $block "scan_out_chain_$chain"]
   $port connect $out_net
+  set buffer [port_buffer "scan_out\[$chain\]"]
+  set gated_net [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$buffer findITerm A] connect $gated_net
+  [$buffer findITerm X] connect $out_net
   set gate [odb::dbInst_create $block $and_master "scan_out_gate_$chain"]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_enable
-  [$gate findITerm X] connect $out_net
-  set pin [[lindex [$port getBPins] 0] getBBox]
-  $gate setLocation [expr {max([$pin xMin], [[$block getCoreArea] xMin])}] [[$block getCoreArea] yMin]
+  [$gate findITerm X] connect $gated_net
+  # The southwest corner's soft blockage holds only port cells, so the gate
+  # stands just east of it.
+  lassign [$buffer getLocation] x y
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] && $x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      set x [expr {[$box xMax] + 2 * $dbu}]
+    }
+  }
+  $gate setLocation $x $y
   $gate setPlacementStatus PLACED
 
   puts [format "Scan chain %d: %d flops, %s to %s" $chain [llength $members] \
