@@ -22,12 +22,15 @@ ECO_VARIANT           ?= $(FLOW_VARIANT)_eco
 ECO_RESULTS            = $(FLOW_WORK)/results/ihp-sg13g2/xpic_rls/$(ECO_VARIANT)
 ECO_REPORTS            = $(FLOW_WORK)/reports/ihp-sg13g2/xpic_rls/$(ECO_VARIANT)
 ECO_ROUTE_ITERATIONS  ?= 64
+# Sign-off times typical too, so the ECO repairs it with the other corners
+ECO_CORNERS           ?= slow typ fast
 ECO_ANTENNA_ROUNDS    ?= 1
 
 ECO_ORFS   = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
              DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
              WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_CORES)
-eco_script = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) $(3)
+eco_script = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) \
+             CORNERS="$(ECO_CORNERS)" $(3)
 
 .PHONY: synth floorplan place place-timing place-image place-checks cts grt route finish eco final \
         final-image flow-clean

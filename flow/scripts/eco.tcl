@@ -60,6 +60,54 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
+# Clock pins with slow edges
+# ----------------------------------------------------------------------------
+# A register that the tree builder hung on a leaf net across an SRAM gets a
+# long detour, and its clock pin a slow edge (175 ps at typical in run u,
+# against 150 ps). The register pins of each such net move behind a buffer
+# of their own, placed among them.
+set clock_slew_limit 0.140
+set slow_pins [dict create]
+foreach pin [get_pins -hierarchical -filter "direction == input && is_clock == 1"] {
+  set cell [lindex [get_lib_cells */[get_property [sta::Pin_instance $pin] ref_name]] 0]
+  if {[get_property $cell is_buffer] || [get_property $cell is_inverter]} continue
+  sta::redirect_string_begin
+  report_slews -scenes typ -digits 4 $pin
+  set text [sta::redirect_string_end]
+  if {![regexp {\^ [-0-9.]+:([-0-9.]+) v [-0-9.]+:([-0-9.]+)} $text -> rise fall]} {
+    error "ECO: no typical slew for [get_full_name $pin]: $text"
+  }
+  if {max($rise, $fall) > $clock_slew_limit} {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend slow_pins [[$iterm getNet] getName] $iterm
+  }
+}
+set clock_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set count 0
+dict for {name pins} $slow_pins {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $pins {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block $clock_buffer "clock_slew_buffer_$count"]
+  set branch [odb::dbNet_create $block "clock_slew_net_$count"]
+  $branch setSigType CLOCK
+  $buffer setLocation [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]
+  $buffer setPlacementStatus PLACED
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect [$block findNet $name]
+  [$buffer findITerm X] connect $branch
+  incr count
+}
+puts "Clock pins over $clock_slew_limit ns at typical: [llength [concat {*}[dict values $slow_pins]]] on $count nets, each net given a buffer"
+
+# ----------------------------------------------------------------------------
 # Setup repair
 # ----------------------------------------------------------------------------
 # The global routes kept in a routed database cover only part of some nets.
