@@ -42,6 +42,8 @@ r           detailed placement    -2.64           -218                          
 s           detailed placement    -10.02          -1,680                        33,315                   as q
 u           global route          -0.615          -17.4         +0.030          0                        global route
             (free placement)      (-0.14 placed)
+u           GDS, no ECO;          -0.674          -13.0         -0.013 (typ)    0         0              sign-off,
+            sign-off checks                                     -0.073 (fast)                            extracted
 ==========  ====================  ==============  ============  ==============  ========  =============  ==============
 
 Run ``j``'s final database holds 88,569 instances besides fill and tap cells,
@@ -59,7 +61,9 @@ routing with the clock layers and trunk rule of commit e326f6c. Records: ``2026-
 ``2026-12-25_clock_tree_n.rst`` (trial trees on e and n),
 ``2026-12-25_route_q.rst`` (p, q, r, s, u, and m's global route),
 ``2026-12-25_rtl_registers.rst`` (synthesis that keeps registers),
-``2026-12-25_eco_trial.rst`` (the ECO stage on run j).
+``2026-12-25_eco_trial.rst`` (the ECO stage on run j),
+``2026-12-25_route_u.rst`` (run u routed in detail, with sign-off's layout,
+logic and timing checks).
 
 Records of the earlier runs: ``2026-12-24_synth_first.rst`` (base and the rotation cell count),
 ``2026-12-24_place_base.rst`` (base, run2), ``2026-12-24_place_booth.rst``
