@@ -107,7 +107,7 @@ Samples and decisions are on the west edge, and the tap-load pins on the east
 edge. No pin is on the north edge. ``make handoff`` fails if a pin leaves the
 side of its interface.
 
-The tables below are generated from the final database of run j by
+The tables below are generated from the final database of run x by
 ``make handoff`` and kept by ``make handoff-commit``. Positions are pin
 centers from the die's lower left corner.
 
@@ -132,22 +132,20 @@ shift       40 ns          40 ns
 3.2 Clock insertion delay
 -------------------------
 
-The insertion delay from each clock pin to the block's flops and SRAMs is
-given below, from the ``func`` timing models of run j (rising edge, ideal edge
-at the clock pin, no derate). These figures come from a layout that misses the
-specification's insertion and skew limits of 2.7 ns and 0.6 ns. They will be
-replaced by those of the release run, and the top's clock tree must be
-balanced to the released views.
+The insertion delay from each clock pin to the block's clocked cells
+is given below, from the ``func`` timing models of run x (ideal
+edge at the clock pin, no derate). The top's clock tree must be balanced to
+these views.
 
 ==========  ==========  =============  =============  ==========
 Clock       Corner      Minimum (ns)   Maximum (ns)   Spread (ns)
 ==========  ==========  =============  =============  ==========
-clk_core    slow        1.012          3.033          2.021
-clk_core    typical     0.653          1.937          1.284
-clk_core    fast        0.454          1.302          0.848
-clk_apb     slow        0.458          0.516          0.058
-clk_apb     typical     0.292          0.353          0.061
-clk_apb     fast        0.199          0.263          0.064
+clk_core    slow        1.568          2.218          0.650
+clk_core    typical     1.035          1.501          0.466
+clk_core    fast        0.729          1.083          0.354
+clk_apb     slow        0.399          0.422          0.023
+clk_apb     typical     0.257          0.278          0.020
+clk_apb     fast        0.178          0.198          0.020
 ==========  ==========  =============  =============  ==========
 
 3.3 Resets
@@ -214,7 +212,7 @@ engine after its current update.
 ---------------
 
 The block's supply pins are its TopMetal1 straps, which run north to south
-over the whole core. They are listed below from the LEF of run j.
+over the whole core. They are listed below from the LEF of run x.
 
 =====  ======  ========  ==========  ===================  ===================
 Net    Straps  Width     Pitch       First strap (x)      Extent (y)
@@ -222,6 +220,9 @@ Net    Straps  Width     Pitch       First strap (x)      Extent (y)
 VDD    28      2.2 um    75.6 um     60.38 um             11.12 to 1429.06 um
 VSS    28      2.2 um    75.6 um     22.58 um             10.71 to 1429.06 um
 =====  ======  ========  ==========  ===================  ===================
+
+A 29th VSS strap of the same width runs from y = 10.71 to 208.53 um at
+x = 1336.44 um, in the gap between the two history SRAMs.
 
 TopMetal2 carries no shape of the block and belongs to the chip grid, which
 must cross the straps east to west and feed them through TopVia2 at the
@@ -265,20 +266,20 @@ chip's own straps and rings.
 The netlist holds eight scan chains, stitched by placement. In the
 ``shift`` mode ``scan_mode`` and ``scan_en`` are high, and both clocks run at
 up to 25 MHz. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The
-chains of run j are given below, with the first and last flop of each.
+chains of run x are given below, with the first and last flop of each.
 
-=====  ==========  =====  ===============================================  =============================================
-Chain  Clock       Flops  First flop                                       Last flop
-=====  ==========  =====  ===============================================  =============================================
-0      clk_core    1091   ``u_rst_core/stage1_reg``                        ``status_value[30]_reg``
-1      clk_core    1092   ``status_value[29]_reg``                         ``u_filter/g_weight[12].value[13]_reg``
-2      clk_core    1092   ``u_filter/g_weight[5].value[14]_reg``           ``u_filter/g_weight[13].value[0]_reg``
-3      clk_core    1092   ``u_cell[1].u_cell/g_gain[6].value[36]_reg``     ``u_vectoring/fg_im[13]_reg``
-4      clk_core    1092   ``u_vectoring/fg_re[1]_reg``                     ``u_cell[1].u_cell/pending[7]_reg``
-5      clk_core    1092   ``u_cell[1].u_cell/pending[5]_reg``              ``u_cell[1].u_cell/multiply1[28]_reg``
-6      clk_core    1092   ``u_cell[1].u_cell/multiply1[32]_reg``           ``u_cell[0].u_cell/bank_wdata[0]_reg``
-7      clk_apb     172    ``u_rst_apb/stage1_reg``                         ``u_cdc/hold_forget[11]_reg``
-=====  ==========  =====  ===============================================  =============================================
+=====  ==========  =====  ============================================  ============================================
+Chain  Clock       Flops  First flop                                    Last flop
+=====  ==========  =====  ============================================  ============================================
+0      clk_core    1098   ``u_filter/partial_cross_high[13]_reg``       ``u_history/regressor_u[366]_reg``
+1      clk_core    1098   ``u_history/regressor_u[342]_reg``            ``u_sequencer/column_gain[8]_reg``
+2      clk_core    1099   ``u_sequencer/column_gain[9]_reg``            ``u_history/decision_data[26]_reg``
+3      clk_core    1098   ``u_sequencer/rotation_seen[0]_reg``          ``u_vectoring/fg_im[7]_reg``
+4      clk_core    1099   ``u_cell[1].u_cell/s2_column[0]_reg``         ``u_cell[0].u_cell/g_gain[5].value[31]_reg``
+5      clk_core    1098   ``u_cell[0].u_cell/g_gain[7].value[31]_reg``  ``u_cell[1].u_cell/scaled_re[22]_reg``
+6      clk_core    1099   ``u_cell[1].u_cell/multiply1[23]_reg``        ``u_cell[0].u_cell/multiply0[6]_reg``
+7      clk_apb     172    ``u_cdc/read_value[24]_reg``                  ``u_cdc/u_sync_apb/q[2]_reg``
+=====  ==========  =====  ============================================  ============================================
 
 No chain crosses between the clocks, so no lockup latch is needed. The chain
 order inside each chain follows placement and will change with the release
