@@ -233,21 +233,21 @@ crossings.
 
 The specification allows 3% of static IR drop per rail, shared between the
 block and the chip grid, because their drops add. The block's own drop was
-computed by sign-off of run j with every TopMetal1 pin shape held at the
+computed by sign-off of run x with every TopMetal1 pin shape held at the
 supply voltage, which is the case where the chip grid feeds every strap along
 its length. The figure comes from the testbench activity in ``func`` at the
-typical corner (89.96 mW). The limit is shared as given below.
+typical corner (84.92 mW). The limit is shared as given below.
 
 ===========================  ===================================
 Share of the 3% limit        Static IR drop per rail
 ===========================  ===================================
-Block, run j                 0.30% (3.7 mV)
-Left for the chip grid       2.70% (32.4 mV at 1.20 V)
+Block, run x                 0.12% (1.4 mV)
+Left for the chip grid       2.88% (34.6 mV at 1.20 V)
 ===========================  ===================================
 
 The chip grid's share covers every drop from the bumps down to the
 TopMetal1 straps, including the drop along each strap between its TopVia2
-feed points. The drop of the released layout will replace the run j figure.
+feed points.
 
 6.3 TopMetal2 over the block
 ----------------------------

@@ -698,6 +698,12 @@ what the routed tree can reach. Both are estimates, and the own check
 (``scripts/check_clock_tree.tcl``) measures the routed tree with extracted
 parasitics at every corner and mode.
 
+On the routed tree of run ``x`` that check reads registers and SRAMs at slow
+between 1.778 and 2.429 ns (2.550 ns with the late derate) and clock gates
+between 1.099 and 1.572 ns. The insertion is within its limit, but the skew
+of 0.651 ns misses 0.6 ns at slow, with the tap-load output registers on the
+east edge latest. Typical (0.466 ns) and fast (0.354 ns) are within it.
+
 7.5 Power grid
 --------------
 

@@ -44,6 +44,10 @@ u           global route          -0.615          -17.4         +0.030          
             (free placement)      (-0.14 placed)
 u           GDS, no ECO;          -0.674          -13.0         -0.013 (typ)    0         0              sign-off,
             sign-off checks                                     -0.073 (fast)                            extracted
+w           make signoff          -0.798 (ECO)    -11.9         +0.032 (fast,   0         0              sign-off,
+            (commit 04469d8)                                    ECO)                                     extracted
+x           make signoff          -0.782          -12.05        -0.004 (fast)   0         0              sign-off,
+            (commit 862e665)                                    +0.075 (typ)                             extracted
 ==========  ====================  ==============  ============  ==============  ========  =============  ==============
 
 Run ``j``'s final database holds 88,569 instances besides fill and tap cells,
@@ -63,7 +67,9 @@ routing with the clock layers and trunk rule of commit e326f6c. Records: ``2026-
 ``2026-12-25_rtl_registers.rst`` (synthesis that keeps registers),
 ``2026-12-25_eco_trial.rst`` (the ECO stage on run j),
 ``2026-12-25_route_u.rst`` (run u routed in detail, with sign-off's layout,
-logic and timing checks).
+logic and timing checks),
+``2026-12-25_signoff_x.rst`` (runs w and x, ``make signoff`` from clean
+checkouts of the free placement with cells at the SRAM pins).
 
 Records of the earlier runs: ``2026-12-24_synth_first.rst`` (base and the rotation cell count),
 ``2026-12-24_place_base.rst`` (base, run2), ``2026-12-24_place_booth.rst``

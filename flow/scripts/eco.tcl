@@ -117,6 +117,13 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
   -skip_buffering -skip_buffer_removal -verbose
 
 # ----------------------------------------------------------------------------
+# Slew and capacitance
+# ----------------------------------------------------------------------------
+# A cell south of a bank whose loads lie north of it drives a wire round the
+# bank through the centre gap, up to 380 fF against 300 fF in run w.
+repair_design -verbose
+
+# ----------------------------------------------------------------------------
 # Hold endpoints and their clocks
 # ----------------------------------------------------------------------------
 # A hold miss whose capture clock arrives more than the specification's skew
