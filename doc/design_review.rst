@@ -262,7 +262,8 @@ listed below.
      - The platform wire is not the routed tree's. Clock nets that drive
        buffers are routed on Metal3 to TopMetal1, and insertion is judged on
        the routed tree with extracted parasitics.
-     - Own insertion and skew check of ``make signoff`` (run ``w``)
+     - Own insertion and skew check of ``make signoff`` (run ``x``: 2.550 ns
+       with the derate, skew 0.651 ns at slow, still open)
    * - R5-2
      - The rotation units' cells left south of bank A reach the channel
        through the centre gap, about 1,500 um instead of 100 um, and the plan
@@ -272,7 +273,7 @@ listed below.
        placement met setup within 0.14 ns at placement and 0.078 ns after
        the tree. The global placer is timing-driven, so it keeps the bank
        reads and multipliers in the channel.
-     - Sign-off ``timing`` of run ``w``
+     - Sign-off ``timing`` of run ``x``
    * - R5-3
      - The read data passes a multiplexer before its capture flop, against
        plan section 8. The cells moved beside the pins of bank A may pile up
@@ -281,14 +282,15 @@ listed below.
      - The multiplexer is the read register's enable, because the kit's scan
        flop has none, and the flop is moved one row behind it. The pile-up is
        judged at global route.
-     - Global-route overflow and SRAM pin slews of run ``w``
+     - Global route of run ``x`` (no overflow) and its sign-off, in which no
+       SRAM pin misses a slew or capacitance limit
    * - R5-4
      - The region table still places every cell of a rotation unit in its
        region, and the check no longer fails below that.
      - minor
      - Table corrected. The share is the project's own miss, listed in
        ``signoff/pending`` with its figure and the three attempts.
-     - Placed-design check (``UNMET`` line), run ``w``
+     - Placed-design check (``UNMET`` line), run ``x``
    * - R5-5
      - Run ``u``'s region densities (53 to 57%) cannot all hold with the
        routed areas of plan section 7.2 at about 60%.
@@ -303,7 +305,7 @@ listed below.
      - The grid is built before the blockages are placed, and routing
        blockages do not remove the grid's shapes. The drop is judged by
        sign-off against the 3% limit.
-     - Sign-off ``power`` check of run ``w``
+     - Sign-off ``power`` check of run ``x``
    * - R5-7
      - Size and cycle figures: 64,182 cells against about 33,000, and 291
        cycles an update against the 242 of plan section 3.1.

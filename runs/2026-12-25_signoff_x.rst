@@ -87,6 +87,12 @@ macros, grid, antenna, power, ir, corners, parasitics, constrained,
 exceptions, sdc and goals. The record was written to ``runs/signoff.csv``.
 The planted faults are run only by ``--release``.
 
+With run x's views committed and the clocks row removed (commit 70557a8),
+``signoff run signoff/xpic_rls.toml --only lock,rebuilt,clocks,slack,electrical
+--out build/signoff/recheck`` on the same database ended SIGNOFF PARTIAL:
+lock, rebuilt (6 of 6 views) and clocks passed, and slack and electrical
+stayed open on their rows, so no check failed outside ``signoff/pending``.
+
 Open misses
 ===========
 
