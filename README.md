@@ -95,9 +95,10 @@ packages and stops on a missing tool.
 | `make ci` | the checks of every landing (`.ci/run`) |
 
 The test command of continuous integration is `make ci`. On a clean checkout
-at commit 48b1ec4, with an empty home folder, it printed `ci: 8 passed, 0
-failed` in 20 min 51 s (placement 908 s, sign-off of bench, coverage and
-mutants 192 s), while other runs shared the machine.
+at commit 61ede61, with an empty home folder, it printed `ci: 8 passed, 0
+failed` in 22 min 45 s while a `make signoff` at 8 threads shared the
+machine. At commit 48b1ec4 it took 20 min 51 s (placement 908 s, sign-off of
+bench, coverage and mutants 192 s).
 `build/` may be a link to a folder outside the checkout.
 
 ## RTL freeze
