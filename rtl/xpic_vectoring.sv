@@ -179,47 +179,19 @@ module xpic_vectoring #(
     end
   end
 
+  logic signed [23:0] q_re_next;
+  logic signed [23:0] q_im_next;
+  logic        [17:0] gain_next;
+
+  assign q_re_next = 24'(clamp_signed(48'(column_sum_re >>> 6), 24));
+  assign q_im_next = 24'(clamp_signed(48'(column_sum_im >>> 6), 24));
+  assign gain_next = hold[columns_taken[3:0]] ? 18'h20000 : column_gain;
+
   always_ff @(posedge clk) begin
     if (accept) begin
-      q_re <= 24'(clamp_signed(48'(column_sum_re >>> 6), 24));
-      q_im <= 24'(clamp_signed(48'(column_sum_im >>> 6), 24));
-      gain <= hold[columns_taken[3:0]] ? 18'h20000 : column_gain;
-    end
-  end
-
-  // ==========================================================================
-  // Operand selects
-  // ==========================================================================
-  // Each multiplier has a one-hot select register of its own, loaded with
-  // the step that the column will be at in the next cycle. The one-hot step
-  // bits fan out to all four operand muxes and were the slowest start of the
-  // multiplier paths at placement, and coded selects added a decoder to the
-  // same paths (2.1 ns over at placement once synthesis kept them coded).
-  logic [14:1] step_next;
-  logic [5:1]  select0;
-  logic [3:1]  select1;
-  logic [4:1]  select2;
-  logic [4:1]  select3;
-
-  always_comb begin
-    step_next = step;
-    if (update_start)
-      step_next = '0;
-    else if (advance)
-      step_next = {step[13:1], accept};
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      select0 <= '0;
-      select1 <= '0;
-      select2 <= '0;
-      select3 <= '0;
-    end else begin
-      select0 <= {step_next[13], step_next[11], step_next[9], step_next[3], step_next[1]};
-      select1 <= {step_next[9], step_next[3], step_next[1]};
-      select2 <= {step_next[11], step_next[9], step_next[7], step_next[3]};
-      select3 <= {step_next[11], step_next[9], step_next[7], step_next[3]};
+      q_re <= q_re_next;
+      q_im <= q_im_next;
+      gain <= gain_next;
     end
   end
 
@@ -240,7 +212,7 @@ module xpic_vectoring #(
   logic signed [40:0] product2;
   logic signed [39:0] product3;
 
-  // Datapath registers read by the operand selection
+  // Datapath registers read by the operands
   logic signed [19:0] f_re;
   logic signed [19:0] f_im;
   logic signed [20:0] f_im_negated;
@@ -255,48 +227,76 @@ module xpic_vectoring #(
   logic        [18:0] newton_factor;
   logic        [17:0] cross_scale;
 
-  // Multiplier 0: q.re G, f.re G, (m >> 6) r, s0 r, s0 (2^18 - v)
-  always_comb begin
-    operand_a0 = ({24{select0[1]}} & q_re)
-               | ({24{select0[2]}} & 24'(f_re))
-               | ({24{select0[3]}} & {6'd0, mantissa_high})
-               | ({24{select0[4] | select0[5]}} & {6'd0, sqrt_estimate});
-    operand_b0 = ({19{select0[1] | select0[2]}} & {1'b0, gain})
-               | ({19{select0[3] | select0[4]}} & {1'b0, root})
-               | ({19{select0[5]}} & newton_factor);
-  end
+  // Values that the datapath registers take in the current cycle
+  logic signed [19:0] f_re_next;
+  logic signed [19:0] f_im_next;
+  logic signed [12:0] table_delta_next;
+  logic        [19:0] scale_gain_next;
+  logic        [17:0] root_next;
+  logic        [17:0] sqrt_estimate_next;
+  logic        [18:0] newton_factor_next;
+  logic        [17:0] cross_scale_next;
 
-  // Multiplier 1: q.im G, f.im G, r' r
-  always_comb begin
-    operand_a1 = ({24{select1[1]}} & q_im)
-               | ({24{select1[2]}} & 24'(f_im))
-               | ({24{select1[3]}} & {6'd0, root_previous});
-    operand_b1 = ({19{select1[1] | select1[2]}} & {1'b0, gain})
-               | ({19{select1[3]}} & {1'b0, root});
-  end
-
-  // Multiplier 2: f.re f.re, G s', a r, -f.im t
-  always_comb begin
-    operand_a2 = ({21{select2[1]}} & 21'(f_re))
-               | ({21{select2[2]}} & {3'd0, gain})
-               | ({21{select2[3]}} & {1'b0, scale_gain})
-               | ({21{select2[4]}} & f_im_negated);
-    operand_b2 = ({20{select2[1]}} & f_re)
-               | ({20{select2[2]}} & {2'd0, sqrt_previous})
-               | ({20{select2[3]}} & {2'd0, root})
-               | ({20{select2[4]}} & {2'd0, cross_scale});
-  end
-
-  // Multiplier 3: f.im f.im, (T[k+1] - T[k]) phi, r r, f.re t
-  always_comb begin
-    operand_a3 = ({20{select3[1]}} & f_im)
-               | ({20{select3[2]}} & 20'(table_delta))
-               | ({20{select3[3]}} & {2'd0, root})
-               | ({20{select3[4]}} & f_re);
-    operand_b3 = ({20{select3[1]}} & f_im)
-               | ({20{select3[2]}} & {4'd0, mantissa_fraction})
-               | ({20{select3[3]}} & {2'd0, root})
-               | ({20{select3[4]}} & {2'd0, cross_scale});
+  // Operand registers
+  // The operands of step k are registered in step k - 1, from the value that
+  // each source register takes in that cycle, so that a multiply starts at a
+  // register. The operand selection took 1.8 ns of the 8.5 ns path into
+  // product0 and left it 0.78 ns short at the slow corner (run x). Every source
+  // is loaded in step k - 1 or earlier and kept until step k, so each product
+  // is the one that the selection at step k would have formed.
+  //
+  //   step  multiplier 0          multiplier 1     multiplier 2          multiplier 3
+  //   1     q.re G                q.im G           -                     -
+  //   3     f.re G                f.im G           f.re f.re             f.im f.im
+  //   7     -                     -                G s'                  (T[k+1] - T[k]) phi
+  //   9     (m >> 6) r            r' r             a r                   r r
+  //   11    s0 r                  -                -f.im t               f.re t
+  //   13    s0 (2^18 - v)         -                -                     -
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      operand_a0 <= q_re_next;
+      operand_b0 <= {1'b0, gain_next};
+      operand_a1 <= q_im_next;
+      operand_b1 <= {1'b0, gain_next};
+    end
+    if (advance & step[2]) begin
+      operand_a0 <= 24'(f_re_next);
+      operand_b0 <= {1'b0, gain};
+      operand_a1 <= 24'(f_im_next);
+      operand_b1 <= {1'b0, gain};
+      operand_a2 <= 21'(f_re_next);
+      operand_b2 <= f_re_next;
+      operand_a3 <= f_im_next;
+      operand_b3 <= f_im_next;
+    end
+    if (advance & step[6]) begin
+      operand_a2 <= {3'd0, gain};
+      operand_b2 <= {2'd0, sqrt_previous};
+      operand_a3 <= 20'(table_delta_next);
+      operand_b3 <= {4'd0, mantissa_fraction};
+    end
+    if (advance & step[8]) begin
+      operand_a0 <= {6'd0, mantissa_high};
+      operand_b0 <= {1'b0, root_next};
+      operand_a1 <= {6'd0, root};
+      operand_b1 <= {1'b0, root_next};
+      operand_a2 <= {1'b0, scale_gain_next};
+      operand_b2 <= {2'd0, root_next};
+      operand_a3 <= {2'd0, root_next};
+      operand_b3 <= {2'd0, root_next};
+    end
+    if (advance & step[10]) begin
+      operand_a0 <= {6'd0, sqrt_estimate_next};
+      operand_b0 <= {1'b0, root};
+      operand_a2 <= f_im_negated;
+      operand_b2 <= {2'd0, cross_scale_next};
+      operand_a3 <= f_re;
+      operand_b3 <= {2'd0, cross_scale_next};
+    end
+    if (advance & step[12]) begin
+      operand_a0 <= {6'd0, sqrt_estimate};
+      operand_b0 <= newton_factor_next;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -318,10 +318,13 @@ module xpic_vectoring #(
   // Steps 2 and 3: f_j, and -f_j.im for the cross coefficient
   // ==========================================================================
 
+  assign f_re_next = 20'(clamp_signed(round_half_up(48'(product0), 19), 20));
+  assign f_im_next = 20'(clamp_signed(round_half_up(48'(product1), 19), 20));
+
   always_ff @(posedge clk) begin
     if (advance & step[2]) begin
-      f_re <= 20'(clamp_signed(round_half_up(48'(product0), 19), 20));
-      f_im <= 20'(clamp_signed(round_half_up(48'(product1), 19), 20));
+      f_re <= f_re_next;
+      f_im <= f_im_next;
     end
     if (advance & step[3]) begin
       f_im_negated <= -21'(f_im);
@@ -419,10 +422,12 @@ module xpic_vectoring #(
   logic [2:0] scale_shift;
   logic [3:0] cross_shift;
 
+  assign table_delta_next = 13'(signed'({1'b0, table_value_next}) - signed'({1'b0, table_value}));
+
   always_ff @(posedge clk) begin
     if (advance & step[6]) begin
       table_base  <= table_value;
-      table_delta <= 13'(signed'({1'b0, table_value_next}) - signed'({1'b0, table_value}));
+      table_delta <= table_delta_next;
       scale_shift <= exponent - exponent_previous;
       cross_shift <= 4'(exponent) + 4'(exponent_previous);
     end
@@ -437,6 +442,9 @@ module xpic_vectoring #(
 
   assign root_sum = signed'({1'b0, table_base, 16'h8000}) + 35'(product3);
 
+  assign root_next       = root_sum[33:16];
+  assign scale_gain_next = 20'(round_half_up(48'(product2), 17));
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       root          <= 18'h20000;
@@ -445,14 +453,14 @@ module xpic_vectoring #(
       root          <= 18'h20000;
       root_previous <= 18'h20000;
     end else if (advance & step[8]) begin
-      root          <= root_sum[33:16];
+      root          <= root_next;
       root_previous <= root;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance & step[8]) begin
-      scale_gain <= 20'(round_half_up(48'(product2), 17));
+      scale_gain <= scale_gain_next;
     end
   end
 
@@ -465,10 +473,13 @@ module xpic_vectoring #(
 
   assign scale_shifted = 48'(product2) >>> scale_shift;
 
+  assign sqrt_estimate_next = 18'(clamp_unsigned(round_half_up(48'(product0), 16), 18));
+  assign cross_scale_next   = 18'(round_half_up(48'(product1), 17));
+
   always_ff @(posedge clk) begin
     if (advance & step[10]) begin
-      sqrt_estimate <= 18'(clamp_unsigned(round_half_up(48'(product0), 16), 18));
-      cross_scale   <= 18'(round_half_up(48'(product1), 17));
+      sqrt_estimate <= sqrt_estimate_next;
+      cross_scale   <= cross_scale_next;
       scale         <= 18'(clamp_unsigned(round_half_up(scale_shifted, 17), 18));
     end
   end
@@ -524,9 +535,11 @@ module xpic_vectoring #(
   assign newton_inverted = ~product0[34:0];
   assign newton_sum      = {1'b0, newton_inverted} + 36'h1_0000;
 
+  assign newton_factor_next = newton_sum[35:17];
+
   always_ff @(posedge clk) begin
     if (advance & step[12]) begin
-      newton_factor <= newton_sum[35:17];
+      newton_factor <= newton_factor_next;
     end
   end
 
@@ -557,4 +570,11 @@ module xpic_vectoring #(
   multiplier_3_schedule: assert property (@(posedge clk) disable iff (!rst_n)
     (3'(step[3]) + 3'(step[7]) + 3'(step[9]) + 3'(step[11])) <= 3'd1);
 
+  // Operand loads for one multiplier must never meet in the same cycle.
+  operand_0_schedule: assert property (@(posedge clk) disable iff (!rst_n)
+    !advance | ((3'(accept) + 3'(step[2]) + 3'(step[8]) + 3'(step[10]) + 3'(step[12])) <= 3'd1));
+  operand_1_schedule: assert property (@(posedge clk) disable iff (!rst_n)
+    !advance | ((2'(accept) + 2'(step[2]) + 2'(step[8])) <= 2'd1));
+  operand_2_schedule: assert property (@(posedge clk) disable iff (!rst_n)
+    !advance | ((3'(step[2]) + 3'(step[6]) + 3'(step[8]) + 3'(step[10])) <= 3'd1));
 endmodule
