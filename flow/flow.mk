@@ -25,6 +25,10 @@ ECO_ROUTE_ITERATIONS  ?= 64
 # Sign-off times typical too, so the ECO repairs it with the other corners
 ECO_CORNERS           ?= slow typ fast
 ECO_ANTENNA_ROUNDS    ?= 1
+# New and rerouted nets are estimated in the ECO session. Run x's ECO read
+# +0.030 ns of hold where sign-off's extraction read -0.004 ns, so the ECO
+# repairs hold to a wider margin than the flow's 0.03 ns.
+ECO_HOLD_MARGIN       ?= 0.06
 
 ECO_ORFS   = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
              DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -88,7 +92,8 @@ eco: finish
 	mkdir -p $(ECO_RESULTS) $(FLOW_OUT)
 	$(call eco_script,eco_timing,eco_timing_before,XPIC_ECO_DB=$(FLOW_RESULTS)/6_final.odb XPIC_ECO_LABEL=before)
 	$(call eco_script,eco,eco,XPIC_ECO_SOURCE=$(FLOW_RESULTS) \
-	  XPIC_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) XPIC_ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS))
+	  XPIC_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) XPIC_ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN))
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
