@@ -402,8 +402,13 @@ previous one, when the cells are ready. The partial sums arrive from the far
 ends of the north band, so they are registered at the unit's input before
 they are added, and ``product_ready`` answers for that input register. The table lookup, the interpolation
 multiply and the coefficient scaling each have a registered stage of their
-own. At most four multipliers are used. After column 15 it also forms
-``inv``.
+own. At most four multipliers are used, and each multiply starts at an
+operand register of its multiplier. The operands of step ``k`` are loaded in
+step ``k - 1`` from the values that their source registers take in that
+cycle, so the schedule and every product stay as they were with the
+selection in front of the multiplier. With that selection in the same cycle
+as the Booth multiply, multiplier 0 was 0.78 ns short at the slow corner in
+run x. After column 15 the unit also forms ``inv``.
 
 4.4 Rotation cell
 -----------------
@@ -737,6 +742,6 @@ shift       every port      10.0             10.0
 All minimum delays are 0 ns. Every port is driven by ``sg13g2_buf_4`` and
 loaded with 20 fF. The long paths inside the block are the cells' partial
 sums into the vectoring unit, registered twice on arrival, the multiplier
-operands of the vectoring unit, selected from a coded register of each
-multiplier, and the 32:1 weight mux of the filter, registered before the
+operands of the vectoring unit, registered one step ahead of each
+multiply, and the 32:1 weight mux of the filter, registered before the
 multiplier.
