@@ -113,8 +113,15 @@ limits. Since the freeze, CI runs coverage as well, and each RTL change cites
 a report, a review finding or a failing test. One change followed: commit
 aac0a47 gives each vectoring multiplier a one-hot select register, because
 the coded selects, kept as written once synthesis stopped recoding them,
-missed setup by 2.1 ns at placement (run n, `runs/2026-12-25_floorplan_n.rst`). The
-testbench has since had comment edits only.
+missed setup by 2.1 ns at placement (run n, `runs/2026-12-25_floorplan_n.rst`).
+Commit ce40cce registers the operands of the four vectoring multipliers one
+step ahead of each multiply, because the operand selection and the Booth
+multiply of multiplier 0 were 0.78 ns short at slow after the ECO of run x.
+Every product and the schedule stay as they were: the vectoring unit
+testbench is bit-exact at one, two and three cells (9 cycles a column), and
+the sign-off bench, coverage and mutants pass on that commit. Placement of
+that commit (run p) ends with a worst setup slack of +0.06 ns at slow, where
+run x had -0.05 ns.
 
 ## Documents
 
