@@ -63,7 +63,8 @@
       "+test=dr9",
       "+test=dr10",
       "+test=extremes",
-      "+test=outage"
+      "+test=outage",
+      "+test=saturation"
     ]
   },
   "spec": "doc/plan.rst",

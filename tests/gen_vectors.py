@@ -38,6 +38,12 @@ OUTAGE_BEFORE  = 4
 OUTAGE_SETS    = 500
 OUTAGE_AFTER   = 40
 
+# Saturation of f: updates on inputs that sum to zero, then along the
+# direction that they left out
+BALANCED_SETS  = 16
+ALIGNED_SETS   = 2
+ALIGNED_TAG    = 10
+
 
 # ============================================================================
 # Scenarios
@@ -85,6 +91,8 @@ SCENARIOS = {
     "outage":    [("init", SCALE_DEFAULT)] + repeat(OUTAGE_BEFORE)
                  + [("pattern", "outage")] + repeat(OUTAGE_SETS)
                  + [("pattern", "regular")] + repeat(OUTAGE_AFTER),
+    "saturation": [("init", SCALE_EXTREME), ("pattern", "balanced")] + repeat(BALANCED_SETS, FORGET_EXTREME)
+                  + [("pattern", "aligned")] + repeat(ALIGNED_SETS, FORGET_EXTREME),
 }
 
 # Tests that use the full-scale pattern, whose fourth input is silent, and
@@ -98,6 +106,8 @@ SEEDS = {"extremes": 103}
 FIXED_RESIDUE = {
     ("dr7", 0): 3,
 }
+for number in range(ALIGNED_SETS):
+    FIXED_RESIDUE[("saturation", BALANCED_SETS + number)] = ALIGNED_TAG
 
 
 # ============================================================================
@@ -156,6 +166,33 @@ def make_full_scale(rng):
 
 def make_outage(samples):
     return [row[:2] + [(0, 0), (0, 0)] for row in samples]
+
+
+# The four inputs sum to zero at every sample, so the update never sees the
+# directions that take one delay from all four inputs alike, and the factor
+# keeps its initial scale there.
+def make_balanced(rng):
+    samples = []
+    for n in range(PERIOD):
+        while True:
+            row = [(rng.randint(-680, 680), rng.randint(-680, 680)) for _ in range(3)]
+            last = (-sum(part[0] for part in row), -sum(part[1] for part in row))
+            if max(abs(last[0]), abs(last[1])) <= 2047:
+                break
+        samples.append(row + [last])
+    return samples
+
+
+# Zero except the four samples of the tag ALIGNED_TAG, where all inputs are at
+# full scale, negative at delays 0 to 2 and positive at delay 3. This regressor
+# lies mostly in the directions that the balanced pattern left out, so the
+# negative saturation of f is reached.
+def make_aligned():
+    samples = [[(0, 0)] * 4 for _ in range(PERIOD)]
+    for delay in range(4):
+        level = 2047 if delay == 3 else -2048
+        samples[ALIGNED_TAG - delay] = [(level, level)] * 4
+    return samples
 
 
 def full_scale_decisions(rng):
@@ -242,9 +279,13 @@ def main():
     samples = make_samples(rng)
     full_scale = make_full_scale(rng)
     outage = make_outage(samples)
-    patterns = {"regular": samples, "full_scale": full_scale, "outage": outage}
-    write_hex("samples.hex", [samples_word(row) for row in samples + full_scale + outage], 24,
-              "smp_data of sample n modulo %d, regular, full-scale and outage patterns" % PERIOD)
+    balanced = make_balanced(rng)
+    aligned = make_aligned()
+    patterns = {"regular": samples, "full_scale": full_scale, "outage": outage, "balanced": balanced,
+                "aligned": aligned}
+    rows = samples + full_scale + outage + balanced + aligned
+    write_hex("samples.hex", [samples_word(row) for row in rows], 24,
+              "smp_data of sample n modulo %d, regular, full-scale, outage, balanced and aligned patterns" % PERIOD)
     for number, (test, steps) in enumerate(SCENARIOS.items()):
         build(test, steps, patterns, SEEDS.get(test, 100 + number))
     return 0
