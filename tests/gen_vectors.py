@@ -185,8 +185,8 @@ def make_balanced(rng):
 
 # Zero except the four samples of the tag ALIGNED_TAG, where all inputs are at
 # full scale, negative at delays 0 to 2 and positive at delay 3. This regressor
-# lies mostly in the directions that the balanced pattern left out, so the
-# negative saturation of f is reached.
+# lies mostly in the directions that the balanced pattern left out, so f
+# saturates at both ends in the first update on it.
 def make_aligned():
     samples = [[(0, 0)] * 4 for _ in range(PERIOD)]
     for delay in range(4):
