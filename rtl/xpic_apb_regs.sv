@@ -29,9 +29,9 @@ module xpic_apb_regs (
 
   localparam logic [31:0] ID_VALUE = 32'h5850_0100;
 
-  // ===========================================================================
+  // ==========================================================================
   // Address decode
-  // ===========================================================================
+  // ==========================================================================
   logic is_id;
   logic is_ctrl;
   logic is_forget;
@@ -57,9 +57,9 @@ module xpic_apb_regs (
   assign is_core      = is_status | is_weight;
   assign access_error = apb_write ? ~is_config : ~(is_id | is_config | is_core);
 
-  // ===========================================================================
+  // ==========================================================================
   // Access control
-  // ===========================================================================
+  // ==========================================================================
   // An access starts when PSEL is seen with no access open, normally in the
   // setup phase. Ready, data and error are registered there, so configuration
   // accesses complete in the first access cycle. An access whose setup phase
@@ -120,9 +120,9 @@ module xpic_apb_regs (
       read_word <= {apb_addr[8], apb_addr[6:2]};
   end
 
-  // ===========================================================================
+  // ==========================================================================
   // Configuration registers
-  // ===========================================================================
+  // ==========================================================================
   logic config_write;
 
   assign config_write = access_end & apb_write & ~apb_slverr;

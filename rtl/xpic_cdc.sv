@@ -40,9 +40,9 @@ module xpic_cdc (
   logic value_acknowledge;
   logic core_running;
 
-  // ===========================================================================
+  // ==========================================================================
   // Synchronizers
-  // ===========================================================================
+  // ==========================================================================
   logic cfg_request_core;
   logic value_request_core;
   logic cfg_acknowledge_apb;
@@ -64,9 +64,9 @@ module xpic_cdc (
     .q     ({core_running_apb, cfg_held_apb, value_acknowledge_apb, cfg_acknowledge_apb})
   );
 
-  // ===========================================================================
+  // ==========================================================================
   // Configuration, APB side
-  // ===========================================================================
+  // ==========================================================================
   // A transfer is launched for a register write, after an APB reset (the
   // pending flag resets to one) and while the core has no configuration, for
   // example after a core reset. Commands wait in their own flags and go with
@@ -113,9 +113,9 @@ module xpic_cdc (
     end
   end
 
-  // ===========================================================================
+  // ==========================================================================
   // Configuration, core side
-  // ===========================================================================
+  // ==========================================================================
   // The set is taken whenever a request is seen without an acknowledge, also
   // a request left over from before a core reset, because its hold flops are
   // stable until the acknowledge returns.
@@ -149,9 +149,9 @@ module xpic_cdc (
     end
   end
 
-  // ===========================================================================
+  // ==========================================================================
   // Register read, core side
-  // ===========================================================================
+  // ==========================================================================
   // After a core reset a request is served only once it has been seen low,
   // which the synchronizer shows from its second edge on (core_live). A
   // request still high at that point was cut by the reset, so it is answered
@@ -201,9 +201,9 @@ module xpic_cdc (
       value_hold_error <= value_stale;
   end
 
-  // ===========================================================================
+  // ==========================================================================
   // Register read, APB side
-  // ===========================================================================
+  // ==========================================================================
   // A read while the core is in reset, or one pending when the APB side sees
   // the core reset, ends at once with an error. A core reset too short for
   // this side to see ends the read with the core's error answer instead.

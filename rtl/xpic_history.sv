@@ -28,9 +28,9 @@ module xpic_history (
   localparam int MAX_LATE    = 384;
   localparam int LAST_WORD   = 511;
 
-  // ===========================================================================
+  // ==========================================================================
   // Input acceptance after reset
-  // ===========================================================================
+  // ==========================================================================
   // The top's reset synchronizer releases rst_n after the second clk_core
   // edge, so this flop is set at the third and inputs are taken from the
   // fourth edge on.
@@ -48,9 +48,9 @@ module xpic_history (
   assign sample_take   = smp_valid & accept_inputs;
   assign decision_take = dec_valid & accept_inputs;
 
-  // ===========================================================================
+  // ==========================================================================
   // Sample writes
-  // ===========================================================================
+  // ==========================================================================
   logic        sample_write;
   logic [95:0] sample_data;
   logic [8:0]  sample_address;
@@ -76,7 +76,7 @@ module xpic_history (
     end
   end
 
-  // overrun flag
+  // Overrun flag
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n)
       overrun <= 1'b0;
@@ -86,9 +86,9 @@ module xpic_history (
       overrun <= 1'b1;
   end
 
-  // ===========================================================================
+  // ==========================================================================
   // Decision register
-  // ===========================================================================
+  // ==========================================================================
   // Configuration is taken with the decision, so rules 1 and 3 use the
   // values present at its edge.
   logic        decision_pending;
@@ -115,12 +115,11 @@ module xpic_history (
     end
   end
 
-  // ===========================================================================
+  // ==========================================================================
   // Decision rules
-  // ===========================================================================
-  // The rules run one cycle after the decision edge. Write pointer and fill
-  // count then include a sample set taken at that same edge, as the lateness
-  // definition requires.
+  // ==========================================================================
+  // The rules run one cycle after the decision edge, so that write pointer,
+  // fill count and lateness include a sample set taken at that same edge.
   logic       busy;
   logic [7:0] decimation_count;
   logic [8:0] newest_address;
@@ -163,9 +162,9 @@ module xpic_history (
     end
   end
 
-  // ===========================================================================
+  // ==========================================================================
   // Regressor fetch
-  // ===========================================================================
+  // ==========================================================================
   // Four reads per SRAM at tag, tag - 1, tag - 2 and tag - 3, each in a cycle
   // with no sample write. Sample sets taken during the fetch are counted in
   // fetch_writes, and the fetch is abandoned once L + 3 + W exceeds the last
@@ -227,9 +226,9 @@ module xpic_history (
     end
   end
 
-  // ===========================================================================
+  // ==========================================================================
   // History SRAMs
-  // ===========================================================================
+  // ==========================================================================
   // Sample writes have priority, so a read waits for a cycle without one.
   logic        ram_enable;
   logic [8:0]  ram_address;
@@ -261,9 +260,9 @@ module xpic_history (
     .rdata  (ram1_rdata)
   );
 
-  // ===========================================================================
+  // ==========================================================================
   // Read pipeline
-  // ===========================================================================
+  // ==========================================================================
   // Read data is at the wrapper output two cycles after the read. A word not
   // yet written since reset is masked to zero here, one cycle after the
   // wrapper's own register.
@@ -287,9 +286,9 @@ module xpic_history (
     end
   end
 
-  // ===========================================================================
+  // ==========================================================================
   // Regressor register
-  // ===========================================================================
+  // ==========================================================================
   logic [95:0] read_word;
 
   assign read_word = {ram1_rdata[47:0], ram0_rdata[47:0]} & {96{read_unmasked[1]}};
@@ -315,9 +314,9 @@ module xpic_history (
     end
   end
 
-  // ===========================================================================
+  // ==========================================================================
   // Drop counters
-  // ===========================================================================
+  // ==========================================================================
   // A late decision and an abandoned fetch can land in the same cycle, so
   // DROP_LATE may advance by two.
   logic [16:0] late_sum;

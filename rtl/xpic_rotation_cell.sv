@@ -141,26 +141,26 @@ module xpic_rotation_cell #(
   // Declarations
   // ==========================================================================
 
-  // phase and bank select
+  // Phase and bank select
   logic        initializing;
   logic [6:0]  init_word;
   logic [15:0] scale;
   logic        updating;
   logic        read_select;
 
-  // product pass
-  logic [4:0]  product_column;
-  logic [4:0]  product_row;
-  logic [7:0]  product_entry;
-  logic [4:0]  product_count;
-  logic        product_can_issue;
-  logic        product_in_flight;
-  logic        product_complete;
-  logic        product_move;
+  // Product pass
+  logic [4:0]         product_column;
+  logic [4:0]         product_row;
+  logic [7:0]         product_entry;
+  logic [4:0]         product_count;
+  logic               product_can_issue;
+  logic               product_in_flight;
+  logic               product_complete;
+  logic               product_move;
   logic signed [33:0] accumulator_re;
   logic signed [33:0] accumulator_im;
 
-  // rotation pass
+  // Rotation pass
   logic [4:0]  rotation_column;
   logic [4:0]  rotation_row;
   logic [7:0]  rotation_entry;
@@ -171,17 +171,17 @@ module xpic_rotation_cell #(
   logic [7:0]  write_entry;
   logic [15:0] pending;
 
-  // issue
-  logic        issue_product;
-  logic        issue_rotation;
-  logic        issue_any;
-  logic [7:0]  issue_entry;
-  logic [6:0]  issue_word;
-  logic        issue_read;
-  logic [6:0]  last_word;
-  logic        last_word_valid;
+  // Issue
+  logic       issue_product;
+  logic       issue_rotation;
+  logic       issue_any;
+  logic [7:0] issue_entry;
+  logic [6:0] issue_word;
+  logic       issue_read;
+  logic [6:0] last_word;
+  logic       last_word_valid;
 
-  // coefficient slots
+  // Coefficient slots
   logic [1:0]  slot_full;
   logic [1:0]  slot_issued;
   logic [1:0]  slot_busy;
@@ -194,44 +194,44 @@ module xpic_rotation_cell #(
   logic [35:0] slot_ch [2];
   logic [39:0] slot_fg [2];
 
-  // entry pipeline
-  logic        s1_valid, s2_valid, s3_valid;
-  logic        s1_rotation, s2_rotation, s3_rotation;
-  logic [3:0]  s1_row, s2_row, s3_row;
-  logic        s1_half, s2_half, s3_half;
-  logic [3:0]  s1_column, s2_column, s3_column;
-  logic        s1_slot, s2_slot, s3_slot;
-  logic        s1_last, s2_last, s3_last;
-  logic        s4_product, s4_rotation;
-  logic [3:0]  s4_row;
-  logic [3:0]  s4_column;
-  logic        s4_slot;
-  logic        s4_last;
+  // Entry pipeline
+  logic               s1_valid, s2_valid, s3_valid;
+  logic               s1_rotation, s2_rotation, s3_rotation;
+  logic [3:0]         s1_row, s2_row, s3_row;
+  logic               s1_half, s2_half, s3_half;
+  logic [3:0]         s1_column, s2_column, s3_column;
+  logic               s1_slot, s2_slot, s3_slot;
+  logic               s1_last, s2_last, s3_last;
+  logic               s4_product, s4_rotation;
+  logic [3:0]         s4_row;
+  logic [3:0]         s4_column;
+  logic               s4_slot;
+  logic               s4_last;
   logic signed [15:0] s4_entry_re;
   logic signed [15:0] s4_entry_im;
   logic signed [16:0] s4_entry_sum;
   logic signed [20:0] s4_gain_sum;
-  logic        s5_product, s5_rotation;
-  logic [3:0]  s5_row;
-  logic [3:0]  s5_column;
-  logic        s5_last;
-  logic        s6_rotation;
-  logic [3:0]  s6_row;
-  logic [3:0]  s6_column;
-  logic        s6_last;
+  logic               s5_product, s5_rotation;
+  logic [3:0]         s5_row;
+  logic [3:0]         s5_column;
+  logic               s5_last;
+  logic               s6_rotation;
+  logic [3:0]         s6_row;
+  logic [3:0]         s6_column;
+  logic               s6_last;
   logic signed [41:0] partial_re;
   logic signed [41:0] partial_im;
-  logic        s7_rotation;
-  logic [3:0]  s7_row;
-  logic [3:0]  s7_column;
-  logic        s7_last;
+  logic               s7_rotation;
+  logic [3:0]         s7_row;
+  logic [3:0]         s7_column;
+  logic               s7_last;
   logic signed [23:0] scaled_re;
   logic signed [23:0] scaled_im;
   logic signed [24:0] gain_step_re;
   logic signed [24:0] gain_step_im;
-  logic        s8_last;
+  logic               s8_last;
 
-  // multipliers
+  // Multipliers
   logic signed [17:0] operand_x0;
   logic signed [20:0] operand_y0;
   logic signed [16:0] operand_x1;
@@ -248,20 +248,20 @@ module xpic_rotation_cell #(
   logic signed [19:0] operand_y2_next;
   logic signed [20:0] operand_x3_next;
   logic signed [19:0] operand_y3_next;
-  logic        operand_load;
+  logic               operand_load;
   logic signed [38:0] multiply0;
   logic signed [36:0] multiply1;
   logic signed [40:0] multiply2;
   logic signed [40:0] multiply3;
 
-  // accumulated gains and dither
-  logic [39:0] gain [ROWS];
-  logic [39:0] gain_next;
+  // Accumulated gains and dither
+  logic [39:0]     gain [ROWS];
+  logic [39:0]     gain_next;
   logic [ROWS-1:0] gain_load;
-  logic [15:0] lfsr;
-  logic [15:0] dither;
+  logic [15:0]     lfsr;
+  logic [15:0]     dither;
 
-  // factor banks
+  // Factor banks
   logic        bank_a_enable;
   logic        bank_a_write;
   logic [6:0]  bank_a_address;
@@ -368,7 +368,7 @@ module xpic_rotation_cell #(
     end
   end
 
-  // accumulator, cleared as its column moves to the output
+  // Accumulator, cleared as its column moves to the output
   always_ff @(posedge clk) begin
     if (update_start || product_move) begin
       accumulator_re <= '0;
@@ -491,7 +491,8 @@ module xpic_rotation_cell #(
                              && !slot_issued[rotation_slot] && (rotation_row != rotation_count)
                              && !pending[rotation_row[3:0]];
 
-  // a column ends with its last issue, or at once when the cell has no entry in it
+  // A column ends with its last issue, or at once when the cell has no entry
+  // in it.
   assign rotation_column_end = updating && !rotation_column[4] && slot_full[rotation_slot]
                              && !slot_issued[rotation_slot]
                              && ((rotation_count == 5'd0)
@@ -526,9 +527,9 @@ module xpic_rotation_cell #(
     end
   end
 
-  // A row's gain is read 2 cycles after issue and written 7 cycles after, so the
-  // next entry of the same row waits 5 cycles. Only columns of one or two entries
-  // in the cell are slowed by this.
+  // A row's gain is read 2 cycles after issue and written 7 cycles after, so
+  // the next entry of the same row waits 5 cycles. Only columns of one or two
+  // entries in the cell are slowed by this.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
@@ -680,10 +681,11 @@ module xpic_rotation_cell #(
   assign second_fg_re = slot_fg[s4_slot][19:0];
   assign second_fg_im = slot_fg[s4_slot][39:20];
 
-  // Rotation, first cycle: cp S.re, cp S.im, h.re (ch.im - ch.re), h.im (ch.re + ch.im).
-  // Rotation, second cycle: ch.re (h.re + h.im), fg.re (S.re + S.im),
-  // S.re (fg.im - fg.re), S.im (fg.re + fg.im).
-  // Product: S.re u.re, S.im u.im, u.im S.re, u.re S.im.
+  // Products of multipliers 0 to 3
+  //   rotation, first cycle    cp S.re, cp S.im, h.re (ch.im - ch.re), h.im (ch.re + ch.im)
+  //   rotation, second cycle   ch.re (h.re + h.im), fg.re (S.re + S.im),
+  //                            S.re (fg.im - fg.re), S.im (fg.re + fg.im)
+  //   product pass             S.re u.re, S.im u.im, u.im S.re, u.re S.im
   always_comb begin
     operand_load    = 1'b1;
     operand_x0_next = 18'(tap_re);
@@ -717,7 +719,7 @@ module xpic_rotation_cell #(
     end
   end
 
-  // operand registers hold when idle, so the multipliers do not toggle
+  // The operand registers hold when idle, so the multipliers do not toggle.
   logic operand_clock;
 
   xpic_clock_gate u_operand_gate (
@@ -738,7 +740,7 @@ module xpic_rotation_cell #(
     operand_y3 <= operand_y3_next;
   end
 
-  // entry and gain sums for the second rotation cycle
+  // Entry and gain sums for the second rotation cycle
   always_ff @(posedge clk) begin
     s4_entry_re  <= entry_re;
     s4_entry_im  <= entry_im;
@@ -796,7 +798,7 @@ module xpic_rotation_cell #(
     gain_step_im <= 25'(gain_product_im >>> 13);
   end
 
-  // saturation of the stored entry and the gain
+  // Saturation of stored entry and gain
   logic signed [15:0] stored_re;
   logic signed [15:0] stored_im;
   logic signed [25:0] gain_sum_re;
@@ -998,7 +1000,8 @@ module xpic_rotation_cell #(
       .rdata  (bank_b_high_rdata)
     );
 
-    // the half that was read last drives the data, as the wrappers hold it
+    // The half read last drives the data, because each wrapper holds its
+    // output until its next read.
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         a_select_issued <= 1'b0;

@@ -55,7 +55,10 @@ module xpic_sequencer #(
   logic                 released;
   logic [15:0]          hold_next;
 
+  // ==========================================================================
   // Phase conditions
+  // ==========================================================================
+
   logic start_init;
   logic start_update;
   logic init_complete;
@@ -63,7 +66,8 @@ module xpic_sequencer #(
   logic rotation_complete;
   logic load_active;
 
-  // load_busy rises one cycle after load_start, so the pulse itself counts as busy.
+  // load_busy rises one cycle after load_start, so the pulse itself counts
+  // as busy.
   assign load_active       = load_busy || load_start;
   assign start_init        = (state == STATE_IDLE) && init_pending && cfg_valid && !load_active;
   assign start_update      = (state == STATE_IDLE) && !init_pending && cfg_valid && cfg_enable && regressor_valid;
@@ -79,7 +83,10 @@ module xpic_sequencer #(
     end
   end
 
+  // ==========================================================================
   // State
+  // ==========================================================================
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
@@ -112,7 +119,8 @@ module xpic_sequencer #(
   end
 
   // Pending initialization
-  // A reset leaves one pending, so the factor is written as soon as the first set arrives.
+  // A reset leaves one pending, so the factor is written as soon as the first
+  // configuration set arrives.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       init_pending <= 1'b1;
@@ -146,12 +154,16 @@ module xpic_sequencer #(
       error_seen    <= error_seen | error_done;
       released      <= released | release_now;
 
-      // gain_valid of the last update stays high until the vectoring unit sees update_start.
+      // gain_valid of the last update stays high until the vectoring unit
+      // sees update_start.
       gain_seen     <= gain_seen | (gain_valid && !update_start);
     end
   end
 
-  // Phase pulses
+  // ==========================================================================
+  // Phase pulses and update settings
+  // ==========================================================================
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       init_start        <= 1'b0;
@@ -172,7 +184,7 @@ module xpic_sequencer #(
     end
   end
 
-  // Configuration of the update
+  // Forgetting factor and initial scale
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       init_scale  <= '0;
@@ -204,7 +216,10 @@ module xpic_sequencer #(
     end
   end
 
+  // ==========================================================================
   // Status
+  // ==========================================================================
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;

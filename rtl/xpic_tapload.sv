@@ -15,27 +15,30 @@ module xpic_tapload (
   output logic [63:0] tap_data
 );
 
-  // Pairs are fetched ahead through the registered read port, tagged with
-  // their beat number. Returned data that is not the next beat needed, or
-  // finds no room, is dropped and fetched again. This is safe because the
-  // weights are stable while a load is busy, and it keeps load_pair a flop.
-
-  logic       start;
-  logic       take;
-  logic       room;
-  logic       accept;
-  logic       hold;
-  logic [4:0] fetch_beat;
-  logic       fetch_valid;
-  logic [4:0] fetch_beat_next;
-  logic [3:0] return_beat;
-  logic       return_valid;
-  logic [4:0] wanted_beat;
-  logic [4:0] wanted_beat_next;
+  logic        start;
+  logic        take;
+  logic        room;
+  logic        accept;
+  logic        hold;
+  logic [4:0]  fetch_beat;
+  logic        fetch_valid;
+  logic [4:0]  fetch_beat_next;
+  logic [3:0]  return_beat;
+  logic        return_valid;
+  logic [4:0]  wanted_beat;
+  logic [4:0]  wanted_beat_next;
   logic        skid_valid;
   logic        skid_last;
   logic [63:0] skid_data;
 
+  // ==========================================================================
+  // Beat acceptance
+  // ==========================================================================
+
+  // Pairs are fetched ahead through the registered read port, tagged with
+  // their beat number. Returned data that is not the next beat needed, or
+  // finds no room, is dropped and fetched again. This is safe because the
+  // weights are stable while a load is busy, and it keeps load_pair a flop.
   assign start            = load_start & ~load_busy;
   assign take             = tap_valid & tap_ready;
   assign room             = ~skid_valid | take;
