@@ -73,21 +73,27 @@ if {[info exists scan_core_delay]} {
 set_input_delay 0.0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0.0 -clock clk_apb  [get_ports rst_apb_n]
 
-# rst_core_n is asserted asynchronously and must reach its synchronizer, or every core flop in test mode, within one core period.
+# rst_core_n is asserted asynchronously and must reach its synchronizer, or
+# every core flop in test mode, within one core period.
 set_max_delay $reset_core_bound -ignore_clock_latency -from [get_ports rst_core_n]
-# The release of rst_core_n is synchronized inside the block, so the port itself has no hold check.
+# The release of rst_core_n is synchronized inside the block, so the port
+# itself has no hold check.
 set_false_path -hold -from [get_ports rst_core_n]
-# rst_apb_n is asserted asynchronously and must reach its synchronizer, or every APB flop in test mode, within one APB period.
+# rst_apb_n is asserted asynchronously and must reach its synchronizer, or
+# every APB flop in test mode, within one APB period.
 set_max_delay $reset_apb_bound -ignore_clock_latency -from [get_ports rst_apb_n]
-# The release of rst_apb_n is synchronized inside the block, so the port itself has no hold check.
+# The release of rst_apb_n is synchronized inside the block, so the port
+# itself has no hold check.
 set_false_path -hold -from [get_ports rst_apb_n]
 
 # ----------------------------------------------------------------------------
 # Crossings between clk_core and clk_apb
 # ----------------------------------------------------------------------------
-# Core to APB crossings are synchronized or held stable behind a handshake, so each is bounded to the smaller period of the mode.
+# Core to APB crossings are synchronized or held stable behind a handshake,
+# so each is bounded to the smaller period of the mode.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_apb]
-# APB to core crossings are synchronized or held stable behind a handshake, so each is bounded to the smaller period of the mode.
+# APB to core crossings are synchronized or held stable behind a handshake,
+# so each is bounded to the smaller period of the mode.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_apb] -to [get_clocks clk_core]
 # The clocks are asynchronous, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_apb]

@@ -11,11 +11,13 @@ create_clock -name clk_apb  -period 20.0 [get_ports clk_apb]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Test mode is off in functional operation, so every reset comes through its synchronizer.
+# Test mode is off in functional operation, so every reset comes through its
+# synchronizer.
 set_case_analysis 0 [get_ports scan_mode]
 # Shift is off in functional operation, so every flop takes its D input.
 set_case_analysis 0 [get_ports scan_en]
-# With scan_en low no scan input reaches a flop, so the scan inputs are held and carry no path.
+# With scan_en low no scan input reaches a flop, so the scan inputs are held
+# and carry no path.
 set_case_analysis 0 [get_ports {scan_in[*]}]
 
 # ----------------------------------------------------------------------------

@@ -11,7 +11,8 @@ create_clock -name clk_apb  -period 40.0 [get_ports clk_apb]
 # ----------------------------------------------------------------------------
 # Mode
 # ----------------------------------------------------------------------------
-# Test mode bypasses the reset synchronizers, so the tester holds every flop out of reset.
+# Test mode bypasses the reset synchronizers, so the tester holds every flop
+# out of reset.
 set_case_analysis 1 [get_ports scan_mode]
 # Shift holds every flop on its scan input.
 set_case_analysis 1 [get_ports scan_en]
