@@ -4,8 +4,10 @@
 
 FLOW_DIR     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT_ROOT := $(abspath $(FLOW_DIR)/..)
-# The kit's own SRAM views: the platform's copies of the Liberty files give
-# A_DOUT a maximum capacitance of 6.4e-14 pF, which stops repair_design.
+
+# The SRAM views come from the kit itself, because the platform's copies of
+# the Liberty files give A_DOUT a maximum capacitance of 6.4e-14 pF, which
+# stops repair_design.
 SRAM_DIR      = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 SRAMS         = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 
@@ -47,8 +49,8 @@ export XPIC_ADDER_MAP        ?= $(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 # ============================================================================
 # Floorplan
 # ============================================================================
-# The core and die are those fixed at RTL freeze; CORE_UTILIZATION only
-# seeds the stock initialize_floorplan that floorplan.tcl replaces. The
+# The core and die are those fixed at RTL freeze. CORE_UTILIZATION only
+# seeds the stock initialize_floorplan, which floorplan.tcl replaces. The
 # channel height gives the north and middle bands the same density.
 export CORE_UTILIZATION   = 52
 export CORE_ASPECT_RATIO  = 0.6667
@@ -62,8 +64,9 @@ export XPIC_PIN_HALO      = 20
 export XPIC_MACRO_SPACING = 20
 export XPIC_CHANNEL       = 505
 export XPIC_CORNER_WIDTH  = 170
-# Middle band zones for the placed-design check, west to east: APB, crossings
-# and history control, then the vectoring unit; the filter takes the rest.
+# Middle band zones of the placed-design check, from the west edge. The
+# first holds the APB registers, crossings and history control, the second
+# the vectoring unit, and the filter takes the rest.
 export XPIC_ZONE_WEST      = 200
 export XPIC_ZONE_VECTORING = 820
 
@@ -85,9 +88,9 @@ export PDN_TCL            = $(FLOW_DIR)/scripts/pdn.tcl
 # ============================================================================
 export PLACE_DENSITY          = 0.60
 # 0 leaves the global placer's result, which routes globally without
-# overflow and with no net over an SRAM (run u); 1 moves each rotation cell
+# overflow and with no net over an SRAM (run u). 1 moves each rotation cell
 # into its region (regions.tcl), which overflowed global routing in runs q,
-# r and s (plan section 7.3)
+# r and s.
 export XPIC_REGIONS          ?= 0
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -100,9 +103,10 @@ export HOLD_SLACK_MARGIN      = 0.03
 # ============================================================================
 # Clock tree
 # ============================================================================
-# Liberty's fanout limit of 8 binds clock nets too. Trial trees on run e's
-# placement: buffers every 300 um left seven roots over 8 (clkbuf_0_clk_apb
-# at 32), every 200 um two, every 150 um two and 0.19 ns more insertion.
+# Liberty's fanout limit of 8 binds clock nets too. In trial trees on run
+# e's placement, buffers every 300 um left seven roots over 8 (clkbuf_0_clk_apb
+# at 32). Every 200 um left two, and every 150 um left two with 0.19 ns more
+# insertion delay.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 50
 export CTS_BUF_DISTANCE       = 200
@@ -114,5 +118,5 @@ export POST_CTS_TCL           = $(FLOW_DIR)/scripts/cts_repair.tcl
 # Route and finish
 # ============================================================================
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/scripts/global_route_setup.tcl
-# Decap cells next to some cells break M1.b, so plain fill only.
+# Plain fill only, because decap cells next to some cells break M1.b.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

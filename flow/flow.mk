@@ -2,6 +2,9 @@
 # flow.mk : ORFS stages of xpic_rls, included from the top Makefile
 # ============================================================================
 
+# ----------------------------------------------------------------------------
+# Work areas and ORFS calls
+# ----------------------------------------------------------------------------
 FLOW_WORK     ?= $(CURDIR)/build/flow
 FLOW_VARIANT  ?= base
 FLOW_CORES    ?= 4
@@ -14,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES)
 
-# A Tcl stage of our own on the variant's results, logged beside ORFS's logs
+# Project Tcl stage on the variant's results, logged beside the ORFS logs
 flow_script = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1) $(2)
 
 # The ECO writes a variant of its own, which the ORFS finishing steps read
@@ -73,7 +76,7 @@ grt: cts
 	$(ORFS) grt
 	$(call flow_script,check_global_route)
 
-# Detailed routing and fill
+# Detailed routing and filler cells
 route: grt
 	$(ORFS) route
 

@@ -88,10 +88,10 @@ odb::dbDatabase_destroy $floorplan_db
 # Placed design
 # ============================================================================
 read_db $::env(RESULTS_DIR)/$stage.odb
-set block [ord::get_db_block]
-set core  [$block getCoreArea]
-set die   [$block getDieArea]
-set halo  [expr {round($::env(XPIC_MACRO_HALO) * [$block getDbUnitsPerMicron])}]
+set block    [ord::get_db_block]
+set core     [$block getCoreArea]
+set die      [$block getDieArea]
+set halo     [expr {round($::env(XPIC_MACRO_HALO) * [$block getDbUnitsPerMicron])}]
 set pin_halo [expr {round($::env(XPIC_PIN_HALO) * [$block getDbUnitsPerMicron])}]
 
 # ----------------------------------------------------------------------------
@@ -136,10 +136,10 @@ if {[dict size $history] == 2 && [dict size $banks] == 4} {
   expect_macro cell1_bank_b [dict get $banks 1b] R0 [list north [$core yMax] east [$core xMax]]
   expect_macro cell1_bank_a [dict get $banks 1a] MX [list east [$core xMax] north $bank_a_north]
 
-  # Regions of the plan, from the macros as placed
-  set gap_x1    [[[dict get $banks 0b] getBBox] xMax]
-  set gap_x2    [[[dict get $banks 1b] getBBox] xMin]
-  set gap_y1    [[[dict get $banks 0a] getBBox] yMin]
+  # Floorplan regions from the placed macros
+  set gap_x1     [[[dict get $banks 0b] getBBox] xMax]
+  set gap_x2     [[[dict get $banks 1b] getBBox] xMin]
+  set gap_y1     [[[dict get $banks 0a] getBBox] yMin]
   set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
   set gap_centre [expr {round(($gap_x1 + $gap_x2) / 2.0 / $site_width) * $site_width}]
   set channel_y1 [[[dict get $banks 0a] getBBox] yMax]
@@ -156,8 +156,8 @@ if {[dict size $history] == 2 && [dict size $banks] == 4} {
   error "check: the macros are not those of the plan, so no region can be derived"
 }
 
-# Macros keep the kit's spacing and a routing halo between them: the two
-# history SRAMs of run j abutted and broke M1.b and NW.b1 there.
+# Macros keep the kit's spacing and a routing halo between them, because the
+# two history SRAMs of run j abutted and broke M1.b and NW.b1 there.
 set spacing [expr {round($::env(XPIC_MACRO_SPACING) * [$block getDbUnitsPerMicron])}]
 set closest 1e12
 set close_pairs {}
@@ -197,10 +197,10 @@ verdict corner_keepout [expr {$corner_blockages == 1 && $strip_blocked == 0}] \
     $corner_blockages [microns [expr {$corner_x2 - [$core xMin]}]] [microns [expr {$corner_y2 - [$core yMin]}]] \
     $strip_blocked [microns [expr {$strip_x2 - $corner_x2}]]]
 
-set in_halo    {}
-set in_corner  {}
+set in_halo     {}
+set in_corner   {}
 set corner_area 0.0
-set unplaced   0
+set unplaced    0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock] || [is_physical $inst]} continue
   if {![$inst isPlaced]} {
@@ -264,8 +264,8 @@ foreach cell {0 1} {
   if {$::env(XPIC_REGIONS) || $members == 0} {
     verdict rotation_cell_$cell [expr {$members > 0 && [llength $outside] == 0}] $share
   } else {
-    # A free placement (XPIC_REGIONS = 0) is not held to the regions: the
-    # share is printed as an unmet requirement, not counted as a failure.
+    # A free placement (XPIC_REGIONS = 0) is not held to the regions, so the
+    # share is printed as an unmet requirement and not counted as a failure.
     puts [format "  UNMET %-22s %s; free placement (XPIC_REGIONS = 0), regions not required" \
             rotation_cell_$cell $share]
   }

@@ -1,5 +1,5 @@
 # ============================================================================
-# clock_tree.tcl : core clock entry, gates and tree settings before CTS
+# clock_tree.tcl : clock entry, gates and tree settings before CTS
 # ============================================================================
 
 # ORFS sources this file inside a procedure, so what it shares with the
@@ -56,7 +56,7 @@ puts "Clock gates moved to their registers: $gate_count"
 # ----------------------------------------------------------------------------
 # Tree settings
 # ----------------------------------------------------------------------------
-# Clock nets that drive buffers are routed on Metal5 and TopMetal1
+# Clock nets that drive buffers are routed on Metal3 to TopMetal1
 # (fastroute.tcl), so the tree builder times its wires as Metal5 and not as
 # the platform's mixed clock wire.
 set_wire_rc -clock -layer Metal5

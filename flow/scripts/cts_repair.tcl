@@ -105,9 +105,9 @@ check_placement -verbose
 # drive other clock buffers over more than 800 um, the trunk of each tree.
 # With the rule on every such net over 300 um (98 nets of run u), global
 # routing dropped it from 41 of them and ran 30 more iterations after each
-# drop; on the two nets over 800 um it overflowed 74 times in all. It is set
-# after repair, since repair_timing stops on a rule set by the tree builder
-# (ODB-0445).
+# drop. On the two nets over 800 um it overflowed 74 times in all. The rule
+# is set after repair, since repair_timing stops on a rule set by the tree
+# builder (ODB-0445).
 create_ndr -name clock_trunk \
   -width   {Metal1 0.16 Metal2 0.20 Metal3 0.20 Metal4 0.20 Metal5 0.40 TopMetal1 3.28} \
   -spacing {Metal1 0.18 Metal2 0.21 Metal3 0.21 Metal4 0.21 Metal5 0.42 TopMetal1 3.28}

@@ -62,8 +62,8 @@ set core_ymax [microns [$core yMax]]
 # Macros
 # ============================================================================
 # Each macro is found by its master and its instance path. Its pins lie along
-# one long edge, which faces the logic that it serves: south for R0, north
-# for MX.
+# one long edge, which faces the logic that it serves (south for R0, north
+# for MX).
 proc place_macro_at {inst x y orient} {
   $inst setOrient $orient
   $inst setLocation [dbu $x] [dbu $y]
@@ -100,8 +100,8 @@ set halo           $::env(XPIC_MACRO_HALO)
 set pin_halo       $::env(XPIC_PIN_HALO)
 set spacing        $::env(XPIC_MACRO_SPACING)
 
-# History SRAMs along the south edge, flush with the east edge. They are
-# parted by two halos: abutting, they broke M1.b and NW.b1 where their
+# History SRAMs along the south edge, flush with the east edge. They are kept
+# two halos apart, because abutting SRAMs broke M1.b and NW.b1 where their
 # edges met.
 set ram1_x [expr {$core_xmax - $history_width}]
 set ram0_x [expr {floor(($ram1_x - $spacing - $history_width - $core_xmin) / $site_width) * $site_width + $core_xmin}]
@@ -110,8 +110,8 @@ place_macro_at [dict get $history 0] $ram0_x $core_ymin MX
 place_macro_at [dict get $history 1] $ram1_x $core_ymin MX
 set history_xmin $ram0_x
 
-# Cell sandwiches in the north band: bank B on the north edge, bank A below
-# the cell's channel, cell 0 to the west and cell 1 to the east
+# Cell sandwiches in the north band, with bank B on the north edge and bank A
+# below the cell's channel, cell 0 to the west and cell 1 to the east
 set bank_b_y  [expr {$core_ymax - $bank_height}]
 set bank_a_y  [expr {floor(($bank_b_y - $channel - $bank_height - $core_ymin) / $row_height) * $row_height + $core_ymin}]
 set band_ymin $bank_a_y

@@ -1,5 +1,5 @@
 # ============================================================================
-# global_place_post.tcl : regions, SRAM-side cells and scan after global placement
+# global_place_post.tcl : regions, SRAM pin cells and scan chains
 # ============================================================================
 
 source $::env(XPIC_SCRIPTS)/regions.tcl
@@ -53,8 +53,8 @@ proc other_pins {net inst} {
   return $others
 }
 
-# An SRAM output with one load: that cell moves beside the pin. Where it is
-# the read-enable multiplexer of a capture flop, the flop follows it one row
+# The single load of an SRAM output moves beside the pin. Where it is the
+# read-enable multiplexer of a capture flop, the flop follows it one row
 # further out, so that the captured path stays short too.
 set pin_cells 0
 foreach macro [$block getInsts] {

@@ -36,8 +36,7 @@ foreach macro [$block getInsts] {
     set pin_box [$pin getBBox]
     set x [$pin_box xMin]
 
-    # SRAM input: a diode just beyond the pin edge's halo, which is kept
-    # free for pin access
+    # Input diode just beyond the pin halo, which stays free for pin access
     if {[$pin isInputSignal]} {
       set y [expr {[$pin_box yMin] > $centre ? [$box yMax] + $clearance : [$box yMin] - $clearance - $row_height}]
       place_diode "antenna_macro_$diode_count" $x $y $net
@@ -45,7 +44,7 @@ foreach macro [$block getInsts] {
       continue
     }
 
-    # SRAM output: a diode beside each input that it drives
+    # Output diode at every load
     foreach load [$net getITerms] {
       if {[$load isInputSignal] && [$load getInst] ne $macro} {
         set location [[$load getInst] getLocation]

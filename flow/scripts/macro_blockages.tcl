@@ -7,7 +7,7 @@
 # capacity. Detailed routing of run g then could not fit the nets that crossed
 # the banks there (shorts with VDD and VSS on Metal4 over bank A of cell 1).
 # Every routing layer is blocked over each SRAM, except a strip along its pin
-# edge, so no signal net crosses an SRAM: nets between the bands pass through
+# edge, so no signal net crosses an SRAM. Nets between the bands pass through
 # the centre gap and the strip west of the history SRAMs.
 set block      [ord::get_db_block]
 set tech       [ord::get_db_tech]

@@ -27,12 +27,12 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # ----------------------------------------------------------------------------
 # SRAM grids
 # ----------------------------------------------------------------------------
-# The SRAMs' supply pins run north-south on Metal4: VSS! and four VDD! over
-# the whole height, the other VDD! only 38.8 um in from the pin edge, and
-# VDDARRAY! from 45.5 um in to the far edge. Metal5 straps cross them and
-# the TopMetal1 straps above take them to the block's grid. Every strap
-# stays at least 20 um from the pin edge, which is left to the signal pins,
-# their diodes and their access.
+# The SRAMs' supply pins run north-south on Metal4. VSS! and four VDD! pins
+# span the whole height, the other VDD! reaches only 38.8 um in from the pin
+# edge, and VDDARRAY! runs from 45.5 um in to the far edge. Metal5 straps
+# cross them and the TopMetal1 straps above take them to the block's grid.
+# Every strap stays at least 20 um from the pin edge, which is left to the
+# signal pins, their diodes and their access.
 set sram_64x64  RM_IHPSG13_1P_64x64_c2_bm_bist
 set sram_512x64 RM_IHPSG13_1P_512x64_c2_bm_bist
 

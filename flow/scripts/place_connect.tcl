@@ -2,15 +2,16 @@
 # place_connect.tcl : regions, last repair and supply pins after placement
 # ============================================================================
 
-# Cells of the rotation units are moved into their regions and the others
-# out, and all are legalized between placement blockages (regions.tcl).
+# With XPIC_REGIONS at 1, cells of the rotation units are moved into their
+# regions and the others out, and all are legalized between placement
+# blockages (regions.tcl). A free placement is legalized as it stands.
 source $::env(XPIC_SCRIPTS)/regions.tcl
 project_region_cells
 legalize_in_regions
 
-# Those moves and legalization lengthen some wires: run e's legalization
-# alone left a few long nets with 2 ns slews and -1.35 ns of slack. Repair
-# runs once more, and its new buffers are legalized within the regions too.
+# Repair runs once more, because the moves and legalization lengthen some
+# wires. Run e's legalization alone left a few long nets with 2 ns slews and
+# -1.35 ns of slack. The new buffers are legalized within the regions too.
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper -setup -skip_last_gasp -max_iterations 300

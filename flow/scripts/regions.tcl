@@ -4,12 +4,11 @@
 
 # Each rotation cell keeps to its channel and the half of the centre gap
 # beside it, down to the level of bank A's south edge, so that no net of a
-# cell crosses a bank. Fences (dbRegion) do not serve here: the global placer
-# counts the block's whole fixed area against each fence (GPL-0301 at
-# 3,280%), and the detailed placer misaligned cells to the fence edges and
-# failed its own check on cells across the two boxes of one region. The
-# regions are therefore kept by moving cells and legalizing them between
-# placement blockages.
+# cell crosses a bank. The regions are kept by moving cells and legalizing
+# them between placement blockages, because fences (dbRegion) do not serve.
+# The global placer counts the block's whole fixed area against each fence
+# (GPL-0301 at 3,280%), and the detailed placer misaligned cells to the fence
+# edges and failed its own check on cells across the two boxes of one region.
 
 # Regions from the banks, on the site and row grid
 proc region_geometry {} {
@@ -39,8 +38,8 @@ proc region_geometry {} {
     1 [list [list $gap_x2 $channel_y1 [$core xMax] $channel_y2] [list $gap_centre $band_y $gap_x2 [$core yMax]]]]
 }
 
-# The region that a cell belongs to: 0 or 1 for a rotation cell's own logic,
-# and for a buffer without a unit that lies in the north band, -1 otherwise
+# Region that a cell belongs to. A rotation cell's own logic and a buffer
+# without a unit in the north band get 0 or 1, every other cell -1.
 proc region_of {inst geometry} {
   set name [string map {\\ ""} [$inst getName]]
   if {[regexp {^u_cell\[([0-9])\]\.} $name -> cell]} {
@@ -69,8 +68,9 @@ proc movable_cells {} {
 # The global placer spreads a cell's logic past its region's edges, where it
 # shares nets with the middle band. Each cell of a rotation unit outside its
 # region moves to the nearest place inside it. Other cells stay where the
-# global placer put them, in a region too: moved out of run n's regions, the
-# vectoring unit's multiplier 2 missed setup by 2.8 ns at placement.
+# global placer put them, in a region too, because moved out of run n's
+# regions the vectoring unit's multiplier 2 missed setup by 2.8 ns at
+# placement.
 proc project_region_cells {} {
   if {!$::env(XPIC_REGIONS)} return
   set geometry [region_geometry]
@@ -106,9 +106,9 @@ proc project_region_cells {} {
   puts "Region cells moved in: $members_moved"
 }
 
-# Legalization in three passes: each rotation cell's logic with everything
-# outside its half of the north band blocked, then the rest around them.
-# Cells outside the pass are fixed meanwhile.
+# Legalization in three passes, first each rotation cell's logic with
+# everything outside its half of the north band blocked, then the rest around
+# them. Cells outside the pass are fixed meanwhile.
 proc legalize_in_regions {} {
   if {!$::env(XPIC_REGIONS)} {
     detailed_placement

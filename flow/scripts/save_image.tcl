@@ -28,7 +28,7 @@ if {$stage ne "3_place"} {
   gui::set_display_controls "Shape Types/Routing/*"  visible true
 }
 
-# Units in the highlight colours, so that the regions of the plan show
+# Units in highlight colours, so that the floorplan regions show
 set units {
   0 {u_cell\[0\]*}
   1 {u_cell\[1\]*}

@@ -60,7 +60,7 @@ proc port_buffer {name} {
   return $buffer
 }
 
-# The net that an input port's logic reads: the output of its port buffer
+# Port buffer output that an input port's logic reads
 proc port_input_net {name} {
   set net [port_net $name]
   set loads [$net getITerms]
@@ -94,7 +94,7 @@ foreach inst [$block getInsts] {
   dict lappend flops $clock $inst
 }
 
-# Serpentine order: stripes of 40 um from south to north, west to east in
+# Serpentine order in stripes of 40 um from south to north, west to east in
 # even stripes and east to west in odd ones, so neighbours in a chain are
 # neighbours on the die.
 proc by_location {insts stripe} {
