@@ -682,10 +682,11 @@ module xpic_rotation_cell #(
   assign second_fg_im = slot_fg[s4_slot][39:20];
 
   // Products of multipliers 0 to 3
-  //   rotation, first cycle    cp S.re, cp S.im, h.re (ch.im - ch.re), h.im (ch.re + ch.im)
-  //   rotation, second cycle   ch.re (h.re + h.im), fg.re (S.re + S.im),
-  //                            S.re (fg.im - fg.re), S.im (fg.re + fg.im)
-  //   product pass             S.re u.re, S.im u.im, u.im S.re, u.re S.im
+  //   rotation, cycle 1   cp S.re, cp S.im, h.re (ch.im - ch.re),
+  //                       h.im (ch.re + ch.im)
+  //   rotation, cycle 2   ch.re (h.re + h.im), fg.re (S.re + S.im),
+  //                       S.re (fg.im - fg.re), S.im (fg.re + fg.im)
+  //   product pass        S.re u.re, S.im u.im, u.im S.re, u.re S.im
   always_comb begin
     operand_load    = 1'b1;
     operand_x0_next = 18'(tap_re);
