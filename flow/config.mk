@@ -103,10 +103,10 @@ export HOLD_SLACK_MARGIN      = 0.03
 # ============================================================================
 # Clock tree
 # ============================================================================
-# Liberty's fanout limit of 8 binds clock nets too. In trial trees on run
-# e's placement, buffers every 300 um left seven roots over 8 (clkbuf_0_clk_apb
-# at 32). Every 200 um left two, and every 150 um left two with 0.19 ns more
-# insertion delay.
+# Liberty's fanout limit of 8 binds clock nets too. In trial trees on run e's
+# placement, buffers every 300 um left seven roots over 8 (clkbuf_0_clk_apb
+# at 32). Buffers every 200 um left two, and every 150 um left two with
+# 0.19 ns more insertion delay.
 export CTS_CLUSTER_SIZE       = 8
 export CTS_CLUSTER_DIAMETER   = 50
 export CTS_BUF_DISTANCE       = 200

@@ -68,8 +68,8 @@ proc movable_cells {} {
 # The global placer spreads a cell's logic past its region's edges, where it
 # shares nets with the middle band. Each cell of a rotation unit outside its
 # region moves to the nearest place inside it. Other cells stay where the
-# global placer put them, in a region too, because moved out of run n's
-# regions the vectoring unit's multiplier 2 missed setup by 2.8 ns at
+# global placer put them, in a region too. When run n moved them out of its
+# regions, the vectoring unit's multiplier 2 missed setup by 2.8 ns at
 # placement.
 proc project_region_cells {} {
   if {!$::env(XPIC_REGIONS)} return
