@@ -123,6 +123,27 @@ the sign-off bench, coverage and mutants pass on that commit. Placement of
 that commit (run p) ends with a worst setup slack of +0.06 ns at slow, where
 run x had -0.05 ns.
 
+## Mutants that survive
+
+The sign-off draw of commit 08d3a20 leaves five mutants alive (one of 30
+over all modules, four of 20 in control logic). Each was traced by hand
+through the RTL, and for two of them an assertion of the mutant's extra
+condition, added to a scratch copy of the RTL, stayed silent in all 12
+testbench runs. None of them was found to change a port, so no test was
+added for them. This rests on that reading and is not a proof.
+
+| Mutant | Change | Why no port sees it |
+|---|---|---|
+| 23 | column sum loaded while the vectoring unit still holds an unaccepted column | the cells and the vectoring unit follow one fixed schedule after `update_start`, in which that case never arises |
+| 102 | cell 0's `last_word_valid` toggles on idle cycles | every read that it skips is of the word that the read register already holds, and that bank is not written during an update |
+| 105 | `cfg_pending` of the APB crossing inverted | the configuration is sent again and again, so a new write only waits for the transfer in flight, which the interface allows |
+| 106 | cell 0's `s1_last` loses its reset | it only clears `updating`, already low after reset, and no update can start before it has passed |
+| 107 | `updating` stuck at 1 in cell 0's issue condition | while `updating` is low, `rotation_column[4]` is set, except after reset, when no coefficient is pending |
+
+The saturation run (`+test=saturation`) was added for the sixth survivor of
+that draw, the negative clamp of `f` in the vectoring unit, which no earlier
+run reached.
+
 ## Documents
 
 The specification is `doc/plan.rst` (arithmetic, schedule, units, floorplan)
