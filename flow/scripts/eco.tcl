@@ -60,6 +60,239 @@ foreach net [$block getNets] {
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
+# Core clock skew at the slow corner
+# ----------------------------------------------------------------------------
+# The tree builder clusters sinks without regard to the routing blockages
+# over the SRAMs, so a clock net can join a driver on one side of a bank to a
+# load on the other. Its wire then runs round the bank through the centre gap
+# and gives that load a slow edge. In run x the tap-load leaf got 1.9 mm of
+# wire and a 0.41 ns edge at slow, and its registers came 0.23 ns after the
+# other leaves of the net. Every pin of the core clock tree with such an edge
+# moves to the nearest buffer of the same tree that has a free output, no
+# SRAM in between and loads that arrive earlier. A move is kept only if its
+# registers arrive earlier, no register arrives later than the latest and
+# none earlier than the earliest.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc repeater_cell {inst} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $::repeater_kinds $master]} {
+    set cell [lindex [get_lib_cells -quiet */$master] 0]
+    set kind ""
+    if {$cell ne "" && [get_property $cell is_buffer]} {
+      set kind buffer
+    } elseif {$cell ne "" && [get_property $cell is_inverter]} {
+      set kind inverter
+    }
+    dict set ::repeater_kinds $master $kind
+  }
+  return [dict get $::repeater_kinds $master]
+}
+set repeater_kinds [dict create]
+
+proc input_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# First cell above a buffer that is not a repeater (a clock gate or the
+# port), with the polarity on the way
+proc clock_root {inst} {
+  set inverted 0
+  while {[set kind [repeater_cell $inst]] ne ""} {
+    if {$kind eq "inverter"} {
+      set inverted [expr {!$inverted}]
+    }
+    set input  [input_iterm $inst]
+    set driver [net_driver [$input getNet]]
+    if {$driver eq "NULL"} {
+      return [list [[lindex [[$input getNet] getBTerms] 0] getName] $inverted]
+    }
+    set inst [$driver getInst]
+  }
+  return [list [$inst getName] $inverted]
+}
+
+proc below {inst ancestor} {
+  while {[repeater_cell $inst] ne ""} {
+    if {$inst eq $ancestor} {
+      return 1
+    }
+    set driver [net_driver [[input_iterm $inst] getNet]]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+  }
+  return 0
+}
+
+# Register clock pins fed through a pin, across buffers and clock gates
+proc registers_below {iterm} {
+  set inst   [$iterm getInst]
+  set output [output_iterm $inst]
+  if {$output eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    return [list [get_pins [$iterm getName]]]
+  }
+  set registers {}
+  foreach load [[$output getNet] getITerms] {
+    if {$load ne $output} {
+      lappend registers {*}[registers_below $load]
+    }
+  }
+  return $registers
+}
+
+proc core_arrivals {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -clock clk_core] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  return [list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
+proc latest_arrival {pins} {
+  tcl::mathfunc::max 0.0 {*}[lmap pin $pins { get_property $pin arrival_max_rise }]
+}
+
+# Arrivals carry the SDC's late derate, which scales every clock path alike,
+# so spreads are divided by it before they are compared with the target. The
+# target stays 50 ps under the specification's 0.6 ns for the wires that the
+# estimate leaves out. Every other pin of run x's tree had an edge under
+# 0.22 ns at slow, so one over 0.25 ns marks a detour.
+set late_derate  1.05
+set skew_target  0.55
+set edge_limit   0.25
+set fanout_limit 8
+set reach        [expr {$::env(CTS_BUF_DISTANCE) * [$block getDbUnitsPerMicron]}]
+
+lassign [core_arrivals] earliest latest
+set skew_before [expr {($latest - $earliest) / $late_derate}]
+
+# Clock tree pins with slow edges
+set core_pins [dict create]
+foreach pin [all_registers -clock_pins -clock clk_core] {
+  dict set core_pins [get_full_name $pin] 1
+}
+set edge_pins {}
+set buffers   {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {$driver eq "NULL"} continue
+  if {[repeater_cell [$driver getInst]] eq "buffer"} {
+    lappend buffers $driver
+  }
+  foreach iterm [$net getITerms] {
+    if {$iterm eq $driver || [get_property [get_pins [$iterm getName]] slew_max_rise] <= $edge_limit} continue
+    set registers {}
+    foreach register [registers_below $iterm] {
+      if {[dict exists $core_pins [get_full_name $register]]} {
+        lappend registers $register
+      }
+    }
+    if {[llength $registers]} {
+      lappend edge_pins [list [latest_arrival $registers] $iterm $registers]
+    }
+  }
+}
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  }
+}
+
+set moved_pins 0
+set changed_nets {}
+foreach entry [lsort -real -decreasing -index 0 $edge_pins] {
+  lassign $entry group_latest iterm registers
+  set name        [$iterm getName]
+  set pin_arrival [get_property [get_pins $name] arrival_max_rise]
+  set old_net     [$iterm getNet]
+  set root        [clock_root [[net_driver $old_net] getInst]]
+  lassign [[$iterm getInst] getLocation] pin_x pin_y
+
+  set candidates {}
+  foreach output $buffers {
+    set inst [$output getInst]
+    set net  [$output getNet]
+    if {$net eq $old_net || [llength [$net getITerms]] > $fanout_limit} continue
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance > $reach} continue
+    set blocked 0
+    foreach box $macros {
+      if {[$box xMin] < max($x, $pin_x) && [$box xMax] > min($x, $pin_x)
+          && [$box yMin] < max($y, $pin_y) && [$box yMax] > min($y, $pin_y)} {
+        set blocked 1
+      }
+    }
+    if {$blocked || [clock_root $inst] ne $root || [below $inst [$iterm getInst]]} continue
+    set loads {}
+    foreach load [$net getITerms] {
+      if {$load ne $output} {
+        lappend loads [get_pins [$load getName]]
+      }
+    }
+    set load_arrival [latest_arrival $loads]
+    if {$load_arrival >= $earliest && $load_arrival < $pin_arrival} {
+      lappend candidates [list $distance $net]
+    }
+  }
+
+  foreach candidate [lsort -integer -index 0 $candidates] {
+    set net [lindex $candidate 1]
+    $iterm disconnect
+    $iterm connect $net
+    lassign [core_arrivals] trial_earliest trial_latest
+    if {[latest_arrival $registers] < $group_latest && $trial_latest <= $latest && $trial_earliest >= $earliest} {
+      set latest $trial_latest
+      incr moved_pins
+      lappend changed_nets [$old_net getName] [$net getName]
+      puts [format "Clock pin %s moved from %s to %s, latest register %.3f ns before and %.3f after" \
+        $name [$old_net getName] [$net getName] [expr {$group_latest / $late_derate}] \
+        [expr {[latest_arrival $registers] / $late_derate}]]
+      break
+    }
+    $iterm disconnect
+    $iterm connect $old_net
+  }
+}
+
+# The skew after the moves is an estimate. A moved pin takes its new driver's
+# arrival without wire, and the net that it left keeps its old wire, until
+# both are routed again below.
+lassign [core_arrivals] earliest latest
+set skew_after [expr {($latest - $earliest) / $late_derate}]
+puts [format "Core clock skew at slow: %d pins with edges over %.2f ns, %d moved, %d nets changed, skew %.3f ns before and %.3f ns after (estimate, target %.2f ns)" \
+  [llength $edge_pins] $edge_limit $moved_pins [llength [lsort -unique $changed_nets]] $skew_before $skew_after $skew_target]
+if {$skew_after > $skew_target} {
+  puts "Core clock skew at slow is over its target of $skew_target ns after the moves"
+}
+
+# ----------------------------------------------------------------------------
 # Clock pins with slow edges
 # ----------------------------------------------------------------------------
 # A register that the tree builder hung on a leaf net across an SRAM gets a
