@@ -110,9 +110,38 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 set spef [file join $spef_dir xpic_rls_$corner.spef]
 if {[file exists $spef]} {
+  sta::set_path_divider |
   read_spef $spef
+  sta::set_path_divider /
   set parasitics "read from [file tail $spef]"
   set mark ""
+
+  # A clock net that the SPEF leaves out would be timed without its wire.
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set text [sta::redirect_string_end]
+  if {[regexp -all {Found \d+} $text] != 2} {
+    puts "FAIL  $corner $mode  report_parasitic_annotation gave no count"
+    exit 1
+  }
+  set block [ord::get_db_block]
+  set missing {}
+  foreach line [split $text \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match "Found *" $name]} continue
+    set split [string last / $name]
+    set inst  [$block findInst [string range $name 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} continue
+    set pin [$inst findITerm [string range $name [expr {$split + 1}] end]]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK"} {
+      lappend missing [[$pin getNet] getName]
+    }
+  }
+  set missing [lsort -unique $missing]
+  if {[llength $missing]} {
+    puts "FAIL  $corner $mode  [llength $missing] clock nets without parasitics in [file tail $spef], first [lindex $missing 0]"
+    exit 1
+  }
 } else {
   source $platform/setRC.tcl
   if {[grt::have_routes]} {

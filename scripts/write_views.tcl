@@ -70,6 +70,9 @@ if {$step eq "parasitics"} {
   write_spef $nominal
 
   # One SPEF for each timing corner
+  # Flat net names hold a slash (clknet_0_u_cell[1].u_cell/operand_clock), so
+  # the copies take a divider that no name holds, and a reader that kept the
+  # slash would lose those nets.
   foreach {corner scale} {slow 1.12 typ 1 fast 0.88} {
     set spef $out/${design}_$corner.spef
     set input  [open $nominal r]
@@ -77,6 +80,9 @@ if {$step eq "parasitics"} {
     puts $output [format "// %s" $::banner]
     set found 0
     while {!$found && [gets $input line] >= 0} {
+      if {$line eq "*DIVIDER /"} {
+        set line "*DIVIDER |"
+      }
       if {[regexp {^\*C_UNIT 1 PF$} $line]} {
         set line "*C_UNIT $scale PF"
         set found 1
@@ -144,7 +150,9 @@ set spef $out/${design}_$corner.spef
 if {![file exists $spef]} {
   error "views: no parasitics $spef, so the parasitics step must run first"
 }
+sta::set_path_divider |
 read_spef $spef
+sta::set_path_divider /
 
 # ----------------------------------------------------------------------------
 # Constraints
@@ -159,7 +167,9 @@ source $root/flow/constraints/xpic_rls.sdc
 set_propagated_clock [all_clocks]
 
 # A load set after the SPEF is timed wrongly until the SPEF is read again.
+sta::set_path_divider |
 read_spef $spef
+sta::set_path_divider /
 
 # ----------------------------------------------------------------------------
 # Constraints for the modem top

@@ -178,9 +178,8 @@ proc latest_arrival {pins} {
 # Arrivals and edges are the latest over the loaded corners, which are the
 # slow corner's. Arrivals carry the SDC's late derate, which scales every
 # clock path alike, so spreads are divided by it before they are compared
-# with the target. The
-# target stays 50 ps under the specification's 0.6 ns for the wires that the
-# estimate leaves out. Every other pin of run x's tree had an edge under
+# with the target. The target stays 50 ps under the specification's 0.6 ns
+# for the wires that the estimate leaves out. Every other pin of run x's tree had an edge under
 # 0.22 ns at slow, so one over 0.25 ns marks a detour.
 set late_derate  1.05
 set skew_target  0.55
