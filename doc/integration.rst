@@ -56,7 +56,10 @@ nominal RC. The layout is extracted once with them, with the via resistances
 of the kit's technology LEF. The maximum RC corner scales every capacitance
 by 1.12 and the minimum by 0.88, which is the spread of the kit's other rule
 sets. The scale is written as the SPEF's ``*C_UNIT`` (1.12 PF and 0.88 PF),
-so a reader must honor that unit. Resistance stays nominal at every corner.
+so a reader must honor that unit. The SPEF's hierarchy divider is ``|``,
+because the flat net names of the clock tree hold a slash
+(``clknet_0_u_cell[1].u_cell/operand_clock``). Resistance stays nominal at
+every corner.
 The kit has no fast SRAM view at -40 C, so the SRAMs are timed with their
 -55 C view at the fast corner.
 
