@@ -39,7 +39,7 @@ ECO_ORFS   = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 eco_script = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) \
              CORNERS="$(ECO_CORNERS)" $(3)
 
-.PHONY: synth floorplan place place-timing place-image place-checks cts grt route finish eco final \
+.PHONY: synth floorplan place place-timing place-image place-checks cts grt route finish eco eco-run final \
         final-image flow-clean
 
 # ----------------------------------------------------------------------------
@@ -90,8 +90,24 @@ finish: route
 
 # Timing repair on extracted parasitics, incremental routing and fill, then
 # the ORFS final report and GDS of the ECO's variant, published for sign-off.
-# The routed SDC goes with it unchanged.
+# The routed SDC goes with it unchanged. The stage is kept when the routed
+# database, the ECO's scripts and settings and the thread count hash as they
+# did for the published result, since its own commands have no make targets.
+ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc flow/config.mk \
+             $(addprefix flow/scripts/,eco.tcl eco_timing.tcl parasitics.tcl fastroute.tcl)
+ECO_KEY    = $(FLOW_OUT)/eco.key
+
 eco: finish
+	key=$$( { sha256sum $(ECO_INPUTS) | cut -d' ' -f1; \
+	          echo $(ECO_CORNERS) $(ECO_ROUTE_ITERATIONS) $(ECO_ANTENNA_ROUNDS) $(ECO_HOLD_MARGIN) $(FLOW_CORES); \
+	        } | sha256sum | cut -d' ' -f1) || exit 1; \
+	if [ -s $(ECO_KEY) ] && [ "$$(cat $(ECO_KEY))" = "$$key" ] && [ -s $(FLOW_OUT)/final.odb ]; then \
+	  echo "ECO kept: inputs unchanged since the published result ($$key)"; \
+	else \
+	  rm -f $(ECO_KEY) && $(MAKE) --no-print-directory eco-run && echo $$key > $(ECO_KEY); \
+	fi
+
+eco-run:
 	mkdir -p $(ECO_RESULTS) $(FLOW_OUT)
 	$(call eco_script,eco_timing,eco_timing_before,XPIC_ECO_DB=$(FLOW_RESULTS)/6_final.odb XPIC_ECO_LABEL=before)
 	$(call eco_script,eco,eco,XPIC_ECO_SOURCE=$(FLOW_RESULTS) \
