@@ -120,7 +120,7 @@ multiply of multiplier 0 were 0.78 ns short at slow after the ECO of run x.
 Every product and the schedule stay as they were: the vectoring unit
 testbench is bit-exact at one, two and three cells (9 cycles a column), and
 the sign-off bench, coverage and mutants pass on that commit. Placement of
-that commit (run p) ends with a worst setup slack of +0.06 ns at slow, where
+that commit (run za) ends with a worst setup slack of +0.06 ns at slow, where
 run x had -0.05 ns.
 
 ## Mutants that survive
