@@ -703,11 +703,24 @@ what the routed tree can reach. Both are estimates, and the own check
 (``scripts/check_clock_tree.tcl``) measures the routed tree with extracted
 parasitics at every corner and mode.
 
-On the routed tree of run ``x`` that check reads registers and SRAMs at slow
-between 1.778 and 2.429 ns (2.550 ns with the late derate) and clock gates
-between 1.099 and 1.572 ns. The insertion is within its limit, but the skew
-of 0.651 ns misses 0.6 ns at slow, with the tap-load output registers on the
-east edge latest. Typical (0.466 ns) and fast (0.354 ns) are within it.
+The tree builder clusters sinks by position alone, while every routing
+layer is blocked over the SRAMs, so a clock net can join a driver on one side
+of a bank to a load on the other. Its wire then runs round the bank through
+the centre gap. In run ``x`` the net to the tap-load leaf buffer had 1.9 mm
+of wire for 290 um of distance, a 0.41 ns edge at slow and the latest
+registers of the tree (2.43 ns). The ECO therefore moves every core clock
+pin whose edge at slow is over 0.25 ns to the nearest buffer of the same
+tree with a free output, no SRAM in between and earlier loads, and keeps a
+move only where no register arrives later than the latest or earlier than
+the earliest (``flow/scripts/eco.tcl``). Every other pin of run ``x``'s
+tree had an edge under 0.22 ns.
+
+On the routed tree of run ``x`` the own check reads registers and SRAMs at
+slow between 1.876 and 2.429 ns (2.550 ns with the late derate), a skew of
+0.553 ns. Its first reading of 0.651 ns left out the wire of the clock nets
+whose flat names hold a slash, which the hand-off SPEF then divided at that
+slash. The SPEF now takes ``|`` as its divider, and the check fails on any
+clock net without parasitics.
 
 7.5 Power grid
 --------------
