@@ -145,8 +145,10 @@ revision in the zone widths, the channel height, the way the rotation cells
 are kept in their regions and the clock tree, were reviewed once more by a
 reviewer who had only the statement of work and the plan (R4-1 to R4-7).
 The later change to a free placement with cells beside the SRAM pins (plan,
-section 7.3) was reviewed the same way (R5-1 to R5-7). Each finding is
-listed below.
+section 7.3) was reviewed the same way (R5-1 to R5-7), and so were the
+operand registers of the vectoring multipliers (plan, section 4.3), the
+ECO's move of clock pins with detour edges and the SPEF divider (plan,
+section 7.4) (R6-1 to R6-6). Each finding is listed below.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +317,62 @@ listed below.
        vectoring unit for late columns, which take longer to rotate, and the
        bench measures the whole update.
      - Sign-off ``size`` check and bench (291 cycles)
+   * - R6-1
+     - The interpolation and the coefficient scaling follow each other, so
+       an operand loaded one step early from a source register would take
+       the previous column's ``r`` (coefficients 41% high for a held column
+       after a silent one). Feeding it from the multiplier instead would put
+       a Booth multiply, rounding and selection in one cycle.
+     - question
+     - Every operand is loaded from the value that its source register
+       takes in that cycle, and each source is formed from a product
+       register (rounding, clamp or one adder), never from a multiplier
+       directly. The step table of section 4.3 gives each operand's source
+       and the step that writes it.
+     - Vectoring unit testbench, bit-exact against the model at one, two
+       and three cells with stalls; sign-off bench (12 runs)
+   * - R6-2
+     - If the column gain were selected by a counter that moves when the
+       next column is taken, a column's later gain multiplies would take the
+       next column's gain.
+     - question
+     - The gain is registered when its column is taken and read only in
+       steps 1 to 7, while the next column can be taken at step 9 at the
+       earliest.
+     - Vectoring unit testbench with held columns; sign-off bench run
+       ``outage``
+   * - R6-3
+     - A move within the whole core tree could hang a gated register on an
+       ungated buffer or under another gate.
+     - serious if allowed
+     - A pin moves only to a buffer under the same root, which is the first
+       cell above it that is not a buffer: the port or its own clock gate.
+     - Each move is printed by the ECO with its old and new net; sign-off
+       ``rtl`` and ``crossings`` on the ECO's netlist
+   * - R6-4
+     - A register moved earlier by up to the tree's spread loses that much
+       hold margin on its outputs (scan hops, SRAM inputs) and setup margin
+       on its inputs.
+     - serious if unrepaired
+     - The move runs before the ECO's setup, slew and hold repairs, which
+       time slow, typical and fast with the moved pins, and sign-off times
+       both modes at every corner.
+     - Sign-off ``slack`` in ``func`` and ``shift``
+   * - R6-5
+     - The buffer that takes a moved pin gets more wire, which slows the
+       edges of its other loads, and the step measures once.
+     - minor
+     - The ECO's later step buffers any register clock pin over 140 ps at
+       typical, and the own check and sign-off's ``clocks`` measure the
+       routed result.
+     - Own clock tree check; sign-off ``clocks``
+   * - R6-6
+     - With ``|`` as the SPEF divider, a bare ``/`` inside a name is still a
+       special character, which a strict reader rejects and a top that reads
+       the block under an instance path could split.
+     - minor
+     - No change. Written as ``\/`` with ``/`` as the divider, the same
+       names were not found by OpenSTA (1,698 clock nets of run ``x``
+       unread), so the divider stays ``|`` and the integration notes name it.
+     - Own clock tree check, which fails on any clock net without
+       parasitics

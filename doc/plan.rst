@@ -410,6 +410,28 @@ selection in front of the multiplier. With that selection in the same cycle
 as the Booth multiply, multiplier 0 was 0.78 ns short at the slow corner in
 run x. After column 15 the unit also forms ``inv``.
 
+The operands of each multiply and the step in which their sources are
+written are listed below. A source written in step ``k - 1`` is formed from
+a product register by a rounding, a clamp or one adder, so its next value
+is ready for the operand register in the same cycle.
+
+=====  ============================  ===========================  ============================
+Step   Multiplier                    Operands                     Sources written in step
+=====  ============================  ===========================  ============================
+1      0 and 1                       ``q`` times ``G``            0 (column taken)
+3      0 and 1                       ``f`` times ``G``            2 (``f``), 0 (``G``)
+3      2 and 3                       ``f.re^2``, ``f.im^2``       2
+7      2                             ``G`` times ``s'``           0 (``G``), 14 of the
+                                                                  previous column (``s'``)
+7      3                             table step times ``phi``     6 (step), 5 (``phi``)
+9      0, 1, 2, 3                    ``m r``, ``r' r``, ``a r``,  8 (``r``, ``r'``, ``a``),
+                                     ``r r``                      5 (``m``)
+11     0                             ``s0 r``                     10 (``s0``), 8 (``r``)
+11     2 and 3                       ``-f.im t``, ``f.re t``      10 (``t``), 3 (``-f.im``),
+                                                                  2 (``f.re``)
+13     0                             ``s0 (2^18 - v)``            12 (``2^18 - v``), 10 (``s0``)
+=====  ============================  ===========================  ============================
+
 4.4 Rotation cell
 -----------------
 
