@@ -44,7 +44,7 @@ Column product             P_j           34 bit  exact, units of 2^-23
 Rounded product            q_j           Q7.17   complex, 24 bit
 Scaled product             f_j           Q5.15   complex, 20 bit
 Gain product               fg_j          Q5.15   complex, 20 bit
-Conversion factor          alpha_j       U10.22  32 bit, alpha_-1 = 1.0
+Conversion factor          alpha_j       U10.22  32 bit, ``alpha_-1`` = 1.0
 Reciprocal square root     r_j           U1.17   of the mantissa of alpha_j
 Square root                s_j           U1.17   of the mantissa of alpha_j
 Scale coefficient          c_p           U1.17   real
