@@ -32,6 +32,9 @@ ECO_ANTENNA_ROUNDS    ?= 1
 # +0.030 ns of hold where sign-off's extraction read -0.004 ns, so the ECO
 # repairs hold to a wider margin than the flow's 0.03 ns.
 ECO_HOLD_MARGIN       ?= 0.06
+# For the same reason setup is repaired to a margin. Run z's first ECO read
+# +0.01 ns after its repair, and -0.070 ns once its routes were extracted.
+ECO_SETUP_MARGIN      ?= 0.10
 
 ECO_ORFS   = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
              DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -99,7 +102,7 @@ ECO_KEY    = $(FLOW_OUT)/eco.key
 
 eco: finish
 	key=$$( { sha256sum $(ECO_INPUTS) | cut -d' ' -f1; \
-	          echo $(ECO_CORNERS) $(ECO_ROUTE_ITERATIONS) $(ECO_ANTENNA_ROUNDS) $(ECO_HOLD_MARGIN) $(FLOW_CORES); \
+	          echo $(ECO_CORNERS) $(ECO_ROUTE_ITERATIONS) $(ECO_ANTENNA_ROUNDS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(FLOW_CORES); \
 	        } | sha256sum | cut -d' ' -f1) || exit 1; \
 	if [ -s $(ECO_KEY) ] && [ "$$(cat $(ECO_KEY))" = "$$key" ] && [ -s $(FLOW_OUT)/final.odb ]; then \
 	  echo "ECO kept: inputs unchanged since the published result ($$key)"; \
@@ -112,7 +115,7 @@ eco-run:
 	$(call eco_script,eco_timing,eco_timing_before,XPIC_ECO_DB=$(FLOW_RESULTS)/6_final.odb XPIC_ECO_LABEL=before)
 	$(call eco_script,eco,eco,XPIC_ECO_SOURCE=$(FLOW_RESULTS) \
 	  XPIC_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) XPIC_ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
-	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN))
+	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN))
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report do-gds
