@@ -27,7 +27,9 @@ ECO_REPORTS            = $(FLOW_WORK)/reports/ihp-sg13g2/xpic_rls/$(ECO_VARIANT)
 ECO_ROUTE_ITERATIONS  ?= 64
 # Sign-off times typical too, so the ECO repairs it with the other corners
 ECO_CORNERS           ?= slow typ fast
-ECO_ANTENNA_ROUNDS    ?= 1
+# Rerouted nets can break the antenna rule again. Run z's first ECO left one
+# net at a ratio of 228 after a single round, against 200.
+ECO_ANTENNA_ROUNDS    ?= 3
 # New and rerouted nets are estimated in the ECO session. Run x's ECO read
 # +0.030 ns of hold where sign-off's extraction read -0.004 ns, so the ECO
 # repairs hold to a wider margin than the flow's 0.03 ns.
