@@ -110,7 +110,7 @@ Samples and decisions are on the west edge, and the tap-load pins on the east
 edge. No pin is on the north edge. ``make handoff`` fails if a pin leaves the
 side of its interface.
 
-The tables below are generated from the final database of run x by
+The tables below are generated from the final database of run z by
 ``make handoff`` and kept by ``make handoff-commit``. Positions are pin
 centers from the die's lower left corner.
 
@@ -136,19 +136,19 @@ shift       40 ns          40 ns
 -------------------------
 
 The insertion delay from each clock pin to the block's clocked cells
-is given below, from the ``func`` timing models of run x (ideal
+is given below, from the ``func`` timing models of run z (ideal
 edge at the clock pin, no derate). The top's clock tree must be balanced to
 these views.
 
 ==========  ==========  =============  =============  ==========
 Clock       Corner      Minimum (ns)   Maximum (ns)   Spread (ns)
 ==========  ==========  =============  =============  ==========
-clk_core    slow        1.568          2.218          0.650
-clk_core    typical     1.035          1.501          0.466
-clk_core    fast        0.729          1.083          0.354
-clk_apb     slow        0.399          0.422          0.023
-clk_apb     typical     0.257          0.278          0.020
-clk_apb     fast        0.178          0.198          0.020
+clk_core    slow        1.462          1.969          0.507
+clk_core    typical     0.967          1.330          0.363
+clk_core    fast        0.676          0.962          0.286
+clk_apb     slow        0.415          0.428          0.013
+clk_apb     typical     0.267          0.281          0.014
+clk_apb     fast        0.183          0.198          0.015
 ==========  ==========  =============  =============  ==========
 
 3.3 Resets
@@ -215,7 +215,7 @@ engine after its current update.
 ---------------
 
 The block's supply pins are its TopMetal1 straps, which run north to south
-over the whole core. They are listed below from the LEF of run x.
+over the whole core. They are listed below from the LEF of run z.
 
 =====  ======  ========  ==========  ===================  ===================
 Net    Straps  Width     Pitch       First strap (x)      Extent (y)
@@ -269,24 +269,24 @@ chip's own straps and rings.
 The netlist holds eight scan chains, stitched by placement. In the
 ``shift`` mode ``scan_mode`` and ``scan_en`` are high, and both clocks run at
 up to 25 MHz. Chain ``n`` runs from ``scan_in[n]`` to ``scan_out[n]``. The
-chains of run x are given below, with the first and last flop of each.
+chains of run z are given below, with the first and last flop of each.
 
 =====  ==========  =====  ============================================  ============================================
 Chain  Clock       Flops  First flop                                    Last flop
 =====  ==========  =====  ============================================  ============================================
-0      clk_core    1098   ``u_filter/partial_cross_high[13]_reg``       ``u_history/regressor_u[366]_reg``
-1      clk_core    1098   ``u_history/regressor_u[342]_reg``            ``u_sequencer/column_gain[8]_reg``
-2      clk_core    1099   ``u_sequencer/column_gain[9]_reg``            ``u_history/decision_data[26]_reg``
-3      clk_core    1098   ``u_sequencer/rotation_seen[0]_reg``          ``u_vectoring/fg_im[7]_reg``
-4      clk_core    1099   ``u_cell[1].u_cell/s2_column[0]_reg``         ``u_cell[0].u_cell/g_gain[5].value[31]_reg``
-5      clk_core    1098   ``u_cell[0].u_cell/g_gain[7].value[31]_reg``  ``u_cell[1].u_cell/scaled_re[22]_reg``
-6      clk_core    1099   ``u_cell[1].u_cell/multiply1[23]_reg``        ``u_cell[0].u_cell/multiply0[6]_reg``
-7      clk_apb     172    ``u_cdc/read_value[24]_reg``                  ``u_cdc/u_sync_apb/q[2]_reg``
+0      clk_core    1100   ``u_filter/sum_im[2]_reg``                    ``u_filter/g_weight[10].value[22]_reg``
+1      clk_core    1100   ``u_filter/g_weight[0].value[22]_reg``        ``u_filter/partial_rr_high[3]_reg``
+2      clk_core    1101   ``u_filter/partial_rr_low[12]_reg``           ``u_cell[0].u_cell/s7_column[0]_reg``
+3      clk_core    1100   ``u_cell[0].u_cell/s6_column[2]_reg``         ``u_vectoring/alpha[29]_reg``
+4      clk_core    1101   ``u_vectoring/alpha[28]_reg``                 ``u_cell[0].u_cell/g_gain[2].value[38]_reg``
+5      clk_core    1100   ``u_cell[0].u_cell/g_gain[3].value[38]_reg``  ``u_cell[1].u_cell/scaled_re[1]_reg``
+6      clk_core    1101   ``u_cell[1].u_cell/scaled_re[2]_reg``         ``u_cell[0].u_cell/multiply0[4]_reg``
+7      clk_apb     172    ``u_cdc/read_value[29]_reg``                  ``u_cdc/hold_forget[9]_reg``
 =====  ==========  =====  ============================================  ============================================
 
 No chain crosses between the clocks, so no lockup latch is needed. The chain
-order inside each chain follows placement and will change with the release
-run. The tester must take it from the released netlist. Each ``scan_out`` is
+order inside each chain follows placement, so the tester must take it from
+the released netlist. Each ``scan_out`` is
 gated by ``scan_en`` and stays low in functional operation, and
 ``scan_mode`` must be low in functional operation.
 
