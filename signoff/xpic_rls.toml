@@ -104,6 +104,7 @@ name    = "scan_data_from_next_chain"
 build   = "SCAN_NETLIST=build/xpic_rls/final.v SCAN_BROKEN=build/xpic_rls/final.v.new SCAN_FAULT=scan_data openroad -no_splash -threads 3 -exit tb/scan/scan_break.tcl && mv build/xpic_rls/final.v.new build/xpic_rls/final.v"
 command = "make scan-check"
 says    = "SCAN FAIL: chain 3: cannot trace past port scan_in[4]"
+needs   = ["build/xpic_rls/final.v"]
 release = true
 
 [[fault]]
@@ -111,6 +112,7 @@ name    = "scan_enable_tied_low"
 build   = "SCAN_NETLIST=build/xpic_rls/final.v SCAN_BROKEN=build/xpic_rls/final.v.new SCAN_FAULT=scan_enable openroad -no_splash -threads 3 -exit tb/scan/scan_break.tcl && mv build/xpic_rls/final.v.new build/xpic_rls/final.v"
 command = "make scan-check"
 says    = "ERROR chain 3:"
+needs   = ["build/xpic_rls/final.v"]
 release = true
 
 [[fault]]
@@ -118,6 +120,7 @@ name    = "scan_netlist_missing"
 build   = "rm build/xpic_rls/final.v"
 command = "make scan-check"
 says    = "SCAN FAIL: netlist build/xpic_rls/final.v not found"
+needs   = ["build/xpic_rls/final.v"]
 release = true
 
 [[fault]]
@@ -132,6 +135,7 @@ name    = "clock_tree_not_built"
 build   = "cp build/xpic_rls/placed.odb build/xpic_rls/final.odb.new && mv build/xpic_rls/final.odb.new build/xpic_rls/final.odb"
 command = "make own-check-clock_tree"
 says    = "CLOCK TREE CHECK FAIL"
+needs   = ["build/xpic_rls/placed.odb", "build/xpic_rls/final.odb", "build/handoff/xpic_rls_slow.spef", "build/handoff/xpic_rls_typ.spef", "build/handoff/xpic_rls_fast.spef"]
 release = true
 
 [[fault]]
@@ -139,6 +143,7 @@ name    = "outline_utilization"
 build   = "FAULT_UTILIZATION=40 FAULT_ASPECT_RATIO=0.6667 openroad -exit -no_init -no_splash -threads 3 tests/cases/faults/redraw_floorplan.tcl"
 command = "make own-check-outline"
 says    = "FAIL  utilization"
+needs   = ["build/flow/results/ihp-sg13g2/xpic_rls/base/2_1_floorplan.odb"]
 release = true
 
 [[fault]]
@@ -146,6 +151,7 @@ name    = "outline_square"
 build   = "FAULT_UTILIZATION=52 FAULT_ASPECT_RATIO=1 openroad -exit -no_init -no_splash -threads 3 tests/cases/faults/redraw_floorplan.tcl"
 command = "make own-check-outline"
 says    = "FAIL  aspect_ratio"
+needs   = ["build/flow/results/ihp-sg13g2/xpic_rls/base/2_1_floorplan.odb"]
 release = true
 
 [[fault]]
