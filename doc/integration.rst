@@ -236,16 +236,16 @@ crossings.
 
 The specification allows 3% of static IR drop per rail, shared between the
 block and the chip grid, because their drops add. The block's own drop was
-computed by sign-off of run x with every TopMetal1 pin shape held at the
+computed by sign-off of run z with every TopMetal1 pin shape held at the
 supply voltage, which is the case where the chip grid feeds every strap along
 its length. The figure comes from the testbench activity in ``func`` at the
-typical corner (84.92 mW). The limit is shared as given below.
+typical corner (85.36 mW). The limit is shared as given below.
 
 ===========================  ===================================
 Share of the 3% limit        Static IR drop per rail
 ===========================  ===================================
-Block, run x                 0.12% (1.4 mV)
-Left for the chip grid       2.88% (34.6 mV at 1.20 V)
+Block, run z                 0.096% (1.15 mV)
+Left for the chip grid       2.904% (34.8 mV at 1.20 V)
 ===========================  ===================================
 
 The chip grid's share covers every drop from the bumps down to the

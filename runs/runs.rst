@@ -48,6 +48,10 @@ w           make signoff          -0.798 (ECO)    -11.9         +0.032 (fast,   
             (commit 04469d8)                                    ECO)                                     extracted
 x           make signoff          -0.782          -12.05        -0.004 (fast)   0         0              sign-off,
             (commit 862e665)                                    +0.075 (typ)                             extracted
+za          detailed placement    +0.06           0                                                      placement RC
+            (commit ce40cce)
+z           make signoff          +0.050          0             +0.030 (fast)   0         0              sign-off,
+            (commit 1d17e7f)                                                                             extracted
 ==========  ====================  ==============  ============  ==============  ========  =============  ==============
 
 Run ``j``'s final database holds 88,569 instances besides fill and tap cells,
@@ -69,7 +73,9 @@ routing with the clock layers and trunk rule of commit e326f6c. Records: ``2026-
 ``2026-12-25_route_u.rst`` (run u routed in detail, with sign-off's layout,
 logic and timing checks),
 ``2026-12-25_signoff_x.rst`` (runs w and x, ``make signoff`` from clean
-checkouts of the free placement with cells at the SRAM pins).
+checkouts of the free placement with cells at the SRAM pins),
+``2026-12-25_signoff_z.rst`` (runs za and z, the vectoring operand
+registers, the ECO's clock pin moves and margins, and release 1.0).
 
 Records of the earlier runs: ``2026-12-24_synth_first.rst`` (base and the rotation cell count),
 ``2026-12-24_place_base.rst`` (base, run2), ``2026-12-24_place_booth.rst``

@@ -8,24 +8,17 @@ by column rotations on two rotation cells, and sends 32 complex 16-bit weights
 to the XPIC filter after every update. This repository holds the second-source
 port to IHP SG13G2 at 117.5 MHz, with a sky130 reference build of the same RTL.
 
-![Routed layout, run x](runs/final.png)
+![Routed layout, run z](runs/final.png)
 
-**Status: not signed off.** `make signoff` from a clean checkout (run x,
-flow of commit 862e665, record `runs/2026-12-25_signoff_x.rst`) routes the
-block with no router, DRC or LVS violation, and the full `signoff run`
-passes 26 checks, routing, DRC, LVS, antenna, clocks and the proof against
-the RTL among them. It is not signed off, because these misses stand in
-`signoff/pending`:
-
-- setup -0.782 ns at slow in `func` (28 endpoints), in the operand select and
-  Booth multiply of vectoring multiplier 0, whose fix is an RTL register
-  stage;
-- hold -0.004 ns at fast at one register whose clock the ECO buffered;
-- four long nets round bank A of cell 1, up to 364 fF against 300 fF, which
-  the ECO's `repair_design` (added after run x) addresses;
-- the own clock tree check's skew at slow, 0.651 ns against 0.6 ns;
-- about 10% of each rotation cell's logic outside its planned region, since
-  the flow keeps the global placer's result (plan section 7.3).
+**Status: signed off.** `make signoff` from a clean checkout (run z, at
+commit 1d17e7f, record `runs/2026-12-25_signoff_z.rst`) ended SIGNOFF PASS
+with 30 checks passed, and every own check of `make signoff` passed: clock
+insertion and skew, outline, TopMetal2, vectoring cycles, the scan shift of
+all eight chains and the sky130 reference checks. Release 1.0 is that
+layout (`doc/release_notes.rst`). One own target stays open in
+`signoff/pending`: about 10% of each rotation cell's logic lies outside its
+planned region, since the flow keeps the global placer's result (plan
+section 7.3). It is not a check of the sign-off.
 
 The block is about twice the size that the statement of work estimated
 (`runs/2026-12-24_synth_first.rst`). Two rotation cells are the planned
@@ -34,34 +27,34 @@ allowed for it.
 
 ## Targets and results
 
-Figures come from run x: its `make signoff` with the full sign-off run
+Figures come from run z: its `make signoff` with the full sign-off run
 (`signoff run signoff/xpic_rls.toml --record`), `make own-checks`,
 `make scan-check` and `make ref-checks`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Update interval, two cells | at most 320 cycles | 291 cycles | sign-off bench, run x |
-| Vectoring step | at most 11 cycles a column | 9 cycles | `scripts/check_vectoring_cycles.sh`, run x |
-| Synthesized cells | about 33,000 (netlist ceiling 99,000) | 66,865 in all, 63,488 logic cells | sign-off `size`, run x |
-| Starting utilization, aspect | 52%, 1.5:1 | 51.84%, 1.4991 (core 2124.96 x 1417.50 um) | `scripts/check_outline.tcl`, run x |
-| Setup, slow, func | slack at least 0 | -0.782 ns, 28 endpoints | sign-off, run x |
-| Hold, slow / typical / fast | slack at least 0 | +0.149 / +0.075 / -0.004 ns | sign-off, run x |
-| Core clock insertion, slow | at most 2.7 ns | 1.778 to 2.429 ns, 2.550 ns with the late derate | `scripts/check_clock_tree.tcl`, run x |
-| Core clock skew, slow | at most 0.6 ns | 0.651 ns over flops and SRAMs (typical 0.466, fast 0.354) | `scripts/check_clock_tree.tcl`, run x |
-| Clock pin slew, typical | at most 150 ps | 106 ps | sign-off `clocks`, run x |
-| Scan shift, 8 chains | every bit through | 7,861 flops, 0 mismatches | `scripts/scan_shift_check.sh`, run x |
-| TopMetal2 shapes | none | none | `scripts/check_topmetal2.py`, run x |
-| Routing violations | none | none (4.43 m of wire) | sign-off, run x |
-| LVS | clean | clean, SRAMs as black boxes | sign-off, run x |
-| DRC | clean | clean, SRAMs as black boxes, density not checked | sign-off, run x |
-| Static IR drop | 3% per rail | 0.12% (1.40 mV), TopMetal1 pins as ideal supplies | sign-off, run x |
-| Power | recorded | 84.92 mW, from the testbench activity without glitches | sign-off, run x |
-| Line and branch coverage | 90% | 100% and 99.7% | sign-off, run x |
-| Mutants caught | 85% all, 70% control | 93.3% / 80% | sign-off, run x |
-| sky130 reference, 80 MHz | synthesizes, passes the bench | 51,061 cells, all 11 runs pass | `make ref-checks`, run x |
-| sky130 and IHP traces | identical | 25,998 cycles identical | `make ref-checks`, run x |
-| Four-state reset | no unknown control output | 854 core and 362 APB cycles | `make ref-checks`, run x |
-| Memory and clock gate map | every memory and gate, both kits | 6 memories, 58 gates, both netlists agree | `make ref-memory-map`, run x |
+| Update interval, two cells | at most 320 cycles | 291 cycles | sign-off bench, run z |
+| Vectoring step | at most 11 cycles a column | 9 cycles | `scripts/check_vectoring_cycles.sh`, run z |
+| Synthesized cells | about 33,000 (netlist ceiling 99,000) | 68,018 in all, 64,584 logic cells | sign-off `size`, run z |
+| Starting utilization, aspect | 52%, 1.5:1 | 52.19%, 1.4991 (core 2124.96 x 1417.50 um) | `scripts/check_outline.tcl`, run z |
+| Setup, slow / typical / fast, func | slack at least 0 | +0.050 / +2.179 / +2.940 ns | sign-off, run z |
+| Hold, slow / typical / fast | slack at least 0 | +0.219 / +0.125 / +0.030 ns | sign-off, run z |
+| Core clock insertion, slow | at most 2.7 ns | 1.733 to 2.203 ns, 2.313 ns with the late derate | `scripts/check_clock_tree.tcl`, run z |
+| Core clock skew, slow | at most 0.6 ns | 0.470 ns over flops and SRAMs (typical 0.343, fast 0.276) | `scripts/check_clock_tree.tcl`, run z |
+| Clock pin slew | at most 150 ps | 123 ps | sign-off `clocks`, run z |
+| Scan shift, 8 chains | every bit through | 7,875 flops, 0 mismatches | `scripts/scan_shift_check.sh`, run z |
+| TopMetal2 shapes | none | none | `scripts/check_topmetal2.py`, run z |
+| Routing violations | none | none (4.46 m of wire) | sign-off, run z |
+| LVS | clean | clean, SRAMs as black boxes | sign-off, run z |
+| DRC | clean | clean, SRAMs as black boxes, density not checked | sign-off, run z |
+| Static IR drop | 3% per rail | 0.096% (1.15 mV), TopMetal1 pins as ideal supplies | sign-off, run z |
+| Power | recorded | 85.36 mW, from the testbench activity without glitches | sign-off, run z |
+| Line and branch coverage | 90% | 100% and 99.7% | sign-off, run z |
+| Mutants caught | 85% all, 70% control | 96.7% / 80% | sign-off, run z |
+| sky130 reference, 80 MHz | synthesizes, passes the bench | 51,228 cells, all 12 runs pass | `make ref-checks`, run z |
+| sky130 and IHP traces | identical | 25,998 cycles identical | `make ref-checks`, run z |
+| Four-state reset | no unknown control output | 854 core and 362 APB cycles | `make ref-checks`, run z |
+| Memory and clock gate map | every memory and gate, both kits | 6 memories, 58 gates, both netlists agree | `make ref-memory-map`, run z |
 
 Timing through the SRAMs rests on the kit's Liberty views of them (slow,
 typical and fast), and LVS takes them as black boxes, so figures at the SRAM
@@ -95,10 +88,9 @@ packages and stops on a missing tool.
 | `make ci` | the checks of every landing (`.ci/run`) |
 
 The test command of continuous integration is `make ci`. On a clean checkout
-at commit 61ede61, with an empty home folder, it printed `ci: 8 passed, 0
-failed` in 22 min 45 s while a `make signoff` at 8 threads shared the
-machine. At commit 48b1ec4 it took 20 min 51 s (placement 908 s, sign-off of
-bench, coverage and mutants 192 s).
+at commit a00af57, with an empty home folder, it printed `ci: 8 passed, 0
+failed` in 19 min 33 s (placement 854 s, sign-off of bench, coverage and
+mutants 176 s) while run z's sign-off shared the machine.
 `build/` may be a link to a folder outside the checkout.
 
 ## RTL freeze
@@ -121,7 +113,8 @@ Every product and the schedule stay as they were: the vectoring unit
 testbench is bit-exact at one, two and three cells (9 cycles a column), and
 the sign-off bench, coverage and mutants pass on that commit. Placement of
 that commit (run za) ends with a worst setup slack of +0.06 ns at slow, where
-run x had -0.05 ns.
+run x had -0.05 ns. The testbench gained the saturation run at the same
+time (below), and the RTL had comment edits only since.
 
 ## Mutants that survive
 
@@ -154,12 +147,10 @@ and the memory and clock gate map `doc/memory_map.rst`. Run records are in
 
 ## Open items
 
-The rows of `signoff/pending` list what is not met, each with its figure
-from run x and its cause. The next work is a register stage in vectoring
-multiplier 0 (an RTL change after the freeze, with this run as its reason),
-the clock skew at slow, and a `make signoff` that confirms the ECO's
-`repair_design`. The own clock tree check fails on run x, so the planted
-fault of that check (`[[fault]]` clock_tree_not_built) cannot be caught
-until the check passes on a clean copy. Release 1.0 waits for a database
-that signs off. The committed hand-off views (`views/`) and the pin order
-are run x's. Flow scripts and RTL have not yet had the documents' style pass.
+`signoff/pending` holds one row, the project's own target that every cell
+of a rotation unit lies inside its region. Run z places 90.70% and 88.96%
+of cells 0 and 1 inside them, because the flow keeps the global placer's
+result after three attempts to hold the cells in their regions overflowed
+global routing or stopped the placer (`runs/2026-12-25_route_q.rst`). The
+five surviving mutants above are listed as a weakness of the testbench.
+The committed views (`views/`) and the pin order are run z's.
