@@ -744,6 +744,12 @@ whose flat names hold a slash, which the hand-off SPEF then divided at that
 slash. The SPEF now takes ``|`` as its divider, and the check fails on any
 clock net without parasitics.
 
+In run ``z`` the ECO found 12 clock pins with such an edge and moved 7 of
+them (six leaf buffers and one register). The own check then read
+registers and SRAMs at slow between 1.733 and 2.203 ns (2.313 ns with the
+late derate), a skew of 0.470 ns, and 0.343 ns at typical and 0.276 ns at
+fast.
+
 7.5 Power grid
 --------------
 
