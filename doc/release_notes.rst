@@ -1,0 +1,93 @@
+=======================================
+Fernier-XPIC RLS engine: release notes
+=======================================
+
+1 Release 1.0
+=============
+
+Release 1.0 of ``xpic_rls`` is the layout of run z, built by ``make
+signoff`` from a clean checkout and signed by ``signoff run
+signoff/xpic_rls.toml --release`` at commit 396fa53. The records are
+``runs/2026-12-25_signoff_z.rst`` and ``runs/runs.rst``. The ``make
+signoff`` of run z ran at commit 1d17e7f, whose database and build inputs
+commit 396fa53 keeps unchanged, and ended SIGNOFF PASS with every own check
+passing. The release run at 396fa53 ended SIGNOFF PASS with 32 checks, the
+12 planted faults of the own checks among them. The block is signed off.
+
+The release contains the RTL in ``rtl/``, the constraints in
+``flow/constraints/``, the LEF and Liberty views in ``views/`` with the pin
+order in ``doc/pin_order.inc``, and the flow that rebuilds the GDS, the
+netlist with scan, the SPEF and the SDC of the hand-off (``make handoff``,
+``doc/integration.rst``). No ECO has been asked for at this release, so
+``eco/`` is absent.
+
+2 Changes since run x
+=====================
+
+The changes that run z brings over the previous full run are listed below.
+
+=================================  ==============================================
+Change                             Effect in run z
+=================================  ==============================================
+Operand registers ahead of the     vectoring paths off the worst list (setup
+four vectoring multipliers         -0.782 ns in run x, +0.050 ns worst now)
+ECO moves clock pins with detour   skew 0.471 ns at slow in the own check
+edges to nearby buffers            (run x 0.553 ns)
+ECO repairs slew and capacitance   no capacitance or slew over any limit
+(``repair_design``)                (run x 364 fF against 300 fF)
+ECO margins of 0.10 ns (setup)     setup +0.050 ns, hold +0.030 ns
+and 0.06 ns (hold)
+ECO with up to three antenna       no antenna violation
+rounds
+Hand-off SPEF divider ``|``        every clock net annotated when read back
+Saturation testbench run           negative clamp of ``f`` reached, mutants
+                                   96.7% over all modules
+=================================  ==============================================
+
+3 Targets and results
+=====================
+
+The targets of the statement of work and the locked limits are listed
+below against run z's measurements.
+
+===============================  ===============================  ==========================================
+Target                           Specification                    Run z
+===============================  ===============================  ==========================================
+Update interval, two cells       at most 320 cycles               291 cycles
+Vectoring step                   at most 11 cycles a column       9 cycles
+Synthesized cells                about 33,000 (ceiling 99,000)    68,018 (64,584 logic cells)
+Starting utilization, aspect     52%, 1.5:1                       52.19%, 1.4991
+Setup at slow, typical, fast     slack at least 0                 +0.050, +2.179, +2.940 ns
+Hold at slow, typical, fast      slack at least 0                 +0.219, +0.125, +0.030 ns
+Core clock insertion, slow       at most 2.7 ns                   2.313 ns with the late derate
+Core clock skew, slow            at most 0.6 ns                   0.470 ns
+Clock pin slew                   at most 150 ps                   123 ps
+Scan shift, 8 chains             every bit through                7,875 flops, 0 mismatches
+TopMetal2 shapes                 none                             none
+Routing, DRC, LVS                clean                            clean (SRAMs as black boxes)
+Static IR drop                   3% per rail                      0.096% (1.15 mV)
+Power                            recorded                         85.36 mW (testbench activity)
+Line and branch coverage         90%                              100%, 99.7%
+Mutants caught                   85% all, 70% control             96.7%, 80%
+===============================  ===============================  ==========================================
+
+Figures at the SRAM pins rest on the kit's Liberty views of the SRAMs and
+are estimates from those views. The IR drop holds every TopMetal1 pin at the
+supply voltage, and the chip grid's share of the limit is given in the
+integration notes.
+
+4 Open items
+============
+
+``signoff/pending`` holds one row, which is the project's own and not a
+check of the sign-off. Every cell of a rotation unit should lie inside its
+region (plan, section 7.3), and run z places 90.70% of cell 0 and 88.96% of
+cell 1 there. Holding the rest inside overflowed global routing in runs q,
+r and s, and fences stopped the placer, so the flow keeps the global
+placer's result, whose global route has no overflow and no signal net over
+an SRAM. ``tb/pending`` does not exist, because no testbench item is open.
+
+Five mutants of the sign-off draw survive (one over all modules, four in
+control logic). None of them was found to change a port, and the README
+gives the reason for each. This rests on reading the RTL and on assertions
+in a scratch copy, not on a proof.
