@@ -15,7 +15,9 @@ commit 1d17e7f, record `runs/2026-12-25_signoff_z.rst`) ended SIGNOFF PASS
 with 30 checks passed, and every own check of `make signoff` passed: clock
 insertion and skew, outline, TopMetal2, vectoring cycles, the scan shift of
 all eight chains and the sky130 reference checks. Release 1.0 is that
-layout (`doc/release_notes.rst`). One own target stays open in
+layout (`doc/release_notes.rst`), and `signoff run signoff/xpic_rls.toml
+--release` at commit 396fa53 ended SIGNOFF PASS with 32 checks, all 12
+planted faults of the own checks caught. One own target stays open in
 `signoff/pending`: about 10% of each rotation cell's logic lies outside its
 planned region, since the flow keeps the global placer's result (plan
 section 7.3). It is not a check of the sign-off.
@@ -79,7 +81,7 @@ packages and stops on a missing tool.
 | `make place` | ORFS synthesis, floorplan, grid, scan and placement into `build/xpic_rls/` |
 | `make cts`, `make grt` | clock tree with its repair; global routing with its repair, then the check that no signal net crosses an SRAM |
 | `make finish` | detailed routing, fill, final report and GDS of the routed design |
-| `make eco` (or `make final`) | on the routed database with extracted parasitics at slow, typical and fast: a buffer for clock pins with slow edges, setup repair by sizing, slew and capacitance repair, hold repair, incremental routing; published as `build/xpic_rls/final.*` |
+| `make eco` (or `make final`) | on the routed database with extracted parasitics at slow, typical and fast: clock pins with detour edges moved to nearby buffers, a buffer for clock pins with slow edges, setup repair by sizing, slew and capacitance repair, hold repair, incremental routing; published as `build/xpic_rls/final.*` |
 | `make handoff` | GDS, LEF, netlist, Liberty by mode and corner, SPEF at maximum and minimum RC and SDC by mode into `build/handoff/`, each read back |
 | `make signoff` | `make eco`, `make handoff`, the full `signoff run` in both modes, `make own-checks` (clock tree, outline, TopMetal2, vectoring cycles), `make scan-check` and `make ref-checks` |
 | `make ref-checks` | sky130 reference synthesis, bench on its netlist, trace comparison, wrapper check, four-state reset check, memory map check |
