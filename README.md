@@ -90,9 +90,9 @@ packages and stops on a missing tool.
 | `make ci` | the checks of every landing (`.ci/run`) |
 
 The test command of continuous integration is `make ci`. On a clean checkout
-at commit a00af57, with an empty home folder, it printed `ci: 8 passed, 0
-failed` in 19 min 33 s (placement 854 s, sign-off of bench, coverage and
-mutants 176 s) while run z's sign-off shared the machine.
+at commit 652306e, with an empty home folder, it printed `ci: 8 passed, 0
+failed` in 19 min 31 s (placement 823 s, sign-off of bench, coverage and
+mutants 197 s).
 `build/` may be a link to a folder outside the checkout.
 
 ## RTL freeze
