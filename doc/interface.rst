@@ -8,7 +8,8 @@ Fernier-XPIC RLS engine: interface
 ``xpic_rls`` takes four complex sample streams and the decisions of the
 modem's slicer, adapts 32 complex weights by RLS, and sends each new weight
 set to the XPIC filter. Software configures it and reads its status and
-weights over APB3. The arithmetic of an update is given in section 2 of
+weights over APB3, and from release 1.1 on it can ask for the current weight
+set to be sent again (section 4.1). The arithmetic of an update is given in section 2 of
 the plan (*Fernier-XPIC RLS adaptation engine: plan*), and the reference
 model in ``model/`` computes the same bits.
 
@@ -149,6 +150,75 @@ A core reset abandons a set in progress. ``tap_valid`` is low while
 XPIC filter applies a set only at ``tap_last`` and clears its beat count with
 ``rst_core_n``, so a cut set is never applied.
 
+A load is either an update's own load, which follows its weight update, or
+a send load (section 4.1). The weights never change while a load is busy,
+from its first beat being fetched until beat 15 has been taken, so every
+set holds the weights of one moment.
+
+4.1 Sets sent on request (release 1.1)
+--------------------------------------
+
+The XPIC filter can lose its taps without the engine being reset, and would
+then cancel nothing until the next update. Writing 1 to ``CTRL.SEND`` asks
+for the current weight set to be sent again. Release 1.0 ignores ``CTRL[3]``.
+
+``SEND`` travels to the core with the next configuration transfer, like
+``INIT`` and ``CLEAR`` (section 5.3). When the core takes a set that carries
+``SEND``, it sets its send request. The first load that starts after that
+serves the request and clears it, whether it is an update's own load or a
+send load. A send load starts for the request in the first cycle in which
+all of the following hold:
+
+* no update is running, so ``SEND`` acts at an update boundary, and an
+  update in progress serves the request with its own load,
+* no initialization is pending or running,
+* no load is busy or starting,
+* an update has completed since the last core reset.
+
+The sequencer starts at most one of the weight update, the initialization
+and a send load in a cycle. The weight update can start only inside an
+update and the other two only between updates, where a pending
+initialization goes first, and each of them waits for a busy or starting
+load. A send load that starts in the same cycle as an update carries the
+weights from before that update, and the update's weight update waits for
+it as for any load. The update interval target of 320 cycles (plan, section
+3) holds with ``SEND`` written at any rate while ``tap_ready`` is high. The
+interval is measured between the starts of the updates' own loads, and a
+send load of 16 beats ends long before the weight update of an update that
+starts with it.
+
+The outcome wherever ``SEND`` meets another request is given below.
+
+==============================================================  ==============================================================
+Case                                                            Outcome
+==============================================================  ==============================================================
+``SEND`` between updates, no load busy, an update completed     one send load with the current weights
+``SEND`` taken during an update, in any of its phases           no extra load, the update's own load serves it
+``SEND`` taken in the cycle in which a load starts              that load serves it, one load
+two or more ``SEND`` before a load starts                       one load
+``SEND`` while a load is busy or stalled by ``tap_ready`` low   it waits, then one send load with the same weights
+same, with a weight update due when beat 15 is taken            the weight update goes first, and its own load serves
+                                                                the request, one load
+``SEND`` and ``INIT`` in one set                                ``INIT`` acts first, and the send load carries the
+                                                                initial weights (all zero)
+``SEND`` and ``CLEAR`` in one set                               both act, independently
+``SEND`` with ``CTRL.ENABLE`` = 0                               a send load, if an update has completed since the core
+                                                                reset
+``SEND`` before the core holds any set                          it acts when that set arrives
+``SEND`` pending at a core reset                                cleared
+core reset in the acknowledge window of a set with ``SEND``     the set is taken again (section 6.1), and the request
+                                                                waits for the first update after the reset, whose own
+                                                                load serves it
+``SEND`` written while the core is in reset                     sent with the transfer after the reset, and served by
+                                                                the first update's own load
+``rst_apb_n`` with a request that the core has taken            no effect on the request
+``rst_apb_n`` with a ``SEND`` written but not yet sent          lost, like ``INIT`` and ``CLEAR``
+==============================================================  ==============================================================
+
+After a core reset no send load starts before the first update has
+completed, so the first set sent after a core reset is always that update's
+own, as in release 1.0.
+
 5 Registers
 ===========
 
@@ -174,8 +244,8 @@ writes.
 =======  ===========  ====  ====  ===========  ====================================================
 Address  Register     Dom   Acc   Reset        Fields
 =======  ===========  ====  ====  ===========  ====================================================
-0x000    ID           apb   RO    0x58500100   identification and version
-0x004    CTRL         apb   RW    0x00000001   [0] ENABLE, [1] INIT (W1), [2] CLEAR (W1)
+0x000    ID           apb   RO    0x58500101   [31:16] 0x5850, [15:8] major, [7:0] minor version
+0x004    CTRL         apb   RW    0x00000001   [0] ENABLE, [1] INIT (W1), [2] CLEAR (W1), [3] SEND (W1)
 0x008    FORGET       apb   RW    0x00000294   [12:0] FORGET, G = 2^17 + FORGET
 0x00C    DECIM        apb   RW    0x00000000   [7:0] VALUE, decimation VALUE + 1
 0x010    INIT_SCALE   apb   RW    0x00002000   [14:0] sigma, Q4.12 (2.0)
@@ -192,7 +262,10 @@ Address  Register     Dom   Acc   Reset        Fields
 (0.90000). ``READY`` is high when the core holds a configuration from the APB
 side. ``BUSY`` is high from the start of an update to its weight update.
 ``HELD`` is the OR of the hold flags. ``UPDATES`` counts completed updates
-modulo 2^16. ``INIT`` and ``CLEAR`` read as zero.
+modulo 2^16, and send loads leave it alone. ``INIT``, ``CLEAR`` and ``SEND``
+read as zero. ``ID`` holds the characters ``XP`` in bits 31 to 16 and the
+release in the low half, so release 1.1 reads ``0x58500101`` and release 1.0
+read ``0x58500100``.
 
 5.3 Configuration transfer
 --------------------------
@@ -205,8 +278,9 @@ updates. An update in progress completes with the set it started with, and
 the next update uses the new one. A new ``DECIM`` takes effect with the next
 decision checked after the set arrives.
 
-``INIT`` and ``CLEAR`` travel with the next transfer and act once when it
-arrives. ``INIT`` reinitializes the factor, the weights and the hold flags
+``INIT``, ``CLEAR`` and ``SEND`` travel with the next transfer and act once
+when it arrives. Two writes of one command before that transfer starts act
+once. ``INIT`` reinitializes the factor, the weights and the hold flags
 before the next update (plan, section 2.7). ``CLEAR`` zeroes the three drop
 counters, ``OVERRUN`` and ``UPDATES``, and wins over an increment in the same
 cycle. Until the core holds a set, it takes no decision.
@@ -237,8 +311,9 @@ Event                       Outcome
 ``rst_core_n`` alone        History, factor, weights, counters and flags are cleared.
                             The core requests the configuration again and takes
                             the set that the APB side holds. A tap-load in progress
-                            is abandoned. A pending core register read completes
-                            with ``apb_slverr`` high once the APB side sees the reset.
+                            is abandoned and a send request is cleared. A pending
+                            core register read completes with ``apb_slverr`` high
+                            once the APB side sees the reset.
 ``rst_apb_n`` alone         Configuration registers return to their reset values and
                             are sent to the core, which takes them between updates.
                             The core keeps running, and an APB access cut by the reset
@@ -253,8 +328,9 @@ reset, which is longer than two ``clk_apb`` cycles, so the APB side always
 sees a core reset. Reads of core registers can return ``apb_slverr`` for up
 to 3 ``clk_apb`` cycles after a core reset ends. If a core reset falls after
 the core took a transfer but before the APB side saw the acknowledge, the
-core takes the same set again, and an ``INIT`` or ``CLEAR`` in it acts a
-second time on state that the reset has already cleared.
+core takes the same set again, and an ``INIT``, ``CLEAR`` or ``SEND`` in it
+acts a second time on state that the reset has already cleared (section 4.1
+gives the outcome for ``SEND``).
 
 A reset of either domain never lets the other capture a mixture of old and
 new bits. The payload of each crossing is held in flops that the functional
@@ -267,7 +343,8 @@ An APB access in the first ``clk_apb`` cycle after ``rst_apb_n`` is released
 completes normally. Its setup phase falls inside the reset synchronizer, so
 it can take one wait state, also on a configuration register. The first
 sample and decision after a core reset follow section 3.1. The first weight
-set after a core reset is sent after the first completed update.
+set after a core reset is sent after the first completed update, also when
+``SEND`` was written (section 4.1).
 
 7 Modes
 =======
