@@ -786,3 +786,102 @@ sums into the vectoring unit, registered twice on arrival, the multiplier
 operands of the vectoring unit, registered one step ahead of each
 multiply, and the 32:1 weight mux of the filter, registered before the
 multiplier.
+
+9 Release 1.1: weight set sent on request
+=========================================
+
+9.1 Function
+------------
+
+Release 1.1 adds ``CTRL.SEND`` (interface, section 4.1). The APB side keeps
+a ``SEND`` written since the last transfer in a pending flag, as it does
+for ``INIT`` and ``CLEAR``, and the transfer carries it in a new held bit
+(``hold_send``) of the configuration payload. The core turns a taken set
+with ``hold_send`` into a one-cycle ``cmd_send``, which sets the
+sequencer's ``send_pending``. The changes by module are listed below.
+
+==================  ======================================================================
+Module              Change
+==================  ======================================================================
+``xpic_apb_regs``   ``cmd_send`` from ``CTRL[3]``, ``ID`` reads ``0x58500101``
+``xpic_cdc``        ``send_pending`` (APB side), ``hold_send`` in the payload,
+                    ``core_cmd_send`` (core side)
+``xpic_sequencer``  ``send_pending``, ``send_armed``, and ``start_send`` into ``load_start``
+``xpic_rls``        wiring of ``cmd_send``
+==================  ======================================================================
+
+The sequencer's arbitration rests on its states. The weight update starts
+only in ``STATE_RUN``, and the initialization and a send load only in
+``STATE_IDLE``, where ``init_pending`` blocks a send load. All three wait for
+``load_busy`` and for the ``load_start`` pulse, since ``load_busy`` rises a
+cycle after it. ``start_send`` is therefore
+
+    start_send = idle and not init_pending and send_pending and send_armed
+                 and not (load_busy or load_start)
+
+and ``load_start`` is registered from the update's own load or
+``start_send``. ``send_pending`` is set by ``cmd_send`` and cleared by any
+``load_start``, which also serves a ``cmd_send`` of the same cycle.
+``send_armed`` rises with the first update's own load after a core reset
+and stays high until the next one. The weights change only in the weight
+update and at the end of the initialization, so no load is busy while
+they change.
+
+9.2 The ECO
+-----------
+
+Release 1.1 is built as an ECO on the routed release 1.0 layout, so that its
+layout, pin order and clock tree carry over and only the changed logic is
+placed and routed. The RTL, testbench, model and flow scripts of release
+1.0 are not changed. The change lives in ``eco/resend/``, and ``make
+eco-resend`` runs the steps below on copies in ``build/xpic_rls_resend/``.
+
+===  ====================  ===============================================================
+No.  Step                  Action
+===  ====================  ===============================================================
+1    patched sources       ``rtl.patch`` and the testbench, model and vector patches
+                           applied to a copy of ``rtl/``, ``tb/``, ``model/`` and ``tests/``
+2    synthesis             the 1.0 synthesis script on the patched RTL, which gives the
+                           release 1.1 netlist (``synth.v``)
+3    changed registers     a Yosys proof of every register input of the modules whose
+                           RTL changed, 1.0 netlist against 1.1 netlist
+4    cones                 the fan-in cone of each changed or new register in the 1.1
+                           netlist, down to registers, ports and macros
+5    patch                 on the 1.0 final database with its extracted parasitics:
+                           fill removed, cones copied, changed registers reconnected,
+                           dead gates swept, new cells placed, clocks and scan connected
+6    repair                slew, capacitance, fanout, setup and hold of the patch's nets
+                           with the 1.0 ECO's margins, in functional and shift timing
+7    routing               the changed nets rerouted, antennas repaired, fill restored
+8    final                 ORFS final report and GDS, and the slack on extracted
+                           parasitics
+===  ====================  ===============================================================
+
+Flat synthesis numbers its cells and nets across the whole design, so the
+patch moves the names, and with them ABC's mapping, of modules whose RTL is
+unchanged (the filter's cell count moved by 1%). The proof of step 3
+therefore compares only the modules whose RTL file changed, each of the
+others a black box whose pins join both netlists. Gates keep no names across
+two syntheses, so only register pins, ports and black box pins are matched,
+and the proof models undefined values, because a register that one netlist
+lacks starts undefined. Registers without a partner are new.
+
+In step 5 the copied gates are named ``eco_resend_*`` and the new registers
+keep their RTL names. Each new cell is placed at the mean of the placed
+cells that it connects to and legalized with every other cell locked. A new
+register is the scan flop of its kind (``sg13g2_sdfrbpq_1`` for
+``sg13g2_dfrbpq_1``) and enters the scan chain of the nearest flop of its
+clock root just ahead of it, so ``clk_apb`` flops join chain 7 and
+``clk_core`` flops one of chains 0 to 6. Its clock pin takes the nearest leaf
+buffer of the same root that has a free output under the fanout limit of 8
+within 200 um and no SRAM in between, which is the rule of the 1.0 ECO.
+Where none qualifies, a new leaf buffer of the nearest leaf's size is placed
+beside the register and driven from the nearest buffer one level above the
+leaves that has room.
+
+In step 6 every net of release 1.0 that the patch left alone is held, so
+repair sizes and buffers only the patch's nets. An endpoint whose paths
+below the margin are all of release 1.0 is kept out of the repair by an
+exception of that session, because those paths were signed off with
+release 1.0. The flow SDC leaves ``scan_en`` free, so hold is repaired on
+the new flops' shift paths too.

@@ -93,3 +93,42 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, the eight chains and the scan_out gates are added after synthesis"
+
+# ---------------------------------------------------------------------------
+# Release 1.0 layout kept
+# ---------------------------------------------------------------------------
+# The ECO adds the SEND logic to the routed release 1.0 layout. Its cells are
+# named eco_resend_* (copied gates, clock buffer, repair buffers) or keep
+# their register names (the six new flops, new clock sinks too), and the
+# sweep removes the nine gates of the old ID read mux that lost their loads.
+# Every other cell, pin and the outline stay where release 1.0 put them.
+
+[frozen]
+start  = "build/xpic_rls/final.odb"
+keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["eco_resend_*",
+          "u_apb_regs/cmd_send_reg", "u_cdc/core_cmd_send_reg", "u_cdc/hold_send_reg",
+          "u_cdc/send_pending_reg", "u_sequencer/send_armed_reg", "u_sequencer/send_pending_reg",
+          "u_apb_regs/_457_", "u_apb_regs/_458_", "u_apb_regs/_459_", "u_apb_regs/_460_",
+          "u_apb_regs/_461_", "u_apb_regs/_462_", "u_apb_regs/_463_", "u_apb_regs/_464_",
+          "u_apb_regs/_465_"]
+reason = "release 1.1 adds the SEND logic as an ECO: the copied cones, new flops and their clock and repair buffers are added, the dead gates of the old apb_rdata[0] cone removed"
+
+# ---------------------------------------------------------------------------
+# Size of the ECO
+# ---------------------------------------------------------------------------
+# The plan expects a few flops and a few tens of gates. The cone of
+# apb_rdata[0] brings the whole APB address decode with it, since cones are
+# copied whole from the patched synthesis.
+
+[[goal]]
+figure = "cells_added"
+max = 150
+
+[[goal]]
+figure = "cells_removed"
+max = 20
+
+[[goal]]
+figure = "nets_rerouted"
+max = 300
