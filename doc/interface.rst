@@ -163,15 +163,16 @@ then cancel nothing until the next update. Writing 1 to ``CTRL.SEND`` asks
 for the current weight set to be sent again. Release 1.0 ignores ``CTRL[3]``.
 
 ``SEND`` travels to the core with the next configuration transfer, like
-``INIT`` and ``CLEAR`` (section 5.3). When the core takes a set that carries
-``SEND``, it sets its send request. The first load that starts after that
-serves the request and clears it, whether it is an update's own load or a
-send load. A send load starts for the request in the first cycle in which
+``INIT`` and ``CLEAR`` (section 5.3). When a set that carries ``SEND``
+reaches the core, also during an update, the core sets its send request.
+The first load that starts in that cycle or later serves the request and
+clears it, whether it is an update's own load or a send load. A send load starts for the request in the first cycle in which
 all of the following hold:
 
-* no update is running, so ``SEND`` acts at an update boundary, and an
-  update in progress serves the request with its own load,
-* no initialization is pending or running,
+* no update and no initialization is running, so ``SEND`` acts at an
+  update boundary, and an update in progress serves the request with its
+  own load,
+* no initialization is pending,
 * no load is busy or starting,
 * an update has completed since the last core reset.
 
@@ -193,8 +194,10 @@ The outcome wherever ``SEND`` meets another request is given below.
 Case                                                            Outcome
 ==============================================================  ==============================================================
 ``SEND`` between updates, no load busy, an update completed     one send load with the current weights
-``SEND`` taken during an update, in any of its phases           no extra load, the update's own load serves it
-``SEND`` taken in the cycle in which a load starts              that load serves it, one load
+``SEND`` reaching the core during an update, before its own    no extra load, the update's own load serves it
+load starts
+``SEND`` reaching the core in the cycle in which a load starts  that load serves it, one load
+``SEND`` reaching the core after a load started                 one send load with the same weights after that load
 two or more ``SEND`` before a load starts                       one load
 ``SEND`` while a load is busy or stalled by ``tap_ready`` low   it waits, then one send load with the same weights
 same, with a weight update due when beat 15 is taken            the weight update goes first, and its own load serves
@@ -213,6 +216,8 @@ core reset in the acknowledge window of a set with ``SEND``     the set is taken
                                                                 the first update's own load
 ``rst_apb_n`` with a request that the core has taken            no effect on the request
 ``rst_apb_n`` with a ``SEND`` written but not yet sent          lost, like ``INIT`` and ``CLEAR``
+``rst_apb_n`` while the transfer that carries ``SEND`` is in    served or lost, whichever the core saw first, and either
+flight                                                          outcome is allowed
 ==============================================================  ==============================================================
 
 After a core reset no send load starts before the first update has
@@ -273,9 +278,9 @@ read ``0x58500100``.
 The core works on a copy of ``CTRL.ENABLE``, ``FORGET``, ``DECIM`` and
 ``INIT_SCALE``. A write to any of them starts a transfer of all four to the
 core, after the transfer in progress if there is one, so the core always
-holds a set that software wrote together. The core takes a new set between
-updates. An update in progress completes with the set it started with, and
-the next update uses the new one. A new ``DECIM`` takes effect with the next
+holds a set that software wrote together. The core takes a new set at any
+time and its fields act between updates. An update in progress completes
+with the set it started with, and the next update uses the new one. A new ``DECIM`` takes effect with the next
 decision checked after the set arrives.
 
 ``INIT``, ``CLEAR`` and ``SEND`` travel with the next transfer and act once

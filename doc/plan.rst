@@ -819,8 +819,9 @@ cycle after it. ``start_send`` is therefore
     start_send = idle and not init_pending and send_pending and send_armed
                  and not (load_busy or load_start)
 
-and ``load_start`` is registered from the update's own load or
-``start_send``. ``send_pending`` is set by ``cmd_send`` and cleared by any
+where idle is ``STATE_IDLE``, which excludes a running update and a running
+initialization (``STATE_INIT`` lasts until every cell's ``init_done``), and
+``load_start`` is registered from the update's own load or ``start_send``. ``send_pending`` is set by ``cmd_send`` and cleared by any
 ``load_start``, which also serves a ``cmd_send`` of the same cycle.
 ``send_armed`` rises with the first update's own load after a core reset
 and stays high until the next one. The weights change only in the weight

@@ -51,6 +51,19 @@ proc net_driver {net} {
   return NULL
 }
 
+# Endpoints under the repair margins before the patch, with their slack
+proc endpoint_slacks {side margin} {
+  set slacks [dict create]
+  foreach end [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 100000 \
+                 -endpoint_path_count 1] {
+    dict set slacks [get_full_name [get_property $end endpoint]] [get_property $end slack]
+  }
+  return $slacks
+}
+set slack_before [dict create \
+  setup [endpoint_slacks max $::env(SETUP_SLACK_MARGIN)] \
+  hold  [endpoint_slacks min $::env(HOLD_SLACK_MARGIN)]]
+
 remove_fillers
 set original {}
 foreach inst [$block getInsts] {
@@ -529,18 +542,20 @@ foreach net [$block getNets] {
 }
 puts "ECO repair: [llength $held_nets] nets of release 1.0 held"
 
-# Endpoints that miss a margin only on paths of release 1.0 are out of this
-# repair, each by an exception of this session alone, because those paths
-# were signed off with release 1.0 and their nets are held. The margins then
-# apply to every path through the patch.
+# An endpoint under a margin whose paths there are all of release 1.0, and
+# whose slack is no worse than before the patch, is kept out of this repair
+# by an exception of this session alone, because it was signed off with
+# release 1.0 and its nets are held. Any other endpoint under a margin is
+# repaired: one on a path through the patch, and one of release 1.0 that the
+# patch made worse (a leaf buffer with a new sink, a net with a new load),
+# whose path nets are released for the repair.
 set patch_cells [dict create]
 foreach inst $added {
   dict set patch_cells [$inst getName] 1
 }
 proc through_patch {end} {
   foreach point [get_property $end points] {
-    set pin [get_property $point pin]
-    set iterm [sta::sta_to_db_pin $pin]
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
     if {$iterm eq "NULL" || $iterm eq ""} continue
     if {[dict exists $::patch_cells [[$iterm getInst] getName]]} {
       return 1
@@ -552,31 +567,51 @@ proc through_patch {end} {
   }
   return 0
 }
+proc release_path {end} {
+  foreach point [get_property $end points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch]} {
+      $net setDoNotTouch 0
+    }
+  }
+}
 foreach {side margin label} [list max $::env(SETUP_SLACK_MARGIN) setup min $::env(HOLD_SLACK_MARGIN) hold] {
+  set before [dict get $slack_before $label]
   set verdict [dict create]
   foreach end [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 100000 \
                  -endpoint_path_count 10] {
     set endpoint [get_full_name [get_property $end endpoint]]
     if {![dict exists $verdict $endpoint]} {
-      dict set verdict $endpoint [list 0 [get_property $end endpoint]]
+      set slack [get_property $end slack]
+      set kept [expr {[dict exists $before $endpoint] && $slack >= [dict get $before $endpoint] - 0.001}]
+      dict set verdict $endpoint [list [expr {$kept ? "old" : "worse"}] [get_property $end endpoint] $end]
     }
     if {[through_patch $end]} {
-      dict set verdict $endpoint [list 1 [get_property $end endpoint]]
+      dict set verdict $endpoint [list patch [get_property $end endpoint] $end]
     }
   }
-  set kept 0
-  set left 0
+  # Paths are read before any exception changes the timing graph
+  set counts [dict create patch 0 worse 0 old 0]
   dict for {endpoint entry} $verdict {
-    lassign $entry patched pin
-    if {$patched} {
-      incr kept
-    } else {
-      set_false_path -$label -to $pin
-      incr left
+    lassign $entry kind pin end
+    dict incr counts $kind
+    if {$kind eq "worse"} {
+      release_path $end
+      puts "ECO repair: $label at $endpoint worse than before the patch"
     }
   }
-  puts "ECO repair: $label under $margin ns at $kept endpoints through the patch, $left of release 1.0 left alone"
+  dict for {endpoint entry} $verdict {
+    lassign $entry kind pin end
+    if {$kind eq "old"} {
+      set_false_path -$label -to $pin
+    }
+  }
+  puts [format "ECO repair: %s under %s ns at %d endpoints through the patch, %d of release 1.0 made worse, %d of release 1.0 left alone" \
+    $label $margin [dict get $counts patch] [dict get $counts worse] [dict get $counts old]]
 }
+
 repair_design -verbose
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
   -skip_buffering -skip_buffer_removal -verbose
