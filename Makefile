@@ -53,21 +53,24 @@ include ref/sky130/ref.mk
 # ----------------------------------------------------------------------------
 
 include eco/resend/resend.mk
+include eco/resend/checks.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
 # Every result from committed files: the layout to GDS with its ECO, the full
-# sign-off in both modes, then the project's own checks. Each step runs even
-# when an earlier one failed, and the target fails if any did.
+# sign-off in both modes, then the project's own checks, and after release
+# 1.0 the same for release 1.1. Each step runs even when an earlier one
+# failed, and the target fails if any did.
 signoff: eco
 	status=0; \
-	$(MAKE) --no-print-directory handoff      || status=1; \
-	$(MAKE) --no-print-directory signoff-run  || status=1; \
-	$(MAKE) --no-print-directory own-checks   || status=1; \
-	$(MAKE) --no-print-directory scan-check   || status=1; \
-	$(MAKE) --no-print-directory ref-checks   || status=1; \
+	$(MAKE) --no-print-directory handoff         || status=1; \
+	$(MAKE) --no-print-directory signoff-run     || status=1; \
+	$(MAKE) --no-print-directory own-checks      || status=1; \
+	$(MAKE) --no-print-directory scan-check      || status=1; \
+	$(MAKE) --no-print-directory ref-checks      || status=1; \
+	$(MAKE) --no-print-directory signoff-resend  || status=1; \
 	exit $$status
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves
@@ -77,8 +80,11 @@ SIGNOFF_ARGS ?=
 signoff-run:
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) --out build/signoff/full
 
+SCAN_CHECK_NETLIST ?= build/xpic_rls/final.v
+SCAN_CHECK_WORK    ?= build/scan
+
 scan-check:
-	bash scripts/scan_shift_check.sh build/xpic_rls/final.v
+	SCAN_WORK=$(SCAN_CHECK_WORK) bash scripts/scan_shift_check.sh $(SCAN_CHECK_NETLIST)
 
 ci:
 	bash scripts/ci_checks.sh

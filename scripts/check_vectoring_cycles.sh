@@ -7,7 +7,8 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BUILD_DIR:-$root/build/checks/vectoring}
 limit=11
-cells=$(sed -nE 's/^ *parameter int ROT_CELLS *= *([0-9]+).*/\1/p' "$root/rtl/xpic_rls.sv" | head -n 1)
+source=${SOURCE_DIR:+${SOURCE_DIR%/}/}
+cells=$(sed -nE 's/^ *parameter int ROT_CELLS *= *([0-9]+).*/\1/p' "$root/${source}rtl/xpic_rls.sv" | head -n 1)
 
 fail() {
   echo "FAIL  $1"
@@ -23,7 +24,7 @@ while [ $# -gt 0 ]; do
   esac
 done
 [[ $limit =~ ^[0-9]+$ ]] || fail "limit '$limit' is not a cycle count"
-[[ $cells =~ ^[0-9]+$ ]] || fail "no ROT_CELLS in rtl/xpic_rls.sv"
+[[ $cells =~ ^[0-9]+$ ]] || fail "no ROT_CELLS in ${source}rtl/xpic_rls.sv"
 for tool in verilator python3; do
   command -v $tool > /dev/null || fail "$tool is not installed"
 done
@@ -35,14 +36,16 @@ echo "Vectoring cycles check at $cells rotation cells, limit $limit cycles per c
 # Vectors and bench
 # ----------------------------------------------------------------------------
 # The bench times columns only in its first 24 updates, where the cells
-# present every partial sum at once and take every coefficient at once.
-python3 tb/unit/gen_vectoring_vectors.py --cells "$cells" --updates 40 --seed 1 \
+# present every partial sum at once and take every coefficient at once. A
+# patched copy of the sources has no scripts/, so the table generator is
+# always taken from the project.
+PYTHONPATH="$root/scripts" python3 "${source}tb/unit/gen_vectoring_vectors.py" --cells "$cells" --updates 40 --seed 1 \
   --out "$build/vectors.hex" > "$build/vectors.log" 2>&1 \
   || { tail -n 5 "$build/vectors.log"; fail "vector generation"; }
 
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert \
   -GCELLS="$cells" --top-module xpic_vectoring_tb --Mdir "$build/obj" \
-  rtl/xpic_rsqrt_table.sv rtl/xpic_vectoring.sv tb/unit/xpic_vectoring_tb.sv > "$build/build.log" 2>&1 \
+  "${source}rtl/xpic_rsqrt_table.sv" "${source}rtl/xpic_vectoring.sv" "${source}tb/unit/xpic_vectoring_tb.sv" > "$build/build.log" 2>&1 \
   || { tail -n 20 "$build/build.log"; fail "bench build"; }
 
 "$build/obj/Vxpic_vectoring_tb" +vectors="$build/vectors.hex" +verilator+quiet > "$build/run.log" 2>&1

@@ -5,8 +5,10 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-IHP_DIR=${1:-rtl/ihp}
-SKY130_DIR=${2:-rtl/sky130}
+SOURCE=${SOURCE_DIR:+${SOURCE_DIR%/}/}
+DESIGN=${DESIGN_JSON:-design.json}
+IHP_DIR=${1:-${SOURCE}rtl/ihp}
+SKY130_DIR=${2:-${SOURCE}rtl/sky130}
 WORK=${CHECK_WRAPPERS_WORK:-build/ref/wrappers}
 mkdir -p "$WORK"
 status=0
@@ -21,16 +23,16 @@ fail() {
 # ----------------------------------------------------------------------------
 # The IHP build reads the list in design.json, the sky130 build every file of
 # rtl/ and of its wrapper folder.
-jq -r '.files[]' design.json | grep -v "^rtl/ihp/" | sort > "$WORK/ihp_common.txt"
-ls rtl/*.sv | sort > "$WORK/sky130_common.txt"
+jq -r '.files[]' "$DESIGN" | grep -v "^${SOURCE}rtl/ihp/" | sort > "$WORK/ihp_common.txt"
+ls "${SOURCE}"rtl/*.sv | sort > "$WORK/sky130_common.txt"
 diff "$WORK/ihp_common.txt" "$WORK/sky130_common.txt" > "$WORK/common.diff" ||
   fail "common RTL differs between the builds: $(tr '\n' ' ' < "$WORK/common.diff")"
 
-jq -r '.files[]' design.json | grep "^rtl/ihp/" | xargs -n 1 basename | sort > "$WORK/ihp_listed.txt"
+jq -r '.files[]' "$DESIGN" | grep "^${SOURCE}rtl/ihp/" | xargs -n 1 basename | sort > "$WORK/ihp_listed.txt"
 (cd "$IHP_DIR" && ls *.sv) | sort > "$WORK/ihp_wrappers.txt"
 (cd "$SKY130_DIR" && ls *.sv) | sort > "$WORK/sky130_wrappers.txt"
 diff "$WORK/ihp_listed.txt" "$WORK/ihp_wrappers.txt" > /dev/null ||
-  fail "design.json does not list exactly the files of $IHP_DIR"
+  fail "$DESIGN does not list exactly the files of $IHP_DIR"
 diff "$WORK/ihp_wrappers.txt" "$WORK/sky130_wrappers.txt" > "$WORK/names.diff" ||
   fail "wrapper file names differ: $(tr '\n' ' ' < "$WORK/names.diff")"
 [[ -s $WORK/ihp_wrappers.txt ]] || fail "no wrapper in $IHP_DIR"

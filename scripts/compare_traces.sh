@@ -6,6 +6,8 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 MODE=${1:-all}
+SOURCE=${SOURCE_DIR:+${SOURCE_DIR%/}/}
+DESIGN=${DESIGN_JSON:-design.json}
 WORK=${TRACES_WORK:-build/ref/traces}
 SKY130_NETLIST=${SKY130_NETLIST:-build/ref/xpic_rls_sky130.v}
 if [[ -z ${IHP_NETLIST:-} ]]; then
@@ -35,13 +37,13 @@ yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $IHP_STDCELL/lib/sg
 
 SKY130_MODELS=(
   "$WORK/sky130_cells.v"
-  tests/traces/sky130_fd_sc_hd__sdlclkp_1.v
+  "${SOURCE}tests/traces/sky130_fd_sc_hd__sdlclkp_1.v"
   "$SKY130_SRAM/sky130_sram_2kbyte_1rw1r_32x512_8.v"
   "$SKY130_SRAM/sky130_sram_1kbyte_1rw1r_32x256_8.v"
 )
 IHP_MODELS=(
   "$WORK/ihp_cells.v"
-  tests/reset_x/sg13g2_slgcp_1.v
+  "${SOURCE}tests/reset_x/sg13g2_slgcp_1.v"
   "$IHP_SRAM/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
   "$IHP_SRAM/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
   "$IHP_SRAM/RM_IHPSG13_1P_64x64_c2_bm_bist.v"
@@ -66,7 +68,7 @@ status=0
 # Top-level bench on the sky130 netlist
 # ----------------------------------------------------------------------------
 if [[ $MODE == bench || $MODE == all ]]; then
-  build bench_sky130 xpic_rls_tb tb/xpic_rls_tb.sv "$SKY130_NETLIST" "${SKY130_MODELS[@]}"
+  build bench_sky130 xpic_rls_tb "${SOURCE}tb/xpic_rls_tb.sv" "$SKY130_NETLIST" "${SKY130_MODELS[@]}"
   runs=0
   while read -r plusargs; do
     runs=$((runs + 1))
@@ -80,16 +82,16 @@ if [[ $MODE == bench || $MODE == all ]]; then
       echo "FAIL  $plusargs: $last (see $log)"
       status=1
     fi
-  done < <(jq -r '.bench.plusargs[]' design.json)
-  [[ $runs -gt 0 ]] || { echo "no bench run listed in design.json"; status=1; }
+  done < <(jq -r '.bench.plusargs[]' "$DESIGN")
+  [[ $runs -gt 0 ]] || { echo "no bench run listed in $DESIGN"; status=1; }
 fi
 
 # ----------------------------------------------------------------------------
 # Trace comparison at equal clock periods
 # ----------------------------------------------------------------------------
 if [[ $MODE == traces || $MODE == all ]]; then
-  build trace_sky130 xpic_trace_tb tests/traces/xpic_trace_tb.sv "$SKY130_NETLIST" "${SKY130_MODELS[@]}"
-  build trace_ihp xpic_trace_tb tests/traces/xpic_trace_tb.sv "$IHP_NETLIST" "${IHP_MODELS[@]}"
+  build trace_sky130 xpic_trace_tb "${SOURCE}tests/traces/xpic_trace_tb.sv" "$SKY130_NETLIST" "${SKY130_MODELS[@]}"
+  build trace_ihp xpic_trace_tb "${SOURCE}tests/traces/xpic_trace_tb.sv" "$IHP_NETLIST" "${IHP_MODELS[@]}"
 
   for kit in sky130 ihp; do
     timeout 600 "$WORK/trace_$kit/sim" +core_ns=$CORE_NS +apb_ns=$APB_NS \

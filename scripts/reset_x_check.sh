@@ -5,7 +5,8 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-RTL_DIR=${RESET_X_RTL:-rtl}
+SOURCE=${SOURCE_DIR:+${SOURCE_DIR%/}/}
+RTL_DIR=${RESET_X_RTL:-${SOURCE}rtl}
 WORK=${RESET_X_WORK:-build/ref/reset_x}
 SRAM_MODELS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$WORK"
@@ -20,9 +21,9 @@ iverilog -g2012 -gsupported-assertions -DFUNCTIONAL \
   "$SRAM_MODELS/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
   "$SRAM_MODELS/RM_IHPSG13_1P_512x64_c2_bm_bist.v" \
   "$SRAM_MODELS/RM_IHPSG13_1P_64x64_c2_bm_bist.v" \
-  tests/reset_x/sg13g2_slgcp_1.v \
+  "${SOURCE}tests/reset_x/sg13g2_slgcp_1.v" \
   "$RTL_DIR"/ihp/*.sv "$RTL_DIR"/*.sv \
-  tests/reset_x/xpic_reset_x_tb.sv > "$WORK/compile.log" 2>&1 || {
+  "${SOURCE}tests/reset_x/xpic_reset_x_tb.sv" > "$WORK/compile.log" 2>&1 || {
   grep -i "error" "$WORK/compile.log" | head -20
   echo "RESET_X FAIL: compile, see $WORK/compile.log"
   exit 1

@@ -6,7 +6,7 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 : "${PDK_ROOT:?SCAN FAIL: PDK_ROOT is not set}"
-WORK=build/scan
+WORK=${SCAN_WORK:-build/scan}
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAMS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 

@@ -12,6 +12,10 @@ FLOORPLAN_ODB   ?= $(CURDIR)/build/flow/results/ihp-sg13g2/xpic_rls/$(FLOW_VARIA
 OWN_CHECKS      ?= $(CURDIR)/build/xpic_rls/own_checks.txt
 OPENROAD_BATCH  ?= openroad -exit -no_init -no_splash -threads 4
 KLAYOUT_PYTHON  ?= $(or $(PYTHON_EXE),python3)
+# Folder holding rtl/, tb/ and tests/, relative to the project root. Empty
+# for the committed sources, the patched copy for an ECO.
+SOURCE_DIR      ?=
+DESIGN_JSON     ?= design.json
 
 .PHONY: handoff handoff-check handoff-commit handoff-selftest views own-checks \
         own-check-clock_tree own-check-outline own-check-topmetal2 own-check-vectoring_cycles
@@ -27,7 +31,8 @@ HANDOFF_VIEWS    := xpic_rls.gds xpic_rls.lef xpic_rls.v \
                     xpic_rls_slow.spef xpic_rls_typ.spef xpic_rls_fast.spef \
                     xpic_rls_func.sdc xpic_rls_shift.sdc
 VIEWS_DIR        ?= $(HANDOFF_DIR)
-COMMITTED_VIEWS  := views
+COMMITTED_VIEWS  ?= views
+PIN_ORDER_DOC    ?= doc/pin_order.inc
 
 # handoff_session LOG, VARIABLES: one openroad session of write_views.tcl
 handoff_session = VIEWS_ODB=$(FINAL_ODB) VIEWS_DIR=$(HANDOFF_DIR) $(2) \
@@ -70,7 +75,7 @@ handoff-commit:
 	set -e; for view in xpic_rls.lef $(foreach model,$(HANDOFF_MODELS),xpic_rls_$(model).lib); do \
 	  test -s $(HANDOFF_DIR)/$$view; cp $(HANDOFF_DIR)/$$view $(COMMITTED_VIEWS)/$$view; \
 	done
-	cp $(HANDOFF_DIR)/xpic_rls_pins.rst doc/pin_order.inc
+	cp $(HANDOFF_DIR)/xpic_rls_pins.rst $(PIN_ORDER_DOC)
 
 # The clock tree check reads the SPEF of the hand-off views.
 views: handoff
@@ -111,19 +116,21 @@ own-check-topmetal2:
 	$(KLAYOUT_PYTHON) scripts/check_topmetal2.py $(FINAL_GDS)
 
 own-check-vectoring_cycles:
-	BUILD_DIR=$(CHECKS_WORK)/vectoring bash scripts/check_vectoring_cycles.sh
+	SOURCE_DIR=$(SOURCE_DIR) BUILD_DIR=$(CHECKS_WORK)/vectoring bash scripts/check_vectoring_cycles.sh
 
 # The views come first, so that the clock tree is timed on their SPEF. Every
 # check then runs, and the target fails after the summary if one failed.
 OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
+OWN_CHECK_TARGETS ?= views own-check-clock_tree own-check-outline own-check-topmetal2 own-check-vectoring_cycles
+OWN_CHECK_LINES   ?= ^ *(PASS|FAIL|NOTE|INFO|view) |^Error
 
 own-checks:
 	mkdir -p $(CHECKS_WORK) $(dir $(OWN_CHECKS))
 	status=0; echo "Own checks of $(FINAL_ODB), written by make own-checks (signoff/checks.mk)" > $(OWN_CHECKS); \
-	for check in views own-check-clock_tree own-check-outline own-check-topmetal2 own-check-vectoring_cycles; do \
+	for check in $(OWN_CHECK_TARGETS); do \
 	  name=$${check#own-check-}; log=$(CHECKS_WORK)/$$name.log; \
 	  if $(OWN_MAKE) $$check > $$log 2>&1; then verdict=PASS; else verdict=FAIL; status=1; fi; \
 	  printf '%-18s %s  (%s)\n' $$name $$verdict $$log >> $(OWN_CHECKS); \
-	  grep -E '^ *(PASS|FAIL|NOTE|INFO|view) |^Error' $$log | sed 's/^/    /' >> $(OWN_CHECKS); \
+	  grep -E '$(OWN_CHECK_LINES)' $$log | sed 's/^/    /' >> $(OWN_CHECKS); \
 	done; \
 	cat $(OWN_CHECKS); exit $$status

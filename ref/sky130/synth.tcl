@@ -7,7 +7,7 @@ yosys -import
 set liberty    $::env(REF_LIBERTY)
 set macro_libs $::env(REF_MACRO_LIBS)
 set wrappers   [lsort [glob $::env(REF_WRAPPERS)/*.sv]]
-set common     [lsort [glob rtl/*.sv]]
+set common     [lsort [glob [expr {[info exists ::env(REF_COMMON)] ? $::env(REF_COMMON) : "rtl"}]/*.sv]]
 set dont_use   {}
 foreach pattern $::env(REF_DONT_USE) {
   lappend dont_use -dont_use $pattern
