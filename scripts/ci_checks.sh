@@ -37,11 +37,46 @@ step vectors        bash -c 'python3 tests/gen_vectors.py && git diff --exit-cod
 # Unit benches
 step units          make units
 
-# Sign-off: function, with coverage since RTL freeze
-step signoff_bench  signoff run signoff/xpic_rls.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_bench
+# ----------------------------------------------------------------------------
+# Sign-off benches beside placement
+# ----------------------------------------------------------------------------
+# Placement keeps 4 cores busy for about 14 minutes, so the function checks
+# of release 1.0 and of the 1.1 ECO run in the background on 5 cores each,
+# and their results are collected once placement is done.
+background_names=()
+background_pids=()
+
+background() {
+  local name="$1"
+  shift
+  step "$name" "$@" > "build/ci/$name.step" &
+  background_names+=("$name")
+  background_pids+=($!)
+}
+
+collect() {
+  local index name
+  for index in "${!background_pids[@]}"; do
+    name=${background_names[$index]}
+    wait "${background_pids[$index]}"
+    cat "build/ci/$name.step"
+    if grep -q "^PASS  $name " "build/ci/$name.step"; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      failures+=("$name")
+    fi
+  done
+}
+
+step resend_sources make eco-resend-sources
+
+background signoff_bench  signoff run signoff/xpic_rls.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci_bench
+background resend_bench   signoff run signoff/xpic_rls_resend.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci_resend
 
 # Flow through placement with its checks, then the early sign-off
 step place          make place
+collect
 step signoff_early  signoff run signoff/xpic_rls.toml --early build/xpic_rls/placed.odb --out build/signoff/ci_early
 step wrappers       bash scripts/check_wrappers.sh
 step reset_x        bash scripts/reset_x_check.sh
