@@ -83,16 +83,37 @@ packages and stops on a missing tool.
 | `make finish` | detailed routing, fill, final report and GDS of the routed design |
 | `make eco` (or `make final`) | on the routed database with extracted parasitics at slow, typical and fast: clock pins with detour edges moved to nearby buffers, a buffer for clock pins with slow edges, setup repair by sizing, slew and capacitance repair, hold repair, incremental routing; published as `build/xpic_rls/final.*` |
 | `make handoff` | GDS, LEF, netlist, Liberty by mode and corner, SPEF at maximum and minimum RC and SDC by mode into `build/handoff/`, each read back |
-| `make signoff` | `make eco`, `make handoff`, the full `signoff run` in both modes, `make own-checks` (clock tree, outline, TopMetal2, vectoring cycles), `make scan-check` and `make ref-checks` |
+| `make signoff` | `make eco`, `make handoff`, the full `signoff run` in both modes, `make own-checks` (clock tree, outline, TopMetal2, vectoring cycles), `make scan-check` and `make ref-checks`, then `make signoff-resend` |
+| `make signoff-resend` | release 1.1 alone: `make eco-resend`, `make resend-handoff`, `make resend-signoff-run` and `make resend-own-checks` |
+| `make resend-handoff` | the hand-off views of the ECO database into `build/handoff_resend/`, each read back, and its pin order compared with `doc/pin_order.inc` |
+| `make resend-handoff-commit` | the 1.1 LEF, Liberty and pin order into `views/resend/` |
+| `make resend-signoff-run` | `signoff run signoff/xpic_rls_resend.toml` into `build/signoff/resend/` |
+| `make resend-own-checks` | the own checks of `make own-checks`, `make scan-check` and `make ref-checks` on the ECO database and the patched sources, with the pin order comparison, into `build/xpic_rls_resend/own_checks.txt` |
+| `make resend-scan-check`, `make resend-ref-checks` | the scan shift on the ECO netlist; the sky130 reference checks of the patched sources |
 | `make ref-checks` | sky130 reference synthesis, bench on its netlist, trace comparison, wrapper check, four-state reset check, memory map check |
 | `make memory-map` | the memory and clock gate tables of the memory map, from both synthesized netlists |
 | `signoff run signoff/xpic_rls.toml --release` | every check, and the planted faults of the own checks (`[[fault]]`, inputs in `tests/cases/faults/`), each of which its check must fail |
+| `signoff run signoff/xpic_rls_resend.toml --release` | the same for release 1.1, with the faults planted in the ECO database and the patched sources |
 | `make ci` | the checks of every landing (`.ci/run`) |
+
+The committed views of release 1.1 in `views/resend/` were written from a
+copy of run z's release 1.0 database and equal those of `views/`. They are
+placeholders until `make eco-resend` has written the ECO database, and
+`make resend-handoff-commit` then replaces them.
 
 The test command of continuous integration is `make ci`. On a clean checkout
 at commit 652306e, with an empty home folder, it printed `ci: 8 passed, 0
 failed` in 19 min 31 s (placement 823 s, sign-off of bench, coverage and
-mutants 197 s).
+mutants 197 s). Since commit 2800f70, CI also writes the patched sources of
+release 1.1 and runs the same sign-off checks on `signoff/xpic_rls_resend.toml`.
+Both sign-off runs go in the background on 5 cores each while placement runs
+on 4. Each was timed alone on 5 cores at that commit: release 1.0's took
+211 s and release 1.1's 55 s, and the sources took under a second. The
+release 1.1 run stops early and fails, because the release 1.0 testbench
+expects ID to read 1.0 (runs config, resets and reset_min) until the
+release 1.1 testbench patch is applied. Both runs end well within the
+placement time, so CI is expected to take about 16 minutes. The whole of
+`make ci` has not been run in this arrangement.
 `build/` may be a link to a folder outside the checkout.
 
 ## RTL freeze
