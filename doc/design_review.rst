@@ -376,3 +376,142 @@ section 7.4) (R6-1 to R6-6). Each finding is listed below.
        unread), so the divider stays ``|`` and the integration notes name it.
      - Own clock tree check, which fails on any clock net without
        parasitics
+
+3 Release 1.1
+=============
+
+Section 10 of the customer's plan (the weight set sent on request, as an
+ECO on the release 1.0 layout) was reviewed by a reviewer who had only the
+statement of work, that plan and the 1.0 specification (R7-1 to R7-5). Where
+the design then departed from it (plan, section 9: the arbitration resting
+on the sequencer's states, the proof limited to the changed modules, whole
+cones copied, the scan and clock rules for new flops and the repair that
+leaves release 1.0 alone), one more reviewer, who had only the statement of
+work, the customer's plan and the specification, hunted failures in it
+(R8-1 to R8-7). The bench runs named below are those of the release 1.1
+configuration (``signoff/xpic_rls_resend.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R7-1
+     - The core acts on a set only between updates, so a ``SEND`` written in
+       cycle 100 of an update cannot act during it, and acting on arrival
+       would change ``FORGET`` mid-update. The interval between tap-load
+       starts would also read a send load as an update.
+     - serious
+     - ``SEND`` acts at the update boundary like ``INIT`` and ``CLEAR``, and
+       an update in progress serves it with its own load. The 320-cycle
+       target is measured between the starts of the updates' own loads
+       (interface, section 4.1).
+     - Run ``outage``: ``SEND`` written in every cycle of 544 back-to-back
+       updates with ``tap_ready`` high, no send load, interval 291
+       (``send_update_cycles``); run ``workload`` (``update_cycles`` 291)
+   * - R7-2
+     - With a load stalled and the send flag set, taking beat 15 lets a send
+       load and the weight step start in the same cycle, because
+       ``load_busy`` rises a cycle after ``load_start``, and the filter gets
+       beats of two updates. An ``INIT`` could clear the weights under a
+       stalled send load.
+     - serious
+     - The weight step starts only inside an update and a send load and the
+       initialization only between updates, where a pending initialization
+       goes first, and all three wait for a busy or starting load (plan,
+       section 9.1). The update's own load serves a pending send.
+     - Runs ``stall`` and ``stall +seed=2`` (beat 15 released in each of
+       66 cycles across the point where the weight step becomes due, three
+       ``SEND`` under a stalled load), run ``config`` (``INIT`` and ``SEND``
+       in one set under a stalled load, all-zero set), every set compared
+       whole with the model's weights of one moment and ``WEIGHT`` read
+       during stalled loads
+   * - R7-3
+     - A new flop on the nearest leaf buffer would be a ninth load where that
+       leaf drives 8, the kit's fanout limit.
+     - serious
+     - A new clock pin takes the nearest leaf buffer of its root with a free
+       output within 200 um and no SRAM in between, or a new leaf buffer
+       (plan, section 9.2).
+     - Sign-off ``electrical`` and ``clocks`` on the ECO database; own clock
+       tree check
+   * - R7-4
+     - Repair after routing, antenna repair and fill would put added cells on
+       fill and leave their nets unrouted, and a new scan flop may need a
+       hold buffer.
+     - serious
+     - Fill is removed first. The patch is placed and repaired (hold in
+       shift timing too) before its nets are routed, antennas repaired and
+       fill restored, and the result is timed on extracted parasitics.
+     - Sign-off ``routing``, ``drc``, ``lvs`` and ``slack`` in both modes on
+       the ECO database
+   * - R7-5
+     - A core reset in the acknowledge window repeats a set with ``SEND``,
+       and after the first initialization the flag would send 32 initial
+       weights to a filter that held good taps.
+     - minor
+     - After a core reset no send load starts before the first update has
+       completed (``send_armed``), so that update's own load serves it.
+     - Run ``reset_min`` (core reset in each of the 28 cycles of a transfer
+       with ``SEND``, and ``SEND`` written during a core reset), run
+       ``resets``
+   * - R8-1
+     - The repair left out every release 1.0 endpoint under a margin, but
+       the patch can make a 1.0 path worse without touching its cells (a new
+       sink on a leaf buffer, a new load on a register's net), and such an
+       endpoint would then never be repaired.
+     - serious
+     - An endpoint of release 1.0 is left out only when its slack is no
+       worse than before the patch. One that the patch made worse is
+       repaired, with its path's nets released.
+     - ECO log (endpoints made worse), sign-off ``slack`` in both modes
+   * - R8-2
+     - ``files.synth`` is the release 1.1 synthesis, whose filter and
+       vectoring unit are mapped differently from the layout's, so sign-off
+       ``equiv`` has to prove differently mapped multipliers equal.
+     - serious if it cannot finish
+     - See the release 1.1 record in ``runs/`` for the run of ``equiv`` on
+       the ECO database.
+     - Sign-off ``equiv`` and ``rtl`` on the ECO database
+   * - R8-3
+     - A changed module that drives an unchanged one through logic with no
+       register in between would change registers that the proof never
+       compares.
+     - minor
+     - The pins of the unchanged modules keep their names and are compared
+       too, and ``cones.py`` stops on any unproven point that is not a
+       changed register's input or output.
+     - ECO log of ``make eco-resend`` (two changed and six new registers)
+   * - R8-4
+     - A new leaf buffer could be driven across an SRAM or from a gated
+       subtree.
+     - minor
+     - Its driver is a buffer of the same root (the port or the same clock
+       gate) with room under the fanout limit and no SRAM in between.
+     - Own clock tree check on the ECO database; sign-off ``frozen``
+   * - R8-5
+     - The plan's formula for ``start_send`` named only a pending
+       initialization.
+     - wrong as stated
+     - The idle state excludes a running initialization, since
+       ``STATE_INIT`` lasts until every ``init_done``. Plan 9.1 says so.
+     - Run ``config`` (``INIT`` with ``SEND``)
+   * - R8-6
+     - The interface said that a ``SEND`` taken during an update is served
+       by its own load, while a set that reaches the core after that load
+       started gives a second load.
+     - wrong as stated
+     - Interface 4.1 distinguishes a ``SEND`` reaching the core before, in
+       and after the cycle in which a load starts.
+     - Runs ``stall`` (``SEND`` written at 81 points around an own load)
+   * - R8-7
+     - An APB reset during the transfer that carries ``SEND`` had no stated
+       outcome.
+     - minor
+     - Either outcome is allowed: served if the core took the set, lost
+       otherwise (interface 4.1).
+     - Run ``resets`` (APB reset 0 to 2 cycles after a ``SEND`` write)

@@ -7,7 +7,7 @@ RESEND_OUT     ?= $(CURDIR)/build/xpic_rls_resend
 RESEND_SRC      = $(RESEND_OUT)/src
 RESEND_PATCHES  = $(sort $(wildcard $(RESEND_DIR)/*.patch))
 
-.PHONY: eco-resend-sources eco-resend-synth eco-resend-cones eco-resend eco-resend-run
+.PHONY: eco-resend-sources eco-resend-synth eco-resend-cones eco-resend eco-resend-run eco-resend-image
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -110,3 +110,8 @@ eco-resend-run:
 	cp $(RESEND_RESULTS)/6_final.gds $(RESEND_OUT)/final.gds
 	cp $(RESEND_RESULTS)/6_final.v   $(RESEND_OUT)/final.v
 	cp $(RESEND_RESULTS)/6_final.sdc $(RESEND_OUT)/final.sdc
+
+# Layout pictures of the ECO database, its cells marked
+eco-resend-image:
+	$(call resend_script,$(RESEND_DIR)/save_image.tcl,save_image,)
+	cp $(RESEND_REPORTS)/xpic_rls_resend.png $(RESEND_REPORTS)/xpic_rls_resend_patch.png $(RESEND_OUT)/
