@@ -296,3 +296,40 @@ gated by ``scan_en`` and stays low in functional operation, and
 The SRAMs' BIST ports are not brought out. Inside the wrappers every
 ``A_BIST_*`` input is tied low, so BIST is never selected, and ``A_DLY`` is
 tied high as the SRAM datasheet requires.
+
+8 Release 1.1
+=============
+
+Release 1.1 is an ECO on the release 1.0 layout, so its pins, pin order,
+outline, supply straps, clock entry and port budgets are those of release
+1.0, and the sections above hold for it. Its views are written by ``make
+resend-handoff`` into ``build/handoff_resend/``, and its LEF and Liberty
+views are kept in ``views/resend/``. The LEF and the pin order
+(``views/resend/xpic_rls_pins.rst``) equal release 1.0's. The Liberty
+views differ from release 1.0's mainly at the APB inputs, which now also
+drive the copied address decode: ``apb_addr[2]`` moves by 0.42 ns at slow,
+16 other APB pins and two ``smp_data`` bits by 0.05 to 0.32 ns, and every
+other pin by less than 0.05 ns (slow ``func`` views, run zr against run z).
+
+The differences at the chip level are listed below.
+
+===================  ==========================================================
+Item                 Release 1.1
+===================  ==========================================================
+``ID``               reads ``0x58500101``
+``CTRL[3]``          ``SEND``, write 1 to send the current weight set again
+                     (interface, section 4.1)
+Tap-load             a set may follow a ``SEND`` between updates, with the
+                     weights of the last update
+Scan chains          chain 1 holds 1,103 flops and chain 7 holds 175, 7,881
+                     flops in all (run zr), so the test patterns of release
+                     1.0 do not apply
+===================  ==========================================================
+
+The new flops of chain 1 are ``u_cdc/core_cmd_send_reg``,
+``u_sequencer/send_armed_reg`` and ``u_sequencer/send_pending_reg``, just
+ahead of ``status_value[3]_reg``. Those of chain 7 are
+``u_apb_regs/cmd_send_reg`` and ``u_cdc/send_pending_reg``, ahead of
+``u_apb_regs/apb_rdata[31]_reg``, and ``u_cdc/hold_send_reg``, ahead of
+``u_cdc/hold_init_scale[2]_reg``. As for release 1.0, the tester takes the
+chain order from the released netlist.

@@ -166,8 +166,9 @@ for the current weight set to be sent again. Release 1.0 ignores ``CTRL[3]``.
 ``INIT`` and ``CLEAR`` (section 5.3). When a set that carries ``SEND``
 reaches the core, also during an update, the core sets its send request.
 The first load that starts in that cycle or later serves the request and
-clears it, whether it is an update's own load or a send load. A send load starts for the request in the first cycle in which
-all of the following hold:
+clears it, whether it is an update's own load or a send load. A send load
+starts for the request in the first cycle in which all of the following
+hold:
 
 * no update and no initialization is running, so ``SEND`` acts at an
   update boundary, and an update in progress serves the request with its
@@ -194,8 +195,7 @@ The outcome wherever ``SEND`` meets another request is given below.
 Case                                                            Outcome
 ==============================================================  ==============================================================
 ``SEND`` between updates, no load busy, an update completed     one send load with the current weights
-``SEND`` reaching the core during an update, before its own    no extra load, the update's own load serves it
-load starts
+``SEND`` reaching the core in an update, before its own load    no extra load, the update's own load serves it
 ``SEND`` reaching the core in the cycle in which a load starts  that load serves it, one load
 ``SEND`` reaching the core after a load started                 one send load with the same weights after that load
 two or more ``SEND`` before a load starts                       one load
@@ -216,8 +216,8 @@ core reset in the acknowledge window of a set with ``SEND``     the set is taken
                                                                 the first update's own load
 ``rst_apb_n`` with a request that the core has taken            no effect on the request
 ``rst_apb_n`` with a ``SEND`` written but not yet sent          lost, like ``INIT`` and ``CLEAR``
-``rst_apb_n`` while the transfer that carries ``SEND`` is in    served or lost, whichever the core saw first, and either
-flight                                                          outcome is allowed
+``rst_apb_n`` during the transfer that carries ``SEND``         served or lost, whichever the core saw first, and either
+                                                                outcome is allowed
 ==============================================================  ==============================================================
 
 After a core reset no send load starts before the first update has

@@ -886,3 +886,33 @@ below the margin are all of release 1.0 is kept out of the repair by an
 exception of that session, because those paths were signed off with
 release 1.0. The flow SDC leaves ``scan_en`` free, so hold is repaired on
 the new flops' shift paths too.
+
+In run ``zr`` the proof found two changed registers (``apb_rdata[0]`` for the
+``ID`` value and ``load_start``) and six new ones, whose cones held 81
+gates. The ECO added 102 cells (the 81 gates, six flops, one leaf buffer of
+``clk_core`` and 14 buffers for fanout), removed nine gates of the old
+``apb_rdata[0]`` cone, resized none and rerouted 166 nets. The cone of
+``apb_rdata[0]`` holds the whole APB address decode, about 55 gates,
+because cones are copied whole. The paths through the patch keep 3.37 ns of
+setup at slow and 0.15 ns of hold at fast, and the slack of release 1.0
+moved by 5 ps at most (``runs/2026-12-26_eco_resend_zr.rst``).
+
+9.3 Placement and sign-off
+--------------------------
+
+The patch lies where its fan-in and fan-out lie: the APB read mux copy and
+the ``clk_apb`` flops beside the APB registers and the crossing in the west
+end of the middle band, next to the port buffers of the southwest corner,
+and the sequencer's flops and gates among the sequencer's cells. No macro,
+pin, power strap or clock tree cell of release 1.0 moves.
+
+``signoff/xpic_rls_resend.toml`` includes the same locked limits as
+release 1.0 and names the patched design and testbench
+(``eco/resend/design.json``) and the ECO's files. Its ``[frozen]`` table
+starts from the release 1.0 final database and keeps pins, pin order,
+outline, placement and the clock tree, except the ECO's added cells
+(``eco_resend_*``), its new flops and the nine removed gates. Its own goals
+bound the cells added (150), the cells removed (20) and the nets rerouted
+(300). ``make signoff`` signs off release 1.0 and release 1.1 side by side,
+each with every own check, and the release 1.1 hand-off views are
+compared with the committed ``views/resend/`` by ``rebuilt``.

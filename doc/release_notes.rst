@@ -2,7 +2,98 @@
 Fernier-XPIC RLS engine: release notes
 =======================================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 of ``xpic_rls`` adds ``CTRL[3] SEND``. Writing it asks for the
+current weight set to be sent to the XPIC filter again, for a filter that
+lost its taps without the engine being reset (interface, section 4.1).
+``ID`` reads ``0x58500101``. Everything else behaves as in release 1.0.
+
+Release 1.1 is the layout of run zr, an ECO on the routed layout of run z
+(plan, section 9). One ``make signoff`` at commit f48396c built the ECO and
+ended SIGNOFF PASS for both configurations, ``signoff/xpic_rls.toml`` (30
+checks) and ``signoff/xpic_rls_resend.toml`` (31 checks), with every own
+check of both passing. It ran in the build folder of run z, and its release
+1.0 stages were kept because none of their inputs had changed since run z.
+The release run, ``signoff run signoff/xpic_rls_resend.toml --release`` at
+commit f48396c with the ``runs/signoff.csv`` that the sign-off run had just
+recorded, ended SIGNOFF PASS with 33 checks in 30 minutes: all 12 planted
+faults of the own checks were caught, and record passed with 17 of 17
+figures. Its DRC leaves out the kit's extra rules, as signoff does for a
+release above 10,000 cells, and the sign-off run passed them on the same
+database. The block is signed off at release 1.1. The record is ``runs/2026-12-26_eco_resend_zr.rst``.
+
+The release contains the RTL and testbench changes as patches in
+``eco/resend/`` on the frozen release 1.0 sources, the ECO scripts that
+build the layout from the release 1.0 database (``make eco-resend``), the
+LEF and Liberty views in ``views/resend/`` with the pin order in
+``views/resend/xpic_rls_pins.rst``, equal to release 1.0's, and the
+sign-off configuration ``signoff/xpic_rls_resend.toml``. The constraints are
+those of release 1.0.
+
+2 The ECO
+=========
+
+The ECO's size is given below. The names of the added cells start with
+``eco_resend_``, and the six new flops keep their RTL names.
+
+=============================  ==============================================
+Item                           Run zr
+=============================  ==============================================
+Changed registers              ``u_apb_regs/apb_rdata[0]_reg``,
+                               ``u_sequencer/load_start_reg``
+New registers                  ``cmd_send``, ``send_pending`` and
+                               ``hold_send`` (``clk_apb``), ``core_cmd_send``,
+                               ``send_pending`` and ``send_armed``
+                               (``clk_core``)
+Cells added                    102 (81 copied gates, 6 flops, 1 clock leaf
+                               buffer, 14 fanout buffers)
+Cells removed, resized, moved  9, 0, 0
+Nets rerouted                  213
+Scan chains                    chain 1 with 1,103 flops (3 more), chain 7
+                               with 175 (3 more), 7,881 flops in all
+Wire                           4.474 m (4.464 m in release 1.0)
+=============================  ==============================================
+
+3 Targets and results
+=====================
+
+The targets against run zr's measurements are listed below, beside release
+1.0's.
+
+===============================  ===============================  ===========================  ===========================
+Target                           Specification                    Release 1.0 (run z)          Release 1.1 (run zr)
+===============================  ===============================  ===========================  ===========================
+Update interval, two cells       at most 320 cycles               291 cycles                   291 cycles, also with
+                                                                                               ``SEND`` in every cycle
+Setup at slow, typical, fast     slack at least 0                 +0.050, +2.179, +2.940 ns    +0.055, +2.177, +2.940 ns
+Hold at slow, typical, fast      slack at least 0                 +0.219, +0.125, +0.030 ns    +0.219, +0.125, +0.030 ns
+Core clock insertion, slow       at most 2.7 ns                   2.313 ns with the late       2.313 ns with the late
+                                                                  derate                       derate
+Core clock skew, slow            at most 0.6 ns                   0.470 ns                     0.469 ns
+Clock pin slew                   at most 150 ps                   123 ps                       123 ps
+Scan shift, 8 chains             every bit through                7,875 flops                  7,881 flops
+Routing, DRC, LVS                clean                            clean                        clean
+Static IR drop                   3% per rail                      0.096%                       0.096%
+Power                            recorded                         85.36 mW                     85.42 mW
+Line and branch coverage         90%                              100%, 99.7%                  100%, 99.7%
+Mutants caught                   85% all, 70% control             96.7%, 80%                   96.7%, 80%
+===============================  ===============================  ===========================  ===========================
+
+Hold is the same in both modes. Figures at the SRAM pins are estimates
+from the kit's Liberty views of the SRAMs, as in release 1.0.
+
+4 Open items
+============
+
+The open items of release 1.0 (section 8) stand. The trace comparison
+against the sky130 reference runs the release 1.0 trace bench on the
+patched RTL, which writes no ``SEND``, so ``SEND`` is covered by the
+sign-off bench and its gate-level runs, not by the trace comparison. The
+five mutants that survive the release 1.1 draw are those of release 1.0.
+
+5 Release 1.0
 =============
 
 Release 1.0 of ``xpic_rls`` is the layout of run z, built by ``make
@@ -21,7 +112,7 @@ netlist with scan, the SPEF and the SDC of the hand-off (``make handoff``,
 ``doc/integration.rst``). No ECO has been asked for at this release, so
 ``eco/`` is absent.
 
-2 Changes since run x
+6 Changes since run x
 =====================
 
 The changes that run z brings over the previous full run are listed below.
@@ -44,7 +135,7 @@ Saturation testbench run           negative clamp of ``f`` reached, mutants
                                    96.7% over all modules
 =================================  ==============================================
 
-3 Targets and results
+7 Targets and results
 =====================
 
 The targets of the statement of work and the locked limits are listed
@@ -76,7 +167,7 @@ are estimates from those views. The IR drop holds every TopMetal1 pin at the
 supply voltage, and the chip grid's share of the limit is given in the
 integration notes.
 
-4 Open items
+8 Open items
 ============
 
 ``signoff/pending`` holds one row, which is the project's own and not a

@@ -6,23 +6,23 @@ Runs up to ``e`` are timed at the slow corner in ``func`` with ideal clocks,
 5% derates and 0.25 ns of setup uncertainty. Runs ``f`` and later start from
 run ``e``'s placed database; their figures are in the second table.
 
-=====  ========================  ================  ================  ==========  ==========  ======================
-Run    Stage reached             WNS (ns)          TNS (ns)          Hold (ns)   Cells       Core (um)
-=====  ========================  ================  ================  ==========  ==========  ======================
-base   detailed placement        -0.602            -16.84            -0.614      130,088     2281 x 1520
-run2   detailed placement        -1.439            -51.87            -0.60       135,390     2282 x 1520
-b_hc   detailed placement        -3.79             -472              -0.56       62,065      2076 x 1383
-c_hc   detailed placement        -1.67             -159              -0.60       63,772      2099 x 1399
-c_ks   repair (stopped)          -0.93 (global)    -37 (global)                  67,009      2119 x 1414
-c_none global placement          -1.43             -116                          62,264      2091 x 1395
-d_ks   detailed placement        -0.45             -12.7             -0.62       67,273      2123 x 1415
-e      detailed placement        -0.07             -0.41             -0.63       67,427      2125 x 1418
-=====  ========================  ================  ================  ==========  ==========  ======================
+======  ========================  ================  ================  ==========  ==========  ======================
+Run     Stage reached             WNS (ns)          TNS (ns)          Hold (ns)   Cells       Core (um)
+======  ========================  ================  ================  ==========  ==========  ======================
+base    detailed placement        -0.602            -16.84            -0.614      130,088     2281 x 1520
+run2    detailed placement        -1.439            -51.87            -0.60       135,390     2282 x 1520
+b_hc    detailed placement        -3.79             -472              -0.56       62,065      2076 x 1383
+c_hc    detailed placement        -1.67             -159              -0.60       63,772      2099 x 1399
+c_ks    repair (stopped)          -0.93 (global)    -37 (global)                  67,009      2119 x 1414
+c_none  global placement          -1.43             -116                          62,264      2091 x 1395
+d_ks    detailed placement        -0.45             -12.7             -0.62       67,273      2123 x 1415
+e       detailed placement        -0.07             -0.41             -0.63       67,427      2125 x 1418
+======  ========================  ================  ================  ==========  ==========  ======================
 
 ==========  ====================  ==============  ============  ==============  ========  =============  ==============
 Run         Stage reached         WNS (ns)        TNS (ns)      Hold (ns)       Overflow  Router DRC     Source
 ==========  ====================  ==============  ============  ==============  ========  =============  ==============
-f           clock tree            -0.08           -0.09                                                placement RC
+f           clock tree            -0.08           -0.09                                                  placement RC
 g           detailed route,       -0.49           -46.2                         0         406 at iter    global route
             stopped at iter 11                                                            10
 l           detailed route,                                                               635 at iter    router
@@ -33,7 +33,7 @@ j           GDS, full sign-off    -1.40           -37.3         -0.44 (slow)    
 m           global placement      not timed                                     107                      global route,
                                                                                                          10 extra iter
 n           detailed placement    -2.55           -261.5                                                 placement RC
-p           global route,         -2.79 (placed)  -272 (placed)                 not                      placement RC
+p           global route,         -2.79 (placed)  -272, placed                  not                      placement RC
             stopped                                                             finished
 q           global route,         -0.19 (tree)    -2.2 (tree)   0.03 (tree)     8,299                    placement RC;
             stopped                                                                                      global route,
@@ -52,6 +52,9 @@ za          detailed placement    +0.06           0                             
             (commit ce40cce)
 z           make signoff          +0.050          0             +0.030 (fast)   0         0              sign-off,
             (commit 1d17e7f)                                                                             extracted
+zr          make signoff, ECO     +0.055          0             +0.030 (fast)   0         0              sign-off,
+            of release 1.1 on z                                                                          extracted
+            (commit f48396c)
 ==========  ====================  ==============  ============  ==============  ========  =============  ==============
 
 Run ``j``'s final database holds 88,569 instances besides fill and tap cells,
@@ -76,6 +79,8 @@ logic and timing checks),
 checkouts of the free placement with cells at the SRAM pins),
 ``2026-12-25_signoff_z.rst`` (runs za and z, the vectoring operand
 registers, the ECO's clock pin moves and margins, and release 1.0).
+``2026-12-26_eco_resend_zr.rst`` (run zr, release 1.1 as an ECO on run z's
+layout, signed off with release 1.0 in one ``make signoff``).
 
 Records of the earlier runs: ``2026-12-24_synth_first.rst`` (base and the rotation cell count),
 ``2026-12-24_place_base.rst`` (base, run2), ``2026-12-24_place_booth.rst``

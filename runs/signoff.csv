@@ -13,3 +13,18 @@ xpic_rls,setup_slack_ns,0.049731
 xpic_rls,synth_cells,68018
 xpic_rls,timed_endpoints,40794
 xpic_rls,wire_length_um,4.4636e+06
+xpic_rls_resend,bench_send_update_cycles,291
+xpic_rls_resend,bench_update_cycles,291
+xpic_rls_resend,cell_area_um2,1.38253e+06
+xpic_rls_resend,core_area_um2,3.01213e+06
+xpic_rls_resend,die_area_um2,3.08936e+06
+xpic_rls_resend,excepted_endpoints,8014
+xpic_rls_resend,exceptions,13
+xpic_rls_resend,hold_slack_ns,0.030225
+xpic_rls_resend,max_delays_ns,68.51
+xpic_rls_resend,period_ns,8.51
+xpic_rls_resend,power_mw,85.4154
+xpic_rls_resend,setup_slack_ns,0.054796
+xpic_rls_resend,synth_cells,68130
+xpic_rls_resend,timed_endpoints,40828
+xpic_rls_resend,wire_length_um,4.47391e+06

@@ -10,17 +10,26 @@ port to IHP SG13G2 at 117.5 MHz, with a sky130 reference build of the same RTL.
 
 ![Routed layout, run z](runs/final.png)
 
-**Status: signed off.** `make signoff` from a clean checkout (run z, at
-commit 1d17e7f, record `runs/2026-12-25_signoff_z.rst`) ended SIGNOFF PASS
-with 30 checks passed, and every own check of `make signoff` passed: clock
-insertion and skew, outline, TopMetal2, vectoring cycles, the scan shift of
-all eight chains and the sky130 reference checks. Release 1.0 is that
-layout (`doc/release_notes.rst`), and `signoff run signoff/xpic_rls.toml
---release` at commit 396fa53 ended SIGNOFF PASS with 32 checks, all 12
-planted faults of the own checks caught. One own target stays open in
-`signoff/pending`: about 10% of each rotation cell's logic lies outside its
-planned region, since the flow keeps the global placer's result (plan
-section 7.3). It is not a check of the sign-off.
+**Status: release 1.0 and release 1.1 signed off.** Release 1.1 adds
+`CTRL.SEND`, with which software asks for the current weight set to be sent
+to the XPIC filter again (interface, section 4.1), and is built as an ECO on
+the routed release 1.0 layout (plan, section 9). One `make signoff` (run zr,
+at commit f48396c, record `runs/2026-12-26_eco_resend_zr.rst`) ended SIGNOFF
+PASS for both configurations, `signoff/xpic_rls.toml` with 30 checks and
+`signoff/xpic_rls_resend.toml` with 31, and every own check of both passed.
+It ran in the build folder of run z, whose release 1.0 stages it kept,
+because none of their inputs had changed. The ECO added 102 cells and
+removed 9 in the west end of the middle band (`runs/resend_patch.png`).
+`signoff run signoff/xpic_rls_resend.toml --release` at commit f48396c, with
+the `runs/signoff.csv` that this run recorded, ended SIGNOFF PASS with 33
+checks, all 12 planted faults of the own checks caught.
+
+Release 1.0 is the layout of run z (`runs/2026-12-25_signoff_z.rst`,
+`doc/release_notes.rst`), and its release run at commit 396fa53 ended
+SIGNOFF PASS with 32 checks. Its figures in run zr equal run z's. One own
+target stays open in `signoff/pending`: about 10% of each rotation cell's
+logic lies outside its planned region, since the flow keeps the global
+placer's result (plan section 7.3). It is not a check of the sign-off.
 
 The block is about twice the size that the statement of work estimated
 (`runs/2026-12-24_synth_first.rst`). Two rotation cells are the planned
@@ -29,34 +38,40 @@ allowed for it.
 
 ## Targets and results
 
-Figures come from run z: its `make signoff` with the full sign-off run
-(`signoff run signoff/xpic_rls.toml --record`), `make own-checks`,
-`make scan-check` and `make ref-checks`.
+Release 1.0 figures come from run z, release 1.1 figures from run zr: the
+full sign-off run of each configuration in `make signoff` (`--record`),
+and their own checks (`make own-checks`, `make scan-check`, `make
+ref-checks`, `make resend-own-checks`).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Update interval, two cells | at most 320 cycles | 291 cycles | sign-off bench, run z |
-| Vectoring step | at most 11 cycles a column | 9 cycles | `scripts/check_vectoring_cycles.sh`, run z |
-| Synthesized cells | about 33,000 (netlist ceiling 99,000) | 68,018 in all, 64,584 logic cells | sign-off `size`, run z |
-| Starting utilization, aspect | 52%, 1.5:1 | 52.19%, 1.4991 (core 2124.96 x 1417.50 um) | `scripts/check_outline.tcl`, run z |
-| Setup, slow / typical / fast, func | slack at least 0 | +0.050 / +2.179 / +2.940 ns | sign-off, run z |
-| Hold, slow / typical / fast | slack at least 0 | +0.219 / +0.125 / +0.030 ns | sign-off, run z |
-| Core clock insertion, slow | at most 2.7 ns | 1.733 to 2.203 ns, 2.313 ns with the late derate | `scripts/check_clock_tree.tcl`, run z |
-| Core clock skew, slow | at most 0.6 ns | 0.470 ns over flops and SRAMs (typical 0.343, fast 0.276) | `scripts/check_clock_tree.tcl`, run z |
-| Clock pin slew | at most 150 ps | 123 ps | sign-off `clocks`, run z |
-| Scan shift, 8 chains | every bit through | 7,875 flops, 0 mismatches | `scripts/scan_shift_check.sh`, run z |
-| TopMetal2 shapes | none | none | `scripts/check_topmetal2.py`, run z |
-| Routing violations | none | none (4.46 m of wire) | sign-off, run z |
-| LVS | clean | clean, SRAMs as black boxes | sign-off, run z |
-| DRC | clean | clean, SRAMs as black boxes, density not checked | sign-off, run z |
-| Static IR drop | 3% per rail | 0.096% (1.15 mV), TopMetal1 pins as ideal supplies | sign-off, run z |
-| Power | recorded | 85.36 mW, from the testbench activity without glitches | sign-off, run z |
-| Line and branch coverage | 90% | 100% and 99.7% | sign-off, run z |
-| Mutants caught | 85% all, 70% control | 96.7% / 80% | sign-off, run z |
-| sky130 reference, 80 MHz | synthesizes, passes the bench | 51,228 cells, all 12 runs pass | `make ref-checks`, run z |
-| sky130 and IHP traces | identical | 25,998 cycles identical | `make ref-checks`, run z |
-| Four-state reset | no unknown control output | 854 core and 362 APB cycles | `make ref-checks`, run z |
-| Memory and clock gate map | every memory and gate, both kits | 6 memories, 58 gates, both netlists agree | `make ref-memory-map`, run z |
+| Target | Specification | Release 1.0, run z | Release 1.1, run zr | Check |
+|---|---|---|---|---|
+| Update interval, two cells | at most 320 cycles | 291 cycles | 291 cycles, also with `SEND` in every cycle | sign-off bench |
+| Vectoring step | at most 11 cycles a column | 9 cycles | 9 cycles | `scripts/check_vectoring_cycles.sh` |
+| Synthesized cells | about 33,000 (netlist ceiling 99,000) | 68,018 in all, 64,584 logic cells | 68,130 in all, 64,688 logic cells | sign-off `size` |
+| Starting utilization, aspect | 52%, 1.5:1 | 52.19%, 1.4991 (core 2124.96 x 1417.50 um) | unchanged (sign-off `frozen`: outline kept) | `scripts/check_outline.tcl` |
+| Setup, slow / typical / fast, func | slack at least 0 | +0.050 / +2.179 / +2.940 ns | +0.055 / +2.177 / +2.940 ns | sign-off |
+| Setup, slow / typical / fast, shift | slack at least 0 | +25.807 / +27.420 / +28.292 ns | +25.709 / +27.330 / +28.223 ns | sign-off |
+| Hold, slow / typical / fast, func | slack at least 0 | +0.219 / +0.125 / +0.030 ns | +0.219 / +0.125 / +0.030 ns | sign-off |
+| Hold, slow / typical / fast, shift | slack at least 0 | +0.219 / +0.125 / +0.030 ns | +0.219 / +0.125 / +0.030 ns | sign-off |
+| Core clock insertion, slow | at most 2.7 ns | 1.733 to 2.203 ns, 2.313 ns with the late derate | 1.734 to 2.203 ns, 2.313 ns with the late derate | `scripts/check_clock_tree.tcl` |
+| Core clock skew, slow | at most 0.6 ns | 0.470 ns over flops and SRAMs (typical 0.343, fast 0.276) | 0.469 ns (typical 0.343, fast 0.276) | `scripts/check_clock_tree.tcl` |
+| Clock pin slew | at most 150 ps | 123 ps | 123 ps | sign-off `clocks` |
+| Scan shift, 8 chains | every bit through | 7,875 flops, 0 mismatches | 7,881 flops, 0 mismatches | `scripts/scan_shift_check.sh` |
+| TopMetal2 shapes | none | none | none | `scripts/check_topmetal2.py` |
+| Routing violations | none | none (4.46 m of wire) | none (4.47 m of wire) | sign-off |
+| LVS | clean | clean, SRAMs as black boxes | clean, SRAMs as black boxes | sign-off |
+| DRC | clean | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | sign-off |
+| Static IR drop | 3% per rail | 0.096% (1.15 mV), TopMetal1 pins as ideal supplies | 0.096% (1.15 mV) | sign-off |
+| Power | recorded | 85.36 mW, from the testbench activity without glitches | 85.42 mW | sign-off |
+| Line and branch coverage | 90% | 100% and 99.7% | 100% and 99.7% | sign-off |
+| Mutants caught | 85% all, 70% control | 96.7% / 80% | 96.7% / 80% | sign-off |
+| sky130 reference, 80 MHz | synthesizes, passes the bench | 51,228 cells, all 12 runs pass | 51,433 cells, all 12 runs of the release 1.1 bench pass | `make ref-checks` |
+| sky130 and IHP traces | identical | 25,998 cycles identical | 25,998 cycles identical | `make ref-checks` |
+| Four-state reset | no unknown control output | 854 core and 362 APB cycles | 854 core and 362 APB cycles | `make ref-checks` |
+| Memory and clock gate map | every memory and gate, both kits | 6 memories, 58 gates, both netlists agree | 6 memories, 58 gates, both netlists agree | `make ref-memory-map` |
+| Pin order | unchanged from release 1.0 | | 325 pins, equal to release 1.0 | `make resend-handoff`, sign-off `frozen` |
+| ECO cells added, removed, resized | at most 150, 20 (own goals) | | 102, 9, 0 | sign-off `frozen`, `goals` |
+| ECO nets rerouted | at most 300 (own goal) | | 213 | sign-off `frozen`, `goals` |
 
 Timing through the SRAMs rests on the kit's Liberty views of them (slow,
 typical and fast), and LVS takes them as black boxes, so figures at the SRAM
@@ -83,7 +98,8 @@ packages and stops on a missing tool.
 | `make finish` | detailed routing, fill, final report and GDS of the routed design |
 | `make eco` (or `make final`) | on the routed database with extracted parasitics at slow, typical and fast: clock pins with detour edges moved to nearby buffers, a buffer for clock pins with slow edges, setup repair by sizing, slew and capacitance repair, hold repair, incremental routing; published as `build/xpic_rls/final.*` |
 | `make handoff` | GDS, LEF, netlist, Liberty by mode and corner, SPEF at maximum and minimum RC and SDC by mode into `build/handoff/`, each read back |
-| `make signoff` | `make eco`, `make handoff`, the full `signoff run` in both modes, `make own-checks` (clock tree, outline, TopMetal2, vectoring cycles), `make scan-check` and `make ref-checks`, then `make signoff-resend` |
+| `make signoff` | `make eco`, then side by side `make signoff-base` (`make handoff`, the full `signoff run` in both modes, `make own-checks` for clock tree, outline, TopMetal2 and vectoring cycles, `make scan-check` and `make ref-checks`) and `make signoff-resend` |
+| `make eco-resend` | release 1.1 on the release 1.0 layout: the patched sources, their synthesis, the proof of the changed registers, their cones and the ECO (`eco/resend/`, plan section 9); published as `build/xpic_rls_resend/final.*` |
 | `make signoff-resend` | release 1.1 alone: `make eco-resend`, `make resend-handoff`, `make resend-signoff-run` and `make resend-own-checks` |
 | `make resend-handoff` | the hand-off views of the ECO database into `build/handoff_resend/`, each read back, and its pin order compared with `doc/pin_order.inc` |
 | `make resend-handoff-commit` | the 1.1 LEF, Liberty and pin order into `views/resend/` |
@@ -96,24 +112,15 @@ packages and stops on a missing tool.
 | `signoff run signoff/xpic_rls_resend.toml --release` | the same for release 1.1, with the faults planted in the ECO database and the patched sources |
 | `make ci` | the checks of every landing (`.ci/run`) |
 
-The committed views of release 1.1 in `views/resend/` were written from a
-copy of run z's release 1.0 database and equal those of `views/`. They are
-placeholders until `make eco-resend` has written the ECO database, and
-`make resend-handoff-commit` then replaces them.
-
-The test command of continuous integration is `make ci`. On a clean checkout
-at commit 652306e, with an empty home folder, it printed `ci: 8 passed, 0
-failed` in 19 min 31 s (placement 823 s, sign-off of bench, coverage and
-mutants 197 s). Since commit 2800f70, CI also writes the patched sources of
-release 1.1 and runs the same sign-off checks on `signoff/xpic_rls_resend.toml`.
-Both sign-off runs go in the background on 5 cores each while placement runs
-on 4. Each was timed alone on 5 cores at that commit: release 1.0's took
-211 s and release 1.1's 55 s, and the sources took under a second. The
-release 1.1 run stops early and fails, because the release 1.0 testbench
-expects ID to read 1.0 (runs config, resets and reset_min) until the
-release 1.1 testbench patch is applied. Both runs end well within the
-placement time, so CI is expected to take about 16 minutes. The whole of
-`make ci` has not been run in this arrangement.
+The test command of continuous integration is `make ci`. It writes the
+patched sources of release 1.1 and runs the sign-off function checks (lock,
+design, bench, coverage, mutants) of both configurations in the background
+on 5 cores each while placement runs on 4. On a clean checkout at commit
+f48396c, with an empty home folder, it printed `ci: 10 passed, 0 failed` in
+18 min 13 s (placement 949 s, release 1.0's function checks 218 s, release
+1.1's 247 s), while the sign-off run of run zr was using most of the
+machine. At commit 652306e, before release 1.1, CI took 19 min 31 s with
+placement at 823 s.
 `build/` may be a link to a folder outside the checkout.
 
 ## RTL freeze
@@ -175,5 +182,10 @@ of a rotation unit lies inside its region. Run z places 90.70% and 88.96%
 of cells 0 and 1 inside them, because the flow keeps the global placer's
 result after three attempts to hold the cells in their regions overflowed
 global routing or stopped the placer (`runs/2026-12-25_route_q.rst`). The
-five surviving mutants above are listed as a weakness of the testbench.
-The committed views (`views/`) and the pin order are run z's.
+five surviving mutants above are listed as a weakness of the testbench; the
+release 1.1 draw leaves the same five. The committed views of release 1.0
+(`views/`, `doc/pin_order.inc`) are run z's, and those of release 1.1
+(`views/resend/`) are run zr's. The trace comparison with the sky130
+reference runs the release 1.0 trace bench on the patched RTL, which writes
+no `SEND`, so `SEND` is covered by the sign-off bench and its gate-level
+runs only.
