@@ -468,15 +468,17 @@ configuration (``signoff/xpic_rls_resend.toml``).
      - An endpoint of release 1.0 is left out only when its slack is no
        worse than before the patch. One that the patch made worse is
        repaired, with its path's nets released.
-     - ECO log (endpoints made worse), sign-off ``slack`` in both modes
+     - ECO log (run ``zr``: no endpoint of release 1.0 made worse), sign-off
+       ``slack`` in both modes
    * - R8-2
      - ``files.synth`` is the release 1.1 synthesis, whose filter and
        vectoring unit are mapped differently from the layout's, so sign-off
        ``equiv`` has to prove differently mapped multipliers equal.
      - serious if it cannot finish
-     - See the release 1.1 record in ``runs/`` for the run of ``equiv`` on
-       the ECO database.
-     - Sign-off ``equiv`` and ``rtl`` on the ECO database
+     - No change. The proof matches registers and compares their next
+       state, and sign-off ``equiv`` proved the ECO layout against the
+       release 1.1 synthesis in 166 s in run ``zr``.
+     - Sign-off ``equiv`` and ``rtl`` on the ECO database (run ``zr``)
    * - R8-3
      - A changed module that drives an unchanged one through logic with no
        register in between would change registers that the proof never

@@ -16,9 +16,10 @@ The patched RTL took the 1.0 synthesis script (``make eco-resend-synth``).
 Its netlist maps the filter and the vectoring unit differently from the 1.0
 netlist (the filter's module has 15,934 cells against 15,773), although
 their RTL is unchanged, because the patch moves the names that Yosys
-numbers. A first proof over the whole netlist had proved 1,118 of 8,019
-points after 40 minutes and was stopped. The proof of ``netlist_diff.tcl``
-compares only the four modules whose RTL changed and took 14 s. It found
+numbers. A first proof over the whole flattened netlist had proved about
+11,800 of its 281,624 points in 40 minutes and was stopped. The proof of
+``netlist_diff.tcl`` compares only the four modules whose RTL changed and
+took under 20 s. It found
 the points below unproven, and ``cones.py`` then wrote the cones.
 
 ::
