@@ -116,11 +116,11 @@ The test command of continuous integration is `make ci`. It writes the
 patched sources of release 1.1 and runs the sign-off function checks (lock,
 design, bench, coverage, mutants) of both configurations in the background
 on 5 cores each while placement runs on 4. On a clean checkout at commit
-f48396c, with an empty home folder, it printed `ci: 10 passed, 0 failed` in
-18 min 13 s (placement 949 s, release 1.0's function checks 218 s, release
-1.1's 247 s), while the sign-off run of run zr was using most of the
-machine. At commit 652306e, before release 1.1, CI took 19 min 31 s with
-placement at 823 s.
+18f35b9, with an empty home folder and an otherwise idle machine, it printed
+`ci: 10 passed, 0 failed` in 16 min 2 s (placement 822 s, release 1.0's
+function checks 225 s, release 1.1's 259 s, both within the placement's
+time). At commit 652306e, before release 1.1, with the function checks
+ahead of placement, CI took 19 min 31 s.
 `build/` may be a link to a folder outside the checkout.
 
 ## RTL freeze
@@ -144,7 +144,10 @@ testbench is bit-exact at one, two and three cells (9 cycles a column), and
 the sign-off bench, coverage and mutants pass on that commit. Placement of
 that commit (run za) ends with a worst setup slack of +0.06 ns at slow, where
 run x had -0.05 ns. The testbench gained the saturation run at the same
-time (below), and the RTL had comment edits only since.
+time (below), and the RTL had comment edits only since. Release 1.1 leaves `rtl/`,
+`tb/`, `model/` and `tests/` as they are: its changes are the patches in
+`eco/resend/`, which `make eco-resend-sources` applies to a copy in the
+build folder.
 
 ## Mutants that survive
 
