@@ -17,6 +17,11 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES)
 
+# publish SOURCE, TARGET: copy a result only when its content changed, and
+# by rename, so that a check reading the published file while a later make
+# passes this stage again never sees it rewritten
+publish = cmp -s $(1) $(2) || { cp $(1) $(2).part && mv $(2).part $(2); }
+
 # Project Tcl stage on the variant's results, logged beside the ORFS logs
 flow_script = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(1) $(2)
 
@@ -38,6 +43,10 @@ ECO_HOLD_MARGIN       ?= 0.06
 # +0.01 ns after its repair, and -0.070 ns once its routes were extracted.
 ECO_SETUP_MARGIN      ?= 0.10
 
+# The do- goals of ORFS skip their prerequisites, and one sub-make with two
+# of them runs both at once under a parallel parent. Each goal that reads
+# another's output is therefore called in a sub-make of its own (do-gds
+# merges the 6_final.def that do-6_report writes).
 ECO_ORFS   = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
              DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
              WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_CORES)
@@ -53,7 +62,7 @@ eco_script = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_
 synth:
 	$(ORFS) synth
 	mkdir -p $(FLOW_OUT)
-	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_OUT)/synth.v
+	$(call publish,$(FLOW_RESULTS)/1_2_yosys.v,$(FLOW_OUT)/synth.v)
 
 # The macro placer finds every macro fixed by floorplan.tcl and skips them.
 floorplan: synth
@@ -64,8 +73,8 @@ floorplan: synth
 place: floorplan
 	$(ORFS) place
 	$(MAKE) --no-print-directory place-checks
-	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_OUT)/placed.odb
-	cp $(FLOW_RESULTS)/3_place.sdc $(FLOW_OUT)/placed.sdc
+	$(call publish,$(FLOW_RESULTS)/3_place.odb,$(FLOW_OUT)/placed.odb)
+	$(call publish,$(FLOW_RESULTS)/3_place.sdc,$(FLOW_OUT)/placed.sdc)
 
 place-checks:
 	$(call flow_script,check_placed)
@@ -120,7 +129,8 @@ eco-run:
 	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN))
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
-	$(ECO_ORFS) do-6_report do-gds
+	$(ECO_ORFS) do-6_report
+	$(ECO_ORFS) do-gds
 	$(call eco_script,eco_timing,eco_timing_after,XPIC_ECO_DB=$(ECO_RESULTS)/6_final.odb XPIC_ECO_LABEL=after)
 	cat $(ECO_REPORTS)/eco_before_func.txt $(ECO_REPORTS)/eco_after_func.txt > $(FLOW_OUT)/eco_timing.txt
 	cp $(ECO_REPORTS)/eco_hold_clocks.txt $(FLOW_OUT)/eco_hold_clocks.txt

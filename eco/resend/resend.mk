@@ -52,7 +52,9 @@ RESEND_MACRO_LIBS = $(foreach m,$(SRAMS_RESEND),$(PDK_ROOT)/ihp-sg13g2/libs.ref/
 SRAMS_RESEND      = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist
 RESEND_DIFF       = $(RESEND_OUT)/diff
 
-eco-resend-cones: eco-resend-synth
+# The proof reads the 1.0 synthesis, so under a parallel make the cones wait
+# for that stage as well as for the patched copy's.
+eco-resend-cones: eco-resend-synth synth
 	rm -rf $(RESEND_DIFF) && mkdir -p $(RESEND_DIFF)
 	unchanged=$$(for file in rtl/*.sv rtl/ihp/*.sv; do \
 	  cmp -s $$file $(RESEND_SRC)/$$file && basename $$file .sv; done | tr '\n' ' '); \
@@ -77,6 +79,7 @@ eco-resend-cones: eco-resend-synth
 RESEND_VARIANT = $(FLOW_VARIANT)_resend
 RESEND_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/xpic_rls/$(RESEND_VARIANT)
 RESEND_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/xpic_rls/$(RESEND_VARIANT)
+# One ORFS goal a sub-make, as for the release 1.0 ECO (flow/flow.mk)
 RESEND_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(RESEND_VARIANT) NUM_CORES=$(FLOW_CORES)
 resend_script  = $(RESEND_ORFS) run RUN_SCRIPT=$(1) RUN_LOG_NAME_STEM=$(2) CORNERS="$(ECO_CORNERS)" $(3)
@@ -103,7 +106,8 @@ eco-resend-run:
 	  SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN))
 	cp $(FLOW_OUT)/final.sdc $(RESEND_RESULTS)/6_1_fill.sdc
 	cp $(FLOW_OUT)/final.sdc $(RESEND_RESULTS)/6_final.sdc
-	$(RESEND_ORFS) do-6_report do-gds
+	$(RESEND_ORFS) do-6_report
+	$(RESEND_ORFS) do-gds
 	$(call resend_script,$(CURDIR)/flow/scripts/eco_timing.tcl,eco_timing_after,XPIC_ECO_DB=$(RESEND_RESULTS)/6_final.odb XPIC_ECO_LABEL=after)
 	cat $(RESEND_REPORTS)/eco_before_func.txt $(RESEND_REPORTS)/eco_after_func.txt > $(RESEND_OUT)/eco_timing.txt
 	cp $(RESEND_RESULTS)/6_final.odb $(RESEND_OUT)/final.odb

@@ -86,4 +86,8 @@ memory-map: ref-synth
 ref-memory-map: ref-synth
 	$(PYTHON) scripts/gen_memory_map.py --check $(REF_MAP_NETLISTS)
 
+# The bench and the trace comparison write the same cell models in their
+# work folder, so the checks run one after another under a parallel make.
+.NOTPARALLEL: ref-checks
+
 ref-checks: ref-wrappers reset-x ref-bench ref-traces ref-memory-map
