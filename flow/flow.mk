@@ -9,12 +9,15 @@ FLOW_WORK     ?= $(CURDIR)/build/flow
 FLOW_VARIANT  ?= base
 FLOW_CORES    ?= 4
 FLOW_OUT      ?= $(CURDIR)/build/xpic_rls
+# ORFS settings of the design, and every file they read, for stage keys
+FLOW_CONFIG   ?= $(CURDIR)/flow/config.mk
+FLOW_CONFIG_FILES ?= flow/config.mk
 FLOW_RESULTS   = $(FLOW_WORK)/results/ihp-sg13g2/xpic_rls/$(FLOW_VARIANT)
 FLOW_REPORTS   = $(FLOW_WORK)/reports/ihp-sg13g2/xpic_rls/$(FLOW_VARIANT)
 FLOW_LOGS      = $(FLOW_WORK)/logs/ihp-sg13g2/xpic_rls/$(FLOW_VARIANT)
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-       DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       DESIGN_CONFIG=$(FLOW_CONFIG) \
        WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(FLOW_CORES)
 
 # publish SOURCE, TARGET: copy a result only when its content changed, and
@@ -48,7 +51,7 @@ ECO_SETUP_MARGIN      ?= 0.10
 # another's output is therefore called in a sub-make of its own (do-gds
 # merges the 6_final.def that do-6_report writes).
 ECO_ORFS   = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-             DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+             DESIGN_CONFIG=$(FLOW_CONFIG) \
              WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(FLOW_CORES)
 eco_script = $(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/$(1).tcl RUN_LOG_NAME_STEM=$(2) \
              CORNERS="$(ECO_CORNERS)" $(3)
@@ -107,7 +110,7 @@ finish: route
 # The routed SDC goes with it unchanged. The stage is kept when the routed
 # database, the ECO's scripts and settings and the thread count hash as they
 # did for the published result, since its own commands have no make targets.
-ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc flow/config.mk \
+ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_CONFIG_FILES) \
              $(addprefix flow/scripts/,eco.tcl eco_timing.tcl parasitics.tcl fastroute.tcl)
 ECO_KEY    = $(FLOW_OUT)/eco.key
 

@@ -8,14 +8,15 @@ LP_SRC       = $(LP_OUT)/src
 LP_PATCHES   = $(sort $(wildcard $(RESEND_DIR)/*.patch)) $(sort $(wildcard $(LP_DIR)/*.patch))
 LP_CONFIG   := signoff/xpic_rls_lp.toml
 
-.PHONY: lp-sources lp-bench lp-mutants
+.PHONY: lp-sources lp-bench lp-mutants lp-synth
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
 # ----------------------------------------------------------------------------
 # The release 1.1 patches go first, then those of release 1.2, on a fresh
 # copy of the release 1.0 sources. The vectors are written again from the
-# patched model.
+# patched model. Only files whose content changed are written, so that the
+# flow's stages see new dates only where their inputs changed.
 lp-sources:
 	rm -rf $(LP_SRC).new && mkdir -p $(LP_SRC).new
 	cp -r rtl tb model tests $(LP_SRC).new/
@@ -23,7 +24,7 @@ lp-sources:
 	  patch -p1 --no-backup-if-mismatch --quiet -d $(LP_SRC).new < $$patch; \
 	done
 	cd $(LP_SRC).new && $(PYTHON) tests/gen_vectors.py
-	rm -rf $(LP_SRC) && mv $(LP_SRC).new $(LP_SRC)
+	mkdir -p $(LP_SRC) && rsync -rc --delete $(LP_SRC).new/ $(LP_SRC)/ && rm -rf $(LP_SRC).new
 	@echo "lp-sources: $(words $(LP_PATCHES)) patches applied in $(LP_SRC)"
 
 # ----------------------------------------------------------------------------
@@ -34,3 +35,14 @@ lp-bench: lp-sources
 
 lp-mutants: lp-sources
 	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/lp_mutants
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# The release 1.0 stages of flow/flow.mk, on the patched sources with the
+# settings of lp/config.mk, in a variant and output folder of their own
+LP_FLOW = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_VARIANT=lp \
+          FLOW_OUT=$(LP_OUT) FLOW_CONFIG=$(LP_DIR)/config.mk FLOW_CONFIG_FILES="lp/config.mk flow/config.mk"
+
+lp-synth: lp-sources
+	$(LP_FLOW) synth

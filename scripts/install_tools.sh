@@ -6,7 +6,7 @@ set -euo pipefail
 
 # Debian packages
 missing=()
-for command in make git time tclsh; do
+for command in make git time tclsh rsync; do
   command -v "$command" >/dev/null 2>&1 || missing+=("$command")
 done
 if ((${#missing[@]})); then
