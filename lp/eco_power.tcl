@@ -1,0 +1,495 @@
+# ============================================================================
+# eco_power.tcl : downsizing of cells with slack on the routed design
+# ============================================================================
+
+source $::env(XPIC_SCRIPTS)/parasitics.tcl
+
+define_corners {*}$::env(CORNERS)
+foreach corner $::env(CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(XPIC_POWER_DB)
+plain_names
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# Parasitics and constraints
+# ----------------------------------------------------------------------------
+# As in the ECO, the SPEF files come from a session of their own, and the flow
+# SDC leaves scan_en free, so the shift paths are timed with the functional
+# ones.
+set spefs $::env(RESULTS_DIR)/eco_before
+read_corner_spefs $spefs
+set ::clock_tree_built 1
+source $::env(XPIC_CONSTRAINTS)/xpic_rls_flow.sdc
+set_propagated_clock [all_clocks]
+read_corner_spefs $spefs
+require_annotation
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FASTROUTE_TCL)
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+set setup_margin $::env(SETUP_SLACK_MARGIN)
+set hold_margin  $::env(HOLD_SLACK_MARGIN)
+set max_slew     $::env(XPIC_POWER_MAX_SLEW)
+set max_rounds   $::env(XPIC_POWER_ROUNDS)
+set start_time   [clock seconds]
+
+# ----------------------------------------------------------------------------
+# Cells and nets before the change
+# ----------------------------------------------------------------------------
+proc net_pins {net} {
+  set pins [lmap pin [$net getITerms] { $pin getName }]
+  foreach port [$net getBTerms] { lappend pins [$port getName] }
+  return [lsort $pins]
+}
+
+remove_fillers
+set original {}
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] [[$inst getMaster] getName]
+}
+set original_pins {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    dict set original_pins [$net getName] [net_pins $net]
+  }
+}
+
+global_route -start_incremental
+
+# ----------------------------------------------------------------------------
+# Smaller cells of each function
+# ----------------------------------------------------------------------------
+# The kit names a cell's drive in its last field (sg13g2_buf_8). A smaller
+# drive is offered only where Liberty finds it equivalent in function and
+# pins, and never from the dont-use list.
+proc dont_use {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc lib_cell {name} {
+  return [lindex [get_lib_cells */$name] 0]
+}
+
+# Clock pin capacitance of a register, the same at every corner's Liberty
+proc clock_load {name} {
+  foreach pin [get_lib_pins -quiet */$name/*] {
+    if {[get_property $pin is_register_clock]} {
+      return [get_property $pin capacitance]
+    }
+  }
+  return ""
+}
+
+set families [dict create]
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    set name [$master getName]
+    if {[$master getType] eq "CORE" && ![dont_use $name]
+        && [regexp {^(sg13g2_.+)_(\d+)$} $name -> base drive] && [lib_cell $name] ne ""} {
+      dict lappend families $base [list $drive $name]
+    }
+  }
+}
+
+# A register takes a smaller drive only where its clock pin presents the same
+# load, so that the clock tree, which is sized elsewhere, sees no change.
+set smaller [dict create]
+dict for {base members} $families {
+  set members [lsort -integer -index 0 $members]
+  for {set i 1} {$i < [llength $members]} {incr i} {
+    set name [lindex $members $i 1]
+    set options {}
+    for {set j [expr {$i - 1}]} {$j >= 0} {incr j -1} {
+      set other [lindex $members $j 1]
+      if {[sta::equiv_cells [lib_cell $name] [lib_cell $other]]
+          && [clock_load $name] eq [clock_load $other]} {
+        lappend options $other
+      }
+    }
+    if {[llength $options]} {
+      dict set smaller $name $options
+    }
+  }
+}
+puts "Smaller drives: [join [lmap {name options} $smaller { string cat $name " > " [join $options ,] }] {; }]"
+
+# ----------------------------------------------------------------------------
+# Candidates
+# ----------------------------------------------------------------------------
+# A cell is a candidate when every path through it has setup slack above the
+# margin at every corner. Cells of the clock network (the tree, its gates and
+# any cell that passes a clock), cells at a port, cells that are not plainly
+# placed and cells found too slow in an earlier round are left out. Hold is
+# not asked of the cell itself, since a smaller drive only slows its own
+# paths, but every endpoint is checked after each round.
+proc candidates {} {
+  set found {}
+  foreach cell [sta::network_leaf_instances] {
+    set inst [sta::sta_to_db_inst $cell]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $::smaller $master] || [dict exists $::rejected $name]
+        || [$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} continue
+    set setup 1e30
+    set usable 1
+    foreach pin [get_pins -of_objects $cell] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+      set net [$iterm getNet]
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set register_clock [get_property $pin is_register_clock]
+      if {[llength [$net getBTerms]]
+          || (!$register_clock && ([sta::is_clock $pin] || [$net getSigType] eq "CLOCK"))} {
+        set usable 0
+        break
+      }
+      set setup [expr {min($setup, [get_property $pin slack_max])}]
+    }
+    if {$usable && $setup > $::setup_margin} {
+      lappend found [list $setup $name]
+      dict set ::cells $name $cell
+    }
+  }
+  return [lsort -real -decreasing -index 0 $found]
+}
+
+# ----------------------------------------------------------------------------
+# Endpoint checks
+# ----------------------------------------------------------------------------
+# Every endpoint keeps its slack above the margin, or where it was already
+# below, keeps the slack that it had before this stage. Slack is the worst
+# over the loaded corners.
+proc endpoint_slacks {side margin} {
+  set slacks [dict create]
+  foreach end [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 1000000 \
+                 -endpoint_path_count 1] {
+    set name  [get_full_name [get_property $end endpoint]]
+    set slack [get_property $end slack]
+    if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+      dict set slacks $name $slack
+    }
+  }
+  return $slacks
+}
+
+set floors [dict create \
+  max [endpoint_slacks max $setup_margin] \
+  min [endpoint_slacks min $hold_margin]]
+puts [format "Endpoints under the margins before the change: %d setup (%.2f ns), %d hold (%.2f ns)" \
+  [dict size [dict get $floors max]] $setup_margin [dict size [dict get $floors min]] $hold_margin]
+
+# A sub-picosecond change is the timer's rounding, not the change.
+set tolerance 0.0005
+
+# Cells of this round that can have moved a path that misses. A slower cell
+# on the path is the plain cause for setup, and a driver made faster by a
+# smaller load for hold. The timer also carries the worst slew of any input
+# to a gate's output, so a changed edge on a side input moves the path too,
+# from a few gates up. The search therefore takes the fan-in of the path's
+# cells to a depth of three, and every load of the nets that those cells
+# drive. The paths are read before the next search, which frees them.
+set fanin_depth 3
+
+proc path_cells {end} {
+  set cone [dict create]
+  set path {}
+  foreach point [get_property $end points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm ne "NULL" && $iterm ne ""} {
+      dict set cone [[$iterm getInst] getName] [$iterm getInst]
+      if {[dict exists $::batch [[$iterm getInst] getName]]} {
+        lappend path [[$iterm getInst] getName]
+      }
+    }
+  }
+  set front [dict values $cone]
+  for {set level 0} {$level < $::fanin_depth} {incr level} {
+    set next {}
+    foreach inst $front {
+      foreach pin [$inst getITerms] {
+        set net [$pin getNet]
+        if {![$pin isInputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        foreach other [$net getITerms] {
+          set driver [$other getInst]
+          if {[$other isOutputSignal] && ![dict exists $cone [$driver getName]]} {
+            dict set cone [$driver getName] $driver
+            lappend next $driver
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  set near {}
+  foreach inst [dict values $cone] {
+    foreach pin [$inst getITerms] {
+      set net [$pin getNet]
+      if {![$pin isOutputSignal] || $net eq "NULL"} continue
+      foreach other [$net getITerms] {
+        set name [[$other getInst] getName]
+        if {[dict exists $::batch $name]} {
+          lappend near $name
+        }
+      }
+    }
+  }
+  return [list $path $near]
+}
+
+proc timing_misses {} {
+  set misses {}
+  set path   {}
+  set near   {}
+  foreach {side margin} [list max $::setup_margin min $::hold_margin] {
+    set floor [dict get $::floors $side]
+    foreach end [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 1000000 \
+                   -endpoint_path_count 1] {
+      set endpoint [get_full_name [get_property $end endpoint]]
+      set limit    [expr {[dict exists $floor $endpoint] ? [dict get $floor $endpoint] : $margin}]
+      if {[get_property $end slack] < $limit - $::tolerance} {
+        lappend misses $endpoint
+        lassign [path_cells $end] on_path beside
+        lappend path {*}$on_path
+        lappend near {*}$beside
+      }
+    }
+  }
+  return [list $misses [lsort -unique $path] [lsort -unique $near]]
+}
+
+# Output slew of a resized cell, the worst over its net's pins and corners,
+# or -1 where its net breaks a slew or capacitance limit
+proc output_slew {name} {
+  set worst 0.0
+  foreach pin [get_pins -of_objects [dict get $::cells $name] -filter "direction == output"] {
+    set net [get_nets -of_objects $pin]
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -net $net -violators
+    if {[string match *VIOLATED* [sta::redirect_string_end]]} {
+      return -1
+    }
+    foreach load [get_pins -of_objects $net] {
+      foreach property {slew_max_rise slew_max_fall} {
+        set worst [expr {max($worst, [get_property $load $property])}]
+      }
+    }
+  }
+  return $worst
+}
+
+# A cell put back from a missed path is not tried again. One put back only
+# for being near such a path can be tried in a later round.
+proc restore {names final} {
+  foreach name $names {
+    [$::block findInst $name] swapMaster [$::db findMaster [dict get $::batch $name]]
+    dict unset ::batch $name
+    if {$final} {
+      dict set ::rejected $name 1
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Downsizing by rounds
+# ----------------------------------------------------------------------------
+# Each round takes every candidate one drive down at once, times the design
+# again and puts back the cells near any missed path, until no path misses.
+# The next round starts from the new slack, so a cell can step down once a
+# round.
+set slew_count     [sta::max_slew_violation_count]
+set capacity_count [sta::max_capacitance_violation_count]
+set rejected [dict create]
+set resized  [dict create]
+set cells    [dict create]
+
+for {set round_number 1} {$round_number <= $max_rounds} {incr round_number} {
+  set batch [dict create]
+  foreach entry [candidates] {
+    set name [lindex $entry 1]
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    dict set batch $name $master
+    $inst swapMaster [$db findMaster [lindex [dict get $smaller $master] 0]]
+  }
+  set tried [dict size $batch]
+  if {$tried == 0} {
+    break
+  }
+
+  # Slow edges raise the short-circuit power of the loads, so a cell whose
+  # net gets one over the ceiling goes back, as does one whose net breaks a
+  # limit of Liberty or the SDC (the SRAM inputs allow less than the rest).
+  set slow {}
+  foreach name [dict keys $batch] {
+    set slew [output_slew $name]
+    if {$slew < 0 || $slew > $max_slew} {
+      lappend slow $name
+    }
+  }
+  restore $slow 1
+
+  set passes 0
+  set put_back [llength $slow]
+  while {1} {
+    lassign [timing_misses] misses on_path near
+    if {[sta::max_slew_violation_count] > $slew_count
+        || [sta::max_capacitance_violation_count] > $capacity_count} {
+      error "ECO power: slew or capacitance violations rose in round $round_number"
+    }
+    if {![llength $misses]} break
+    incr passes
+    if {![dict size $batch]} {
+      error "ECO power: [lindex $misses 0] misses its margin with every cell of round $round_number put back"
+    }
+    if {![llength $near]} {
+      puts "ECO power round $round_number: [lindex $misses 0] missed its margin with no cell of the round near its path, so the whole round is put back"
+      set near [dict keys $batch]
+    }
+    restore $on_path 1
+    set near [lmap name $near { expr {[dict exists $batch $name] ? $name : [continue]} }]
+    restore $near 0
+    incr put_back [expr {[llength $on_path] + [llength $near]}]
+  }
+
+  dict for {name master} $batch {
+    if {![dict exists $resized $name]} {
+      dict set resized $name $master
+    }
+  }
+  puts [format "ECO power round %d: %d cells tried, %d kept, %d put back (%d over the slew ceiling), %d timing passes, %d s" \
+    $round_number $tried [dict size $batch] $put_back [llength $slow] $passes [expr {[clock seconds] - $start_time}]]
+  if {[dict size $batch] == 0} {
+    break
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Result of the sizing
+# ----------------------------------------------------------------------------
+set changes [dict create]
+set listing [open $::env(RESULTS_DIR)/eco_power_resized.txt w]
+puts $listing [format "%-60s %-22s %s" instance before after]
+foreach name [lsort [dict keys $resized]] {
+  set before [dict get $original $name]
+  set after  [[[$block findInst $name] getMaster] getName]
+  if {$before eq $after} {
+    dict unset resized $name
+    continue
+  }
+  puts $listing [format "%-60s %-22s %s" $name $before $after]
+  dict incr changes "$before > $after"
+}
+close $listing
+puts "ECO power: [dict size $resized] cells resized"
+dict for {change count} $changes {
+  puts [format "ECO power:   %-45s %6d" $change $count]
+}
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Legalization of the resized cells
+# ----------------------------------------------------------------------------
+# A smaller cell keeps its origin and fits its old site. Every other cell is
+# locked, so only resized cells can move.
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $resized [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+set origins [dict create]
+dict for {name master} $resized {
+  dict set origins $name [[$block findInst $name] getLocation]
+}
+
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set moved 0
+dict for {name origin} $origins {
+  if {[[$block findInst $name] getLocation] ne $origin} {
+    incr moved
+  }
+}
+puts "ECO power: $moved resized cells moved by legalization"
+
+# ----------------------------------------------------------------------------
+# Wires of the touched nets
+# ----------------------------------------------------------------------------
+# A smaller cell has other pin shapes, so every net on a resized cell is
+# routed again.
+set touched {}
+dict for {name master} $resized {
+  foreach pin [[$block findInst $name] getITerms] {
+    set net [$pin getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $original_pins $name] || [dict get $original_pins $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "ECO power nets: [dict size $touched] rerouted, $destroyed wires destroyed"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_power_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed routing and antennas
+# ----------------------------------------------------------------------------
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_power_route_drc.rpt \
+                     -droute_end_iter $::env(XPIC_ECO_ROUTE_ITERATIONS) -verbose 1]
+detailed_route {*}$route_args
+
+set rounds 0
+while {[check_antennas] && $rounds < $::env(XPIC_ECO_ANTENNA_ROUNDS)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_power_antennas.log
+puts "ECO power: $rounds antenna rounds"
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+report_design_area
+puts "ECO power: [expr {[clock seconds] - $start_time}] s from the first round to the database"
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
