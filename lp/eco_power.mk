@@ -43,16 +43,17 @@ lp_power_script  = $(LP_POWER_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_S
 # ----------------------------------------------------------------------------
 # The stage is kept when the input database, the scripts, constraints and
 # settings and the thread count hash as they did for the published result.
+# A missing input stops it before anything runs.
 LP_POWER_INPUTS = $(LP_POWER_DB) $(LP_POWER_SDC) $(LP_POWER_CONFIG_FILES) lp/eco_power.tcl \
                   $(addprefix flow/scripts/,eco_timing.tcl parasitics.tcl fastroute.tcl) \
                   $(sort $(wildcard flow/constraints/*.sdc))
 
 lp-eco-power: $(LP_POWER_AFTER)
-	set -o pipefail; \
-	key=$$( { sha256sum $(LP_POWER_INPUTS) | cut -d' ' -f1; \
+	sums=$$(sha256sum $(LP_POWER_INPUTS)) || exit 1; \
+	key=$$( { echo "$$sums" | cut -d' ' -f1; \
 	          echo $(ECO_CORNERS) $(ECO_ROUTE_ITERATIONS) $(ECO_ANTENNA_ROUNDS) $(ECO_HOLD_MARGIN) \
 	               $(ECO_SETUP_MARGIN) $(LP_POWER_MAX_SLEW) $(LP_POWER_ROUNDS) $(FLOW_CORES); \
-	        } | sha256sum | cut -d' ' -f1) || exit 1; \
+	        } | sha256sum | cut -d' ' -f1); \
 	if [ -s $(LP_POWER_KEY) ] && [ "$$(cat $(LP_POWER_KEY))" = "$$key" ] && [ -s $(LP_POWER_OUT)/final.odb ]; then \
 	  echo "Power recovery kept: inputs unchanged since the published result ($$key)"; \
 	else \
