@@ -22,6 +22,12 @@ LP_POWER_AFTER        ?=
 LP_POWER_MAX_SLEW     ?= 0.5
 LP_POWER_ROUNDS       ?= 6
 
+# Setup slack kept above the ECO's margin on paths through a resized cell
+# (ns). On run z's layout the nets of resized cells and their neighbours came
+# back from the router with up to 20% more capacitance, and such paths lost
+# up to 0.29 ns between the sizing and extraction.
+LP_POWER_SETUP_GUARD  ?= 0.20
+
 # Activity of a sign-off run (its activity/activity.tcl), read only by the
 # power estimate
 LP_POWER_ACTIVITY     ?=
@@ -52,7 +58,8 @@ lp-eco-power: $(LP_POWER_AFTER)
 	sums=$$(sha256sum $(LP_POWER_INPUTS)) || exit 1; \
 	key=$$( { echo "$$sums" | cut -d' ' -f1; \
 	          echo $(ECO_CORNERS) $(ECO_ROUTE_ITERATIONS) $(ECO_ANTENNA_ROUNDS) $(ECO_HOLD_MARGIN) \
-	               $(ECO_SETUP_MARGIN) $(LP_POWER_MAX_SLEW) $(LP_POWER_ROUNDS) $(FLOW_CORES); \
+	               $(ECO_SETUP_MARGIN) $(LP_POWER_SETUP_GUARD) $(LP_POWER_MAX_SLEW) $(LP_POWER_ROUNDS) \
+	               $(FLOW_CORES); \
 	        } | sha256sum | cut -d' ' -f1); \
 	if [ -s $(LP_POWER_KEY) ] && [ "$$(cat $(LP_POWER_KEY))" = "$$key" ] && [ -s $(LP_POWER_OUT)/final.odb ]; then \
 	  echo "Power recovery kept: inputs unchanged since the published result ($$key)"; \
@@ -72,6 +79,7 @@ lp-eco-power-run:
 	  XPIC_ECO_DB=$(LP_POWER_DB) XPIC_ECO_LABEL=before)
 	$(call lp_power_script,lp/eco_power.tcl,eco_power,XPIC_POWER_DB=$(LP_POWER_DB) \
 	  XPIC_POWER_MAX_SLEW=$(LP_POWER_MAX_SLEW) XPIC_POWER_ROUNDS=$(LP_POWER_ROUNDS) \
+	  XPIC_POWER_SETUP_GUARD=$(LP_POWER_SETUP_GUARD) \
 	  XPIC_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) XPIC_ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN))
 	cp $(LP_POWER_SDC) $(LP_POWER_RESULTS)/6_1_fill.sdc

@@ -37,6 +37,7 @@ report_worst_slack -min
 report_tns
 
 set setup_margin $::env(SETUP_SLACK_MARGIN)
+set setup_guard  $::env(XPIC_POWER_SETUP_GUARD)
 set hold_margin  $::env(HOLD_SLACK_MARGIN)
 set max_slew     $::env(XPIC_POWER_MAX_SLEW)
 set max_rounds   $::env(XPIC_POWER_ROUNDS)
@@ -131,7 +132,7 @@ puts "Smaller drives: [join [lmap {name options} $smaller { string cat $name " >
 # Candidates
 # ----------------------------------------------------------------------------
 # A cell is a candidate when every path through it has setup slack above the
-# margin at every corner. Cells of the clock network (the tree, its gates and
+# margin and the reroute guard at every corner. Cells of the clock network (the tree, its gates and
 # any cell that passes a clock), cells at a port, cells that are not plainly
 # placed and cells found too slow in an earlier round are left out. Hold is
 # not asked of the cell itself, since a smaller drive only slows its own
@@ -159,7 +160,7 @@ proc candidates {} {
       }
       set setup [expr {min($setup, [get_property $pin slack_max])}]
     }
-    if {$usable && $setup > $::setup_margin} {
+    if {$usable && $setup > $::setup_margin + $::setup_guard} {
       lappend found [list $setup $name]
       dict set ::cells $name $cell
     }
@@ -170,12 +171,14 @@ proc candidates {} {
 # ----------------------------------------------------------------------------
 # Endpoint checks
 # ----------------------------------------------------------------------------
-# Every endpoint keeps its slack above the margin, or where it was already
-# below, keeps the slack that it had before this stage. Slack is the worst
-# over the loaded corners.
-proc endpoint_slacks {side margin} {
+# Every endpoint keeps its setup slack above the margin, and above the margin
+# and the reroute guard where its path passes a resized cell, because the
+# nets of that cell are routed again. Hold keeps its margin. An endpoint
+# that was already under its limit keeps at least the slack that it had
+# before this stage. Slack is the worst over the loaded corners.
+proc endpoint_slacks {side limit} {
   set slacks [dict create]
-  foreach end [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 1000000 \
+  foreach end [find_timing_paths -path_delay $side -slack_max $limit -group_path_count 1000000 \
                  -endpoint_path_count 1] {
     set name  [get_full_name [get_property $end endpoint]]
     set slack [get_property $end slack]
@@ -187,10 +190,10 @@ proc endpoint_slacks {side margin} {
 }
 
 set floors [dict create \
-  max [endpoint_slacks max $setup_margin] \
+  max [endpoint_slacks max [expr {$setup_margin + $setup_guard}]] \
   min [endpoint_slacks min $hold_margin]]
-puts [format "Endpoints under the margins before the change: %d setup (%.2f ns), %d hold (%.2f ns)" \
-  [dict size [dict get $floors max]] $setup_margin [dict size [dict get $floors min]] $hold_margin]
+puts [format "Endpoints under the limits before the change: %d setup (%.2f ns with the guard), %d hold (%.2f ns)" \
+  [dict size [dict get $floors max]] [expr {$setup_margin + $setup_guard}] [dict size [dict get $floors min]] $hold_margin]
 
 # A sub-picosecond change is the timer's rounding, not the change.
 set tolerance 0.0005
@@ -250,16 +253,31 @@ proc path_cells {end} {
   return [list $path $near]
 }
 
+proc resized_on_path {end} {
+  foreach point [get_property $end points] {
+    set iterm [sta::sta_to_db_pin [get_property $point pin]]
+    if {$iterm eq "NULL" || $iterm eq ""} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] ne [dict get $::original [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc timing_misses {} {
   set misses {}
   set path   {}
   set near   {}
-  foreach {side margin} [list max $::setup_margin min $::hold_margin] {
+  foreach {side margin guard} [list max $::setup_margin $::setup_guard min $::hold_margin 0.0] {
     set floor [dict get $::floors $side]
-    foreach end [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 1000000 \
-                   -endpoint_path_count 1] {
+    foreach end [find_timing_paths -path_delay $side -slack_max [expr {$margin + $guard}] \
+                   -group_path_count 1000000 -endpoint_path_count 1] {
       set endpoint [get_full_name [get_property $end endpoint]]
-      set limit    [expr {[dict exists $floor $endpoint] ? [dict get $floor $endpoint] : $margin}]
+      set limit    [expr {[resized_on_path $end] ? $margin + $guard : $margin}]
+      if {[dict exists $floor $endpoint]} {
+        set limit [expr {min($limit, [dict get $floor $endpoint])}]
+      }
       if {[get_property $end slack] < $limit - $::tolerance} {
         lappend misses $endpoint
         lassign [path_cells $end] on_path beside

@@ -35,7 +35,7 @@ if {[file exists $::env(XPIC_POWER_RESIZED)]} {
   set channel [open $::env(XPIC_POWER_RESIZED) r]
   gets $channel
   while {[gets $channel line] >= 0} {
-    dict set resized [lindex $line 0] 1
+    dict set resized [lindex [split [string trim $line]] 0] 1
   }
   close $channel
 }
