@@ -131,12 +131,25 @@ puts "Smaller drives: [join [lmap {name options} $smaller { string cat $name " >
 # ----------------------------------------------------------------------------
 # Candidates
 # ----------------------------------------------------------------------------
+# Worst setup slack of the paths through a cell
+proc cell_slack {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"
+        || [[$iterm getNet] getSigType] in {POWER GROUND}} continue
+    set worst [expr {min($worst, [get_property $pin slack_max])}]
+  }
+  return $worst
+}
+
 # A cell is a candidate when every path through it has setup slack above the
-# margin and the reroute guard at every corner. Cells of the clock network (the tree, its gates and
-# any cell that passes a clock), cells at a port, cells that are not plainly
-# placed and cells found too slow in an earlier round are left out. Hold is
-# not asked of the cell itself, since a smaller drive only slows its own
-# paths, but every endpoint is checked after each round.
+# margin and the reroute guard at every corner. Cells of the clock network
+# (the tree, its gates and any cell that passes a clock), cells at a port,
+# cells that are not plainly placed and cells found too slow in an earlier
+# round are left out. Hold is not asked of the cell itself, since a smaller
+# drive only slows its own paths, but every endpoint is checked after each
+# round.
 proc candidates {} {
   set found {}
   foreach cell [sta::network_leaf_instances] {
@@ -145,7 +158,6 @@ proc candidates {} {
     set master [[$inst getMaster] getName]
     if {![dict exists $::smaller $master] || [dict exists $::rejected $name]
         || [$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} continue
-    set setup 1e30
     set usable 1
     foreach pin [get_pins -of_objects $cell] {
       set iterm [sta::sta_to_db_pin $pin]
@@ -158,9 +170,10 @@ proc candidates {} {
         set usable 0
         break
       }
-      set setup [expr {min($setup, [get_property $pin slack_max])}]
     }
-    if {$usable && $setup > $::setup_margin + $::setup_guard} {
+    if {!$usable} continue
+    set setup [cell_slack $cell]
+    if {$setup > $::setup_margin + $::setup_guard} {
       lappend found [list $setup $name]
       dict set ::cells $name $cell
     }
@@ -171,14 +184,12 @@ proc candidates {} {
 # ----------------------------------------------------------------------------
 # Endpoint checks
 # ----------------------------------------------------------------------------
-# Every endpoint keeps its setup slack above the margin, and above the margin
-# and the reroute guard where its path passes a resized cell, because the
-# nets of that cell are routed again. Hold keeps its margin. An endpoint
-# that was already under its limit keeps at least the slack that it had
-# before this stage. Slack is the worst over the loaded corners.
-proc endpoint_slacks {side limit} {
+# Every endpoint keeps its slack above the margin, or where it was already
+# below, keeps the slack that it had before this stage. Slack is the worst
+# over the loaded corners.
+proc endpoint_slacks {side margin} {
   set slacks [dict create]
-  foreach end [find_timing_paths -path_delay $side -slack_max $limit -group_path_count 1000000 \
+  foreach end [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 1000000 \
                  -endpoint_path_count 1] {
     set name  [get_full_name [get_property $end endpoint]]
     set slack [get_property $end slack]
@@ -190,10 +201,10 @@ proc endpoint_slacks {side limit} {
 }
 
 set floors [dict create \
-  max [endpoint_slacks max [expr {$setup_margin + $setup_guard}]] \
+  max [endpoint_slacks max $setup_margin] \
   min [endpoint_slacks min $hold_margin]]
-puts [format "Endpoints under the limits before the change: %d setup (%.2f ns with the guard), %d hold (%.2f ns)" \
-  [dict size [dict get $floors max]] [expr {$setup_margin + $setup_guard}] [dict size [dict get $floors min]] $hold_margin]
+puts [format "Endpoints under the margins before the change: %d setup (%.2f ns), %d hold (%.2f ns)" \
+  [dict size [dict get $floors max]] $setup_margin [dict size [dict get $floors min]] $hold_margin]
 
 # A sub-picosecond change is the timer's rounding, not the change.
 set tolerance 0.0005
@@ -253,37 +264,37 @@ proc path_cells {end} {
   return [list $path $near]
 }
 
-proc resized_on_path {end} {
-  foreach point [get_property $end points] {
-    set iterm [sta::sta_to_db_pin [get_property $point pin]]
-    if {$iterm eq "NULL" || $iterm eq ""} continue
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] ne [dict get $::original [$inst getName]]} {
-      return 1
-    }
-  }
-  return 0
-}
-
 proc timing_misses {} {
   set misses {}
   set path   {}
   set near   {}
-  foreach {side margin guard} [list max $::setup_margin $::setup_guard min $::hold_margin 0.0] {
+  foreach {side margin} [list max $::setup_margin min $::hold_margin] {
     set floor [dict get $::floors $side]
-    foreach end [find_timing_paths -path_delay $side -slack_max [expr {$margin + $guard}] \
-                   -group_path_count 1000000 -endpoint_path_count 1] {
+    foreach end [find_timing_paths -path_delay $side -slack_max $margin -group_path_count 1000000 \
+                   -endpoint_path_count 1] {
       set endpoint [get_full_name [get_property $end endpoint]]
-      set limit    [expr {[resized_on_path $end] ? $margin + $guard : $margin}]
-      if {[dict exists $floor $endpoint]} {
-        set limit [expr {min($limit, [dict get $floor $endpoint])}]
-      }
+      set limit    [expr {[dict exists $floor $endpoint] ? [dict get $floor $endpoint] : $margin}]
       if {[get_property $end slack] < $limit - $::tolerance} {
         lappend misses $endpoint
         lassign [path_cells $end] on_path beside
         lappend path {*}$on_path
         lappend near {*}$beside
       }
+    }
+  }
+
+  # The nets of a resized cell are routed again, so every path through it
+  # keeps the reroute guard above the margin as well.
+  foreach name [dict keys $::cells] {
+    set inst [$::block findInst $name]
+    if {[[$inst getMaster] getName] eq [dict get $::original $name]} continue
+    if {[cell_slack [dict get $::cells $name]] >= $::setup_margin + $::setup_guard - $::tolerance} continue
+    set output [get_pins -of_objects [dict get $::cells $name] -filter "direction == output"]
+    foreach end [find_timing_paths -through $output -path_delay max -group_path_count 1 -endpoint_path_count 1] {
+      lappend misses $name
+      lassign [path_cells $end] on_path beside
+      lappend path {*}$on_path
+      lappend near {*}$beside
     }
   }
   return [list $misses [lsort -unique $path] [lsort -unique $near]]
