@@ -55,6 +55,7 @@ proc add {group values} {
 set totals [dict create]
 set scene [sta::cmd_scene]
 set quiet 0
+set examples {}
 foreach cell [sta::network_leaf_instances] {
   set inst   [sta::sta_to_db_inst $cell]
   set master [$inst getMaster]
@@ -83,7 +84,9 @@ foreach cell [sta::network_leaf_instances] {
   foreach pin [get_pins -of_objects $cell] {
     if {[$pin is_pwr_gnd] || [$pin net] eq "NULL"} continue
     if {[lindex [get_property $pin activity] 2] ne "user"} {
-      incr quiet
+      if {[incr quiet] <= 5} {
+        lappend examples "[get_full_name $pin] ([get_property $cell ref_name])"
+      }
     }
   }
 }
@@ -97,5 +100,8 @@ foreach group {clock sequential combinational macro total resized} {
                   [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}] [expr {$total * 1e3}]]
 }
 puts $report "pins without workload activity: $quiet"
+foreach example $examples {
+  puts $report "  $example"
+}
 close $report
 puts "Power estimate in $::env(XPIC_POWER_REPORT), $quiet pins without workload activity"
