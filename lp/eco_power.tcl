@@ -85,7 +85,7 @@ proc lib_cell {name} {
   return [lindex [get_lib_cells */$name] 0]
 }
 
-# Clock pin capacitance of a register, the same at every corner's Liberty
+# Clock pin capacitance of a register in the first Liberty view read
 proc clock_load {name} {
   foreach pin [get_lib_pins -quiet */$name/*] {
     if {[get_property $pin is_register_clock]} {
@@ -107,7 +107,8 @@ foreach lib [$db getLibs] {
 }
 
 # A register takes a smaller drive only where its clock pin presents the same
-# load, so that the clock tree, which is sized elsewhere, sees no change.
+# load (to the 1 aF that the property prints), so that the clock tree, which
+# is sized elsewhere, sees no change.
 set smaller [dict create]
 dict for {base members} $families {
   set members [lsort -integer -index 0 $members]

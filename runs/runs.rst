@@ -55,6 +55,15 @@ z           make signoff          +0.050          0             +0.030 (fast)   
 zr          make signoff, ECO     +0.055          0             +0.030 (fast)   0         0              sign-off,
             of release 1.1 on z                                                                          extracted
             (commit f48396c)
+zp1         power recovery on z,  +0.007          0             +0.033 (fast)             0              ECO timing,
+            no guard                                                                                     extracted
+            (commit f6539ea)
+zp2         power recovery on z,  +0.012          0             +0.032 (fast)             0              ECO timing,
+            guard on worst paths                                                                         extracted
+            (commit 5b2b0e3)
+zp3         power recovery on z,  +0.092          0             +0.032 (fast)             0              ECO timing,
+            guard on cells                                                                               extracted
+            (commit 8b1bf8b)
 ==========  ====================  ==============  ============  ==============  ========  =============  ==============
 
 Run ``j``'s final database holds 88,569 instances besides fill and tap cells,
@@ -80,7 +89,9 @@ checkouts of the free placement with cells at the SRAM pins),
 ``2026-12-25_signoff_z.rst`` (runs za and z, the vectoring operand
 registers, the ECO's clock pin moves and margins, and release 1.0).
 ``2026-12-26_eco_resend_zr.rst`` (run zr, release 1.1 as an ECO on run z's
-layout, signed off with release 1.0 in one ``make signoff``).
+layout, signed off with release 1.0 in one ``make signoff``),
+``2026-12-26_lp_eco_power_trial.rst`` (runs zp1 to zp3, release 1.2's
+post-route downsizing tried on run z's layout).
 
 Records of the earlier runs: ``2026-12-24_synth_first.rst`` (base and the rotation cell count),
 ``2026-12-24_place_base.rst`` (base, run2), ``2026-12-24_place_booth.rst``
