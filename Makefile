@@ -60,6 +60,7 @@ include eco/resend/checks.mk
 # ----------------------------------------------------------------------------
 
 include lp/lp.mk
+include lp/power.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
