@@ -45,7 +45,7 @@ The sign-off's own groups, in mW.
 The clock network takes 32.41 mW, 38% of the block. Its free-running
 ``sg13g2_buf_16`` leaves take 18.50 mW (805 leaves, 23 uW each) and its
 free upper buffers 9.75 mW (256 buffers). The 533 load cells of the core
-tree take 2.37 mW, most of it in 165 ``buf_16`` and ``buf_8`` loads. The
+tree take 2.38 mW, most of it in 165 ``buf_16`` and ``buf_8`` loads. The
 766 buffers below the 58 clock gates take 1.28 mW, since those gates are
 closed in most cycles. Every clock buffer of the tree is a ``buf_16``
 except one.
