@@ -73,3 +73,21 @@ set ::env(CTS_ARGS) [list \
   -balance_levels \
   -apply_ndr                    none \
   -repair_clock_nets]
+
+# Buffer choice. Unset, the tree builder infers its buffers and takes
+# sg13g2_buf_16 at every level, as in release 1.0.
+foreach {variable option} {
+  XPIC_CTS_BUF_LIST  -buf_list
+  XPIC_CTS_ROOT_BUF  -root_buf
+  XPIC_CTS_TREE_BUF  -tree_buf
+  XPIC_CTS_SINK_BUF  -sink_clustering_buffer
+} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    lappend ::env(CTS_ARGS) $option $::env($variable)
+  }
+}
+
+# Balancing load cells, left out when XPIC_CTS_DUMMY_LOADS is 0
+if {[info exists ::env(XPIC_CTS_DUMMY_LOADS)] && $::env(XPIC_CTS_DUMMY_LOADS) eq "0"} {
+  lappend ::env(CTS_ARGS) -dont_use_dummy_load
+}

@@ -84,6 +84,16 @@ puts "Clock drivers split to a fanout of 8: $split_count"
 global_connect
 
 # ----------------------------------------------------------------------------
+# Buffer sizes
+# ----------------------------------------------------------------------------
+# A script named by XPIC_CLOCK_RESIZE_TCL sizes the tree's buffers before the
+# constraints are read again, so that the port delays follow the sized tree.
+# Unset, the builder's buffers stay, as in release 1.0.
+if {[info exists ::env(XPIC_CLOCK_RESIZE_TCL)] && $::env(XPIC_CLOCK_RESIZE_TCL) ne ""} {
+  source $::env(XPIC_CLOCK_RESIZE_TCL)
+}
+
+# ----------------------------------------------------------------------------
 # Constraints and repair
 # ----------------------------------------------------------------------------
 # Port delays count from the mean clock arrival at the registers, which
