@@ -9,3 +9,16 @@ include $(LP_ROOT)/flow/config.mk
 # Sources
 export VERILOG_FILES = $(sort $(wildcard $(LP_ROOT)/build/xpic_rls_lp/src/rtl/*.sv)) \
                        $(sort $(wildcard $(LP_ROOT)/build/xpic_rls_lp/src/rtl/ihp/*.sv))
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# The tree is built as in release 1.0 but without balancing load cells, then
+# clock_resize.tcl takes each buffer down to the smallest size that keeps
+# slew within XPIC_CLOCK_SLEW and every sink below it within
+# XPIC_CLOCK_LATEST (ns, slow corner, before derate).
+export XPIC_CTS_DUMMY_LOADS  = 0
+export XPIC_CLOCK_RESIZE_TCL = $(LP_ROOT)/lp/clock_resize.tcl
+export XPIC_CLOCK_SIZES      = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export XPIC_CLOCK_SLEW       = 0.12
+export XPIC_CLOCK_LATEST     = 2.42
