@@ -46,3 +46,5 @@ LP_FLOW = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_VAR
 
 lp-synth: lp-sources
 	$(LP_FLOW) synth
+
+include $(LP_DIR)/clock_trial.mk
