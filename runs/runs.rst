@@ -55,6 +55,10 @@ z           make signoff          +0.050          0             +0.030 (fast)   
 zr          make signoff, ECO     +0.055          0             +0.030 (fast)   0         0              sign-off,
             of release 1.1 on z                                                                          extracted
             (commit f48396c)
+lc          clock tree, trial     -0.111 (slow)   -0.37         -0.049 (fast)                            placement RC
+            on z's placement
+            (lp/config.mk,
+            commit b05d794)
 ==========  ====================  ==============  ============  ==============  ========  =============  ==============
 
 Run ``j``'s final database holds 88,569 instances besides fill and tap cells,
@@ -81,6 +85,8 @@ checkouts of the free placement with cells at the SRAM pins),
 registers, the ECO's clock pin moves and margins, and release 1.0).
 ``2026-12-26_eco_resend_zr.rst`` (run zr, release 1.1 as an ECO on run z's
 layout, signed off with release 1.0 in one ``make signoff``).
+``2026-12-26_lp_clock_trial.rst`` (trial lc and the other trial trees of
+release 1.2 on run z's placement).
 
 Records of the earlier runs: ``2026-12-24_synth_first.rst`` (base and the rotation cell count),
 ``2026-12-24_place_base.rst`` (base, run2), ``2026-12-24_place_booth.rst``
