@@ -61,6 +61,7 @@ include eco/resend/checks.mk
 
 include lp/lp.mk
 include lp/power.mk
+include lp/traces.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
