@@ -183,7 +183,7 @@ ended() {
   local prefix=$WORK/$1/$2 domain
   for domain in core apb; do
     if [[ ! -s $prefix.$domain ]] || ! tail -n 1 "$prefix.$domain" | grep -q '^END [0-9]'; then
-      echo "$1 run did not finish, see $prefix.log"
+      echo "$1 run did not finish"
       return
     fi
     if [[ $(tail -n 1 "$prefix.$domain") == "END 0" ]]; then
@@ -194,7 +194,7 @@ ended() {
   if [[ $3 == signoff ]]; then
     grep -q "^BENCH PASS$" "$prefix.log" || echo "$1 bench printed no BENCH PASS"
   else
-    grep -q "^TRACE DONE" "$prefix.log" || echo "$1 trace bench did not finish, see $prefix.log"
+    grep -q "^TRACE DONE" "$prefix.log" || echo "$1 trace bench printed no TRACE DONE"
   fi
 }
 
@@ -253,8 +253,15 @@ for plusargs in "${PLUSARGS[@]}"; do
   RUN_ARGS+=("$plusargs +period_ns=$CORE_NS")
 done
 
-for index in "${!RUN_NAMES[@]}"; do
-  for role in "${ROLES[@]}"; do
+# The longest runs of the last comparison start first, so that both job
+# slots stay busy to the end.
+mapfile -t ORDER < <(for index in "${!RUN_NAMES[@]}"; do
+  last=$WORK/reference/${RUN_NAMES[$index]}.core
+  if [[ -f $last ]]; then echo "$(wc -l < "$last") $index"; else echo "0 $index"; fi
+done | sort -s -k 1,1nr | cut -d ' ' -f 2)
+
+for index in "${ORDER[@]}"; do
+  for role in "$CANDIDATE_NAME" reference; do
     throttle
     # shellcheck disable=SC2086
     simulate "$role" "${RUN_BENCH[$index]}" "${RUN_NAMES[$index]}" ${RUN_ARGS[$index]} &
@@ -271,27 +278,32 @@ for index in "${!RUN_NAMES[@]}"; do
   run=${RUN_NAMES[$index]}
   reason=""
   for role in "${ROLES[@]}"; do
-    [[ -n $reason ]] || reason=$(ended "$role" "$run" "${RUN_BENCH[$index]}")
+    said=$(ended "$role" "$run" "${RUN_BENCH[$index]}")
+    [[ -z $said ]] || reason="${reason:+$reason and }$said"
   done
-  if cmp -s "$WORK/reference/$run.core" "$WORK/$CANDIDATE_NAME/$run.core" &&
-     cmp -s "$WORK/reference/$run.apb" "$WORK/$CANDIDATE_NAME/$run.apb"; then
-    if [[ -z $reason ]]; then
-      core=$(tail -n 1 "$WORK/reference/$run.core" | cut -d ' ' -f 2)
-      apb=$(tail -n 1 "$WORK/reference/$run.apb" | cut -d ' ' -f 2)
-      echo "PASS  $run  $((core + apb)) cycles equal (clk_core $core, clk_apb $apb)"
-      continue
-    fi
+  first=""
+  if [[ -f $WORK/reference/$run.core && -f $WORK/$CANDIDATE_NAME/$run.core &&
+        -f $WORK/reference/$run.apb && -f $WORK/$CANDIDATE_NAME/$run.apb ]]; then
+    first=$(first_difference "$run")
+  fi
+
+  # A trace that stops early is reported by its reason alone
+  if [[ -n $first && $first != *" trace_end "* ]]; then
+    echo "FAIL  $run  cycles differ, first: $first${reason:+ ($reason)}"
+  elif [[ -n $reason ]]; then
     echo "FAIL  $run  $reason"
-  elif [[ -f $WORK/reference/$run.core && -f $WORK/$CANDIDATE_NAME/$run.core &&
-          -f $WORK/reference/$run.apb && -f $WORK/$CANDIDATE_NAME/$run.apb ]]; then
-    echo "FAIL  $run  cycles differ, first: $(first_difference "$run")${reason:+ ($reason)}"
+  elif [[ -n $first ]]; then
+    echo "FAIL  $run  cycles differ, first: $first"
   else
-    echo "FAIL  $run  ${reason:-no trace written}"
+    core=$(tail -n 1 "$WORK/reference/$run.core" | cut -d ' ' -f 2)
+    apb=$(tail -n 1 "$WORK/reference/$run.apb" | cut -d ' ' -f 2)
+    echo "PASS  $run  $((core + apb)) cycles equal (clk_core $core, clk_apb $apb)"
+    continue
   fi
   status=1
 done
 
-echo "INFO  ${#RUN_NAMES[@]} runs, builds $((built - started)) s, runs $((SECONDS - built)) s"
+echo "INFO  ${#RUN_NAMES[@]} runs, builds $((built - started)) s, runs $((SECONDS - built)) s, logs and traces in ${OUTPUTS_WORK:-build/lp_traces}"
 if [[ $status == 0 ]]; then
   echo "OUTPUTS PASS"
 else
