@@ -8,7 +8,7 @@ LP_SRC       = $(LP_OUT)/src
 LP_PATCHES   = $(sort $(wildcard $(RESEND_DIR)/*.patch)) $(sort $(wildcard $(LP_DIR)/*.patch))
 LP_CONFIG   := signoff/xpic_rls_lp.toml
 
-.PHONY: lp-sources lp-bench lp-mutants lp-synth
+.PHONY: lp-sources lp-bench lp-mutants lp-synth lp-loads lp-power
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -30,11 +30,28 @@ lp-sources:
 # ----------------------------------------------------------------------------
 # Function checks
 # ----------------------------------------------------------------------------
-lp-bench: lp-sources
+# The locked bench reads its vectors from the release 1.1 copy, so that copy
+# is written too.
+lp-bench: lp-sources eco-resend-sources
 	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench --out build/signoff/lp_bench
 
-lp-mutants: lp-sources
+lp-mutants: lp-sources eco-resend-sources
 	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/lp_mutants
+
+# ----------------------------------------------------------------------------
+# Register loads and power estimate
+# ----------------------------------------------------------------------------
+# Share of the workload's clk_core cycles in which each register loads, in
+# release 1.1 and in release 1.2, and the gain of the patch estimated from
+# the release 1.1 sign-off's instance power and routed netlist
+lp-loads: lp-sources eco-resend-sources
+	$(PYTHON) lp/register_loads.py --source $(RESEND_SRC) --out $(LP_OUT)/loads
+	$(PYTHON) lp/register_loads.py --source $(LP_SRC) --out $(LP_OUT)/loads_lp
+
+lp-power: lp-loads
+	$(PYTHON) lp/power_estimate.py --loads $(LP_OUT)/loads/registers.tsv \
+	  --loads-lp $(LP_OUT)/loads_lp/registers.tsv \
+	  --power build/signoff/resend/power/instances.tsv --netlist $(RESEND_OUT)/final.v
 
 # ----------------------------------------------------------------------------
 # Layout
