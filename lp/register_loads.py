@@ -49,7 +49,10 @@ def source_file(attributes):
 # ============================================================================
 # Yosys elaborates the RTL flat and extracts every register's enable, with
 # synchronous resets kept inside the enable (opt_dff -nosdff), so that the
-# enable is exactly the condition under which the register loads.
+# enable is exactly the condition under which the register loads. Equal
+# logic is merged first, so that registers of one load condition share one
+# enable net, but flops are left out of the merge because it would join
+# registers with equal inputs.
 
 def elaborate(source, work):
     for path in LIBERTY + SRAM_MODELS:
