@@ -106,8 +106,8 @@ proc max_property {pins properties} {
   return $worst
 }
 proc fits {name} {
-  return [expr {[max_property [dict get $::tree $name watch] {slew_max_rise slew_max_fall}] <= $::slew_limit
-                && [max_property [dict get $::tree $name sinks] {arrival_max_rise}] <= $::latest_limit}]
+  return [expr {[max_property [dict get $::tree $name watch] {slew_max_rise slew_max_fall}] <= [dict get $::tree $name slew_bound]
+                && [max_property [dict get $::tree $name sinks] {arrival_max_rise}] <= [dict get $::tree $name latest_bound]}]
 }
 
 # A tree that was not found, or a sink without an arrival, would leave
@@ -119,6 +119,18 @@ foreach pin $all_sinks {
   if {![string is double -strict [get_property $pin arrival_max_rise]]} {
     error "clock_resize: no arrival at [get_full_name $pin]"
   }
+}
+
+# Where the builder's tree is already past a limit below a buffer (a sink
+# behind a clock gate later than the arrival limit, or a gate's output slew
+# over the slew limit), that buffer may not make it worse, but it is still
+# sized. Without this bound one late sink would hold every buffer above it
+# at its largest size.
+foreach name $buffers {
+  dict set tree $name slew_bound [expr {max($slew_limit, \
+    [max_property [dict get $tree $name watch] {slew_max_rise slew_max_fall}])}]
+  dict set tree $name latest_bound [expr {max($latest_limit, \
+    [max_property [dict get $tree $name sinks] {arrival_max_rise}])}]
 }
 
 set masters [dict create]

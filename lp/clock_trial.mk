@@ -47,5 +47,5 @@ lp-clock-trial-measure:
 	CLOCK_CHECK_ODB=$(CLOCK_TRIAL_TREE) CLOCK_CHECK_SPEF_DIR=$(CLOCK_TRIAL_OUT)/no_spef \
 	  $(CLOCK_TRIAL_OPENROAD) scripts/check_clock_tree.tcl > $(CLOCK_TRIAL_OUT)/check.log 2>&1; \
 	  echo "clock tree check exit $$?" >> $(CLOCK_TRIAL_OUT)/check.log
-	grep -h -E '^(COUNT|POWER|GROUP|SLEW|SLACK|FAIL)' $(CLOCK_TRIAL_OUT)/typ.log $(CLOCK_TRIAL_OUT)/slow.log $(CLOCK_TRIAL_OUT)/fast.log
+	grep -h -E '^(COUNT|POWER|GROUP|SLEW|SLACK|FAIL|NOTE)' $(CLOCK_TRIAL_OUT)/typ.log $(CLOCK_TRIAL_OUT)/slow.log $(CLOCK_TRIAL_OUT)/fast.log
 	grep -E '^(PASS|FAIL) .* func |^CLOCK TREE|exit' $(CLOCK_TRIAL_OUT)/check.log

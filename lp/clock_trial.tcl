@@ -101,6 +101,7 @@ foreach port {clk_core clk_apb} {
 # rate of their own root, the port or the gate above them, because a trial
 # tree's buffer names do not mean the same branch as in the measured tree.
 set clock_rate "default"
+set open_gates [dict create]
 if {$activity ne ""} {
   namespace eval ::so {}
   source $activity
@@ -108,6 +109,12 @@ if {$activity ne ""} {
   foreach cell $tree_cells {
     lassign $cell inst master role port gate
     set key [expr {$gate eq "" ? $port : "[string map {\\ {} / .} $gate].GCLK"}]
+    if {![info exists ::so::activity($key)] && $gate ne "" && [info exists ::so::activity($port)]} {
+      # A gate that the measured netlist lacks is taken as open in every
+      # cycle, so its subtree's power is an upper bound.
+      dict set ::open_gates $key 1
+      set key $port
+    }
     if {![info exists ::so::activity($key)]} {
       puts "FAIL  no workload activity for $key"
       exit 1
@@ -116,6 +123,10 @@ if {$activity ne ""} {
       sta::set_power_pin_activity $pin {*}$::so::activity($key)
     }
   }
+}
+
+if {[dict size $open_gates]} {
+  puts "NOTE  [dict size $open_gates] gates without workload activity taken as always open"
 }
 
 # ----------------------------------------------------------------------------
