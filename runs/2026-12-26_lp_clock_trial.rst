@@ -198,3 +198,46 @@ and a worst setup slack of -0.111 ns at slow against -0.114 ns.
   release 1.2 placed design, with its new clock gates, is still to be run
   (``make lp-clock-trial`` with ``CLOCK_TRIAL_PLACED`` at its
   ``placed.odb``).
+
+6 Trials on the release 1.2 placement
+=====================================
+
+The first release 1.2 layout (run ``lp``, commit ef66b52, 4 threads) was
+placed with the 14 new clock gates of ``lp/rtl.patch`` and built its tree
+with the settings above. Its tree step printed::
+
+    Clock resize: 1941 buffers, latest sink 2.594 ns, worst slew 0.287 ns before
+    Clock resize: sg13g2_buf_16 914 sg13g2_buf_2 336 sg13g2_buf_4 264 sg13g2_buf_8 427
+
+The latest sink, a weight register behind its gate, was already past the
+2.42 ns limit when the builder finished, and so was one slew (0.287 ns at a
+repair buffer on a long clock wire). A buffer with such a sink or pin below
+it could never fit, so 914 buffers kept ``buf_16``. ``clock_resize.tcl``
+now bounds each buffer by the larger of the limit and what the builder
+left below it, so such a buffer is still sized but makes nothing worse.
+The trials below ran the tree step again on run ``lp``'s placed database
+with ``make lp-clock-trial`` and the activity of run ``zr``'s release 1.1
+sign-off. The 14 new gates are missing from that activity and were taken
+as open in every cycle, so the gated subtrees, the flops behind the new
+gates and the data nets whose names changed are overestimated, and the
+totals are upper bounds rather than figures.
+
+===========  ==================  ========  ==============  ============  ======================  ===============
+Trial        Limit, bound        buf_16    Clock (mW)      Seq (mW)      Insertion slow (ns)     Skew slow (ns)
+===========  ==================  ========  ==============  ============  ======================  ===============
+lp_run1      2.42, no bound      914       21.02           31.91         2.212 to 2.587 (2.717)  0.375
+lp_fix       2.42, bound         590       18.86           31.90         2.212 to 2.587 (2.717)  0.375
+lp_l2.50     2.50, bound         153       15.08           31.80         2.220 to 2.588 (2.718)  0.368
+lp_l2.58     2.58, bound         43        13.94           31.78         2.236 to 2.588 (2.718)  0.353
+===========  ==================  ========  ==============  ============  ======================  ===============
+
+With the bound, raising the limit towards the latest sink moves the early
+branches later and leaves the latest sink where it was, so skew falls as
+power falls. The insertion of 2.718 ns with the derate is over 2.7 ns in
+this estimate, as it would be for release 1.0's tree, which read 2.650 ns
+here and 2.313 ns once routed and extracted. The routed tree of the full
+run decides it. The worst estimated hold slack at fast after the tree
+step's repair was -0.097 ns (lp_l2.58) against -0.091 ns (lp_fix).
+
+``lp/config.mk`` now takes 2.58 ns. The full run restarted from the tree
+step with it.
