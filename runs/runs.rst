@@ -55,6 +55,9 @@ z           make signoff          +0.050          0             +0.030 (fast)   
 zr          make signoff, ECO     +0.055          0             +0.030 (fast)   0         0              sign-off,
             of release 1.1 on z                                                                          extracted
             (commit f48396c)
+ab          make signoff, clean   +0.050 / +0.055 0             +0.030 (fast)   0         0              sign-off,
+            checkout of 1.0 and                                                                          extracted
+            1.1 (commit 165125f)
 lc          clock tree, trial     -0.111 (slow)   -0.37         -0.049 (fast)                            placement RC
             on z's placement
             (lp/config.mk,
@@ -85,6 +88,8 @@ checkouts of the free placement with cells at the SRAM pins),
 registers, the ECO's clock pin moves and margins, and release 1.0).
 ``2026-12-26_eco_resend_zr.rst`` (run zr, release 1.1 as an ECO on run z's
 layout, signed off with release 1.0 in one ``make signoff``).
+``2026-12-26_signoff_ab.rst`` (run ab, both releases rebuilt and signed
+off by ``make signoff`` from a clean checkout).
 ``2026-12-26_lp_clock_trial.rst`` (trial lc and the other trial trees of
 release 1.2 on run z's placement).
 
