@@ -1,6 +1,6 @@
-==========================================================
+==================================================================
 Run ab: make signoff of releases 1.0 and 1.1 from a clean checkout
-==========================================================
+==================================================================
 
 Run ``ab`` is ``make signoff`` from a clean clone of commit 165125f, with an
 empty build folder linked outside the checkout and the default thread count

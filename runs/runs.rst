@@ -55,7 +55,7 @@ z           make signoff          +0.050          0             +0.030 (fast)   
 zr          make signoff, ECO     +0.055          0             +0.030 (fast)   0         0              sign-off,
             of release 1.1 on z                                                                          extracted
             (commit f48396c)
-ab          make signoff, clean   +0.050 / +0.055 0             +0.030 (fast)   0         0              sign-off,
+ab          make signoff, clean   +0.050/+0.055   0             +0.030 (fast)   0         0              sign-off,
             checkout of 1.0 and                                                                          extracted
             1.1 (commit 165125f)
 lc          clock tree, trial     -0.111 (slow)   -0.37         -0.049 (fast)                            placement RC
