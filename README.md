@@ -24,6 +24,12 @@ removed 9 in the west end of the middle band (`runs/resend_patch.png`).
 the `runs/signoff.csv` that this run recorded, ended SIGNOFF PASS with 33
 checks, all 12 planted faults of the own checks caught.
 
+Run ab shows that both releases rebuild from committed files: `make
+signoff` from a clean checkout of commit 165125f, with an empty build folder
+and the default thread count, ended SIGNOFF PASS for both configurations in
+230 min, with every own check passing, the figures of runs z and zr and
+identical final netlists (`runs/2026-12-26_signoff_ab.rst`).
+
 Release 1.0 is the layout of run z (`runs/2026-12-25_signoff_z.rst`,
 `doc/release_notes.rst`), and its release run at commit 396fa53 ended
 SIGNOFF PASS with 32 checks. Its figures in run zr equal run z's. One own
