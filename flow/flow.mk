@@ -112,20 +112,22 @@ finish: route
 # did for the published result, since its own commands have no make targets.
 ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_CONFIG_FILES) \
              $(addprefix flow/scripts/,eco.tcl eco_timing.tcl parasitics.tcl fastroute.tcl)
-ECO_KEY    = $(FLOW_OUT)/eco.key
+# A release with a later step of its own publishes the ECO elsewhere
+ECO_OUT   ?= $(FLOW_OUT)
+ECO_KEY    = $(ECO_OUT)/eco.key
 
 eco: finish
 	key=$$( { sha256sum $(ECO_INPUTS) | cut -d' ' -f1; \
 	          echo $(ECO_CORNERS) $(ECO_ROUTE_ITERATIONS) $(ECO_ANTENNA_ROUNDS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(FLOW_CORES); \
 	        } | sha256sum | cut -d' ' -f1) || exit 1; \
-	if [ -s $(ECO_KEY) ] && [ "$$(cat $(ECO_KEY))" = "$$key" ] && [ -s $(FLOW_OUT)/final.odb ]; then \
+	if [ -s $(ECO_KEY) ] && [ "$$(cat $(ECO_KEY))" = "$$key" ] && [ -s $(ECO_OUT)/final.odb ]; then \
 	  echo "ECO kept: inputs unchanged since the published result ($$key)"; \
 	else \
 	  rm -f $(ECO_KEY) && $(MAKE) --no-print-directory eco-run && echo $$key > $(ECO_KEY); \
 	fi
 
 eco-run:
-	mkdir -p $(ECO_RESULTS) $(FLOW_OUT)
+	mkdir -p $(ECO_RESULTS) $(ECO_OUT)
 	$(call eco_script,eco_timing,eco_timing_before,XPIC_ECO_DB=$(FLOW_RESULTS)/6_final.odb XPIC_ECO_LABEL=before)
 	$(call eco_script,eco,eco,XPIC_ECO_SOURCE=$(FLOW_RESULTS) \
 	  XPIC_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) XPIC_ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
@@ -135,12 +137,12 @@ eco-run:
 	$(ECO_ORFS) do-6_report
 	$(ECO_ORFS) do-gds
 	$(call eco_script,eco_timing,eco_timing_after,XPIC_ECO_DB=$(ECO_RESULTS)/6_final.odb XPIC_ECO_LABEL=after)
-	cat $(ECO_REPORTS)/eco_before_func.txt $(ECO_REPORTS)/eco_after_func.txt > $(FLOW_OUT)/eco_timing.txt
-	cp $(ECO_REPORTS)/eco_hold_clocks.txt $(FLOW_OUT)/eco_hold_clocks.txt
-	cp $(ECO_RESULTS)/6_final.odb $(FLOW_OUT)/final.odb
-	cp $(ECO_RESULTS)/6_final.gds $(FLOW_OUT)/final.gds
-	cp $(ECO_RESULTS)/6_final.v   $(FLOW_OUT)/final.v
-	cp $(ECO_RESULTS)/6_final.sdc $(FLOW_OUT)/final.sdc
+	cat $(ECO_REPORTS)/eco_before_func.txt $(ECO_REPORTS)/eco_after_func.txt > $(ECO_OUT)/eco_timing.txt
+	cp $(ECO_REPORTS)/eco_hold_clocks.txt $(ECO_OUT)/eco_hold_clocks.txt
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_OUT)/final.odb
+	cp $(ECO_RESULTS)/6_final.gds $(ECO_OUT)/final.gds
+	cp $(ECO_RESULTS)/6_final.v   $(ECO_OUT)/final.v
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO_OUT)/final.sdc
 
 # The published layout is the ECO's
 final: eco

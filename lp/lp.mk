@@ -8,7 +8,7 @@ LP_SRC       = $(LP_OUT)/src
 LP_PATCHES   = $(sort $(wildcard $(RESEND_DIR)/*.patch)) $(sort $(wildcard $(LP_DIR)/*.patch))
 LP_CONFIG   := signoff/xpic_rls_lp.toml
 
-.PHONY: lp-sources lp-bench lp-mutants lp-synth
+.PHONY: lp-sources lp-bench lp-mutants
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -40,9 +40,110 @@ lp-mutants: lp-sources
 # Layout
 # ----------------------------------------------------------------------------
 # The release 1.0 stages of flow/flow.mk, on the patched sources with the
-# settings of lp/config.mk, in a variant and output folder of their own
+# settings of lp/config.mk, in a variant and output folder of their own. The
+# ECO is published in build/xpic_rls_lp/eco, because the power recovery step
+# after it publishes the release 1.2 layout.
+LP_ECO_OUT   = $(LP_OUT)/eco
+
+# The ECO's key hashes every settings file: both config.mk files, and each
+# file of lp/ that lp/config.mk names as $(LP_ROOT)/lp/...
+LP_NAMED     = LP_ROOT\)/lp/[^ )]+
+LP_SETTINGS := lp/config.mk flow/config.mk \
+               $(sort $(shell grep -oE '$(LP_NAMED)' lp/config.mk | cut -d/ -f2-))
+
 LP_FLOW = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_VARIANT=lp \
-          FLOW_OUT=$(LP_OUT) FLOW_CONFIG=$(LP_DIR)/config.mk FLOW_CONFIG_FILES="lp/config.mk flow/config.mk"
+          FLOW_OUT=$(LP_OUT) ECO_OUT=$(LP_ECO_OUT) FLOW_CONFIG=$(LP_DIR)/config.mk \
+          FLOW_CONFIG_FILES="$(LP_SETTINGS)"
+
+.PHONY: lp-synth lp-floorplan lp-place lp-place-timing lp-cts lp-grt lp-route lp-finish lp-eco \
+        lp-power lp-power-run lp-final
 
 lp-synth: lp-sources
 	$(LP_FLOW) synth
+
+lp-floorplan: lp-sources
+	$(LP_FLOW) floorplan
+
+# Placement with the placed-design checks, then build/xpic_rls_lp/placed.odb
+lp-place: lp-sources
+	$(LP_FLOW) place
+
+lp-place-timing:
+	$(LP_FLOW) place-timing
+
+lp-cts: lp-sources
+	$(LP_FLOW) cts
+
+lp-grt: lp-sources
+	$(LP_FLOW) grt
+
+lp-route: lp-sources
+	$(LP_FLOW) route
+
+lp-finish: lp-sources
+	$(LP_FLOW) finish
+
+lp-eco: lp-sources
+	$(LP_FLOW) eco
+
+# ----------------------------------------------------------------------------
+# Power recovery
+# ----------------------------------------------------------------------------
+# lp/eco_power.tcl runs on the ECO's published database, in the variant
+# lp_power with the ECO's corners and margins. Like flow/scripts/eco.tcl, it
+# reads the SPEF files that eco_timing.tcl extracts into RESULTS_DIR
+# (eco_before_CORNER.spef), and writes RESULTS_DIR/6_1_fill.odb, from which
+# the ORFS final report and GDS are made. The result is published as
+# build/xpic_rls_lp/final.*, the layout that release 1.2 signs off.
+LP_POWER_SCRIPT  = lp/eco_power.tcl
+LP_POWER_VARIANT = lp_power
+LP_POWER_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/xpic_rls/$(LP_POWER_VARIANT)
+LP_POWER_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/xpic_rls/$(LP_POWER_VARIANT)
+LP_POWER_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LP_DIR)/config.mk \
+                   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(LP_POWER_VARIANT) NUM_CORES=$(FLOW_CORES)
+lp_power_script  = $(LP_POWER_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) \
+                   CORNERS="$(ECO_CORNERS)" $(3)
+
+# The step is kept when the ECO's result, the scripts, the settings, the
+# margins and the thread count hash as they did for the published result.
+# The key is written by lines without a sub-make, so make -n leaves it alone.
+LP_POWER_INPUTS  = $(LP_ECO_OUT)/final.odb $(LP_ECO_OUT)/final.sdc $(LP_POWER_SCRIPT) $(LP_SETTINGS) \
+                   $(addprefix flow/scripts/,eco_timing.tcl parasitics.tcl fastroute.tcl)
+LP_POWER_KEY     = $(LP_OUT)/power.key
+
+lp-power: lp-eco
+	@test -f $(LP_POWER_SCRIPT) || { echo "lp-power: no $(LP_POWER_SCRIPT), so release 1.2 has no power recovery step"; exit 1; }
+	set -o pipefail; \
+	{ sha256sum $(LP_POWER_INPUTS) | cut -d' ' -f1 && \
+	  echo $(ECO_CORNERS) $(ECO_ROUTE_ITERATIONS) $(ECO_ANTENNA_ROUNDS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(FLOW_CORES); \
+	} | sha256sum | cut -d' ' -f1 > $(LP_POWER_KEY).new
+	if cmp -s $(LP_POWER_KEY).new $(LP_POWER_KEY) && [ -s $(LP_OUT)/final.odb ]; then \
+	  echo "Power recovery kept: inputs unchanged since the published result ($$(cat $(LP_POWER_KEY)))"; \
+	else \
+	  $(MAKE) --no-print-directory lp-power-run; \
+	fi
+	mv $(LP_POWER_KEY).new $(LP_POWER_KEY)
+
+lp-power-run:
+	rm -f $(LP_POWER_KEY)
+	rm -rf $(LP_POWER_RESULTS) && mkdir -p $(LP_POWER_RESULTS)
+	$(call lp_power_script,flow/scripts/eco_timing.tcl,eco_timing_before,XPIC_ECO_DB=$(LP_ECO_OUT)/final.odb XPIC_ECO_LABEL=before)
+
+# Power recovery step
+	$(call lp_power_script,$(LP_POWER_SCRIPT),eco_power,XPIC_POWER_DB=$(LP_ECO_OUT)/final.odb \
+	  XPIC_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) XPIC_ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
+	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN))
+
+	cp $(LP_ECO_OUT)/final.sdc $(LP_POWER_RESULTS)/6_1_fill.sdc
+	cp $(LP_ECO_OUT)/final.sdc $(LP_POWER_RESULTS)/6_final.sdc
+	$(LP_POWER_ORFS) do-6_report
+	$(LP_POWER_ORFS) do-gds
+	$(call lp_power_script,flow/scripts/eco_timing.tcl,eco_timing_after,XPIC_ECO_DB=$(LP_POWER_RESULTS)/6_final.odb XPIC_ECO_LABEL=after)
+	cat $(LP_POWER_REPORTS)/eco_before_func.txt $(LP_POWER_REPORTS)/eco_after_func.txt > $(LP_OUT)/power_timing.txt
+	$(call publish,$(LP_POWER_RESULTS)/6_final.odb,$(LP_OUT)/final.odb)
+	$(call publish,$(LP_POWER_RESULTS)/6_final.gds,$(LP_OUT)/final.gds)
+	$(call publish,$(LP_POWER_RESULTS)/6_final.v,$(LP_OUT)/final.v)
+	$(call publish,$(LP_POWER_RESULTS)/6_final.sdc,$(LP_OUT)/final.sdc)
+
+# The published layout of release 1.2
+lp-final: lp-power
