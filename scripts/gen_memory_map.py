@@ -52,6 +52,8 @@ GATES = [
     (r"u_cell\[(\d)\]\.u_cell\.u_operand_gate",           "multiplier operands, cell {0}"),
     (r"u_cell\[(\d)\]\.u_cell\.g_gain\[(\d)\]\.u_gain_gate", "gain of local row {1}, cell {0}"),
 ]
+# Where descriptions come from, for the failure message
+DESCRIBED_IN = "scripts/gen_memory_map.py"
 
 
 def describe(path, patterns):
@@ -59,7 +61,26 @@ def describe(path, patterns):
         match = re.fullmatch(pattern, path)
         if match:
             return text.format(*match.groups())
-    sys.exit(f"MEMORY MAP FAIL: no description for {path} in scripts/gen_memory_map.py")
+    sys.exit(f"MEMORY MAP FAIL: no description for {path} in {DESCRIBED_IN}")
+
+
+def read_descriptions(path):
+    """Further gate descriptions, one REGEX<TAB>DESCRIPTION a line."""
+    if not Path(path).is_file():
+        sys.exit(f"MEMORY MAP FAIL: gate descriptions {path} not found")
+    rows = []
+    for number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        if not line.strip() or line.startswith("#"):
+            continue
+        fields = line.split("\t")
+        if len(fields) != 2 or not all(field.strip() for field in fields):
+            sys.exit(f"MEMORY MAP FAIL: {path} line {number} is not REGEX<TAB>DESCRIPTION: '{line}'")
+        try:
+            re.compile(fields[0])
+        except re.error as error:
+            sys.exit(f"MEMORY MAP FAIL: {path} line {number}: {error}")
+        rows.append((fields[0], fields[1].strip()))
+    return rows
 
 
 def order(patterns):
@@ -208,8 +229,11 @@ def memory_block(maps):
     return table(["Logical memory", "Wrapper instance", "Words", "IHP SG13G2 cell", "sky130 cell"], rows), len(paths), counts
 
 
-def gate_block(maps):
+def gate_block(maps, extra, source):
     paths = sorted(set(maps["ihp"][1]) | set(maps["sky130"][1]), key=order(GATES))
+    for pattern, _ in extra:
+        if not any(re.fullmatch(pattern, path) for path in paths):
+            sys.exit(f"MEMORY MAP FAIL: no clock gate matches '{pattern}' of {source}")
     rows = []
     for path in paths:
         entries = []
@@ -226,12 +250,12 @@ def gate_block(maps):
 # Document
 # ============================================================================
 
-def splice(text, block, lines):
+def splice(text, block, lines, document):
     begin = f".. begin generated {block}"
     end = f".. end generated {block}"
     pattern = re.compile(re.escape(begin) + r"\n.*?" + re.escape(end), re.S)
     if not pattern.search(text):
-        sys.exit(f"MEMORY MAP FAIL: no '{begin}' ... '{end}' in {DOCUMENT.name}")
+        sys.exit(f"MEMORY MAP FAIL: no '{begin}' ... '{end}' in {document.name}")
     return pattern.sub(lambda _: "\n".join([begin, ""] + lines + ["", end]), text)
 
 
@@ -240,32 +264,42 @@ def main():
     parser.add_argument("--ihp", default=str(ROOT / KITS["ihp"]["netlist"]))
     parser.add_argument("--sky130", default=str(ROOT / KITS["sky130"]["netlist"]))
     parser.add_argument("--check", action="store_true", help="compare with the committed document")
+    parser.add_argument("--document", default=str(DOCUMENT), help="document holding the generated tables")
+    parser.add_argument("--gates", help="further gate descriptions, REGEX<TAB>DESCRIPTION a line")
+    parser.add_argument("--command", default="make memory-map", help="command named when the check fails")
     args = parser.parse_args()
+
+    global DESCRIBED_IN
+    document = Path(args.document)
+    extra = read_descriptions(args.gates) if args.gates else []
+    if extra:
+        GATES.extend(extra)
+        DESCRIBED_IN += f" or {args.gates}"
 
     maps = {"ihp": kit_map("ihp", args.ihp), "sky130": kit_map("sky130", args.sky130)}
     memory_lines, memory_count, macro_counts = memory_block(maps)
-    gate_lines, gate_count = gate_block(maps)
+    gate_lines, gate_count = gate_block(maps, extra, args.gates)
     summary = textwrap.wrap(
         f"The synthesized netlists hold {memory_count} logical memories on "
         f"{macro_counts[0]} IHP SG13G2 and {macro_counts[1]} sky130 macros, and "
         f"{gate_count} clock gates in each kit.", 78)
 
-    original = DOCUMENT.read_text()
-    text = splice(original, "memories", memory_lines)
-    text = splice(text, "gates", gate_lines)
-    text = splice(text, "summary", summary)
+    original = document.read_text()
+    text = splice(original, "memories", memory_lines, document)
+    text = splice(text, "gates", gate_lines, document)
+    text = splice(text, "summary", summary, document)
 
     if args.check:
         if text != original:
             first = next(line for line in difflib.unified_diff(original.splitlines(), text.splitlines(), lineterm="", n=0)
                          if line[:1] in "+-" and line[:3] not in ("---", "+++"))
-            print(f"MEMORY MAP FAIL: {DOCUMENT.name} differs from the netlists, first at '{first}'")
-            print("MEMORY MAP FAIL: run make memory-map and commit the document")
+            print(f"MEMORY MAP FAIL: {document.name} differs from the netlists, first at '{first}'")
+            print(f"MEMORY MAP FAIL: run {args.command} and commit the document")
             return 1
         print(f"MEMORY MAP PASS: {memory_count} memories and {gate_count} clock gates agree with both netlists")
         return 0
-    DOCUMENT.write_text(text)
-    print(f"memory map: {memory_count} memories, {gate_count} clock gates written to {DOCUMENT.name}")
+    document.write_text(text)
+    print(f"memory map: {memory_count} memories, {gate_count} clock gates written to {document.name}")
     return 0
 
 
