@@ -60,6 +60,7 @@ include eco/resend/checks.mk
 # ----------------------------------------------------------------------------
 
 include lp/lp.mk
+include lp/checks.mk
 include lp/power.mk
 
 # ----------------------------------------------------------------------------
@@ -67,12 +68,13 @@ include lp/power.mk
 # ----------------------------------------------------------------------------
 
 # Every result from committed files: the release 1.0 layout to GDS with its
-# ECO, then two halves side by side, each a full sign-off in both modes and
-# the project's own checks: release 1.0's, and release 1.1's on its ECO
-# database. Each half runs every step even when an earlier one failed, and
-# the target fails if any did.
+# ECO, then three parts side by side, each a full sign-off in both modes and
+# the project's own checks: release 1.0's, release 1.1's on its ECO
+# database, and release 1.2's, which builds its own layout first. Each part
+# runs every step even when an earlier one failed, and the target fails if
+# any did.
 signoff: eco
-	$(MAKE) --no-print-directory -k -j 2 signoff-base signoff-resend
+	$(MAKE) --no-print-directory -k -j 3 signoff-base signoff-resend signoff-lp
 
 signoff-base:
 	status=0; \

@@ -104,3 +104,125 @@ reason = "scan flops, the eight chains and the scan_out gates are added after sy
 [[goal]]
 figure = "power_mw"
 max    = 68.3
+
+# ---------------------------------------------------------------------------
+# Faults of the own checks
+# ---------------------------------------------------------------------------
+# The faults of releases 1.0 and 1.1, planted in the release 1.2 database and
+# in its copy of the sources. Each build step writes a new file and renames
+# it over the built one, so that the copy of a linked build folder is never
+# written through. A patch to rtl/ reaches the checks through the copy that
+# make lp-sources writes, after the release 1.1 and 1.2 patches.
+
+[[fault]]
+name    = "scan_data_from_next_chain"
+build   = "SCAN_NETLIST=build/xpic_rls_lp/final.v SCAN_BROKEN=build/xpic_rls_lp/final.v.new SCAN_FAULT=scan_data openroad -no_splash -threads 3 -exit tb/scan/scan_break.tcl && mv build/xpic_rls_lp/final.v.new build/xpic_rls_lp/final.v"
+command = "make lp-scan-check"
+says    = "SCAN FAIL: chain 3: cannot trace past port scan_in[4]"
+needs   = ["build/xpic_rls_lp/final.v"]
+release = true
+
+[[fault]]
+name    = "scan_enable_tied_low"
+build   = "SCAN_NETLIST=build/xpic_rls_lp/final.v SCAN_BROKEN=build/xpic_rls_lp/final.v.new SCAN_FAULT=scan_enable openroad -no_splash -threads 3 -exit tb/scan/scan_break.tcl && mv build/xpic_rls_lp/final.v.new build/xpic_rls_lp/final.v"
+command = "make lp-scan-check"
+says    = "ERROR chain 3:"
+needs   = ["build/xpic_rls_lp/final.v"]
+release = true
+
+[[fault]]
+name    = "scan_netlist_missing"
+build   = "rm build/xpic_rls_lp/final.v"
+command = "make lp-scan-check"
+says    = "SCAN FAIL: netlist build/xpic_rls_lp/final.v not found"
+needs   = ["build/xpic_rls_lp/final.v"]
+release = true
+
+[[fault]]
+name    = "reset_x_tap_last"
+patch   = "tests/cases/faults/tap_last_unreset.patch"
+build   = "make lp-sources"
+command = "make lp-reset-x"
+says    = "tap_last=x"
+release = true
+
+[[fault]]
+name    = "clock_tree_not_built"
+build   = "cp build/xpic_rls_lp/placed.odb build/xpic_rls_lp/final.odb.new && mv build/xpic_rls_lp/final.odb.new build/xpic_rls_lp/final.odb"
+command = "make lp-clock-tree"
+says    = "CLOCK TREE CHECK FAIL"
+needs   = ["build/xpic_rls_lp/placed.odb", "build/xpic_rls_lp/final.odb", "build/handoff_lp/xpic_rls_slow.spef", "build/handoff_lp/xpic_rls_typ.spef", "build/handoff_lp/xpic_rls_fast.spef"]
+release = true
+
+[[fault]]
+name    = "outline_utilization"
+build   = "FAULT_UTILIZATION=40 FAULT_ASPECT_RATIO=0.6667 openroad -exit -no_init -no_splash -threads 3 lp/faults/redraw_floorplan.tcl"
+command = "make lp-outline"
+says    = "FAIL  utilization"
+needs   = ["build/flow/results/ihp-sg13g2/xpic_rls/lp/2_1_floorplan.odb"]
+release = true
+
+[[fault]]
+name    = "outline_square"
+build   = "FAULT_UTILIZATION=52 FAULT_ASPECT_RATIO=1 openroad -exit -no_init -no_splash -threads 3 lp/faults/redraw_floorplan.tcl"
+command = "make lp-outline"
+says    = "FAIL  aspect_ratio"
+needs   = ["build/flow/results/ihp-sg13g2/xpic_rls/lp/2_1_floorplan.odb"]
+release = true
+
+[[fault]]
+name    = "topmetal2_box"
+build   = "${PYTHON_EXE:-python3} lp/faults/topmetal2_box.py"
+command = "make lp-topmetal2"
+says    = "TopMetal2 shapes in xpic_rls"
+needs   = ["build/xpic_rls_lp/final.gds"]
+release = true
+
+[[fault]]
+name    = "vectoring_late_accept"
+patch   = "tests/cases/faults/vectoring_late_accept.patch"
+build   = "make lp-sources"
+command = "make lp-vectoring-cycles"
+says    = "13 cycles per column"
+release = true
+
+[[fault]]
+name    = "traces_sram_halves_swapped"
+patch   = "tests/cases/faults/sram_halves_swapped.patch"
+build   = "make lp-sources"
+command = "make lp-ref-traces"
+says    = "cycles differ, first:"
+needs   = ["build/xpic_rls_lp/synth.v"]
+release = true
+
+[[fault]]
+name    = "wrapper_address_width"
+patch   = "tests/cases/faults/wrapper_address_width.patch"
+build   = "make lp-sources"
+command = "make lp-ref-wrappers"
+says    = "ERROR: module header of xpic_sram_64x64.sv differs"
+release = true
+
+[[fault]]
+name    = "memory_map_gate_cell"
+build   = "make lp-ref-synth && sed -i '0,/sky130_fd_sc_hd__sdlclkp_1 /s//sky130_fd_sc_hd__dlclkp_1 /' build/ref_lp/xpic_rls_sky130.v"
+command = "make lp-ref-memory-map"
+says    = "MEMORY MAP FAIL: memory_map_lp.rst differs from the netlists"
+needs   = ["build/xpic_rls_lp/synth.v"]
+release = true
+
+# ---------------------------------------------------------------------------
+# Hand-off views kept in the repository
+# ---------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/lp/xpic_rls.lef"
+built     = "build/handoff_lp/xpic_rls.lef"
+
+[[rebuilt]]
+committed = "views/lp/xpic_rls_*.lib"
+built     = "build/handoff_lp/xpic_rls_*.lib"
+
+[[rebuilt]]
+committed = "views/lp/xpic_rls_pins.rst"
+built     = "build/handoff_lp/xpic_rls_pins.rst"
