@@ -30,19 +30,18 @@ step() {
   fi
 }
 
-# Model and vectors
-step model          make model
-step vectors        bash -c 'python3 tests/gen_vectors.py && git diff --exit-code -- tests/cases'
-
-# Unit benches
-step units          make units
+# Releases 1.0 and 1.1 are signed off and their sources frozen, so only the
+# lock is checked for them. Release 1.2 has its own sources and flow
+# settings, and is checked from its sources to global placement.
+step lock           signoff lock
+step lp_sources     make lp-sources
 
 # ----------------------------------------------------------------------------
-# Sign-off benches beside placement
+# Sign-off bench beside placement
 # ----------------------------------------------------------------------------
 # Placement keeps 4 cores busy for about 14 minutes, so the function checks
-# of release 1.0 and of the 1.1 ECO run in the background on 5 cores each,
-# and their results are collected once placement is done.
+# of release 1.2 run in the background on 5 cores, and their result is
+# collected once placement is done.
 background_names=()
 background_pids=()
 
@@ -69,17 +68,16 @@ collect() {
   done
 }
 
-step resend_sources make eco-resend-sources
+background lp_bench signoff run signoff/xpic_rls_lp.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci_lp
 
-background signoff_bench  signoff run signoff/xpic_rls.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci_bench
-background resend_bench   signoff run signoff/xpic_rls_resend.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci_resend
-
-# Flow through placement with its checks, then the early sign-off
-step place          make place
+# Flow through placement with its checks, then the early sign-off. make
+# lp-place writes the sources again while the bench reads them, which is safe
+# only because lp-sources rewrites no file whose content is unchanged.
+step lp_place       make lp-place
 collect
-step signoff_early  signoff run signoff/xpic_rls.toml --early build/xpic_rls/placed.odb --out build/signoff/ci_early
-step wrappers       bash scripts/check_wrappers.sh
-step reset_x        bash scripts/reset_x_check.sh
+step lp_early       signoff run signoff/xpic_rls_lp.toml --early build/xpic_rls_lp/placed.odb --out build/signoff/ci_lp_early
+step lp_wrappers    make lp-ref-wrappers
+step lp_reset_x     make lp-reset-x
 
 echo "ci: $passed passed, $failed failed"
 if ((failed)); then
