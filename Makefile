@@ -70,11 +70,16 @@ include lp/power.mk
 # Every result from committed files: the release 1.0 layout to GDS with its
 # ECO, then three parts side by side, each a full sign-off in both modes and
 # the project's own checks: release 1.0's, release 1.1's on its ECO
-# database, and release 1.2's, which builds its own layout first. Each part
-# runs every step even when an earlier one failed, and the target fails if
-# any did.
+# database, and the release 1.2 layout. The sign-off of release 1.2 follows
+# once the other two have ended, because its bench reads the vectors of the
+# release 1.1 copy of the sources, which signoff-resend writes again. Each
+# part runs every step even when an earlier one failed, and the target fails
+# if any did.
 signoff: eco
-	$(MAKE) --no-print-directory -k -j 3 signoff-base signoff-resend signoff-lp
+	status=0; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-base signoff-resend lp-final || status=1; \
+	$(MAKE) --no-print-directory lp-signoff-steps                           || status=1; \
+	exit $$status
 
 signoff-base:
 	status=0; \

@@ -6,7 +6,7 @@ LP_BUILD    := build/xpic_rls_lp
 LP_HANDOFF  := $(CURDIR)/build/handoff_lp
 LP_WORK     := $(CURDIR)/build/checks_lp
 
-.PHONY: signoff-lp lp-signoff-run lp-handoff lp-handoff-commit lp-pin-order lp-own-checks \
+.PHONY: signoff-lp lp-signoff-steps lp-signoff-run lp-handoff lp-handoff-commit lp-pin-order lp-own-checks \
         lp-scan-check lp-ref-checks lp-clock-tree lp-outline lp-topmetal2 lp-vectoring-cycles \
         lp-reset-x lp-ref-synth lp-ref-bench lp-ref-traces lp-ref-wrappers lp-memory-map \
         lp-ref-memory-map
@@ -82,7 +82,10 @@ lp-ref-memory-map:
 # ----------------------------------------------------------------------------
 # Own checks
 # ----------------------------------------------------------------------------
-lp-own-checks: lp-sources
+# The sign-off bench of release 1.1, which release 1.2 keeps as it is, reads
+# its vectors from build/xpic_rls_resend/src, so the checks that run it make
+# that copy too.
+lp-own-checks: lp-sources eco-resend-sources
 	$(LP_MAKE) own-checks
 
 lp-scan-check:
@@ -90,7 +93,7 @@ lp-scan-check:
 
 # One sub-make each, since the bench and the trace comparison write the same
 # cell models in their work folder
-lp-ref-checks: lp-sources
+lp-ref-checks: lp-sources eco-resend-sources
 	$(LP_MAKE) ref-wrappers
 	$(LP_MAKE) reset-x
 	$(LP_MAKE) ref-bench
@@ -116,7 +119,7 @@ lp-reset-x:
 lp-ref-synth:
 	$(LP_MAKE) ref-synth
 
-lp-ref-bench:
+lp-ref-bench: eco-resend-sources
 	$(LP_MAKE) ref-bench
 
 lp-ref-traces:
@@ -132,11 +135,13 @@ lp-signoff-run:
 	$(SIGNOFF) run $(LP_CONFIG) $(SIGNOFF_ARGS) --out build/signoff/lp
 
 # The release 1.2 layout, its views, the sign-off run and every own check.
-# The output trace comparison reads the release 1.1 synthesis, which
-# signoff-resend writes as well, so under make signoff both halves wait for
-# the one build of it before their checks. Each step runs even when an
-# earlier one failed, and the target fails if any did.
+# The bench reads the vectors of the release 1.1 copy of the sources, and the
+# output trace comparison its synthesis, so both are made first. Each step
+# runs even when an earlier one failed, and the target fails if any did.
 signoff-lp: lp-final eco-resend-synth
+	$(MAKE) --no-print-directory lp-signoff-steps
+
+lp-signoff-steps:
 	status=0; \
 	$(MAKE) --no-print-directory lp-handoff      || status=1; \
 	$(MAKE) --no-print-directory lp-signoff-run  || status=1; \

@@ -30,10 +30,12 @@ lp-sources:
 # ----------------------------------------------------------------------------
 # Function checks
 # ----------------------------------------------------------------------------
-lp-bench: lp-sources
+# The bench patch of release 1.1 names the vectors of its own copy of the
+# sources, so that copy is made as well.
+lp-bench: lp-sources eco-resend-sources
 	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench --out build/signoff/lp_bench
 
-lp-mutants: lp-sources
+lp-mutants: lp-sources eco-resend-sources
 	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/lp_mutants
 
 # ----------------------------------------------------------------------------

@@ -36,6 +36,10 @@ step() {
 step lock           signoff lock
 step lp_sources     make lp-sources
 
+# The bench patch of release 1.1 reads the vectors of its own copy of the
+# sources, and release 1.2 keeps that bench.
+step resend_sources make eco-resend-sources
+
 # ----------------------------------------------------------------------------
 # Sign-off bench beside placement
 # ----------------------------------------------------------------------------
