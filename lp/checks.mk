@@ -54,6 +54,7 @@ lp-handoff:
 	$(MAKE) --no-print-directory lp-pin-order
 
 lp-handoff-commit:
+	mkdir -p views/lp
 	$(LP_MAKE) handoff-commit
 
 # The pin order of release 1.2 must equal the published one of release 1.0,

@@ -8,7 +8,7 @@ LP_SRC       = $(LP_OUT)/src
 LP_PATCHES   = $(sort $(wildcard $(RESEND_DIR)/*.patch)) $(sort $(wildcard $(LP_DIR)/*.patch))
 LP_CONFIG   := signoff/xpic_rls_lp.toml
 
-.PHONY: lp-sources lp-bench lp-mutants
+.PHONY: lp-sources lp-vectors lp-bench lp-mutants
 
 # ----------------------------------------------------------------------------
 # Patched copy of the sources
@@ -31,11 +31,20 @@ lp-sources:
 # Function checks
 # ----------------------------------------------------------------------------
 # The bench patch of release 1.1 names the vectors of its own copy of the
-# sources, so that copy is made as well.
-lp-bench: lp-sources eco-resend-sources
+# sources, so the release 1.2 bench reads those. They must equal the vectors
+# that the release 1.2 model writes.
+lp-vectors: lp-sources eco-resend-sources
+	@if diff -r -q $(RESEND_SRC)/tests/cases $(LP_SRC)/tests/cases > $(LP_OUT)/vectors.diff; then \
+	  echo "VECTORS PASS: $$(find $(LP_SRC)/tests/cases -type f | wc -l) files of the release 1.2 vectors equal release 1.1's"; \
+	else \
+	  echo "VECTORS FAIL: the release 1.2 vectors differ from release 1.1's, which its bench reads: $$(head -n 1 $(LP_OUT)/vectors.diff)"; \
+	  exit 1; \
+	fi
+
+lp-bench: lp-vectors
 	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench --out build/signoff/lp_bench
 
-lp-mutants: lp-sources eco-resend-sources
+lp-mutants: lp-vectors
 	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/lp_mutants
 
 # ----------------------------------------------------------------------------

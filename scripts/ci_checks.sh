@@ -34,11 +34,10 @@ step() {
 # lock is checked for them. Release 1.2 has its own sources and flow
 # settings, and is checked from its sources to global placement.
 step lock           signoff lock
-step lp_sources     make lp-sources
 
-# The bench patch of release 1.1 reads the vectors of its own copy of the
-# sources, and release 1.2 keeps that bench.
-step resend_sources make eco-resend-sources
+# The release 1.2 sources, and the release 1.1 copy whose vectors its bench
+# reads
+step lp_vectors     make lp-vectors
 
 # ----------------------------------------------------------------------------
 # Sign-off bench beside placement
