@@ -98,7 +98,7 @@ packages and stops on a missing tool.
 | `make finish` | detailed routing, fill, final report and GDS of the routed design |
 | `make eco` (or `make final`) | on the routed database with extracted parasitics at slow, typical and fast: clock pins with detour edges moved to nearby buffers, a buffer for clock pins with slow edges, setup repair by sizing, slew and capacitance repair, hold repair, incremental routing; published as `build/xpic_rls/final.*` |
 | `make handoff` | GDS, LEF, netlist, Liberty by mode and corner, SPEF at maximum and minimum RC and SDC by mode into `build/handoff/`, each read back |
-| `make signoff` | `make eco`, then side by side `make signoff-base` (`make handoff`, the full `signoff run` in both modes, `make own-checks` for clock tree, outline, TopMetal2 and vectoring cycles, `make scan-check` and `make ref-checks`) and `make signoff-resend` |
+| `make signoff` | `make eco`, then side by side `make signoff-base` (`make handoff`, the full `signoff run` in both modes, `make own-checks` for clock tree, outline, TopMetal2 and vectoring cycles, `make scan-check` and `make ref-checks`), `make signoff-resend` and `make lp-final`, then the release 1.2 sign-off steps of `make signoff-lp` |
 | `make eco-resend` | release 1.1 on the release 1.0 layout: the patched sources, their synthesis, the proof of the changed registers, their cones and the ECO (`eco/resend/`, plan section 9); published as `build/xpic_rls_resend/final.*` |
 | `make signoff-resend` | release 1.1 alone: `make eco-resend`, `make resend-handoff`, `make resend-signoff-run` and `make resend-own-checks` |
 | `make resend-handoff` | the hand-off views of the ECO database into `build/handoff_resend/`, each read back, and its pin order compared with `doc/pin_order.inc` |
@@ -110,17 +110,31 @@ packages and stops on a missing tool.
 | `make memory-map` | the memory and clock gate tables of the memory map, from both synthesized netlists |
 | `signoff run signoff/xpic_rls.toml --release` | every check, and the planted faults of the own checks (`[[fault]]`, inputs in `tests/cases/faults/`), each of which its check must fail |
 | `signoff run signoff/xpic_rls_resend.toml --release` | the same for release 1.1, with the faults planted in the ECO database and the patched sources |
+| `make lp-sources` | the release 1.2 sources: those of release 1.0 with the release 1.1 patches and the patches of `lp/`, in `build/xpic_rls_lp/src` |
+| `make lp-vectors`, `make lp-bench`, `make lp-mutants` | the release 1.2 vectors compared with those of the release 1.1 copy, which the bench reads; then the sign-off function checks of `signoff/xpic_rls_lp.toml` |
+| `make lp-synth`, `make lp-floorplan`, `make lp-place`, `make lp-cts`, `make lp-grt`, `make lp-route`, `make lp-finish`, `make lp-eco` | the release 1.0 stages on the release 1.2 sources with the settings of `lp/config.mk`, in the ORFS variant `lp`, published in `build/xpic_rls_lp/` (the ECO's result in `build/xpic_rls_lp/eco/`) |
+| `make lp-power` (or `make lp-final`) | the power recovery step `lp/eco_power.tcl` on the ECO's result, published as `build/xpic_rls_lp/final.*` |
+| `make signoff-lp` | release 1.2 alone: `make lp-final` and the release 1.1 synthesis, then `make lp-handoff`, `make lp-signoff-run` and `make lp-own-checks` |
+| `make lp-handoff`, `make lp-handoff-commit` | the hand-off views of release 1.2 into `build/handoff_lp/`, with the pin order compared with `doc/pin_order.inc`; their LEF, Liberty and pin order into `views/lp/` |
+| `make lp-own-checks` | the own checks of release 1.0 on the release 1.2 database, floorplan and sources, with the pin order and the output trace comparison against the release 1.1 synthesis, into `build/xpic_rls_lp/own_checks.txt` |
+| `make lp-memory-map`, `make lp-ref-memory-map` | `doc/memory_map_lp.rst` from both release 1.2 netlists, and its check |
+| `signoff run signoff/xpic_rls_lp.toml --release` | the same for release 1.2, with the faults planted in its database and sources |
 | `make ci` | the checks of every landing (`.ci/run`) |
 
-The test command of continuous integration is `make ci`. It writes the
-patched sources of release 1.1 and runs the sign-off function checks (lock,
-design, bench, coverage, mutants) of both configurations in the background
-on 5 cores each while placement runs on 4. On a clean checkout at commit
-18f35b9, with an empty home folder and an otherwise idle machine, it printed
-`ci: 10 passed, 0 failed` in 16 min 2 s (placement 822 s, release 1.0's
-function checks 225 s, release 1.1's 259 s, both within the placement's
-time). At commit 652306e, before release 1.1, with the function checks
-ahead of placement, CI took 19 min 31 s.
+The test command of continuous integration is `make ci`. Releases 1.0 and
+1.1 are signed off and their sources frozen, so CI checks only the lock for
+them and runs release 1.2 from its sources to global placement. It writes the
+release 1.2 sources with the release 1.1 copy whose vectors the bench reads
+(`make lp-vectors`), runs the sign-off function checks of
+`signoff/xpic_rls_lp.toml` (lock, design, bench, coverage, mutants) in the
+background on 5 cores while `make lp-place` runs on 4 with its placed checks,
+then the early sign-off on the release 1.2 placed database and the wrapper
+and four-state reset checks of the release 1.2 sources. On a clean checkout
+at commit 0f2f1ec, with an empty home folder and the whole run held to 3
+cores of a shared machine (`taskset`), it printed `ci: 7 passed, 0 failed`
+in 21 min 22 s (placement 1,190 s, function checks 498 s within it, early
+sign-off 90 s). On an otherwise idle machine the placement alone took 822 s
+at 4 cores in the release 1.1 CI, which ended in 16 min 2 s at commit 18f35b9.
 `build/` may be a link to a folder outside the checkout.
 
 ## RTL freeze
@@ -175,8 +189,8 @@ run reached.
 The specification is `doc/plan.rst` (arithmetic, schedule, units, floorplan)
 with `doc/interface.rst` (ports, registers, decision rules, resets). The review
 table is `doc/design_review.rst`, the integration notes `doc/integration.rst`,
-and the memory and clock gate map `doc/memory_map.rst`. Run records are in
-`runs/`.
+and the memory and clock gate map `doc/memory_map.rst`, with that of release
+1.2 in `doc/memory_map_lp.rst`. Run records are in `runs/`.
 
 ## Open items
 
@@ -192,3 +206,16 @@ release 1.1 draw leaves the same five. The committed views of release 1.0
 reference runs the release 1.0 trace bench on the patched RTL, which writes
 no `SEND`, so `SEND` is covered by the sign-off bench and its gate-level
 runs only.
+
+Release 1.2 has been built through placement only. The patch folder `lp/`
+holds no RTL patch yet, so its sources equal release 1.1's, and
+`doc/memory_map_lp.rst` shows the release 1.1 memories and gates until it is
+generated again with `make lp-memory-map`. Without `lp/eco_power.tcl`, `make
+lp-power` stops, and without `lp/traces.mk` the output trace comparison of
+`make lp-own-checks` fails. `views/lp/` is written by `make
+lp-handoff-commit` from the first release 1.2 layout, so until then the
+sign-off check `rebuilt` of release 1.2 fails. The bench patch of release
+1.1 names the vectors of its own copy of the sources
+(`build/xpic_rls_resend/src/tests/cases`), so the release 1.2 bench runs on
+the release 1.1 vectors, not on those that `make lp-sources` writes, and
+both must stay equal.
