@@ -22,7 +22,7 @@ LP_WORK     := $(CURDIR)/build/checks_lp
 LP_CHECK_TARGETS := views lp-pin-order own-check-clock_tree own-check-outline own-check-topmetal2 \
                     own-check-vectoring_cycles scan-check ref-wrappers reset-x ref-bench ref-traces \
                     lp-ref-memory-map lp-output-traces
-LP_CHECK_LINES   := ^ *(PASS|FAIL|NOTE|INFO|view) |^Error|^(SCAN|TRACES|WRAPPERS|RESET_X|MEMORY MAP) |^Scan trace|No rule
+LP_CHECK_LINES   := ^ *(PASS|FAIL|NOTE|INFO|view) |^Error|^(SCAN|TRACES|WRAPPERS|RESET_X|MEMORY MAP) |^Scan trace|\*\*\* No rule
 
 LP_VARIABLES = \
   FINAL_ODB=$(CURDIR)/$(LP_BUILD)/final.odb \
