@@ -158,3 +158,5 @@ lp-power-run:
 
 # The published layout of release 1.2
 lp-final: lp-power
+
+include $(LP_DIR)/clock_trial.mk
