@@ -15,14 +15,12 @@ LP_WORK     := $(CURDIR)/build/checks_lp
 # Release 1.0 targets on the release 1.2 database and sources
 # ----------------------------------------------------------------------------
 # Release 1.2 is laid out again from synthesis, so the outline check reads
-# its own floorplan. The trace comparison against the 1.1 synthesis comes
-# from lp/traces.mk, and fails as a missing target until that file exists.
--include lp/traces.mk
-
+# its own floorplan. The output trace comparison against the 1.1 synthesis
+# is make lp-output-traces (lp/traces.mk).
 LP_CHECK_TARGETS := views lp-pin-order own-check-clock_tree own-check-outline own-check-topmetal2 \
                     own-check-vectoring_cycles scan-check ref-wrappers reset-x ref-bench ref-traces \
                     lp-ref-memory-map lp-output-traces
-LP_CHECK_LINES   := ^ *(PASS|FAIL|NOTE|INFO|view) |^Error|^(SCAN|TRACES|WRAPPERS|RESET_X|MEMORY MAP) |^Scan trace|\*\*\* No rule
+LP_CHECK_LINES   := ^ *(PASS|FAIL|NOTE|INFO|view) |^Error|^(SCAN|TRACES|WRAPPERS|RESET_X|MEMORY MAP|OUTPUTS) |^Scan trace|\*\*\* No rule
 
 LP_VARIABLES = \
   FINAL_ODB=$(CURDIR)/$(LP_BUILD)/final.odb \

@@ -109,10 +109,11 @@ max    = 68.3
 # Faults of the own checks
 # ---------------------------------------------------------------------------
 # The faults of releases 1.0 and 1.1, planted in the release 1.2 database and
-# in its copy of the sources. Each build step writes a new file and renames
-# it over the built one, so that the copy of a linked build folder is never
-# written through. A patch to rtl/ reaches the checks through the copy that
-# make lp-sources writes, after the release 1.1 and 1.2 patches.
+# in its copy of the sources, and one of the output trace comparison. Each
+# build step writes a new file and renames it over the built one, so that the
+# copy of a linked build folder is never written through. A patch to rtl/
+# reaches the checks through the copy that make lp-sources writes, after the
+# release 1.1 and 1.2 patches.
 
 [[fault]]
 name    = "scan_data_from_next_chain"
@@ -209,6 +210,16 @@ build   = "make lp-ref-synth && sed -i '0,/sky130_fd_sc_hd__sdlclkp_1 /s//sky130
 command = "make lp-ref-memory-map"
 says    = "MEMORY MAP FAIL: memory_map_lp.rst differs from the netlists"
 needs   = ["build/xpic_rls_lp/synth.v"]
+release = true
+
+# The output trace comparison of release 1.2 against the release 1.1
+# synthesis, with one output of the layout netlist inverted
+[[fault]]
+name    = "outputs_tap_data_inverted"
+build   = "bash lp/faults/invert_output.sh build/xpic_rls_lp/final.v build/xpic_rls_lp/final.v.new && mv build/xpic_rls_lp/final.v.new build/xpic_rls_lp/final.v"
+command = "make lp-output-traces"
+says    = "cycles differ, first: 0 tap_data"
+needs   = ["build/xpic_rls_lp/final.v", "build/xpic_rls_resend/synth.v"]
 release = true
 
 # ---------------------------------------------------------------------------

@@ -210,12 +210,11 @@ runs only.
 Release 1.2 has been built through placement only. The patch folder `lp/`
 holds no RTL patch yet, so its sources equal release 1.1's, and
 `doc/memory_map_lp.rst` shows the release 1.1 memories and gates until it is
-generated again with `make lp-memory-map`. Without `lp/eco_power.tcl`, `make
-lp-power` stops, and without `lp/traces.mk` the output trace comparison of
-`make lp-own-checks` fails. `views/lp/` is written by `make
-lp-handoff-commit` from the first release 1.2 layout, so until then the
-sign-off check `rebuilt` of release 1.2 fails. The bench patch of release
-1.1 names the vectors of its own copy of the sources
+generated again with `make lp-memory-map`. Without `lp/eco_power.tcl`,
+`make lp-power` stops. `views/lp/` is written by `make lp-handoff-commit`
+from the first release 1.2 layout, so until then the sign-off check
+`rebuilt` of release 1.2 fails. The bench patch of release 1.1 names the
+vectors of its own copy of the sources
 (`build/xpic_rls_resend/src/tests/cases`), so the release 1.2 bench runs on
-the release 1.1 vectors, not on those that `make lp-sources` writes, and
-both must stay equal.
+the release 1.1 vectors, not on those that `make lp-sources` writes. `make
+lp-vectors` fails when the two differ.
