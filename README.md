@@ -130,11 +130,13 @@ release 1.2 sources with the release 1.1 copy whose vectors the bench reads
 background on 5 cores while `make lp-place` runs on 4 with its placed checks,
 then the early sign-off on the release 1.2 placed database and the wrapper
 and four-state reset checks of the release 1.2 sources. On a clean checkout
-at commit 0f2f1ec, with an empty home folder and the whole run held to 3
+at commit 5669416, with an empty home folder and the whole run held to 3
 cores of a shared machine (`taskset`), it printed `ci: 7 passed, 0 failed`
-in 21 min 22 s (placement 1,190 s, function checks 498 s within it, early
-sign-off 90 s). On an otherwise idle machine the placement alone took 822 s
-at 4 cores in the release 1.1 CI, which ended in 16 min 2 s at commit 18f35b9.
+in 23 min 2 s (placement 1,294 s, function checks 569 s within it, early
+sign-off 86 s), and at commit 0f2f1ec in 21 min 22 s. That is over the
+20-minute aim because placement had 3 cores. On an otherwise idle machine
+the placement alone took 822 s at 4 cores in the release 1.1 CI, which
+ended in 16 min 2 s at commit 18f35b9.
 `build/` may be a link to a folder outside the checkout.
 
 ## RTL freeze
