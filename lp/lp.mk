@@ -67,7 +67,7 @@ LP_FLOW = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_VAR
           FLOW_CONFIG_FILES="$(LP_SETTINGS)"
 
 .PHONY: lp-synth lp-floorplan lp-place lp-place-timing lp-cts lp-grt lp-route lp-finish lp-eco \
-        lp-power lp-power-run lp-final
+        lp-power-recovery lp-power-recovery-run lp-final
 
 lp-synth: lp-sources
 	$(LP_FLOW) synth
@@ -120,10 +120,10 @@ lp_power_script  = $(LP_POWER_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_S
 # The key is written by lines without a sub-make, so make -n leaves it alone.
 LP_POWER_INPUTS  = $(LP_ECO_OUT)/final.odb $(LP_ECO_OUT)/final.sdc $(LP_POWER_SCRIPT) $(LP_SETTINGS) \
                    $(addprefix flow/scripts/,eco_timing.tcl parasitics.tcl fastroute.tcl)
-LP_POWER_KEY     = $(LP_OUT)/power.key
+LP_POWER_KEY     = $(LP_OUT)/power_recovery.key
 
-lp-power: lp-eco
-	@test -f $(LP_POWER_SCRIPT) || { echo "lp-power: no $(LP_POWER_SCRIPT), so release 1.2 has no power recovery step"; exit 1; }
+lp-power-recovery: lp-eco
+	@test -f $(LP_POWER_SCRIPT) || { echo "lp-power-recovery: no $(LP_POWER_SCRIPT), so release 1.2 has no power recovery step"; exit 1; }
 	set -o pipefail; \
 	{ sha256sum $(LP_POWER_INPUTS) | cut -d' ' -f1 && \
 	  echo $(ECO_CORNERS) $(ECO_ROUTE_ITERATIONS) $(ECO_ANTENNA_ROUNDS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(FLOW_CORES); \
@@ -131,11 +131,11 @@ lp-power: lp-eco
 	if cmp -s $(LP_POWER_KEY).new $(LP_POWER_KEY) && [ -s $(LP_OUT)/final.odb ]; then \
 	  echo "Power recovery kept: inputs unchanged since the published result ($$(cat $(LP_POWER_KEY)))"; \
 	else \
-	  $(MAKE) --no-print-directory lp-power-run; \
+	  $(MAKE) --no-print-directory lp-power-recovery-run; \
 	fi
 	mv $(LP_POWER_KEY).new $(LP_POWER_KEY)
 
-lp-power-run:
+lp-power-recovery-run:
 	rm -f $(LP_POWER_KEY)
 	rm -rf $(LP_POWER_RESULTS) && mkdir -p $(LP_POWER_RESULTS)
 	$(call lp_power_script,flow/scripts/eco_timing.tcl,eco_timing_before,XPIC_ECO_DB=$(LP_ECO_OUT)/final.odb XPIC_ECO_LABEL=before)
@@ -157,6 +157,6 @@ lp-power-run:
 	$(call publish,$(LP_POWER_RESULTS)/6_final.sdc,$(LP_OUT)/final.sdc)
 
 # The published layout of release 1.2
-lp-final: lp-power
+lp-final: lp-power-recovery
 
 include $(LP_DIR)/clock_trial.mk

@@ -113,7 +113,7 @@ packages and stops on a missing tool.
 | `make lp-sources` | the release 1.2 sources: those of release 1.0 with the release 1.1 patches and the patches of `lp/`, in `build/xpic_rls_lp/src` |
 | `make lp-vectors`, `make lp-bench`, `make lp-mutants` | the release 1.2 vectors compared with those of the release 1.1 copy, which the bench reads; then the sign-off function checks of `signoff/xpic_rls_lp.toml` |
 | `make lp-synth`, `make lp-floorplan`, `make lp-place`, `make lp-cts`, `make lp-grt`, `make lp-route`, `make lp-finish`, `make lp-eco` | the release 1.0 stages on the release 1.2 sources with the settings of `lp/config.mk`, in the ORFS variant `lp`, published in `build/xpic_rls_lp/` (the ECO's result in `build/xpic_rls_lp/eco/`) |
-| `make lp-power` (or `make lp-final`) | the power recovery step `lp/eco_power.tcl` on the ECO's result, published as `build/xpic_rls_lp/final.*` |
+| `make lp-power-recovery` (or `make lp-final`) | the power recovery step `lp/eco_power.tcl` on the ECO's result, published as `build/xpic_rls_lp/final.*` |
 | `make signoff-lp` | release 1.2 alone: `make lp-final` and the release 1.1 synthesis, then `make lp-handoff`, `make lp-signoff-run` and `make lp-own-checks` |
 | `make lp-handoff`, `make lp-handoff-commit` | the hand-off views of release 1.2 into `build/handoff_lp/`, with the pin order compared with `doc/pin_order.inc`; their LEF, Liberty and pin order into `views/lp/` |
 | `make lp-own-checks` | the own checks of release 1.0 on the release 1.2 database, floorplan and sources, with the pin order and the output trace comparison against the release 1.1 synthesis, into `build/xpic_rls_lp/own_checks.txt` |
@@ -213,7 +213,7 @@ Release 1.2 has been built through placement only. The patch folder `lp/`
 holds no RTL patch yet, so its sources equal release 1.1's, and
 `doc/memory_map_lp.rst` shows the release 1.1 memories and gates until it is
 generated again with `make lp-memory-map`. Without `lp/eco_power.tcl`,
-`make lp-power` stops. `views/lp/` is written by `make lp-handoff-commit`
+`make lp-power-recovery` stops. `views/lp/` is written by `make lp-handoff-commit`
 from the first release 1.2 layout, so until then the sign-off check
 `rebuilt` of release 1.2 fails. The bench patch of release 1.1 names the
 vectors of its own copy of the sources
