@@ -209,14 +209,11 @@ reference runs the release 1.0 trace bench on the patched RTL, which writes
 no `SEND`, so `SEND` is covered by the sign-off bench and its gate-level
 runs only.
 
-Release 1.2 has been built through placement only. The patch folder `lp/`
-holds no RTL patch yet, so its sources equal release 1.1's, and
-`doc/memory_map_lp.rst` shows the release 1.1 memories and gates until it is
-generated again with `make lp-memory-map`. Without `lp/eco_power.tcl`,
-`make lp-power-recovery` stops. `views/lp/` is written by `make lp-handoff-commit`
-from the first release 1.2 layout, so until then the sign-off check
-`rebuilt` of release 1.2 fails. The bench patch of release 1.1 names the
-vectors of its own copy of the sources
-(`build/xpic_rls_resend/src/tests/cases`), so the release 1.2 bench runs on
-the release 1.1 vectors, not on those that `make lp-sources` writes. `make
-lp-vectors` fails when the two differ.
+Release 1.2 has not been laid out past placement, and no `make signoff`
+has run with it. Without `lp/eco_power.tcl`, `make lp-power-recovery`
+stops. `views/lp/` is written by `make lp-handoff-commit` from the first
+release 1.2 layout, so until then the sign-off check `rebuilt` of release
+1.2 fails. The bench patch of release 1.1 names the vectors of its own copy
+of the sources (`build/xpic_rls_resend/src/tests/cases`), so the release 1.2
+bench runs on the release 1.1 vectors, not on those that `make lp-sources`
+writes. `make lp-vectors` fails when the two differ.
