@@ -15,8 +15,10 @@ LP_WORK     := $(CURDIR)/build/checks_lp
 # Release 1.0 targets on the release 1.2 database and sources
 # ----------------------------------------------------------------------------
 # Release 1.2 is laid out again from synthesis, so the outline check reads
-# its own floorplan. The output trace comparison against the 1.1 synthesis
-# is make lp-output-traces (lp/traces.mk).
+# its own floorplan, and its vectoring unit holds clock gates, whose wrapper
+# and cell model the vectoring cycles bench then needs. The output trace
+# comparison against the 1.1 synthesis is make lp-output-traces
+# (lp/traces.mk).
 LP_CHECK_TARGETS := views lp-pin-order own-check-clock_tree own-check-outline own-check-topmetal2 \
                     own-check-vectoring_cycles scan-check ref-wrappers reset-x ref-bench ref-traces \
                     lp-ref-memory-map lp-output-traces
@@ -36,6 +38,7 @@ LP_VARIABLES = \
   OWN_CHECK_LINES="$(LP_CHECK_LINES)" \
   SOURCE_DIR=$(LP_BUILD)/src \
   DESIGN_JSON=lp/design.json \
+  VECTORING_EXTRA_FILES="$(LP_BUILD)/src/rtl/ihp/xpic_clock_gate.sv $(LP_BUILD)/src/tb/unit/sg13g2_slgcp_1_model.sv" \
   SCAN_CHECK_NETLIST=$(LP_BUILD)/final.v \
   SCAN_CHECK_WORK=build/scan_lp \
   REF_BUILD=build/ref_lp \

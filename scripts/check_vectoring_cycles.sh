@@ -43,9 +43,12 @@ PYTHONPATH="$root/scripts" python3 "${source}tb/unit/gen_vectoring_vectors.py" -
   --out "$build/vectors.hex" > "$build/vectors.log" 2>&1 \
   || { tail -n 5 "$build/vectors.log"; fail "vector generation"; }
 
+# Further files below the vectoring unit, such as a clock gate wrapper and a
+# model of its cell, from VECTORING_EXTRA_FILES (none in releases 1.0 and 1.1)
+read -r -a extra <<< "${VECTORING_EXTRA_FILES:-}"
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --assert \
   -GCELLS="$cells" --top-module xpic_vectoring_tb --Mdir "$build/obj" \
-  "${source}rtl/xpic_rsqrt_table.sv" "${source}rtl/xpic_vectoring.sv" "${source}tb/unit/xpic_vectoring_tb.sv" > "$build/build.log" 2>&1 \
+  "${source}rtl/xpic_rsqrt_table.sv" "${extra[@]}" "${source}rtl/xpic_vectoring.sv" "${source}tb/unit/xpic_vectoring_tb.sv" > "$build/build.log" 2>&1 \
   || { tail -n 20 "$build/build.log"; fail "bench build"; }
 
 "$build/obj/Vxpic_vectoring_tb" +vectors="$build/vectors.hex" +verilator+quiet > "$build/run.log" 2>&1
