@@ -130,13 +130,13 @@ release 1.2 sources with the release 1.1 copy whose vectors the bench reads
 background on 5 cores while `make lp-place` runs on 4 with its placed checks,
 then the early sign-off on the release 1.2 placed database and the wrapper
 and four-state reset checks of the release 1.2 sources. On a clean checkout
-at commit 5669416, with an empty home folder and the whole run held to 3
-cores of a shared machine (`taskset`), it printed `ci: 7 passed, 0 failed`
-in 23 min 2 s (placement 1,294 s, function checks 569 s within it, early
-sign-off 86 s), and at commit 0f2f1ec in 21 min 22 s. That is over the
-20-minute aim because placement had 3 cores. On an otherwise idle machine
-the placement alone took 822 s at 4 cores in the release 1.1 CI, which
-ended in 16 min 2 s at commit 18f35b9.
+at commit f667106, with the release 1.2 RTL patch, an empty home folder and
+the whole run held to 3 cores of a shared machine (`taskset`), it printed
+`ci: 7 passed, 0 failed` in 20 min 5 s (placement 1,120 s, function checks
+536 s within it, early sign-off 83 s). Before the RTL patch, at commits
+0f2f1ec and 5669416, it took 21 min 22 s and 23 min 2 s on the same 3 cores.
+On an otherwise idle machine the placement alone took 822 s at 4 cores in
+the release 1.1 CI, which ended in 16 min 2 s at commit 18f35b9.
 `build/` may be a link to a folder outside the checkout.
 
 ## RTL freeze
