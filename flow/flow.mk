@@ -116,17 +116,22 @@ ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_CONF
 ECO_OUT   ?= $(FLOW_OUT)
 ECO_KEY    = $(ECO_OUT)/eco.key
 
+# A recipe line that calls $(MAKE) runs even under make -n, so this one only
+# computes the key, and eco-run removes and writes the key file in lines of
+# its own. A missing input stops it (pipefail).
 eco: finish
-	key=$$( { sha256sum $(ECO_INPUTS) | cut -d' ' -f1; \
+	set -o pipefail; \
+	key=$$( { sha256sum $(ECO_INPUTS) | cut -d' ' -f1 && \
 	          echo $(ECO_CORNERS) $(ECO_ROUTE_ITERATIONS) $(ECO_ANTENNA_ROUNDS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(FLOW_CORES); \
 	        } | sha256sum | cut -d' ' -f1) || exit 1; \
 	if [ -s $(ECO_KEY) ] && [ "$$(cat $(ECO_KEY))" = "$$key" ] && [ -s $(ECO_OUT)/final.odb ]; then \
 	  echo "ECO kept: inputs unchanged since the published result ($$key)"; \
 	else \
-	  rm -f $(ECO_KEY) && $(MAKE) --no-print-directory eco-run && echo $$key > $(ECO_KEY); \
+	  $(MAKE) --no-print-directory eco-run ECO_NEW_KEY=$$key; \
 	fi
 
 eco-run:
+	rm -f $(ECO_KEY)
 	mkdir -p $(ECO_RESULTS) $(ECO_OUT)
 	$(call eco_script,eco_timing,eco_timing_before,XPIC_ECO_DB=$(FLOW_RESULTS)/6_final.odb XPIC_ECO_LABEL=before)
 	$(call eco_script,eco,eco,XPIC_ECO_SOURCE=$(FLOW_RESULTS) \
@@ -143,6 +148,7 @@ eco-run:
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_OUT)/final.gds
 	cp $(ECO_RESULTS)/6_final.v   $(ECO_OUT)/final.v
 	cp $(ECO_RESULTS)/6_final.sdc $(ECO_OUT)/final.sdc
+	$(if $(ECO_NEW_KEY),echo $(ECO_NEW_KEY) > $(ECO_KEY))
 
 # The published layout is the ECO's
 final: eco

@@ -87,17 +87,20 @@ RESEND_INPUTS  = $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.sdc $(RESEND_OUT)/cones
                  $(RESEND_DIR)/eco_resend.tcl $(addprefix flow/scripts/,eco_timing.tcl parasitics.tcl fastroute.tcl)
 RESEND_KEY     = $(RESEND_OUT)/eco.key
 
+# The key is written by eco-resend-run, as for the release 1.0 ECO
 eco-resend: eco eco-resend-cones
-	key=$$( { sha256sum $(RESEND_INPUTS) | cut -d' ' -f1; \
+	set -o pipefail; \
+	key=$$( { sha256sum $(RESEND_INPUTS) | cut -d' ' -f1 && \
 	          echo $(ECO_CORNERS) $(ECO_ROUTE_ITERATIONS) $(ECO_ANTENNA_ROUNDS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(FLOW_CORES); \
-	        } | sha256sum | cut -d' ' -f1 ); \
+	        } | sha256sum | cut -d' ' -f1 ) || exit 1; \
 	if [ -s $(RESEND_KEY) ] && [ "$$(cat $(RESEND_KEY))" = "$$key" ] && [ -s $(RESEND_OUT)/final.odb ]; then \
 	  echo "ECO kept: inputs unchanged since the published result ($$key)"; \
 	else \
-	  rm -f $(RESEND_KEY) && $(MAKE) --no-print-directory eco-resend-run && echo $$key > $(RESEND_KEY); \
+	  $(MAKE) --no-print-directory eco-resend-run RESEND_NEW_KEY=$$key; \
 	fi
 
 eco-resend-run:
+	rm -f $(RESEND_KEY)
 	rm -rf $(RESEND_RESULTS) && mkdir -p $(RESEND_RESULTS)
 	$(call resend_script,$(CURDIR)/flow/scripts/eco_timing.tcl,eco_timing_before,XPIC_ECO_DB=$(FLOW_OUT)/final.odb XPIC_ECO_LABEL=before)
 	$(call resend_script,$(RESEND_DIR)/eco_resend.tcl,eco_resend,XPIC_RESEND_DB=$(FLOW_OUT)/final.odb \
@@ -114,6 +117,7 @@ eco-resend-run:
 	cp $(RESEND_RESULTS)/6_final.gds $(RESEND_OUT)/final.gds
 	cp $(RESEND_RESULTS)/6_final.v   $(RESEND_OUT)/final.v
 	cp $(RESEND_RESULTS)/6_final.sdc $(RESEND_OUT)/final.sdc
+	$(if $(RESEND_NEW_KEY),echo $(RESEND_NEW_KEY) > $(RESEND_KEY))
 
 # Layout pictures of the ECO database, its cells marked
 eco-resend-image:
