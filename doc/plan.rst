@@ -916,3 +916,83 @@ bound the cells added (150), the cells removed (20) and the nets rerouted
 (300). ``make signoff`` signs off release 1.0 and release 1.1 side by side,
 each with every own check, and the release 1.1 hand-off views are
 compared with the committed ``views/resend/`` by ``rebuilt``.
+
+10 Release 1.2: power recovery
+==============================
+
+Release 1.2 is the release 1.1 function laid out again from synthesis for
+power. Release 1.1 draws 85.42 mW at the typical corner on the sign-off
+workload (run ``zr``), and release 1.2 must draw at most 68.3 mW, 20% less,
+with every other target of the earlier releases held. Its RTL changes are a
+patch on the release 1.1 sources (``lp/rtl.patch``), and its flow settings,
+memory and clock gate table and checks are files of its own under ``lp/``,
+so that releases 1.0 and 1.1 rebuild unchanged.
+
+10.1 Where the power goes
+-------------------------
+
+The breakdown of run ``zr``'s sign-off power (``make power-breakdown``,
+``runs/2026-12-26_power_breakdown_zr.rst``) puts 32.41 mW in the clock
+network and 29.00 mW in the flops. Every clock buffer of release 1.1 is a
+``sg13g2_buf_16``. The 805 free-running leaves, each driving 8 flops within
+50 um, take 18.50 mW and the 256 free upper buffers 9.75 mW, while the
+buffers below the 58 clock gates take 1.28 mW. A free-running flop draws
+4.4 to 5.9 uW, almost all of it in its clock pin, and a gated one 0.2 to
+1.7 uW. The SRAMs take 8.29 mW and the logic with its data buffers about
+16 mW, of which the filter and the vectoring unit draw 2.2 mW.
+
+10.2 Changes
+------------
+
+The changes below follow from that breakdown, in the order of their
+estimated gain.
+
+=========================  ==================================================================
+Change                     Rule
+=========================  ==================================================================
+Clock buffers sized to     The tree is built as in release 1.0 but without balancing load
+their loads                cells. Each ``clk_core`` buffer then takes, leaves first, the
+                           smallest of ``buf_2``, ``buf_4``, ``buf_8`` and ``buf_16`` that keeps
+                           the slow-corner slew at its loads within 0.12 ns and every sink
+                           below it no later than 2.58 ns in the placement estimate, and never
+                           later than the tree builder left it (``lp/clock_resize.tcl``)
+Register clock gating      Registers that load in few cycles of the workload take an
+                           ``xpic_clock_gate`` on their load enable, with ``scan_en`` on the
+                           test input: 14 gates over 905 flops (regressor taps and decision,
+                           scaled and a priori errors, and the vectoring unit's partial sums,
+                           column sum, gain, gain inverse and coefficients)
+Idle data paths            The filter's cross-product operands hold during the two
+                           scaled-error products, and vectoring multiplier 3 loads at step 8
+                           only in the last column, each enable taken from one registered
+                           signal of the stage that discards the product
+Cell sizes after routing   Cells on paths with slack above the ECO margins are downsized in
+                           a step after the ECO (``lp/eco_power.tcl``)
+=========================  ==================================================================
+
+The arrival bound sets the tree's latency. Sized by slew alone, the trial
+tree on release 1.0's placement put its latest sink at 2.891 ns with the
+late derate, over the 2.7 ns limit (``runs/2026-12-26_lp_clock_trial.rst``).
+Sized by arrival as well, the estimate keeps insertion where the tree
+builder left it, and the early branches grow later, which lowers skew. The
+2.58 ns bound is taken in the placement estimate, which read release 1.0's
+latest sink 0.32 ns later than its routed tree.
+
+Gating a register removes its hold multiplexer, so the patch lowers the
+standard cell area, and the outline check holds the fixed core at 52 +-
+0.5% starting utilization. The first release 1.2 floorplan holds
+1,054,691 um2 of standard cells, 51.69%, 5,605 um2 above the lower edge
+(``runs/2026-12-26_lp_synth_first.rst``). About 1,100 more flops that load
+in 4 to 16.5% of cycles were left free for that reason
+(``runs/2026-12-26_lp_registers.rst``).
+
+10.3 Function and sign-off
+--------------------------
+
+No output changes in any cycle. The locked bench and its vectors decide,
+and the output trace of the release 1.2 layout netlist is compared with that
+of the release 1.1 synthesis over the trace bench and every run of the
+sign-off bench (``make lp-output-traces``). ``signoff/xpic_rls_lp.toml``
+includes the same locked limits, names the release 1.2 design, bench and
+faults, and holds the own goal ``power_mw`` at most 68.3, measured as for
+releases 1.0 and 1.1. ``make signoff-lp`` builds and signs off release 1.2
+alone, and ``make signoff`` signs off all three releases.
