@@ -517,3 +517,78 @@ configuration (``signoff/xpic_rls_resend.toml``).
      - Either outcome is allowed: served if the core took the set, lost
        otherwise (interface 4.1).
      - Run ``resets`` (APB reset 0 to 2 cycles after a ``SEND`` write)
+
+4 Release 1.2
+=============
+
+Section 11 of the customer's plan (the release 1.1 function laid out again
+for power) was reviewed by a reviewer who had only the statement of work,
+that plan, the project as released and the kit's Liberty, hunting failures
+against the budgets and at mode changes (R9-1 to R9-5). The bench runs
+named below are those of the release 1.2 configuration
+(``signoff/xpic_rls_lp.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R9-1
+     - Buffers chosen by slew alone break insertion at slow. The latest
+       sink, a weight register behind its gate, is reached through about
+       seven levels, and ``buf_4`` levels add 0.32 to 0.37 ns to it.
+     - serious
+     - Each buffer is sized by arrival as well as slew and never makes a
+       sink later than the tree builder left it (plan, section 10.2). The
+       slew-only trial ``e_cts`` read 2.891 ns with the derate, the chosen
+       trees 2.573 ns (release 1.0's placement) and 2.718 ns (release
+       1.2's, unrouted estimate).
+     - Trial record ``runs/2026-12-26_lp_clock_trial.rst``; own clock tree
+       check at every corner and sign-off ``clocks`` on the release 1.2
+       layout
+   * - R9-2
+     - Gating removes hold multiplexers, and more than about 1,450 gated
+       flops move the starting utilization out of the outline check's
+       window.
+     - serious
+     - 905 flops are gated. The first release 1.2 floorplan holds 51.69%
+       (window 51.5 to 52.5%), and about 1,100 rarely loaded flops were
+       left free to stay inside it.
+     - ``runs/2026-12-26_lp_synth_first.rst``; own outline check on the
+       release 1.2 floorplan (``make lp-outline``)
+   * - R9-3
+     - The memory map, the 1.0 flow scripts and ``flow/config.mk`` feed the
+       older databases and the release 1.1 ECO's key, so editing them would
+       change releases 1.0 and 1.1.
+     - serious
+     - Release 1.2's patch, settings (``lp/config.mk``), memory and clock
+       gate table (``doc/memory_map_lp.rst``) and checks are its own files.
+       The flow scripts gained settings whose defaults keep the older
+       behaviour: the release 1.0 tree step wrote a database identical to
+       run ``z``'s with them unset, and ``make signoff`` from a clean
+       checkout rebuilt both older releases to identical final netlists.
+     - Run ``ab`` (``runs/2026-12-26_signoff_ab.rst``); sign-off ``record``
+       and ``rebuilt`` on the 1.0 and 1.1 configurations
+   * - R9-4
+     - A power-only enable stuck at 1 behaves exactly as release 1.1, so no
+       test catches its mutant unless the proof decides it.
+     - serious
+     - Each idle-path enable is one registered signal of the stage that
+       discards the product, in that module. Survivors that no output can
+       show are listed with their reason, and the design is not changed to
+       remove them.
+     - Sign-off ``mutants`` on the release 1.2 sources in CI
+       (``runs/2026-12-26_lp_registers.rst``)
+   * - R9-5
+     - The plan counted about 1,500 gated flops. The memory map gives 2,524
+       behind the 58 gates, so 5,179 run free, and the rotation cells'
+       operands and the SRAM enables are already gated.
+     - wrong as stated
+     - Counts corrected, and the rotation cells' operands and the SRAMs
+       left out of the idle data paths.
+     - Power breakdown of release 1.1
+       (``runs/2026-12-26_power_breakdown_zr.rst``)
