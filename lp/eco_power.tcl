@@ -36,11 +36,27 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# ----------------------------------------------------------------------------
+# Margins and settings
+# ----------------------------------------------------------------------------
+proc setting {name default} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
+}
+
 set setup_margin $::env(SETUP_SLACK_MARGIN)
-set setup_guard  $::env(XPIC_POWER_SETUP_GUARD)
 set hold_margin  $::env(HOLD_SLACK_MARGIN)
-set max_slew     $::env(XPIC_POWER_MAX_SLEW)
-set max_rounds   $::env(XPIC_POWER_ROUNDS)
+
+# The nets of a resized cell and their neighbours come back from the router
+# with more wire (up to 20% on run z), so every path through a resized cell
+# keeps this guard (ns) above the setup margin. Without it such paths lost up
+# to 0.29 ns between the sizing and extraction.
+set setup_guard  [setting XPIC_POWER_SETUP_GUARD 0.20]
+
+# Ceiling on the slew of a resized cell's net at the worst corner (ns), half
+# the flow's limit. On run z, ceilings of 0.35, 0.5 and 0.7 ns saved 0.17,
+# 0.22 and 0.25 mW before routing.
+set max_slew     [setting XPIC_POWER_MAX_SLEW 0.5]
+set max_rounds   [setting XPIC_POWER_ROUNDS 6]
 set start_time   [clock seconds]
 
 # ----------------------------------------------------------------------------

@@ -10,13 +10,19 @@ on a copy of run ``z``'s release 1.0 database (``build/xpic_rls/final.odb``
 and ``final.sdc`` of run ``z``), with ``flow/config.mk``, in variant
 ``trial_power`` and with 2 threads. The stage was reached through a
 two-line makefile that includes the top ``Makefile`` and
-``lp/eco_power.mk``, since no target of the flow calls it yet::
+``lp/eco_power.mk``::
 
     make -f trial.mk lp-eco-power FLOW_CORES=2 LP_POWER_VARIANT=trial_power \
       LP_POWER_DB=build/trial/final.odb LP_POWER_SDC=build/trial/final.sdc \
       LP_POWER_OUT=build/trial/out LP_POWER_CONFIG=flow/config.mk LP_POWER_CONFIG_FILES=flow/config.mk
     make -f trial.mk lp-eco-power-estimate (same settings) \
       LP_POWER_ACTIVITY=<run z>/build/signoff/full/activity/activity.tcl
+
+The fragment's variables have since been renamed ``ECO_POWER_*``, because
+``lp/lp.mk`` names its own power recovery step's variables ``LP_POWER_*``,
+and the guard, ceiling and round count became defaults of the script, so
+that the step of ``lp/lp.mk`` runs it unchanged. The sizing of the renamed
+script, without those settings given, resized the same 998 cells.
 
 The margins are the ECO's (setup 0.10 ns, hold 0.06 ns), at slow, typical
 and fast, on the flow SDC that also times the shift paths. Slack below comes
