@@ -99,11 +99,11 @@ lp-eco-power-run:
 # each on the stage's own extraction. The figure of record stays sign-off's.
 lp-eco-power-estimate:
 	@test -n "$(ECO_POWER_ACTIVITY)" || { echo "lp-eco-power-estimate: ECO_POWER_ACTIVITY is not set"; exit 1; }
-	$(ECO_POWER_ORFS) run RUN_SCRIPT=$(CURDIR)/lp/power_estimate.tcl RUN_LOG_NAME_STEM=power_estimate_before \
+	$(ECO_POWER_ORFS) run RUN_SCRIPT=$(CURDIR)/lp/eco_power_estimate.tcl RUN_LOG_NAME_STEM=power_estimate_before \
 	  CORNERS=typ XPIC_POWER_DB=$(ECO_POWER_DB) XPIC_POWER_SPEF=$(ECO_POWER_RESULTS)/eco_before \
 	  XPIC_POWER_ACTIVITY=$(ECO_POWER_ACTIVITY) XPIC_POWER_RESIZED=$(ECO_POWER_RESULTS)/eco_power_resized.txt \
 	  XPIC_POWER_REPORT=$(ECO_POWER_REPORTS)/power_before.txt
-	$(ECO_POWER_ORFS) run RUN_SCRIPT=$(CURDIR)/lp/power_estimate.tcl RUN_LOG_NAME_STEM=power_estimate_after \
+	$(ECO_POWER_ORFS) run RUN_SCRIPT=$(CURDIR)/lp/eco_power_estimate.tcl RUN_LOG_NAME_STEM=power_estimate_after \
 	  CORNERS=typ XPIC_POWER_DB=$(ECO_POWER_RESULTS)/6_final.odb XPIC_POWER_SPEF=$(ECO_POWER_RESULTS)/eco_after \
 	  XPIC_POWER_ACTIVITY=$(ECO_POWER_ACTIVITY) XPIC_POWER_RESIZED=$(ECO_POWER_RESULTS)/eco_power_resized.txt \
 	  XPIC_POWER_REPORT=$(ECO_POWER_REPORTS)/power_after.txt

@@ -3,14 +3,15 @@ Runs zp1 to zp3: power recovery trials on run z
 =====================================================
 
 The release 1.2 flow ends with a post-route power recovery stage
-(``lp/eco_power.tcl``, ``make lp-eco-power`` in ``lp/eco_power.mk``), which
-downsizes cells whose paths have slack above the ECO's margins and routes
-their nets again. Before the release 1.2 layout exists, the stage was tried
-on a copy of run ``z``'s release 1.0 database (``build/xpic_rls/final.odb``
-and ``final.sdc`` of run ``z``), with ``flow/config.mk``, in variant
-``trial_power`` and with 2 threads. The stage was reached through a
-two-line makefile that includes the top ``Makefile`` and
-``lp/eco_power.mk``::
+(``lp/eco_power.tcl``), which downsizes cells whose paths have slack above
+the ECO's margins and routes their nets again. ``make lp-power-recovery``
+(``lp/lp.mk``) and ``make lp-eco-power`` (``lp/eco_power.mk``, which also
+times the shift mode and keeps its own key) both run it. Before the release
+1.2 layout exists, the stage was tried on a copy of run ``z``'s release 1.0
+database (``build/xpic_rls/final.odb`` and ``final.sdc`` of run ``z``), with
+``flow/config.mk``, in variant ``trial_power`` and with 2 threads. The stage
+was reached through a two-line makefile that includes the top ``Makefile``
+and ``lp/eco_power.mk``::
 
     make -f trial.mk lp-eco-power FLOW_CORES=2 LP_POWER_VARIANT=trial_power \
       LP_POWER_DB=build/trial/final.odb LP_POWER_SDC=build/trial/final.sdc \
@@ -163,7 +164,7 @@ nets.
 5 Power
 =======
 
-``lp/power_estimate.tcl`` reads the typical Liberty views, the typical SPEF
+``lp/eco_power_estimate.tcl`` reads the typical Liberty views, the typical SPEF
 of the stage's extraction, the port driver and load of the constraints and
 the workload activity that run ``z``'s sign-off recorded, as that run's
 power step does, and sums the power of every instance. The groups below
@@ -228,7 +229,8 @@ LVS, antennas by sign-off and equivalence are open. Power is an estimate
 at the typical corner with the kit's SRAM views and the activity of run
 ``z``'s netlist. The stage's default input, release 1.2's
 ``lp_eco/6_final.odb``, does not exist yet, so the stage has run only on
-release 1.0's layout. A stage with a missing input was seen to stop before
+release 1.0's layout, and ``make lp-power-recovery`` was only read with
+``make -n``. A stage with a missing input was seen to stop before
 it ran, the estimate without an activity file to stop, and the first
 version of the sizing to stop on new slew violations (0.7 and 1.0 ns
 ceilings). The stop for a miss that

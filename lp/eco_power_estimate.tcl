@@ -1,5 +1,5 @@
 # ============================================================================
-# power_estimate.tcl : typical power of a routed database under a workload
+# eco_power_estimate.tcl : typical power of a routed database under a workload
 # ============================================================================
 
 source $::env(XPIC_SCRIPTS)/parasitics.tcl
