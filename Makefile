@@ -63,6 +63,7 @@ include lp/lp.mk
 include lp/checks.mk
 include lp/power.mk
 include lp/traces.mk
+include lp/eco_power.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
