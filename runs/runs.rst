@@ -58,6 +58,9 @@ zr          make signoff, ECO     +0.055          0             +0.030 (fast)   
 ab          make signoff, clean   +0.050/+0.055   0             +0.030 (fast)   0         0              sign-off,
             checkout of 1.0 and                                                                          extracted
             1.1 (commit 165125f)
+lpa         sign-off of release   +0.055          0             +0.042 (fast)   0         0              sign-off,
+            1.2 after the ECO                                                                            extracted
+            (commit 08b6de4)
 lc          clock tree, trial     -0.111 (slow)   -0.37         -0.049 (fast)                            placement RC
             on z's placement
             (lp/config.mk,
@@ -99,6 +102,8 @@ registers, the ECO's clock pin moves and margins, and release 1.0).
 layout, signed off with release 1.0 in one ``make signoff``).
 ``2026-12-26_signoff_ab.rst`` (run ab, both releases rebuilt and signed
 off by ``make signoff`` from a clean checkout).
+``2026-12-26_lp_layout_lpa.rst`` (run lpa, the first release 1.2 layout,
+60.98 mW, not signed off).
 ``2026-12-26_lp_clock_trial.rst`` (trial lc and the other trial trees of
 release 1.2 on run z's placement).
 ``2026-12-26_lp_eco_power_trial.rst`` (runs zp1 to zp3, release 1.2's
