@@ -215,9 +215,17 @@ reference runs the release 1.0 trace bench on the patched RTL, which writes
 no `SEND`, so `SEND` is covered by the sign-off bench and its gate-level
 runs only.
 
-Release 1.2 has not been laid out past placement, and no `make signoff`
-has run with it. Without `lp/eco_power.tcl`, `make lp-power-recovery`
-stops. `views/lp/` is written by `make lp-handoff-commit` from the first
+Release 1.2 (power recovery, plan section 10) is not signed off. Its first
+layout, run lpa (`runs/2026-12-26_lp_layout_lpa.rst`), draws 60.98 mW in
+sign-off against release 1.1's 85.42 mW and the goal of 68.3 mW, with
+setup +0.055 ns and hold +0.042 ns, and its output traces equal release
+1.1's. Its sign-off fails `electrical` on one SRAM enable's slew (1.003 ns
+against 0.595 ns at slow), and the own clock check cannot measure its tree
+because one clock buffer drives no load; the sign-off's skew figure of
+0.888 ns is over the 0.6 ns limit. The power recovery step
+(`lp/eco_power.tcl`) was tried only on release 1.0's layout, where it saved
+0.21 mW (`runs/2026-12-26_lp_eco_power_trial.rst`), and no `make signoff`
+of all three releases has run yet. `views/lp/` is written by `make lp-handoff-commit` from the first
 release 1.2 layout, so until then the sign-off check `rebuilt` of release
 1.2 fails. The bench patch of release 1.1 names the vectors of its own copy
 of the sources (`build/xpic_rls_resend/src/tests/cases`), so the release 1.2
