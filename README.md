@@ -137,8 +137,8 @@ background on 5 cores while `make lp-place` runs on 4 with its placed checks,
 then the early sign-off on the release 1.2 placed database and the wrapper
 and four-state reset checks of the release 1.2 sources. On a clean checkout
 at commit 08b6de4 with an empty home folder, beside other runs, it printed
-`ci: 7 passed, 0 failed` in 13 min 52 s (placement 769 s at commit
-7472c7b, function checks within it). On a clean checkout
+`ci: 7 passed, 0 failed` in 13 min 52 s (placement 789 s, function checks
+within it). On a clean checkout
 at commit f667106, with the release 1.2 RTL patch, an empty home folder and
 the whole run held to 3 cores of a shared machine (`taskset`), it printed
 `ci: 7 passed, 0 failed` in 20 min 5 s (placement 1,120 s, function checks
