@@ -110,7 +110,11 @@ finish: route
 # The routed SDC goes with it unchanged. The stage is kept when the routed
 # database, the ECO's scripts and settings and the thread count hash as they
 # did for the published result, since its own commands have no make targets.
-ECO_INPUTS = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(FLOW_CONFIG_FILES) \
+# A release with a stage of its own between routing and the ECO names that
+# stage and its results folder.
+ECO_SOURCE       ?= $(FLOW_RESULTS)
+ECO_SOURCE_STAGE ?= finish
+ECO_INPUTS = $(ECO_SOURCE)/6_final.odb $(ECO_SOURCE)/6_final.sdc $(FLOW_CONFIG_FILES) \
              $(addprefix flow/scripts/,eco.tcl eco_timing.tcl parasitics.tcl fastroute.tcl)
 # A release with a later step of its own publishes the ECO elsewhere
 ECO_OUT   ?= $(FLOW_OUT)
@@ -119,7 +123,7 @@ ECO_KEY    = $(ECO_OUT)/eco.key
 # A recipe line that calls $(MAKE) runs even under make -n, so this one only
 # computes the key, and eco-run removes and writes the key file in lines of
 # its own. A missing input stops it (pipefail).
-eco: finish
+eco: $(ECO_SOURCE_STAGE)
 	set -o pipefail; \
 	key=$$( { sha256sum $(ECO_INPUTS) | cut -d' ' -f1 && \
 	          echo $(ECO_CORNERS) $(ECO_ROUTE_ITERATIONS) $(ECO_ANTENNA_ROUNDS) $(ECO_HOLD_MARGIN) $(ECO_SETUP_MARGIN) $(FLOW_CORES); \
@@ -133,12 +137,12 @@ eco: finish
 eco-run:
 	rm -f $(ECO_KEY)
 	mkdir -p $(ECO_RESULTS) $(ECO_OUT)
-	$(call eco_script,eco_timing,eco_timing_before,XPIC_ECO_DB=$(FLOW_RESULTS)/6_final.odb XPIC_ECO_LABEL=before)
-	$(call eco_script,eco,eco,XPIC_ECO_SOURCE=$(FLOW_RESULTS) \
+	$(call eco_script,eco_timing,eco_timing_before,XPIC_ECO_DB=$(ECO_SOURCE)/6_final.odb XPIC_ECO_LABEL=before)
+	$(call eco_script,eco,eco,XPIC_ECO_SOURCE=$(ECO_SOURCE) \
 	  XPIC_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) XPIC_ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN))
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	cp $(FLOW_RESULTS)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	$(ECO_ORFS) do-6_report
 	$(ECO_ORFS) do-gds
 	$(call eco_script,eco_timing,eco_timing_after,XPIC_ECO_DB=$(ECO_RESULTS)/6_final.odb XPIC_ECO_LABEL=after)

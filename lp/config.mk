@@ -6,6 +6,8 @@ LP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 
 include $(LP_ROOT)/flow/config.mk
 
+export XPIC_LP_DIR = $(LP_ROOT)/lp
+
 # Sources
 export VERILOG_FILES = $(sort $(wildcard $(LP_ROOT)/build/xpic_rls_lp/src/rtl/*.sv)) \
                        $(sort $(wildcard $(LP_ROOT)/build/xpic_rls_lp/src/rtl/ihp/*.sv))

@@ -2,47 +2,13 @@
 # eco_power.tcl : downsizing of cells with slack on the routed design
 # ============================================================================
 
-source $::env(XPIC_SCRIPTS)/parasitics.tcl
-
-define_corners {*}$::env(CORNERS)
-foreach corner $::env(CORNERS) {
-  foreach lib $::env([string toupper $corner]_LIB_FILES) {
-    read_liberty -corner $corner $lib
-  }
-}
-read_db $::env(XPIC_POWER_DB)
-plain_names
-set block [ord::get_db_block]
-set db    [ord::get_db]
-
-# ----------------------------------------------------------------------------
-# Parasitics and constraints
-# ----------------------------------------------------------------------------
-# As in the ECO, the SPEF files come from a session of their own, and the flow
-# SDC leaves scan_en free, so the shift paths are timed with the functional
-# ones.
-set spefs $::env(RESULTS_DIR)/eco_before
-read_corner_spefs $spefs
-set ::clock_tree_built 1
-source $::env(XPIC_CONSTRAINTS)/xpic_rls_flow.sdc
-set_propagated_clock [all_clocks]
-read_corner_spefs $spefs
-require_annotation
-
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(FASTROUTE_TCL)
-
-report_worst_slack -max
-report_worst_slack -min
-report_tns
+set stage_label eco_power
+set stage_name  "ECO power"
+source $::env(XPIC_LP_DIR)/resize_open.tcl
 
 # ----------------------------------------------------------------------------
 # Margins and settings
 # ----------------------------------------------------------------------------
-proc setting {name default} {
-  return [expr {[info exists ::env($name)] ? $::env($name) : $default}]
-}
-
 set setup_margin $::env(SETUP_SLACK_MARGIN)
 set hold_margin  $::env(HOLD_SLACK_MARGIN)
 
@@ -57,30 +23,6 @@ set setup_guard  [setting XPIC_POWER_SETUP_GUARD 0.20]
 # 0.22 and 0.25 mW before routing.
 set max_slew     [setting XPIC_POWER_MAX_SLEW 0.5]
 set max_rounds   [setting XPIC_POWER_ROUNDS 6]
-set start_time   [clock seconds]
-
-# ----------------------------------------------------------------------------
-# Cells and nets before the change
-# ----------------------------------------------------------------------------
-proc net_pins {net} {
-  set pins [lmap pin [$net getITerms] { $pin getName }]
-  foreach port [$net getBTerms] { lappend pins [$port getName] }
-  return [lsort $pins]
-}
-
-remove_fillers
-set original {}
-foreach inst [$block getInsts] {
-  dict set original [$inst getName] [[$inst getMaster] getName]
-}
-set original_pins {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND}} {
-    dict set original_pins [$net getName] [net_pins $net]
-  }
-}
-
-global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Smaller cells of each function
@@ -144,6 +86,109 @@ dict for {base members} $families {
   }
 }
 puts "Smaller drives: [join [lmap {name options} $smaller { string cat $name " > " [join $options ,] }] {; }]"
+
+# Larger drives of the same function, for the repair of slew and capacitance
+set larger [dict create]
+dict for {base members} $families {
+  set members [lsort -integer -index 0 $members]
+  for {set i 0} {$i < [llength $members] - 1} {incr i} {
+    set name [lindex $members $i 1]
+    set options {}
+    foreach member [lrange $members [expr {$i + 1}] end] {
+      set other [lindex $member 1]
+      if {[sta::equiv_cells [lib_cell $name] [lib_cell $other]]
+          && [clock_load $name] eq [clock_load $other]} {
+        lappend options $other
+      }
+    }
+    if {[llength $options]} {
+      dict set larger $name $options
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Buffers without loads
+# ----------------------------------------------------------------------------
+# The ECO's clock pin moves can take every load off a tree buffer, as they did
+# to clkbuf_7_37_0_clk_core_regs in run lpa, and the clock tree check cannot
+# time a clock net that has no wire. Such buffers are removed, and the nets
+# that fed them are routed again below.
+set unloaded {}
+while {1} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set cell [lib_cell [[$inst getMaster] getName]]
+    if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} continue
+    foreach pin [$inst getITerms] {
+      if {![$pin isOutputSignal]} continue
+      set net [$pin getNet]
+      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
+        lappend found [list $inst $net]
+      }
+    }
+  }
+  if {![llength $found]} break
+  foreach entry $found {
+    lassign $entry inst net
+    lappend unloaded [$inst getName]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} {
+      odb::dbNet_destroy $net
+    }
+  }
+}
+puts "$stage_name: [llength $unloaded] buffers without loads removed [lrange $unloaded 0 9]"
+
+# ----------------------------------------------------------------------------
+# Slew and capacitance on the extracted wires
+# ----------------------------------------------------------------------------
+# The ECO's repair estimates the wires that it adds. In run lpa it left one
+# sg13g2_buf_1 on about 700 um to an SRAM enable, 1.003 ns at slow against
+# the SRAM's 0.595 ns. The driver of each net that breaks a limit steps up in
+# drive until the net passes, timed on the extracted wire, which it keeps.
+proc limit_drivers {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach line [split $text \n] {
+    if {![string match *VIOLATED* $line]} continue
+    set iterm [sta::sta_to_db_pin [get_pins [lindex $line 0]]]
+    if {$iterm eq "NULL" || $iterm eq ""} {
+      error "$::stage_name: no pin for the limit report line '$line'"
+    }
+    foreach pin [[$iterm getNet] getITerms] {
+      if {[$pin isOutputSignal]} {
+        dict set drivers [[$pin getInst] getName] [$pin getInst]
+      }
+    }
+  }
+  return $drivers
+}
+
+set resized [dict create]
+set limit_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+set unrepaired {}
+for {set step 1} {$step <= 4} {incr step} {
+  set drivers [limit_drivers]
+  if {![dict size $drivers]} break
+  dict for {name inst} $drivers {
+    set master [[$inst getMaster] getName]
+    if {![dict exists $larger $master] || [$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} {
+      lappend unrepaired $name
+      continue
+    }
+    if {![dict exists $resized $name]} {
+      dict set resized $name $master
+    }
+    $inst swapMaster [$db findMaster [lindex [dict get $larger $master] 0]]
+  }
+}
+set unrepaired [lsort -unique [concat $unrepaired [dict keys [limit_drivers]]]]
+puts [format "%s: slew and capacitance violations %d and %d before, %d and %d after %d cells were sized up, %d drivers left %s" \
+  $stage_name {*}$limit_before [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+  [dict size $resized] [llength $unrepaired] [lrange $unrepaired 0 9]]
 
 # ----------------------------------------------------------------------------
 # Candidates
@@ -359,7 +404,6 @@ proc restore {names final} {
 set slew_count     [sta::max_slew_violation_count]
 set capacity_count [sta::max_capacitance_violation_count]
 set rejected [dict create]
-set resized  [dict create]
 set cells    [dict create]
 
 for {set round_number 1} {$round_number <= $max_rounds} {incr round_number} {
@@ -449,93 +493,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# ----------------------------------------------------------------------------
-# Legalization of the resized cells
-# ----------------------------------------------------------------------------
-# A smaller cell keeps its origin and fits its old site. Every other cell is
-# locked, so only resized cells can move.
-set held {}
-foreach inst [$block getInsts] {
-  if {![dict exists $resized [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-set origins [dict create]
-dict for {name master} $resized {
-  dict set origins $name [[$block findInst $name] getLocation]
-}
-
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set moved 0
-dict for {name origin} $origins {
-  if {[[$block findInst $name] getLocation] ne $origin} {
-    incr moved
-  }
-}
-puts "ECO power: $moved resized cells moved by legalization"
-
-# ----------------------------------------------------------------------------
-# Wires of the touched nets
-# ----------------------------------------------------------------------------
-# A smaller cell has other pin shapes, so every net on a resized cell is
-# routed again.
-set touched {}
-dict for {name master} $resized {
-  foreach pin [[$block findInst $name] getITerms] {
-    set net [$pin getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $original_pins $name] || [dict get $original_pins $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "ECO power nets: [dict size $touched] rerouted, $destroyed wires destroyed"
-
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_power_congestion.rpt
-
-# ----------------------------------------------------------------------------
-# Detailed routing and antennas
-# ----------------------------------------------------------------------------
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_power_route_drc.rpt \
-                     -droute_end_iter $::env(XPIC_ECO_ROUTE_ITERATIONS) -verbose 1]
-detailed_route {*}$route_args
-
-set rounds 0
-while {[check_antennas] && $rounds < $::env(XPIC_ECO_ANTENNA_ROUNDS)} {
-  repair_antennas
-  detailed_route {*}$route_args
-  incr rounds
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_power_antennas.log
-puts "ECO power: $rounds antenna rounds"
-
-# ----------------------------------------------------------------------------
-# Fill and supplies
-# ----------------------------------------------------------------------------
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-report_design_area
-puts "ECO power: [expr {[clock seconds] - $start_time}] s from the first round to the database"
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+source $::env(XPIC_LP_DIR)/resize_close.tcl

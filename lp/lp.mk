@@ -79,9 +79,11 @@ LP_SETTINGS := lp/config.mk flow/config.mk \
 
 LP_FLOW = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_VARIANT=lp \
           FLOW_OUT=$(LP_OUT) ECO_OUT=$(LP_ECO_OUT) FLOW_CONFIG=$(LP_DIR)/config.mk \
-          FLOW_CONFIG_FILES="$(LP_SETTINGS)"
+          FLOW_CONFIG_FILES="$(LP_SETTINGS)" \
+          ECO_SOURCE=$(LP_BALANCE_RESULTS) ECO_SOURCE_STAGE=lp-clock-balance-stage
 
 .PHONY: lp-synth lp-floorplan lp-place lp-place-timing lp-cts lp-grt lp-route lp-finish lp-eco \
+        lp-clock-balance lp-clock-balance-stage lp-clock-balance-run \
         lp-power-recovery lp-power-recovery-run lp-final
 
 lp-synth: lp-sources
@@ -113,6 +115,49 @@ lp-eco: lp-sources
 	$(LP_FLOW) eco
 
 # ----------------------------------------------------------------------------
+# Clock balance on the routed tree
+# ----------------------------------------------------------------------------
+# lp/clock_balance.tcl resizes the core clock buffers of the routed design on
+# its extracted wires, in the variant lp_balance, and routes the resized
+# buffers' nets again. The ECO reads its result in place of the routed one.
+# The stage runs inside $(LP_FLOW), and is kept when the routed design, its
+# scripts, the settings and the thread count hash as they did before.
+LP_BALANCE_VARIANT = lp_balance
+LP_BALANCE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/xpic_rls/$(LP_BALANCE_VARIANT)
+LP_BALANCE_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LP_DIR)/config.mk \
+                     WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(LP_BALANCE_VARIANT) NUM_CORES=$(FLOW_CORES)
+lp_balance_script  = $(LP_BALANCE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) CORNERS=slow $(3)
+LP_BALANCE_INPUTS  = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(LP_SETTINGS) \
+                     $(addprefix lp/,clock_balance.tcl resize_open.tcl resize_close.tcl) \
+                     $(addprefix flow/scripts/,eco_timing.tcl parasitics.tcl fastroute.tcl)
+LP_BALANCE_KEY     = $(LP_OUT)/clock_balance.key
+
+lp-clock-balance: lp-sources
+	$(LP_FLOW) lp-clock-balance-stage
+
+lp-clock-balance-stage: finish
+	set -o pipefail; \
+	{ sha256sum $(LP_BALANCE_INPUTS) | cut -d' ' -f1 && \
+	  echo $(ECO_ROUTE_ITERATIONS) $(ECO_ANTENNA_ROUNDS) $(FLOW_CORES); \
+	} | sha256sum | cut -d' ' -f1 > $(LP_BALANCE_KEY).new
+	if cmp -s $(LP_BALANCE_KEY).new $(LP_BALANCE_KEY) && [ -s $(LP_BALANCE_RESULTS)/6_final.odb ]; then \
+	  echo "Clock balance kept: inputs unchanged since its result ($$(cat $(LP_BALANCE_KEY)))"; \
+	else \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) lp-clock-balance-run; \
+	fi
+	mv $(LP_BALANCE_KEY).new $(LP_BALANCE_KEY)
+
+lp-clock-balance-run:
+	rm -f $(LP_BALANCE_KEY)
+	rm -rf $(LP_BALANCE_RESULTS) && mkdir -p $(LP_BALANCE_RESULTS)
+	$(call lp_balance_script,flow/scripts/eco_timing.tcl,eco_timing_before,XPIC_ECO_DB=$(FLOW_RESULTS)/6_final.odb XPIC_ECO_LABEL=before)
+	$(call lp_balance_script,lp/clock_balance.tcl,clock_balance,XPIC_RESIZE_DB=$(FLOW_RESULTS)/6_final.odb \
+	  XPIC_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) XPIC_ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS))
+	cp $(LP_BALANCE_RESULTS)/6_1_fill.odb $(LP_BALANCE_RESULTS)/6_final.odb
+	cp $(FLOW_RESULTS)/6_final.sdc $(LP_BALANCE_RESULTS)/6_final.sdc
+	$(call lp_balance_script,flow/scripts/eco_timing.tcl,eco_timing_after,XPIC_ECO_DB=$(LP_BALANCE_RESULTS)/6_final.odb XPIC_ECO_LABEL=after)
+
+# ----------------------------------------------------------------------------
 # Power recovery
 # ----------------------------------------------------------------------------
 # lp/eco_power.tcl runs on the ECO's published database, in the variant
@@ -134,6 +179,7 @@ lp_power_script  = $(LP_POWER_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_S
 # margins and the thread count hash as they did for the published result.
 # The key is written by lines without a sub-make, so make -n leaves it alone.
 LP_POWER_INPUTS  = $(LP_ECO_OUT)/final.odb $(LP_ECO_OUT)/final.sdc $(LP_POWER_SCRIPT) $(LP_SETTINGS) \
+                   lp/resize_open.tcl lp/resize_close.tcl \
                    $(addprefix flow/scripts/,eco_timing.tcl parasitics.tcl fastroute.tcl)
 LP_POWER_KEY     = $(LP_OUT)/power_recovery.key
 
@@ -156,7 +202,7 @@ lp-power-recovery-run:
 	$(call lp_power_script,flow/scripts/eco_timing.tcl,eco_timing_before,XPIC_ECO_DB=$(LP_ECO_OUT)/final.odb XPIC_ECO_LABEL=before)
 
 # Power recovery step
-	$(call lp_power_script,$(LP_POWER_SCRIPT),eco_power,XPIC_POWER_DB=$(LP_ECO_OUT)/final.odb \
+	$(call lp_power_script,$(LP_POWER_SCRIPT),eco_power,XPIC_RESIZE_DB=$(LP_ECO_OUT)/final.odb \
 	  XPIC_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) XPIC_ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) \
 	  HOLD_SLACK_MARGIN=$(ECO_HOLD_MARGIN) SETUP_SLACK_MARGIN=$(ECO_SETUP_MARGIN))
 
