@@ -154,41 +154,65 @@ proc limit_drivers {} {
   set drivers [dict create]
   foreach line [split $text \n] {
     if {![string match *VIOLATED* $line]} continue
-    set iterm [sta::sta_to_db_pin [get_pins [lindex $line 0]]]
+    set pin   [get_pins [lindex $line 0]]
+    set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL" || $iterm eq ""} {
       error "$::stage_name: no pin for the limit report line '$line'"
     }
-    foreach pin [[$iterm getNet] getITerms] {
-      if {[$pin isOutputSignal]} {
-        dict set drivers [[$pin getInst] getName] [$pin getInst]
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        dict set drivers [[$other getInst] getName] [list [$other getInst] [get_nets -of_objects $pin]]
       }
     }
   }
   return $drivers
 }
 
+# A repaired net keeps this share of its limits, for the wire that the
+# router gives it again.
+set limit_margin 0.15
+proc net_short {net} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -net $net -digits 4
+  set text [sta::redirect_string_end]
+  foreach line [split $text \n] {
+    if {[regexp {^\S+\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)} $line -> limit value slack]
+        && $slack < $::limit_margin * $limit} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set resized [dict create]
 set limit_before [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 set unrepaired {}
-for {set step 1} {$step <= 4} {incr step} {
+for {set pass 1} {$pass <= 3} {incr pass} {
   set drivers [limit_drivers]
   if {![dict size $drivers]} break
-  dict for {name inst} $drivers {
-    set master [[$inst getMaster] getName]
-    if {![dict exists $larger $master] || [$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} {
-      lappend unrepaired $name
-      continue
+  dict for {name entry} $drivers {
+    lassign $entry inst net
+    while {[net_short $net]} {
+      set master [[$inst getMaster] getName]
+      if {![dict exists $larger $master] || [$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} {
+        lappend unrepaired $name
+        break
+      }
+      if {![dict exists $resized $name]} {
+        dict set resized $name $master
+      }
+      $inst swapMaster [$db findMaster [lindex [dict get $larger $master] 0]]
     }
-    if {![dict exists $resized $name]} {
-      dict set resized $name $master
-    }
-    $inst swapMaster [$db findMaster [lindex [dict get $larger $master] 0]]
   }
 }
-set unrepaired [lsort -unique [concat $unrepaired [dict keys [limit_drivers]]]]
-puts [format "%s: slew and capacitance violations %d and %d before, %d and %d after %d cells were sized up, %d drivers left %s" \
+set unrepaired [lsort -unique $unrepaired]
+puts [format "%s: slew and capacitance violations %d and %d before, %d and %d after %d cells were sized up, %d drivers without a larger drive %s" \
   $stage_name {*}$limit_before [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
   [dict size $resized] [llength $unrepaired] [lrange $unrepaired 0 9]]
+dict for {name master} $resized {
+  puts "$stage_name: sized up $name $master > [[[$block findInst $name] getMaster] getName]"
+}
+report_check_types -max_slew -max_capacitance -violators
 
 # ----------------------------------------------------------------------------
 # Candidates
