@@ -124,7 +124,12 @@ OWN_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 OWN_CHECK_TARGETS ?= views own-check-clock_tree own-check-outline own-check-topmetal2 own-check-vectoring_cycles
 OWN_CHECK_LINES   ?= ^ *(PASS|FAIL|NOTE|INFO|view) |^Error
 
+# A recipe line that calls $(MAKE) runs even under make -n, and this one would
+# write a summary of checks that never ran, so make -n only names the checks.
 own-checks:
+ifneq ($(findstring n,$(firstword -$(MAKEFLAGS))),)
+	@echo "own-checks: $(OWN_CHECK_TARGETS)"
+else
 	mkdir -p $(CHECKS_WORK) $(dir $(OWN_CHECKS))
 	status=0; echo "Own checks of $(FINAL_ODB), written by make own-checks (signoff/checks.mk)" > $(OWN_CHECKS); \
 	for check in $(OWN_CHECK_TARGETS); do \
@@ -134,3 +139,4 @@ own-checks:
 	  grep -E '$(OWN_CHECK_LINES)' $$log | sed 's/^/    /' >> $(OWN_CHECKS); \
 	done; \
 	cat $(OWN_CHECKS); exit $$status
+endif
