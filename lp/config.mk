@@ -33,3 +33,16 @@ export XPIC_CLOCK_RESIZE_TCL = $(LP_ROOT)/lp/clock_resize.tcl
 export XPIC_CLOCK_SIZES      = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export XPIC_CLOCK_SLEW       = 0.12
 export XPIC_CLOCK_LATEST     = 2.58
+
+# ============================================================================
+# ECO
+# ============================================================================
+# lp/clock_balance.tcl balances the routed tree before the ECO, so the ECO
+# moves no clock pin. In run lpa its moves hung leaf buffers below other leaf
+# buffers and left one tree buffer without a load. The power recovery step
+# after the ECO repairs slew and capacitance on extracted wires, so the ECO's
+# own repair is left out. On the balanced tree of run lpb it stopped with
+# RSZ-0074, on a net whose global route reached 1 of its 8 pins after the
+# setup repair had resized cells.
+export XPIC_ECO_CLOCK_MOVES   = 0
+export XPIC_ECO_REPAIR_DESIGN = 0

@@ -183,7 +183,9 @@ proc latest_arrival {pins} {
 # 0.22 ns at slow, so one over 0.25 ns marks a detour.
 set late_derate  1.05
 set skew_target  0.55
-set edge_limit   0.25
+# A release that balances its tree on extracted wires before the ECO turns
+# the moves off (XPIC_ECO_CLOCK_MOVES = 0).
+set edge_limit   [expr {[info exists ::env(XPIC_ECO_CLOCK_MOVES)] && !$::env(XPIC_ECO_CLOCK_MOVES) ? 1e9 : 0.25}]
 set fanout_limit 8
 set reach        [expr {$::env(CTS_BUF_DISTANCE) * [$block getDbUnitsPerMicron]}]
 
@@ -355,7 +357,11 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
 # ----------------------------------------------------------------------------
 # A cell south of a bank whose loads lie north of it drives a wire round the
 # bank through the centre gap, up to 380 fF against 300 fF in run w.
-repair_design -verbose
+# A release that repairs slew and capacitance after the ECO, on extracted
+# wires, leaves this repair out (XPIC_ECO_REPAIR_DESIGN = 0).
+if {![info exists ::env(XPIC_ECO_REPAIR_DESIGN)] || $::env(XPIC_ECO_REPAIR_DESIGN)} {
+  repair_design -verbose
+}
 
 # ----------------------------------------------------------------------------
 # Hold endpoints and their clocks
