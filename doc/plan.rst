@@ -965,8 +965,17 @@ Idle data paths            The filter's cross-product operands hold during the t
                            scaled-error products, and vectoring multiplier 3 loads at step 8
                            only in the last column, each enable taken from one registered
                            signal of the stage that discards the product
-Cell sizes after routing   Cells on paths with slack above the ECO margins are downsized in
-                           a step after the ECO (``lp/eco_power.tcl``)
+Tree balanced on its       After detailed routing and before the ECO, the ``clk_core``
+extracted wires            buffers are resized on the extracted wires, at slow and without
+                           derates, until every register clock pin arrives between 1.98 and
+                           2.48 ns and no edge of the tree passes 0.18 ns, and the nets of
+                           the resized buffers are routed again (``lp/clock_balance.tcl``).
+                           The ECO then moves no clock pin
+Cell sizes after routing   In a step after the ECO, on its extracted wires, the driver of
+                           every net that breaks a slew or capacitance limit is sized up
+                           until the net keeps 15% of its limit, and cells on paths with
+                           slack above the ECO margins are downsized (``lp/eco_power.tcl``).
+                           The ECO's own slew repair is left out
 =========================  ==================================================================
 
 The arrival bound sets the tree's latency. Sized by slew alone, the trial
@@ -976,6 +985,20 @@ Sized by arrival as well, the estimate keeps insertion where the tree
 builder left it, and the early branches grow later, which lowers skew. The
 2.58 ns bound is taken in the placement estimate, which read release 1.0's
 latest sink 0.32 ns later than its routed tree.
+
+The placement estimate places sinks, not branches, well. On the routed
+tree of run ``lpa`` it read the sinks 0.24 ns late on average with a spread
+of 0.10 ns, and the small buffers that it chose met routed wires, around the
+SRAMs, that it had not seen, so the routed sinks spread from 1.95 to 2.79 ns
+(``runs/2026-12-26_lp_layout_lpa.rst``). The balance on extracted wires
+corrects that with few changes, since the timer keeps each net's extracted
+wire when its driver changes size. On run ``lpa``'s routed database it
+resized 15 of 1,941 buffers (13 up, 2 down) and took the sinks to 1.992 to
+2.466 ns before the nets were routed again. In run ``lpa`` the ECO's clock
+pin moves had hung leaf buffers below other leaf buffers and left one tree
+buffer without a load, and its slew repair, which estimates the wires that
+it adds, had left an ``sg13g2_buf_1`` on about 700 um to an SRAM enable, so
+both are done on extracted wires instead.
 
 Gating a register removes its hold multiplexer, so the patch lowers the
 standard cell area, and the outline check holds the fixed core at 52 +-
