@@ -215,6 +215,14 @@ dict for {name master} $resized {
 report_check_types -max_slew -max_capacitance -violators
 
 # ----------------------------------------------------------------------------
+# Hold on the extracted wires
+# ----------------------------------------------------------------------------
+# The ECO repairs hold to its margin on wires that it estimates. In run lpb
+# one scan path still missed by 0.009 ns at fast once extracted, so the
+# repair runs again here, with the same margins, on the extracted wires.
+repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
+
+# ----------------------------------------------------------------------------
 # Candidates
 # ----------------------------------------------------------------------------
 # Worst setup slack of the paths through a cell
@@ -232,8 +240,8 @@ proc cell_slack {cell} {
 # A cell is a candidate when every path through it has setup slack above the
 # margin and the reroute guard at every corner. Cells of the clock network
 # (the tree, its gates and any cell that passes a clock), cells at a port,
-# cells that are not plainly placed and cells found too slow in an earlier
-# round are left out. Hold is not asked of the cell itself, since a smaller
+# cells that are not plainly placed, cells added by this step and cells found
+# too slow in an earlier round are left out. Hold is not asked of the cell itself, since a smaller
 # drive only slows its own paths, but every endpoint is checked after each
 # round.
 proc candidates {} {
@@ -242,7 +250,7 @@ proc candidates {} {
     set inst [sta::sta_to_db_inst $cell]
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    if {![dict exists $::smaller $master] || [dict exists $::rejected $name]
+    if {![dict exists $::smaller $master] || [dict exists $::rejected $name] || ![dict exists $::original $name]
         || [$inst isDoNotTouch] || [$inst getPlacementStatus] ne "PLACED"} continue
     set usable 1
     foreach pin [get_pins -of_objects $cell] {

@@ -5,11 +5,13 @@
 # ----------------------------------------------------------------------------
 # Legalization of the resized cells
 # ----------------------------------------------------------------------------
-# Every cell that kept its master is locked, so only resized cells move. A
-# smaller cell keeps its origin, and a larger one takes the nearest free sites.
+# Every cell that kept its master is locked, so only resized and new cells
+# move. A smaller cell keeps its origin, and a larger one takes the nearest
+# free sites.
 set held {}
 foreach inst [$block getInsts] {
-  if {![dict exists $resized [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $original $name] && ![dict exists $resized $name] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
