@@ -84,7 +84,7 @@ LP_FLOW = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_VAR
 
 .PHONY: lp-synth lp-floorplan lp-place lp-place-timing lp-cts lp-grt lp-route lp-finish lp-eco \
         lp-clock-balance lp-clock-balance-stage lp-clock-balance-run \
-        lp-power-recovery lp-power-recovery-run lp-final
+        lp-power-recovery lp-power-recovery-run lp-final lp-final-image
 
 lp-synth: lp-sources
 	$(LP_FLOW) synth
@@ -219,5 +219,13 @@ lp-power-recovery-run:
 
 # The published layout of release 1.2
 lp-final: lp-power-recovery
+
+# Layout and clock pictures of the published layout
+lp-final-image:
+	$(LP_POWER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=image XPIC_STAGE=6_final
+	$(LP_POWER_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=image_clocks \
+	  XPIC_STAGE=6_final XPIC_IMAGE_VIEW=clocks
+	cp $(LP_POWER_REPORTS)/xpic_rls_6_final.png $(LP_OUT)/final.png
+	cp $(LP_POWER_REPORTS)/xpic_rls_6_final_clocks.png $(LP_OUT)/final_clocks.png
 
 include $(LP_DIR)/clock_trial.mk

@@ -28,8 +28,20 @@ if {$stage ne "3_place"} {
   gui::set_display_controls "Shape Types/Routing/*"  visible true
 }
 
+# The clock view (XPIC_IMAGE_VIEW = clocks) shows the tree's cells and the
+# clock wiring alone, without the unit colours
+set view [expr {[info exists ::env(XPIC_IMAGE_VIEW)] ? $::env(XPIC_IMAGE_VIEW) : "cells"}]
+if {$view eq "clocks"} {
+  gui::set_display_controls "Instances/*"                     visible false
+  gui::set_display_controls "Instances/StdCells/*"            visible false
+  gui::set_display_controls "Instances/StdCells/*/*"          visible false
+  gui::set_display_controls "Instances/StdCells/Clock tree/*" visible true
+  gui::set_display_controls "Nets/Clock"                      visible true
+  gui::set_display_controls "Shape Types/Routing/*"           visible true
+}
+
 # Units in highlight colours, so that the floorplan regions show
-set units {
+set units [expr {$view eq "clocks" ? {} : {
   0 {u_cell\[0\]*}
   1 {u_cell\[1\]*}
   2 {u_vectoring*}
@@ -37,7 +49,7 @@ set units {
   4 {u_history*}
   5 {u_apb_regs* u_cdc* u_rst_*}
   6 {u_sequencer* u_tapload*}
-}
+}}]
 foreach {group patterns} $units {
   foreach pattern $patterns {
     select -type Inst -name $pattern -highlight $group
@@ -45,6 +57,6 @@ foreach {group patterns} $units {
 }
 gui::clear_selections
 
-set image [file normalize $::env(REPORTS_DIR)/xpic_rls_$stage.png]
+set image [file normalize $::env(REPORTS_DIR)/xpic_rls_$stage[expr {$view eq "clocks" ? "_clocks" : ""}].png]
 save_image -width 1000 $image
 puts "Image $image"
