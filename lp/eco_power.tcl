@@ -222,6 +222,27 @@ report_check_types -max_slew -max_capacitance -violators
 # repair runs again here, with the same margins, on the extracted wires.
 repair_timing -hold -setup_margin $setup_margin -hold_margin $hold_margin -verbose
 
+# An endpoint that the repair leaves under zero (RSZ-0064) gets a delay cell
+# at its own pin, where its setup slack allows one. In run lpb the repair
+# buffered the launch net of a scan path that runs straight into SCD, and
+# left it at -0.013 ns.
+set hold_cell  [setting XPIC_POWER_HOLD_CELL sg13g2_dlygate4sd3_1]
+set hold_added {}
+foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+  set pin  [get_property $end endpoint]
+  set name [get_full_name $pin]
+  if {$name in $hold_added || [get_property $pin slack_max] < $setup_margin + 1.0} {
+    puts "$stage_name: hold endpoint $name left at [format %.3f [get_property $end slack]] ns"
+    continue
+  }
+  set number [llength $hold_added]
+  insert_buffer -buffer_cell $hold_cell -net [get_nets -of_objects $pin] -load_pins $pin \
+    -buffer_name power_hold_$number -net_name power_hold_net_$number
+  lappend hold_added $name
+}
+puts "$stage_name: [llength $hold_added] delay cells at hold endpoints [lrange $hold_added 0 9]"
+report_worst_slack -min
+
 # ----------------------------------------------------------------------------
 # Candidates
 # ----------------------------------------------------------------------------
