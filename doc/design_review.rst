@@ -571,6 +571,9 @@ named below are those of the release 1.2 configuration
        behaviour: the release 1.0 tree step wrote a database identical to
        run ``z``'s with them unset, and ``make signoff`` from a clean
        checkout rebuilt both older releases to identical final netlists.
+       The ECO script gained two such settings later (clock pin moves and
+       the ECO's slew repair, both on by default), and the release 1.0 ECO
+       has not yet been run again with them.
      - Run ``ab`` (``runs/2026-12-26_signoff_ab.rst``); sign-off ``record``
        and ``rebuilt`` on the 1.0 and 1.1 configurations
    * - R9-4

@@ -119,7 +119,9 @@ packages and stops on a missing tool.
 | `make lp-sources` | the release 1.2 sources: those of release 1.0 with the release 1.1 patches and the patches of `lp/`, in `build/xpic_rls_lp/src` |
 | `make lp-vectors`, `make lp-bench`, `make lp-mutants` | the release 1.2 vectors compared with those of the release 1.1 copy, which the bench reads; then the sign-off function checks of `signoff/xpic_rls_lp.toml` |
 | `make lp-synth`, `make lp-floorplan`, `make lp-place`, `make lp-cts`, `make lp-grt`, `make lp-route`, `make lp-finish`, `make lp-eco` | the release 1.0 stages on the release 1.2 sources with the settings of `lp/config.mk`, in the ORFS variant `lp`, published in `build/xpic_rls_lp/` (the ECO's result in `build/xpic_rls_lp/eco/`) |
-| `make lp-power-recovery` (or `make lp-final`) | the power recovery step `lp/eco_power.tcl` on the ECO's result, published as `build/xpic_rls_lp/final.*` |
+| `make lp-clock-balance` | the `clk_core` buffers of the routed release 1.2 design resized on its extracted wires until every register clock pin arrives between 1.98 and 2.48 ns at slow, and their nets routed again (`lp/clock_balance.tcl`, variant `lp_balance`); `make lp-eco` reads its result |
+| `make lp-power-recovery` (or `make lp-final`) | the step after the ECO, on its extracted wires (`lp/eco_power.tcl`): buffers without loads removed, drivers of nets over a slew or capacitance limit sized up, hold repaired, cells with slack downsized, the changed nets routed again; published as `build/xpic_rls_lp/final.*` |
+| `make lp-final-image` | the layout and clock pictures of the release 1.2 layout into `build/xpic_rls_lp/` |
 | `make signoff-lp` | release 1.2 alone: `make lp-final` and the release 1.1 synthesis, then `make lp-handoff`, `make lp-signoff-run` and `make lp-own-checks` |
 | `make lp-handoff`, `make lp-handoff-commit` | the hand-off views of release 1.2 into `build/handoff_lp/`, with the pin order compared with `doc/pin_order.inc`; their LEF, Liberty and pin order into `views/lp/` |
 | `make lp-own-checks` | the own checks of release 1.0 on the release 1.2 database, floorplan and sources, with the pin order and the output trace comparison against the release 1.1 synthesis, into `build/xpic_rls_lp/own_checks.txt` |
