@@ -547,9 +547,11 @@ named below are those of the release 1.2 configuration
        slew-only trial ``e_cts`` read 2.891 ns with the derate, the chosen
        trees 2.573 ns (release 1.0's placement) and 2.718 ns (release
        1.2's, unrouted estimate).
-     - Trial record ``runs/2026-12-26_lp_clock_trial.rst``; own clock tree
-       check at every corner and sign-off ``clocks`` on the release 1.2
-       layout
+     - Trial record ``runs/2026-12-26_lp_clock_trial.rst``; run ``lpb``
+       (``runs/2026-12-26_lp_layout_lpb.rst``), where the tree was also
+       balanced on its extracted wires: own clock tree check at every
+       corner (2.601 ns with the derate, skew 0.478 ns at slow) and
+       sign-off ``clocks``
    * - R9-2
      - Gating removes hold multiplexers, and more than about 1,450 gated
        flops move the starting utilization out of the outline check's
@@ -559,7 +561,7 @@ named below are those of the release 1.2 configuration
        (window 51.5 to 52.5%), and about 1,100 rarely loaded flops were
        left free to stay inside it.
      - ``runs/2026-12-26_lp_synth_first.rst``; own outline check on the
-       release 1.2 floorplan (``make lp-outline``)
+       release 1.2 floorplan (``make lp-outline``), 51.69% in run ``lpb``
    * - R9-3
      - The memory map, the 1.0 flow scripts and ``flow/config.mk`` feed the
        older databases and the release 1.1 ECO's key, so editing them would
@@ -584,8 +586,8 @@ named below are those of the release 1.2 configuration
        discards the product, in that module. Survivors that no output can
        show are listed with their reason, and the design is not changed to
        remove them.
-     - Sign-off ``mutants`` on the release 1.2 sources in CI
-       (``runs/2026-12-26_lp_registers.rst``)
+     - Sign-off ``mutants`` on the release 1.2 sources in CI and in run
+       ``lpb``'s sign-off (``runs/2026-12-26_lp_registers.rst``)
    * - R9-5
      - The plan counted about 1,500 gated flops. The memory map gives 2,524
        behind the 58 gates, so 5,179 run free, and the rotation cells'

@@ -333,3 +333,37 @@ ahead of ``status_value[3]_reg``. Those of chain 7 are
 ``u_apb_regs/apb_rdata[31]_reg``, and ``u_cdc/hold_send_reg``, ahead of
 ``u_cdc/hold_init_scale[2]_reg``. As for release 1.0, the tester takes the
 chain order from the released netlist.
+
+9 Release 1.2
+=============
+
+Release 1.2 is laid out again from synthesis for power, inside the same
+outline, with the pins, pin order, supply straps, clock entry and port
+budgets of release 1.0, so the sections above hold for it except where
+given here. Its views are written by ``make lp-handoff`` into
+``build/handoff_lp/``, and its LEF and Liberty views are kept in
+``views/lp/``. The pin order (``views/lp/xpic_rls_pins.rst``) equals
+release 1.0's. Its function is release 1.1's, ``SEND`` included.
+
+The core clock tree is sized to its loads and the 72 clock gates of
+``doc/memory_map_lp.rst`` replace the 58 of release 1.0, so the insertion
+delays differ from section 3.2. They are given below from the ``func``
+timing models of run lpb (rising edge, ideal edge at the clock pin, no
+derate). The top's clock tree must be balanced to these views.
+
+==========  ==========  =============  =============  ==========
+Clock       Corner      Minimum (ns)   Maximum (ns)   Spread (ns)
+==========  ==========  =============  =============  ==========
+clk_core    slow        1.794          2.272          0.478
+clk_core    typical     1.153          1.511          0.358
+clk_core    fast        0.790          1.084          0.294
+clk_apb     slow        0.395          0.419          0.024
+clk_apb     typical     0.253          0.277          0.023
+clk_apb     fast        0.174          0.197          0.023
+==========  ==========  =============  =============  ==========
+
+The scan chains hold 7,881 flops, as in release 1.1, but synthesis and
+placement are new, so their order and the test patterns of release 1.1 do
+not apply. The tester takes the chain order from the released netlist. The
+block draws 60.91 mW at the typical corner on the sign-off workload
+(release 1.1: 85.42 mW), of which 12.09 mW is the clock network.

@@ -2,7 +2,84 @@
 Fernier-XPIC RLS engine: release notes
 =======================================
 
-1 Release 1.1
+1 Release 1.2
+=============
+
+Release 1.2 of ``xpic_rls`` is the release 1.1 function, ``CTRL[3] SEND``
+included, laid out again from synthesis for power (plan, section 10). Its
+ports, registers, pin order and timing constraints are those of release
+1.1, and no output changes in any cycle: its output traces equal those of
+the release 1.1 synthesis over the trace bench and all 12 runs of the
+sign-off bench. ``ID`` reads ``0x58500101``, as in release 1.1.
+
+Release 1.2 is the layout of run lpb (``runs/2026-12-26_lp_layout_lpb.rst``).
+``signoff run signoff/xpic_rls_lp.toml --record`` at commit 719c2be ended
+SIGNOFF PASS with 30 checks, and every own check passed. It draws 60.91 mW
+at the typical corner on the sign-off workload, 24.51 mW (28.7%) below
+release 1.1 and under the goal of 68.3 mW. One ``make signoff`` of all
+three releases has not yet run on these files.
+
+The release contains the RTL patch ``lp/rtl.patch`` on the release 1.1
+sources, the settings and steps of ``lp/``, the memory and clock gate table
+``doc/memory_map_lp.rst``, the LEF and Liberty views in ``views/lp/`` with
+the pin order in ``views/lp/xpic_rls_pins.rst``, equal to release 1.0's,
+and the sign-off configuration ``signoff/xpic_rls_lp.toml``.
+
+2 Power by group
+================
+
+The sign-off's power of releases 1.1 and 1.2 by group is listed below, in
+mW, with the change that each difference mainly comes from.
+
+=====================  ===========  ===========  ========  ==========================================
+Group                  1.1 (zr)     1.2 (lpb)    Gain      Main change
+=====================  ===========  ===========  ========  ==========================================
+Clock network          32.41        12.09        20.32     Tree sized to its loads and balanced after
+                                                           routing (R9-1), no load cells, 14 new gates
+Flops                  29.00        25.28        3.72      Register clock gating (R9-2)
+Logic and data         15.72        15.26        0.46      Idle data paths (R9-4) and downsizing after
+buffers                                                    the ECO (0.22 mW from run lpa to lpb)
+SRAMs                  8.29         8.29         0
+Leakage                0.02         0.02         0
+Total                  85.42        60.91        24.51
+=====================  ===========  ===========  ========  ==========================================
+
+The free clock leaves take 5.85 mW in release 1.2 against 18.50 mW, and
+the free upper buffers 5.16 mW against 9.75 mW. The balance after routing
+cost 0.16 mW of the clock group against run lpa, which had no balance. The
+split of the clock and flop gains between tree sizing and gating rests on
+the groups of these runs and is not measured by a run for each change.
+
+3 Targets and results
+=====================
+
+The targets against run lpb's measurements are listed below.
+
+===============================  ===============================  ===========================
+Target                           Specification                    Release 1.2 (run lpb)
+===============================  ===============================  ===========================
+Update interval, two cells       at most 320 cycles               291 cycles, also with
+                                                                  ``SEND`` in every cycle
+Setup at slow, typical, fast     slack at least 0                 +0.113, +2.159, +2.842 ns
+Hold at slow, typical, fast      slack at least 0                 +0.142, +0.084, +0.048 ns
+Core clock insertion, slow       at most 2.7 ns                   2.601 ns with the late
+                                                                  derate
+Core clock skew, slow            at most 0.6 ns                   0.478 ns
+Clock pin slew                   at most 150 ps                   130 ps
+Scan shift, 8 chains             every bit through                7,881 flops
+Routing, DRC, LVS                clean                            clean
+Static IR drop                   3% per rail                      0.083%
+Power                            at most 68.3 mW (own goal)       60.91 mW
+Line and branch coverage         90%                              100%, 99.7%
+Mutants caught                   85% all, 70% control             90.0%, 80%
+===============================  ===============================  ===========================
+
+Hold is the same in both modes to the picosecond. Figures at the SRAM pins
+are estimates from the kit's Liberty views of the SRAMs. The insertion
+delay is 0.29 ns longer than release 1.1's, within the limit, so a
+top-level tree must allow for the latency of ``views/lp/``.
+
+4 Release 1.1
 =============
 
 Release 1.1 of ``xpic_rls`` adds ``CTRL[3] SEND``. Writing it asks for the
@@ -32,7 +109,7 @@ LEF and Liberty views in ``views/resend/`` with the pin order in
 sign-off configuration ``signoff/xpic_rls_resend.toml``. The constraints are
 those of release 1.0.
 
-2 The ECO
+5 The ECO
 =========
 
 The ECO's size is given below. The names of the added cells start with
@@ -56,7 +133,7 @@ Scan chains                    chain 1 with 1,103 flops (3 more), chain 7
 Wire                           4.474 m (4.464 m in release 1.0)
 =============================  ==============================================
 
-3 Targets and results
+6 Targets and results
 =====================
 
 The targets against run zr's measurements are listed below, beside release
@@ -84,16 +161,16 @@ Mutants caught                   85% all, 70% control             96.7%, 80%    
 Hold is the same in both modes. Figures at the SRAM pins are estimates
 from the kit's Liberty views of the SRAMs, as in release 1.0.
 
-4 Open items
+7 Open items
 ============
 
-The open items of release 1.0 (section 8) stand. The trace comparison
+The open items of release 1.0 (section 11) stand. The trace comparison
 against the sky130 reference runs the release 1.0 trace bench on the
 patched RTL, which writes no ``SEND``, so ``SEND`` is covered by the
 sign-off bench and its gate-level runs, not by the trace comparison. The
 five mutants that survive the release 1.1 draw are those of release 1.0.
 
-5 Release 1.0
+8 Release 1.0
 =============
 
 Release 1.0 of ``xpic_rls`` is the layout of run z, built by ``make
@@ -112,7 +189,7 @@ netlist with scan, the SPEF and the SDC of the hand-off (``make handoff``,
 ``doc/integration.rst``). No ECO has been asked for at this release, so
 ``eco/`` is absent.
 
-6 Changes since run x
+9 Changes since run x
 =====================
 
 The changes that run z brings over the previous full run are listed below.
@@ -135,8 +212,8 @@ Saturation testbench run           negative clamp of ``f`` reached, mutants
                                    96.7% over all modules
 =================================  ==============================================
 
-7 Targets and results
-=====================
+10 Targets and results
+======================
 
 The targets of the statement of work and the locked limits are listed
 below against run z's measurements.
@@ -167,8 +244,8 @@ are estimates from those views. The IR drop holds every TopMetal1 pin at the
 supply voltage, and the chip grid's share of the limit is given in the
 integration notes.
 
-8 Open items
-============
+11 Open items
+=============
 
 ``signoff/pending`` holds one row, which is the project's own and not a
 check of the sign-off. Every cell of a rotation unit should lie inside its

@@ -61,6 +61,11 @@ ab          make signoff, clean   +0.050/+0.055   0             +0.030 (fast)   
 lpa         sign-off of release   +0.055          0             +0.042 (fast)   0         0              sign-off,
             1.2 after the ECO                                                                            extracted
             (commit 08b6de4)
+lpb         sign-off of release   +0.113          0             +0.048 (fast)   0         0              sign-off,
+            1.2 after clock                                                                              extracted
+            balance, ECO and
+            step after it
+            (commit 719c2be)
 lc          clock tree, trial     -0.111 (slow)   -0.37         -0.049 (fast)                            placement RC
             on z's placement
             (lp/config.mk,
@@ -104,6 +109,8 @@ layout, signed off with release 1.0 in one ``make signoff``).
 off by ``make signoff`` from a clean checkout).
 ``2026-12-26_lp_layout_lpa.rst`` (run lpa, the first release 1.2 layout,
 60.98 mW, not signed off).
+``2026-12-26_lp_layout_lpb.rst`` (run lpb, release 1.2 with its tree
+balanced after routing, 60.91 mW, SIGNOFF PASS).
 ``2026-12-26_lp_clock_trial.rst`` (trial lc and the other trial trees of
 release 1.2 on run z's placement).
 ``2026-12-26_lp_eco_power_trial.rst`` (runs zp1 to zp3, release 1.2's

@@ -13,6 +13,21 @@ xpic_rls,setup_slack_ns,0.049731
 xpic_rls,synth_cells,68018
 xpic_rls,timed_endpoints,40794
 xpic_rls,wire_length_um,4.4636e+06
+xpic_rls_lp,bench_send_update_cycles,291
+xpic_rls_lp,bench_update_cycles,291
+xpic_rls_lp,cell_area_um2,1.29907e+06
+xpic_rls_lp,core_area_um2,3.01213e+06
+xpic_rls_lp,die_area_um2,3.08936e+06
+xpic_rls_lp,excepted_endpoints,8026
+xpic_rls_lp,exceptions,13
+xpic_rls_lp,hold_slack_ns,0.047571
+xpic_rls_lp,max_delays_ns,68.51
+xpic_rls_lp,period_ns,8.51
+xpic_rls_lp,power_mw,60.9149
+xpic_rls_lp,setup_slack_ns,0.112635
+xpic_rls_lp,synth_cells,66571
+xpic_rls_lp,timed_endpoints,40852
+xpic_rls_lp,wire_length_um,4.39472e+06
 xpic_rls_resend,bench_send_update_cycles,291
 xpic_rls_resend,bench_update_cycles,291
 xpic_rls_resend,cell_area_um2,1.38253e+06

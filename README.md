@@ -10,7 +10,18 @@ port to IHP SG13G2 at 117.5 MHz, with a sky130 reference build of the same RTL.
 
 ![Routed layout, run z](runs/final.png)
 
-**Status: release 1.0 and release 1.1 signed off.** Release 1.1 adds
+**Status: release 1.0 and release 1.1 signed off; release 1.2 signed off
+alone (run lpb), not yet by one `make signoff` of all three releases.**
+Release 1.2 lays the release 1.1 function out again for power (plan,
+section 10). Its sign-off at commit 719c2be (run lpb,
+`runs/2026-12-26_lp_layout_lpb.rst`) ended SIGNOFF PASS for
+`signoff/xpic_rls_lp.toml` with 30 checks and every own check passing.
+It draws 60.91 mW, 28.7% below release 1.1's 85.42 mW and under the goal of
+68.3 mW, with setup +0.113 ns and hold +0.048 ns, and its output traces
+equal release 1.1's. The pictures of its layout and clock wiring are
+`runs/lp_final.png` and `runs/lp_final_clocks.png`.
+
+Release 1.1 adds
 `CTRL.SEND`, with which software asks for the current weight set to be sent
 to the XPIC filter again (interface, section 4.1), and is built as an ECO on
 the routed release 1.0 layout (plan, section 9). One `make signoff` (run zr,
@@ -44,40 +55,41 @@ allowed for it.
 
 ## Targets and results
 
-Release 1.0 figures come from run z, release 1.1 figures from run zr: the
-full sign-off run of each configuration in `make signoff` (`--record`),
-and their own checks (`make own-checks`, `make scan-check`, `make
-ref-checks`, `make resend-own-checks`).
+Release 1.0 figures come from run z, release 1.1 figures from run zr and
+release 1.2 figures from run lpb: the full sign-off run of each
+configuration (`--record`), and their own checks (`make own-checks`, `make
+scan-check`, `make ref-checks`, `make resend-own-checks`, `make
+lp-own-checks`).
 
-| Target | Specification | Release 1.0, run z | Release 1.1, run zr | Check |
-|---|---|---|---|---|
-| Update interval, two cells | at most 320 cycles | 291 cycles | 291 cycles, also with `SEND` in every cycle | sign-off bench |
-| Vectoring step | at most 11 cycles a column | 9 cycles | 9 cycles | `scripts/check_vectoring_cycles.sh` |
-| Synthesized cells | about 33,000 (netlist ceiling 99,000) | 68,018 in all, 64,584 logic cells | 68,130 in all, 64,688 logic cells | sign-off `size` |
-| Starting utilization, aspect | 52%, 1.5:1 | 52.19%, 1.4991 (core 2124.96 x 1417.50 um) | unchanged (sign-off `frozen`: outline kept) | `scripts/check_outline.tcl` |
-| Setup, slow / typical / fast, func | slack at least 0 | +0.050 / +2.179 / +2.940 ns | +0.055 / +2.177 / +2.940 ns | sign-off |
-| Setup, slow / typical / fast, shift | slack at least 0 | +25.807 / +27.420 / +28.292 ns | +25.709 / +27.330 / +28.223 ns | sign-off |
-| Hold, slow / typical / fast, func | slack at least 0 | +0.219 / +0.125 / +0.030 ns | +0.219 / +0.125 / +0.030 ns | sign-off |
-| Hold, slow / typical / fast, shift | slack at least 0 | +0.219 / +0.125 / +0.030 ns | +0.219 / +0.125 / +0.030 ns | sign-off |
-| Core clock insertion, slow | at most 2.7 ns | 1.733 to 2.203 ns, 2.313 ns with the late derate | 1.734 to 2.203 ns, 2.313 ns with the late derate | `scripts/check_clock_tree.tcl` |
-| Core clock skew, slow | at most 0.6 ns | 0.470 ns over flops and SRAMs (typical 0.343, fast 0.276) | 0.469 ns (typical 0.343, fast 0.276) | `scripts/check_clock_tree.tcl` |
-| Clock pin slew | at most 150 ps | 123 ps | 123 ps | sign-off `clocks` |
-| Scan shift, 8 chains | every bit through | 7,875 flops, 0 mismatches | 7,881 flops, 0 mismatches | `scripts/scan_shift_check.sh` |
-| TopMetal2 shapes | none | none | none | `scripts/check_topmetal2.py` |
-| Routing violations | none | none (4.46 m of wire) | none (4.47 m of wire) | sign-off |
-| LVS | clean | clean, SRAMs as black boxes | clean, SRAMs as black boxes | sign-off |
-| DRC | clean | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | sign-off |
-| Static IR drop | 3% per rail | 0.096% (1.15 mV), TopMetal1 pins as ideal supplies | 0.096% (1.15 mV) | sign-off |
-| Power | recorded | 85.36 mW, from the testbench activity without glitches | 85.42 mW | sign-off |
-| Line and branch coverage | 90% | 100% and 99.7% | 100% and 99.7% | sign-off |
-| Mutants caught | 85% all, 70% control | 96.7% / 80% | 96.7% / 80% | sign-off |
-| sky130 reference, 80 MHz | synthesizes, passes the bench | 51,228 cells, all 12 runs pass | 51,433 cells, all 12 runs of the release 1.1 bench pass | `make ref-checks` |
-| sky130 and IHP traces | identical | 25,998 cycles identical | 25,998 cycles identical | `make ref-checks` |
-| Four-state reset | no unknown control output | 854 core and 362 APB cycles | 854 core and 362 APB cycles | `make ref-checks` |
-| Memory and clock gate map | every memory and gate, both kits | 6 memories, 58 gates, both netlists agree | 6 memories, 58 gates, both netlists agree | `make ref-memory-map` |
-| Pin order | unchanged from release 1.0 | | 325 pins, equal to release 1.0 | `make resend-handoff`, sign-off `frozen` |
-| ECO cells added, removed, resized | at most 150, 20 (own goals) | | 102, 9, 0 | sign-off `frozen`, `goals` |
-| ECO nets rerouted | at most 300 (own goal) | | 213 | sign-off `frozen`, `goals` |
+| Target | Specification | Release 1.0, run z | Release 1.1, run zr | Release 1.2, run lpb | Check |
+|---|---|---|---|---|---|
+| Update interval, two cells | at most 320 cycles | 291 cycles | 291 cycles, also with `SEND` in every cycle | 291 cycles, also with `SEND` | sign-off bench |
+| Vectoring step | at most 11 cycles a column | 9 cycles | 9 cycles | 9 cycles | `scripts/check_vectoring_cycles.sh` |
+| Synthesized cells | about 33,000 (netlist ceiling 99,000) | 68,018 in all, 64,584 logic cells | 68,130 in all, 64,688 logic cells | 66,571 in all, 62,888 logic cells | sign-off `size` |
+| Starting utilization, aspect | 52%, 1.5:1 | 52.19%, 1.4991 (core 2124.96 x 1417.50 um) | unchanged (sign-off `frozen`: outline kept) | 51.69%, 1.4991 (same core) | `scripts/check_outline.tcl` |
+| Setup, slow / typical / fast, func | slack at least 0 | +0.050 / +2.179 / +2.940 ns | +0.055 / +2.177 / +2.940 ns | +0.113 / +2.159 / +2.842 ns | sign-off |
+| Setup, slow / typical / fast, shift | slack at least 0 | +25.807 / +27.420 / +28.292 ns | +25.709 / +27.330 / +28.223 ns | +25.801 / +27.336 / +28.219 ns | sign-off |
+| Hold, slow / typical / fast, func | slack at least 0 | +0.219 / +0.125 / +0.030 ns | +0.219 / +0.125 / +0.030 ns | +0.142 / +0.084 / +0.048 ns | sign-off |
+| Hold, slow / typical / fast, shift | slack at least 0 | +0.219 / +0.125 / +0.030 ns | +0.219 / +0.125 / +0.030 ns | +0.142 / +0.084 / +0.048 ns | sign-off |
+| Core clock insertion, slow | at most 2.7 ns | 1.733 to 2.203 ns, 2.313 ns with the late derate | 1.734 to 2.203 ns, 2.313 ns with the late derate | 1.999 to 2.477 ns, 2.601 ns with the late derate | `scripts/check_clock_tree.tcl` |
+| Core clock skew, slow | at most 0.6 ns | 0.470 ns over flops and SRAMs (typical 0.343, fast 0.276) | 0.469 ns (typical 0.343, fast 0.276) | 0.478 ns (typical 0.358, fast 0.294) | `scripts/check_clock_tree.tcl` |
+| Clock pin slew | at most 150 ps | 123 ps | 123 ps | 130 ps | sign-off `clocks` |
+| Scan shift, 8 chains | every bit through | 7,875 flops, 0 mismatches | 7,881 flops, 0 mismatches | 7,881 flops, 0 mismatches | `scripts/scan_shift_check.sh` |
+| TopMetal2 shapes | none | none | none | none | `scripts/check_topmetal2.py` |
+| Routing violations | none | none (4.46 m of wire) | none (4.47 m of wire) | none (4.39 m of wire) | sign-off |
+| LVS | clean | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes | sign-off |
+| DRC | clean | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | sign-off |
+| Static IR drop | 3% per rail | 0.096% (1.15 mV), TopMetal1 pins as ideal supplies | 0.096% (1.15 mV) | 0.083% (1.00 mV) | sign-off |
+| Power | recorded | 85.36 mW, from the testbench activity without glitches | 85.42 mW | 60.91 mW (goal at most 68.3 mW) | sign-off |
+| Line and branch coverage | 90% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | sign-off |
+| Mutants caught | 85% all, 70% control | 96.7% / 80% | 96.7% / 80% | 90.0% / 80% | sign-off |
+| sky130 reference, 80 MHz | synthesizes, passes the bench | 51,228 cells, all 12 runs pass | 51,433 cells, all 12 runs of the release 1.1 bench pass | all 12 runs of the bench pass | `make ref-checks` |
+| sky130 and IHP traces | identical | 25,998 cycles identical | 25,998 cycles identical | 25,998 cycles identical; outputs equal to the release 1.1 synthesis in 13 runs | `make ref-checks` |
+| Four-state reset | no unknown control output | 854 core and 362 APB cycles | 854 core and 362 APB cycles | 854 core and 362 APB cycles | `make ref-checks` |
+| Memory and clock gate map | every memory and gate, both kits | 6 memories, 58 gates, both netlists agree | 6 memories, 58 gates, both netlists agree | 6 memories, 72 gates, both netlists agree | `make ref-memory-map` |
+| Pin order | unchanged from release 1.0 | | 325 pins, equal to release 1.0 | 325 pins, equal to release 1.0 | `make resend-handoff`, sign-off `frozen` |
+| ECO cells added, removed, resized | at most 150, 20 (own goals) | | 102, 9, 0 |  | sign-off `frozen`, `goals` |
+| ECO nets rerouted | at most 300 (own goal) | | 213 |  | sign-off `frozen`, `goals` |
 
 Timing through the SRAMs rests on the kit's Liberty views of them (slow,
 typical and fast), and LVS takes them as black boxes, so figures at the SRAM
@@ -220,19 +232,16 @@ reference runs the release 1.0 trace bench on the patched RTL, which writes
 no `SEND`, so `SEND` is covered by the sign-off bench and its gate-level
 runs only.
 
-Release 1.2 (power recovery, plan section 10) is not signed off. Its first
-layout, run lpa (`runs/2026-12-26_lp_layout_lpa.rst`), draws 60.98 mW in
-sign-off against release 1.1's 85.42 mW and the goal of 68.3 mW, with
-setup +0.055 ns and hold +0.042 ns, and its output traces equal release
-1.1's. Its sign-off fails `electrical` on one SRAM enable's slew (1.003 ns
-against 0.595 ns at slow), and the own clock check cannot measure its tree
-because one clock buffer drives no load; the sign-off's skew figure of
-0.888 ns is over the 0.6 ns limit. The power recovery step
-(`lp/eco_power.tcl`) was tried only on release 1.0's layout, where it saved
-0.21 mW (`runs/2026-12-26_lp_eco_power_trial.rst`), and no `make signoff`
-of all three releases has run yet. `views/lp/` is written by `make lp-handoff-commit` from the first
-release 1.2 layout, so until then the sign-off check `rebuilt` of release
-1.2 fails. The bench patch of release 1.1 names the vectors of its own copy
+Release 1.2 (power recovery, plan section 10) is signed off alone by run
+lpb, whose `signoff/xpic_rls_lp.toml` run ended SIGNOFF PASS at 60.91 mW.
+One `make signoff` of all three releases has not run since: the release
+1.0 ECO script gained two settings for release 1.2 (both on by default),
+so the next `make signoff` runs the release 1.0 ECO again, and that it
+rebuilds release 1.0 unchanged has not been shown yet. The mutant draw of
+the release 1.2 sources leaves survivors 4 and 32 besides 23, each listed
+with its reason in `runs/2026-12-26_lp_registers.rst`. The gain of each
+release 1.2 change is taken from the sign-off groups of runs zr, lpa and
+lpb, not from a run for each change. The bench patch of release 1.1 names the vectors of its own copy
 of the sources (`build/xpic_rls_resend/src/tests/cases`), so the release 1.2
 bench runs on the release 1.1 vectors, not on those that `make lp-sources`
 writes. `make lp-vectors` fails when the two differ.
