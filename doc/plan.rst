@@ -973,9 +973,10 @@ extracted wires            buffers are resized on the extracted wires, at slow a
                            The ECO then moves no clock pin
 Cell sizes after routing   In a step after the ECO, on its extracted wires, the driver of
                            every net that breaks a slew or capacitance limit is sized up
-                           until the net keeps 15% of its limit, and cells on paths with
-                           slack above the ECO margins are downsized (``lp/eco_power.tcl``).
-                           The ECO's own slew repair is left out
+                           until the net keeps 15% of its limit, hold is repaired again to
+                           the ECO's margin, and cells on paths with slack above the ECO
+                           margins are downsized (``lp/eco_power.tcl``). The ECO's own slew
+                           repair is left out
 =========================  ==================================================================
 
 The arrival bound sets the tree's latency. Sized by slew alone, the trial
