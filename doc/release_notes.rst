@@ -16,8 +16,12 @@ Release 1.2 is the layout of run lpb (``runs/2026-12-26_lp_layout_lpb.rst``).
 ``signoff run signoff/xpic_rls_lp.toml --record`` at commit 719c2be ended
 SIGNOFF PASS with 30 checks, and every own check passed. It draws 60.91 mW
 at the typical corner on the sign-off workload, 24.51 mW (28.7%) below
-release 1.1 and under the goal of 68.3 mW. One ``make signoff`` of all
-three releases has not yet run on these files.
+release 1.1 and under the goal of 68.3 mW. The release run, ``signoff run
+signoff/xpic_rls_lp.toml --release`` at commit 719c2be with the
+``runs/signoff.csv`` that the sign-off run had just recorded, ended SIGNOFF
+PASS with 32 checks in 27 minutes: all 13 planted faults of the own checks
+were caught, and record passed with 17 of 17 figures. One ``make signoff``
+of all three releases has not yet run on these files.
 
 The release contains the RTL patch ``lp/rtl.patch`` on the release 1.1
 sources, the settings and steps of ``lp/``, the memory and clock gate table

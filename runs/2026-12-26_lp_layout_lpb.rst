@@ -119,6 +119,12 @@ Coverage is 100% of lines and 99.7% of branches, and the mutant draw
 catches 90% of all and 80% of control mutants, with survivors 4, 23 and 32
 as listed in ``runs/2026-12-26_lp_registers.rst``.
 
+``signoff run signoff/xpic_rls_lp.toml --release`` then ran at commit
+719c2be, with the recorded ``runs/signoff.csv``, and ended ``SIGNOFF PASS
+xpic_rls_lp: 32 passed; not applicable: frozen, levels`` in 27 min, with
+``faults`` 13 of 13 and ``record`` 17 of 17
+(``runs/excerpts/lp_release_lpb.txt``).
+
 The layout and clock pictures are ``runs/lp_final.png`` and
 ``runs/lp_final_clocks.png`` (``make lp-final-image``).
 

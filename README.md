@@ -10,15 +10,18 @@ port to IHP SG13G2 at 117.5 MHz, with a sky130 reference build of the same RTL.
 
 ![Routed layout, run z](runs/final.png)
 
-**Status: release 1.0 and release 1.1 signed off; release 1.2 signed off
-alone (run lpb), not yet by one `make signoff` of all three releases.**
+**Status: releases 1.0, 1.1 and 1.2 signed off; release 1.2 alone (run
+lpb), not yet by one `make signoff` of all three releases.**
 Release 1.2 lays the release 1.1 function out again for power (plan,
 section 10). Its sign-off at commit 719c2be (run lpb,
 `runs/2026-12-26_lp_layout_lpb.rst`) ended SIGNOFF PASS for
 `signoff/xpic_rls_lp.toml` with 30 checks and every own check passing.
 It draws 60.91 mW, 28.7% below release 1.1's 85.42 mW and under the goal of
 68.3 mW, with setup +0.113 ns and hold +0.048 ns, and its output traces
-equal release 1.1's. The pictures of its layout and clock wiring are
+equal release 1.1's. `signoff run signoff/xpic_rls_lp.toml --release` at
+commit 719c2be, with the `runs/signoff.csv` that run lpb recorded, ended
+SIGNOFF PASS with 32 checks in 27 min: all 13 planted faults caught and
+record passing 17 of 17. The pictures of its layout and clock wiring are
 `runs/lp_final.png` and `runs/lp_final_clocks.png`.
 
 Release 1.1 adds
@@ -150,9 +153,10 @@ release 1.2 sources with the release 1.1 copy whose vectors the bench reads
 background on 5 cores while `make lp-place` runs on 4 with its placed checks,
 then the early sign-off on the release 1.2 placed database and the wrapper
 and four-state reset checks of the release 1.2 sources. On a clean checkout
-at commit 08b6de4 with an empty home folder, beside other runs, it printed
-`ci: 7 passed, 0 failed` in 13 min 52 s (placement 789 s, function checks
-within it). On a clean checkout
+at commit c858c04 with an empty home folder, beside a sign-off run, it
+printed `ci: 7 passed, 0 failed` in 14 min 34 s (placement 833 s, function
+checks within it). At commit 08b6de4 it took 13 min 52 s (placement
+789 s). On a clean checkout
 at commit f667106, with the release 1.2 RTL patch, an empty home folder and
 the whole run held to 3 cores of a shared machine (`taskset`), it printed
 `ci: 7 passed, 0 failed` in 20 min 5 s (placement 1,120 s, function checks
@@ -233,7 +237,8 @@ no `SEND`, so `SEND` is covered by the sign-off bench and its gate-level
 runs only.
 
 Release 1.2 (power recovery, plan section 10) is signed off alone by run
-lpb, whose `signoff/xpic_rls_lp.toml` run ended SIGNOFF PASS at 60.91 mW.
+lpb, whose `signoff/xpic_rls_lp.toml` run and release run ended SIGNOFF
+PASS at 60.91 mW.
 One `make signoff` of all three releases has not run since: the release
 1.0 ECO script gained two settings for release 1.2 (both on by default),
 so the next `make signoff` runs the release 1.0 ECO again, and that it
