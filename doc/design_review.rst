@@ -574,10 +574,13 @@ named below are those of the release 1.2 configuration
        run ``z``'s with them unset, and ``make signoff`` from a clean
        checkout rebuilt both older releases to identical final netlists.
        The ECO script gained two such settings later (clock pin moves and
-       the ECO's slew repair, both on by default), and the release 1.0 ECO
-       has not yet been run again with them.
-     - Run ``ab`` (``runs/2026-12-26_signoff_ab.rst``); sign-off ``record``
-       and ``rebuilt`` on the 1.0 and 1.1 configurations
+       the ECO's slew repair, both on by default). With them, the release
+       1.0 ECO in run ``ac`` wrote run ``z``'s final netlist byte for byte,
+       and the release 1.0 tree step run again at commit 7c9f72d wrote a
+       database identical to run ``ab``'s.
+     - Runs ``ab`` (``runs/2026-12-26_signoff_ab.rst``) and ``ac``
+       (``runs/2026-12-26_signoff_ac.rst``); sign-off ``record`` and
+       ``rebuilt`` on all three configurations in run ``ac``
    * - R9-4
      - A power-only enable stuck at 1 behaves exactly as release 1.1, so no
        test catches its mutant unless the proof decides it.

@@ -21,7 +21,10 @@ signoff/xpic_rls_lp.toml --release`` at commit 719c2be with the
 ``runs/signoff.csv`` that the sign-off run had just recorded, ended SIGNOFF
 PASS with 32 checks in 27 minutes: all 13 planted faults of the own checks
 were caught, and record passed with 17 of 17 figures. One ``make signoff``
-of all three releases has not yet run on these files.
+of all three releases at commit 7c9f72d (run ac,
+``runs/2026-12-26_signoff_ac.rst``) ended SIGNOFF PASS for all three
+configurations, with every own check passing and this release's figures
+unchanged.
 
 The release contains the RTL patch ``lp/rtl.patch`` on the release 1.1
 sources, the settings and steps of ``lp/``, the memory and clock gate table

@@ -89,23 +89,23 @@ same database, and the run above was made alone. Every own check passed
 
 The figures of release 1.2 against release 1.1 are listed below.
 
-=========================  ==================  ==================  ==================
-Figure                     Release 1.1 (zr)    Run lpa             Release 1.2 (lpb)
-=========================  ==================  ==================  ==================
-Power                      85.42 mW            60.98 mW            60.91 mW
-Clock group                32.41 mW            11.93 mW            12.09 mW
-Sequential group           29.00 mW            25.28 mW            25.28 mW
-Combinational group        15.72 mW            15.48 mW            15.26 mW
-SRAMs                      8.29 mW             8.29 mW             8.29 mW
-Setup, slow, func          +0.055 ns           +0.055 ns           +0.113 ns
-Hold, fast, func / shift   +0.030 ns           +0.042 ns           +0.048 / +0.048 ns
-Skew, slow                 0.469 ns            0.888 ns (sign-off)  0.478 ns
-Insertion, slow, derated   2.313 ns            not measured        2.601 ns
-Clock pin slew             123 ps              not recorded        130 ps
-Static IR drop             0.096%              not recorded        0.083%
-Wire                       4,473,915 um        4,393,904 um        4,394,724 um
-Electrical                 pass                fail (A_MEN)        pass
-=========================  ==================  ==================  ==================
+=========================  ==================  ====================  ==================
+Figure                     Release 1.1 (zr)    Run lpa               Release 1.2 (lpb)
+=========================  ==================  ====================  ==================
+Power                      85.42 mW            60.98 mW              60.91 mW
+Clock group                32.41 mW            11.93 mW              12.09 mW
+Sequential group           29.00 mW            25.28 mW              25.28 mW
+Combinational group        15.72 mW            15.48 mW              15.26 mW
+SRAMs                      8.29 mW             8.29 mW               8.29 mW
+Setup, slow, func          +0.055 ns           +0.055 ns             +0.113 ns
+Hold, fast, func / shift   +0.030 ns           +0.042 ns             +0.048 / +0.048 ns
+Skew, slow                 0.469 ns            0.888 ns (sign-off)   0.478 ns
+Insertion, slow, derated   2.313 ns            not measured          2.601 ns
+Clock pin slew             123 ps              not recorded          130 ps
+Static IR drop             0.096%              not recorded          0.083%
+Wire                       4,473,915 um        4,393,904 um          4,394,724 um
+Electrical                 pass                fail (A_MEN)          pass
+=========================  ==================  ====================  ==================
 
 Power fell by 24.51 mW, 28.7% below release 1.1, against the goal of at
 most 68.3 mW. Against run ``lpa``, the balance cost 0.16 mW in the clock
@@ -138,3 +138,8 @@ release 1.0 ECO again. That they rebuild unchanged has not been
 shown. The per-change gains above come from three sign-off runs, not from
 a run for each change. The clock picture also shows the clock pins of the
 registers, which the viewer draws with the clock nets.
+
+Run ``ac`` (``runs/2026-12-26_signoff_ac.rst``) later ran ``make signoff``
+of all three releases at commit 7c9f72d: the release 1.0 ECO ran again and
+rebuilt run ``z``'s final netlist, and all three configurations ended
+SIGNOFF PASS with this run's figures.

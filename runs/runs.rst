@@ -66,6 +66,9 @@ lpb         sign-off of release   +0.113          0             +0.048 (fast)   
             balance, ECO and
             step after it
             (commit 719c2be)
+ac          make signoff of       +0.050/+0.055/  0             +0.030/+0.030/  0         0              sign-off,
+            1.0, 1.1 and 1.2      +0.113                        +0.048 (fast)                            extracted
+            (commit 7c9f72d)
 lc          clock tree, trial     -0.111 (slow)   -0.37         -0.049 (fast)                            placement RC
             on z's placement
             (lp/config.mk,
@@ -111,6 +114,8 @@ off by ``make signoff`` from a clean checkout).
 60.98 mW, not signed off).
 ``2026-12-26_lp_layout_lpb.rst`` (run lpb, release 1.2 with its tree
 balanced after routing, 60.91 mW, SIGNOFF PASS).
+``2026-12-26_signoff_ac.rst`` (run ac, one ``make signoff`` of all three
+releases, SIGNOFF PASS for each).
 ``2026-12-26_lp_clock_trial.rst`` (trial lc and the other trial trees of
 release 1.2 on run z's placement).
 ``2026-12-26_lp_eco_power_trial.rst`` (runs zp1 to zp3, release 1.2's

@@ -10,8 +10,22 @@ port to IHP SG13G2 at 117.5 MHz, with a sky130 reference build of the same RTL.
 
 ![Routed layout, run z](runs/final.png)
 
-**Status: releases 1.0, 1.1 and 1.2 signed off; release 1.2 alone (run
-lpb), not yet by one `make signoff` of all three releases.**
+**Status: releases 1.0, 1.1 and 1.2 signed off, all three by one `make
+signoff` (run ac).**
+One `make signoff` at commit 7c9f72d (run ac,
+`runs/2026-12-26_signoff_ac.rst`) ended SIGNOFF PASS for all three
+configurations: `signoff/xpic_rls.toml` with 31 checks,
+`signoff/xpic_rls_resend.toml` with 32 and `signoff/xpic_rls_lp.toml` with
+31. Every own check of all three passed, `record` and `rebuilt` passed on
+each, and the figures are those of runs z, zr and lpb. It took 185 min at 4
+threads in a build folder that held the stages of runs ab and lpb, and kept
+those whose inputs had not changed. The release 1.0 ECO ran again, since
+its script had gained two settings for release 1.2, and wrote run z's final
+netlist byte for byte. `make signoff` from an empty build folder at that
+commit has not run (an estimated 6.5 hours at 4 threads, from the stage
+times of runs ab, lpa and lpb); run ab did so for
+releases 1.0 and 1.1 at commit 165125f.
+
 Release 1.2 lays the release 1.1 function out again for power (plan,
 section 10). Its sign-off at commit 719c2be (run lpb,
 `runs/2026-12-26_lp_layout_lpb.rst`) ended SIGNOFF PASS for
@@ -239,10 +253,9 @@ runs only.
 Release 1.2 (power recovery, plan section 10) is signed off alone by run
 lpb, whose `signoff/xpic_rls_lp.toml` run and release run ended SIGNOFF
 PASS at 60.91 mW.
-One `make signoff` of all three releases has not run since: the release
-1.0 ECO script gained two settings for release 1.2 (both on by default),
-so the next `make signoff` runs the release 1.0 ECO again, and that it
-rebuilds release 1.0 unchanged has not been shown yet. The mutant draw of
+Run ac then signed off all three releases by one `make signoff`, with the
+release 1.0 ECO run again on its new settings (both on by default) and
+rebuilt unchanged. The mutant draw of
 the release 1.2 sources leaves survivors 4 and 32 besides 23, each listed
 with its reason in `runs/2026-12-26_lp_registers.rst`. The gain of each
 release 1.2 change is taken from the sign-off groups of runs zr, lpa and
