@@ -167,7 +167,9 @@ release 1.2 sources with the release 1.1 copy whose vectors the bench reads
 background on 5 cores while `make lp-place` runs on 4 with its placed checks,
 then the early sign-off on the release 1.2 placed database and the wrapper
 and four-state reset checks of the release 1.2 sources. On a clean checkout
-at commit c858c04 with an empty home folder, beside a sign-off run, it
+at commit 50096ad with an empty home folder, on an otherwise idle machine,
+it printed `ci: 7 passed, 0 failed` in 14 min 0 s (placement 797 s,
+function checks within it). At commit c858c04, beside a sign-off run, it
 printed `ci: 7 passed, 0 failed` in 14 min 34 s (placement 833 s, function
 checks within it). At commit 08b6de4 it took 13 min 52 s (placement
 789 s). On a clean checkout
