@@ -66,6 +66,13 @@ include lp/traces.mk
 include lp/eco_power.mk
 
 # ----------------------------------------------------------------------------
+# Release 1.3, the base with spare cells, and release 1.4, a metal-only ECO
+# ----------------------------------------------------------------------------
+
+include spare/spare.mk
+include eco/freeze/freeze.mk
+
+# ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 

@@ -114,10 +114,13 @@ dict for {base members} $families {
 # to clkbuf_7_37_0_clk_core_regs in run lpa, and the clock tree check cannot
 # time a clock net that has no wire. Such buffers are removed, and the nets
 # that fed them are routed again below.
+# With XPIC_KEEP_DONT_TOUCH set, dont_touch cells such as spares stay.
+set keep_dont_touch [expr {[info exists ::env(XPIC_KEEP_DONT_TOUCH)] && $::env(XPIC_KEEP_DONT_TOUCH)}]
 set unloaded {}
 while {1} {
   set found {}
   foreach inst [$block getInsts] {
+    if {$keep_dont_touch && [$inst isDoNotTouch]} continue
     set cell [lib_cell [[$inst getMaster] getName]]
     if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} continue
     foreach pin [$inst getITerms] {

@@ -7,6 +7,9 @@ LP_OUT      ?= $(CURDIR)/build/xpic_rls_lp
 LP_SRC       = $(LP_OUT)/src
 LP_PATCHES   = $(sort $(wildcard $(RESEND_DIR)/*.patch)) $(sort $(wildcard $(LP_DIR)/*.patch))
 LP_CONFIG   := signoff/xpic_rls_lp.toml
+# A later release on the same flow names its own variant and settings
+LP_VARIANT   = lp
+LP_CONFIG_MK = $(LP_DIR)/config.mk
 
 .PHONY: lp-sources lp-vectors lp-bench lp-mutants lp-loads lp-power
 
@@ -42,10 +45,10 @@ lp-vectors: lp-sources eco-resend-sources
 	fi
 
 lp-bench: lp-vectors
-	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench --out build/signoff/lp_bench
+	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench --out build/signoff/$(LP_VARIANT)_bench
 
 lp-mutants: lp-vectors
-	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/lp_mutants
+	$(SIGNOFF) run $(LP_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/$(LP_VARIANT)_mutants
 
 # ----------------------------------------------------------------------------
 # Register loads and power estimate
@@ -77,8 +80,8 @@ LP_NAMED     = LP_ROOT\)/lp/[^ )]+
 LP_SETTINGS := lp/config.mk flow/config.mk \
                $(sort $(shell grep -oE '$(LP_NAMED)' lp/config.mk | cut -d/ -f2-))
 
-LP_FLOW = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_VARIANT=lp \
-          FLOW_OUT=$(LP_OUT) ECO_OUT=$(LP_ECO_OUT) FLOW_CONFIG=$(LP_DIR)/config.mk \
+LP_FLOW = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FLOW_VARIANT=$(LP_VARIANT) \
+          FLOW_OUT=$(LP_OUT) ECO_OUT=$(LP_ECO_OUT) FLOW_CONFIG=$(LP_CONFIG_MK) \
           FLOW_CONFIG_FILES="$(LP_SETTINGS)" \
           ECO_SOURCE=$(LP_BALANCE_RESULTS) ECO_SOURCE_STAGE=lp-clock-balance-stage
 
@@ -122,9 +125,9 @@ lp-eco: lp-sources
 # buffers' nets again. The ECO reads its result in place of the routed one.
 # The stage runs inside $(LP_FLOW), and is kept when the routed design, its
 # scripts, the settings and the thread count hash as they did before.
-LP_BALANCE_VARIANT = lp_balance
+LP_BALANCE_VARIANT = $(LP_VARIANT)_balance
 LP_BALANCE_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/xpic_rls/$(LP_BALANCE_VARIANT)
-LP_BALANCE_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LP_DIR)/config.mk \
+LP_BALANCE_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LP_CONFIG_MK) \
                      WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(LP_BALANCE_VARIANT) NUM_CORES=$(FLOW_CORES)
 lp_balance_script  = $(LP_BALANCE_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) CORNERS=slow $(3)
 LP_BALANCE_INPUTS  = $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(LP_SETTINGS) \
@@ -167,10 +170,10 @@ lp-clock-balance-run:
 # the ORFS final report and GDS are made. The result is published as
 # build/xpic_rls_lp/final.*, the layout that release 1.2 signs off.
 LP_POWER_SCRIPT  = lp/eco_power.tcl
-LP_POWER_VARIANT = lp_power
+LP_POWER_VARIANT = $(LP_VARIANT)_power
 LP_POWER_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/xpic_rls/$(LP_POWER_VARIANT)
 LP_POWER_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/xpic_rls/$(LP_POWER_VARIANT)
-LP_POWER_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LP_DIR)/config.mk \
+LP_POWER_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(LP_CONFIG_MK) \
                    WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(LP_POWER_VARIANT) NUM_CORES=$(FLOW_CORES)
 lp_power_script  = $(LP_POWER_ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(2) \
                    CORNERS="$(ECO_CORNERS)" $(3)

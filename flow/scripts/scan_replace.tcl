@@ -12,10 +12,14 @@ scan_replace
 set block       [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set replaced 0
+
+# Spare flops (XPIC_SPARE_PATTERN, none by default) keep their tied pins
+set spare_pattern [expr {[info exists ::env(XPIC_SPARE_PATTERN)] ? $::env(XPIC_SPARE_PATTERN) : ""}]
 foreach inst [$block getInsts] {
   set enable [$inst findITerm SCE]
   if {$enable eq "NULL" || [[$inst getMaster] getType] ne "CORE"} continue
   if {[string match *slgcp* [[$inst getMaster] getName]]} continue
+  if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} continue
   if {[$enable getNet] ne "NULL"} { $enable disconnect }
   $enable connect $scan_enable
   incr replaced

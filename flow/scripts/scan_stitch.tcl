@@ -84,9 +84,15 @@ proc port_input_net {name} {
 # ============================================================================
 # Scan flops by clock
 # ============================================================================
+# Spare flops (XPIC_SPARE_PATTERN, none by default) join no chain, and with
+# XPIC_KEEP_DONT_TOUCH set the sweep below leaves dont_touch cells alone
+set spare_pattern   [expr {[info exists ::env(XPIC_SPARE_PATTERN)] ? $::env(XPIC_SPARE_PATTERN) : ""}]
+set keep_dont_touch [expr {[info exists ::env(XPIC_KEEP_DONT_TOUCH)] && $::env(XPIC_KEEP_DONT_TOUCH)}]
+
 set flops [dict create clk_core {} clk_apb {}]
 foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL"} continue
+  if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} continue
   set clock [clock_source [$inst findITerm CLK]]
   if {![dict exists $flops $clock]} {
     error "scan: [$inst getName] is clocked from '$clock', which has no chain"
@@ -189,6 +195,7 @@ while {$removed} {
   foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^sg13g2_(tielo|tiehi|buf_[0-9]+)$} $master]} continue
+    if {$keep_dont_touch && [$inst isDoNotTouch]} continue
     set loads 0
     foreach iterm [$inst getITerms] {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
