@@ -70,6 +70,7 @@ include lp/eco_power.mk
 # ----------------------------------------------------------------------------
 
 include spare/spare.mk
+include spare/checks.mk
 include eco/freeze/freeze.mk
 
 # ----------------------------------------------------------------------------

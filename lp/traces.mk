@@ -6,8 +6,9 @@ LP_TRACE_REFERENCE ?= build/xpic_rls_resend/synth.v
 LP_TRACE_CANDIDATE ?= build/xpic_rls_lp/final.v
 LP_TRACE_WORK      ?= build/lp_traces
 LP_TRACE_JOBS      ?= 2
+LP_TRACE_DESIGN    ?= lp/design.json
 
-LP_TRACE_ENV = REFERENCE=$(LP_TRACE_REFERENCE) SOURCE_DIR=$(LP_SRC) DESIGN_JSON=lp/design.json \
+LP_TRACE_ENV = REFERENCE=$(LP_TRACE_REFERENCE) SOURCE_DIR=$(LP_SRC) DESIGN_JSON=$(LP_TRACE_DESIGN) \
                OUTPUTS_WORK=$(LP_TRACE_WORK) OUTPUTS_JOBS=$(LP_TRACE_JOBS)
 
 .PHONY: lp-output-traces lp-output-traces-selftest
@@ -36,7 +37,7 @@ lp-output-traces-selftest: lp-sources
 	cat $(LP_TRACE_SELFTEST)/inverted.log
 	grep -qxF '$(LP_TRACE_INVERTED)' $(LP_TRACE_SELFTEST)/inverted.log
 	test $$(grep -c '^FAIL  [^ ]*  cycles differ, first: 0 tap_data ' $(LP_TRACE_SELFTEST)/inverted.log) = \
-	  $$(($$(jq '.bench.plusargs | length' lp/design.json) + 1))
+	  $$(($$(jq '.bench.plusargs | length' $(LP_TRACE_DESIGN)) + 1))
 	grep -qx 'OUTPUTS FAIL' $(LP_TRACE_SELFTEST)/inverted.log
 	! $(LP_TRACE_ENV) CANDIDATE=$(LP_TRACE_SELFTEST)/missing.v \
 	  bash lp/compare_outputs.sh > $(LP_TRACE_SELFTEST)/missing.log 2>&1

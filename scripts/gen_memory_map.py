@@ -19,12 +19,14 @@ KITS = {
         "netlist": "build/xpic_rls/synth.v",
         "macro":   re.compile(r"^RM_IHPSG13_"),
         "gate":    re.compile(r"^sg13g2_\w*lgcp\w*$"),
+        "tie":     re.compile(r"^sg13g2_tie(hi|lo)$"),
     },
     "sky130": {
         "title":   "sky130",
         "netlist": "build/ref/xpic_rls_sky130.v",
         "macro":   re.compile(r"^sky130_sram_"),
         "gate":    re.compile(r"^sky130_fd_sc_\w+__\w*dlclkp\w*$"),
+        "tie":     re.compile(r"^sky130_fd_sc_\w+__conb_1$"),
     },
 }
 
@@ -51,6 +53,12 @@ GATES = [
     (r"u_cell\[(\d)\]\.u_cell\.g_slot\[(\d)\]\.u_slot_gate", "coefficient slot {1}, cell {0}"),
     (r"u_cell\[(\d)\]\.u_cell\.u_operand_gate",           "multiplier operands, cell {0}"),
     (r"u_cell\[(\d)\]\.u_cell\.g_gain\[(\d)\]\.u_gain_gate", "gain of local row {1}, cell {0}"),
+]
+# Wrappers built from tie cells, by module name, and their instances. The
+# instance names hold the bit index (g_bit[3]).
+TIE_WRAPPERS = {"xpic_version_bits"}
+TIES = [
+    (r"u_apb_regs\.u_version",                        "release field, ID[15:0]"),
 ]
 # Where descriptions come from, for the failure message
 DESCRIBED_IN = "scripts/gen_memory_map.py"
@@ -184,6 +192,7 @@ def kit_map(kit, netlist):
 
     memories = {}
     gates = {}
+    ties = tie_map(kit, netlist, leaves)
     for cell, path, wrapper, pins in leaves:
         wrapper_path = path.rsplit(".", 1)[0]
         if KITS[kit]["macro"].match(cell):
@@ -193,7 +202,44 @@ def kit_map(kit, netlist):
             if not loads:
                 sys.exit(f"MEMORY MAP FAIL: clock gate {path} in {netlist} drives no flop")
             gates[wrapper_path] = (cell, len(loads))
-    return memories, gates
+    return memories, gates, ties
+
+
+def tie_map(kit, netlist, leaves):
+    """Tie-cell wrappers: path -> {bit: (cell, value)}.
+
+    The hierarchical netlist names each tie cell's wrapper module, and every
+    such wrapper must be described. A flat netlist is read by the described
+    instance paths alone. A cell with two outputs gives the value of the one
+    that other cells read.
+    """
+    readers = {}
+    for cell, path, wrapper, pins in leaves:
+        for net in pins.values():
+            readers.setdefault(net, set()).add(path)
+    ties = {}
+    for cell, path, wrapper, pins in leaves:
+        if not KITS[kit]["tie"].match(cell):
+            continue
+        described = next((pattern for pattern, _ in TIES if re.match(pattern + r"\.", path)), None)
+        if described is None:
+            if wrapper in TIE_WRAPPERS:
+                sys.exit(f"MEMORY MAP FAIL: no description for the tie cell {path} in {DESCRIBED_IN}")
+            continue
+        wrapper_path = re.match(described, path).group(0)
+        bit = re.search(r"\[(\d+)\]", path[len(wrapper_path):])
+        if not bit:
+            sys.exit(f"MEMORY MAP FAIL: tie cell {path} in {netlist} has no bit index")
+        values = [value for pin, value in (("L_HI", 1), ("HI", 1), ("L_LO", 0), ("LO", 0))
+                  if pin in pins and readers.get(pins[pin], set()) - {path}]
+        if len(values) != 1 and len(pins) > 1:
+            sys.exit(f"MEMORY MAP FAIL: tie cell {path} in {netlist} has {len(values)} read outputs")
+        value = values[0] if values else (1 if "L_HI" in pins else 0)
+        bits = ties.setdefault(wrapper_path, {})
+        if int(bit.group(1)) in bits:
+            sys.exit(f"MEMORY MAP FAIL: bit {bit.group(1)} of {wrapper_path} has two tie cells in {netlist}")
+        bits[int(bit.group(1))] = (cell, value)
+    return ties
 
 
 # ============================================================================
@@ -246,6 +292,30 @@ def gate_block(maps, extra, source):
     return table(["Wrapper instance", "Gated registers", "IHP SG13G2 cell", "Flops", "sky130 cell", "Flops"], rows), len(paths)
 
 
+def tie_block(maps):
+    paths = sorted(set(maps["ihp"][2]) | set(maps["sky130"][2]), key=order(TIES))
+    rows = []
+    for path in paths:
+        entries = []
+        values = []
+        for kit in ("ihp", "sky130"):
+            bits = maps[kit][2].get(path)
+            if not bits:
+                sys.exit(f"MEMORY MAP FAIL: {path} has no tie cell in the {KITS[kit]['title']} netlist")
+            if sorted(bits) != list(range(len(bits))):
+                sys.exit(f"MEMORY MAP FAIL: {path} has tie cells on bits {sorted(bits)} in the {KITS[kit]['title']} netlist")
+            counts = {}
+            for cell, _ in bits.values():
+                counts[cell] = counts.get(cell, 0) + 1
+            entries.append(", ".join(f"{count} x ``{cell}``" for cell, count in sorted(counts.items())))
+            values.append(sum(value << bit for bit, (_, value) in bits.items()))
+        if values[0] != values[1]:
+            sys.exit(f"MEMORY MAP FAIL: {path} reads 0x{values[0]:04X} in IHP SG13G2 and 0x{values[1]:04X} in sky130")
+        width = len(maps["ihp"][2][path])
+        rows.append([f"``{path}``", describe(path, TIES), width, f"0x{values[0]:0{(width + 3) // 4}X}", *entries])
+    return table(["Wrapper instance", "Field", "Bits", "Value", "IHP SG13G2 cells", "sky130 cells"], rows), len(paths)
+
+
 # ============================================================================
 # Document
 # ============================================================================
@@ -279,14 +349,22 @@ def main():
     maps = {"ihp": kit_map("ihp", args.ihp), "sky130": kit_map("sky130", args.sky130)}
     memory_lines, memory_count, macro_counts = memory_block(maps)
     gate_lines, gate_count = gate_block(maps, extra, args.gates)
-    summary = textwrap.wrap(
-        f"The synthesized netlists hold {memory_count} logical memories on "
-        f"{macro_counts[0]} IHP SG13G2 and {macro_counts[1]} sky130 macros, and "
-        f"{gate_count} clock gates in each kit.", 78)
+    tie_lines, tie_count = tie_block(maps)
+    summary = (f"The synthesized netlists hold {memory_count} logical memories on "
+               f"{macro_counts[0]} IHP SG13G2 and {macro_counts[1]} sky130 macros, and "
+               f"{gate_count} clock gates in each kit.")
+    if tie_count:
+        summary = (f"The synthesized netlists hold {memory_count} logical memories on "
+                   f"{macro_counts[0]} IHP SG13G2 and {macro_counts[1]} sky130 macros, "
+                   f"{gate_count} clock gates in each kit, and "
+                   f"{'one field' if tie_count == 1 else f'{tie_count} fields'} of tie cells.")
+    summary = textwrap.wrap(summary, 78)
 
     original = document.read_text()
     text = splice(original, "memories", memory_lines, document)
     text = splice(text, "gates", gate_lines, document)
+    if tie_count or ".. begin generated ties" in original:
+        text = splice(text, "ties", tie_lines, document)
     text = splice(text, "summary", summary, document)
 
     if args.check:
@@ -296,10 +374,15 @@ def main():
             print(f"MEMORY MAP FAIL: {document.name} differs from the netlists, first at '{first}'")
             print(f"MEMORY MAP FAIL: run {args.command} and commit the document")
             return 1
+        if tie_count:
+            print(f"MEMORY MAP PASS: {memory_count} memories, {gate_count} clock gates and {tie_count} "
+                  f"tie-cell field{'s' if tie_count > 1 else ''} agree with both netlists")
+            return 0
         print(f"MEMORY MAP PASS: {memory_count} memories and {gate_count} clock gates agree with both netlists")
         return 0
     document.write_text(text)
-    print(f"memory map: {memory_count} memories, {gate_count} clock gates written to {document.name}")
+    ties = f", {tie_count} tie-cell field{'s' if tie_count > 1 else ''}" if tie_count else ""
+    print(f"memory map: {memory_count} memories, {gate_count} clock gates{ties} written to {document.name}")
     return 0
 
 

@@ -7,6 +7,9 @@ cd "$(dirname "$0")/.."
 
 : "${PDK_ROOT:?SCAN FAIL: PDK_ROOT is not set}"
 WORK=${SCAN_WORK:-build/scan}
+# Spare flops that may stay off the chains, a name pattern such as spare_*.
+# Empty, every flop must be on a chain.
+EXEMPT=${SCAN_EXEMPT:-}
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAMS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -58,7 +61,7 @@ run_check() {
     return 1
   fi
 
-  if ! SCAN_NETLIST=$netlist SCAN_OUT=$run \
+  if ! SCAN_NETLIST=$netlist SCAN_OUT=$run SCAN_EXEMPT=$EXEMPT \
        timeout 300 openroad -no_splash -threads 4 -exit tb/scan/scan_trace.tcl > "$run/trace.log" 2>&1; then
     grep "^SCAN FAIL" "$run/trace.log" || echo "SCAN FAIL: chain trace stopped, see $run/trace.log"
     return 1

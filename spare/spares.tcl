@@ -175,7 +175,7 @@ set group 0
 foreach box $places {
   lassign $box gx gy
   set label [format "spare_%02d" $group]
-  set low_net [odb::dbNet_create $block "${label}_tielo"]
+  set low_net [odb::dbNet_create $block "${label}_low"]
   $low_net setSigType SIGNAL
   set x $gx
   set row 0

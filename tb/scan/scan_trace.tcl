@@ -177,11 +177,39 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [expr {$inversions % 2 ? "inverting" : "non-inverting"}]]
 }
 
-# Every flop on a chain
+# Every flop on a chain. A spare flop named by SCAN_EXEMPT may stay off
+# the chains while its clock and reset pins are held by a tie cell of its own
+# group (spare_07_sdff0 by spare_07_tielo, for example).
+set exempt_pattern [expr {[info exists ::env(SCAN_EXEMPT)] ? $::env(SCAN_EXEMPT) : ""}]
+
+proc tied_in_group {inst} {
+  set name  [$inst getName]
+  set group [string range $name 0 [string last _ $name]]
+  foreach pin {CLK RESET_B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { return 0 }
+    set driver [driver_of [$iterm getNet]]
+    if {[lindex $driver 0] ne "pin"} { return 0 }
+    set tie [lindex $driver 1]
+    if {![string match sg13g2_tie* [[$tie getMaster] getName]]} { return 0 }
+    if {[string first $group [$tie getName]] != 0} { return 0 }
+  }
+  return 1
+}
+
 set off_chain {}
+set exempt    {}
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*df* [[$inst getMaster] getName]]} continue
-  if {![dict exists $on_chain [$inst getName]]} { lappend off_chain [$inst getName] }
+  if {[dict exists $on_chain [$inst getName]]} continue
+  if {$exempt_pattern ne "" && [string match $exempt_pattern [$inst getName]] && [tied_in_group $inst]} {
+    lappend exempt [$inst getName]
+  } else {
+    lappend off_chain [$inst getName]
+  }
+}
+if {$exempt_pattern ne ""} {
+  puts "Scan trace: [llength $exempt] flops matching $exempt_pattern off the chains, clock and reset tied in their group"
 }
 if {[llength $off_chain]} {
   fail "[llength $off_chain] flops on no chain, first [lindex $off_chain 0]"
