@@ -8,10 +8,11 @@ Fernier-XPIC RLS engine: interface
 ``xpic_rls`` takes four complex sample streams and the decisions of the
 modem's slicer, adapts 32 complex weights by RLS, and sends each new weight
 set to the XPIC filter. Software configures it and reads its status and
-weights over APB3, and from release 1.1 on it can ask for the current weight
-set to be sent again (section 4.1). The arithmetic of an update is given in section 2 of
-the plan (*Fernier-XPIC RLS adaptation engine: plan*), and the reference
-model in ``model/`` computes the same bits.
+weights over APB3. From release 1.1 on it can ask for the current weight
+set to be sent again (section 4.1), and from release 1.4 on it can hold the
+loads that follow updates (section 4.2). The arithmetic of an update is
+given in section 2 of the plan (*Fernier-XPIC RLS adaptation engine: plan*),
+and the reference model in ``model/`` computes the same bits.
 
 2 Ports
 =======
@@ -135,7 +136,8 @@ accepted. A late decision and a discarded fetch in the same cycle add two to
 4 Tap-load
 ==========
 
-After every update the new weight set is sent in 16 beats. Beat ``b`` (0 to
+After every update the new weight set is sent in 16 beats, unless software
+holds these loads with ``CTRL.FREEZE`` (section 4.2). Beat ``b`` (0 to
 15) carries weights ``2b`` and ``2b + 1``, and ``tap_last`` is high with beat
 15. ``tap_valid`` stays high and ``tap_data`` and ``tap_last`` stay stable
 until ``tap_ready`` is high at a ``clk_core`` edge. ``tap_valid`` never falls
@@ -146,7 +148,8 @@ the current update up to its weight update and stalls, and decisions keep
 being checked and counted.
 
 A core reset abandons a set in progress. ``tap_valid`` is low while
-``rst_core_n`` is low and after it rises until the next update completes. The
+``rst_core_n`` is low and after it rises until the first load after the reset,
+which is the first update's own load unless ``FREEZE`` is set. The
 XPIC filter applies a set only at ``tap_last`` and clears its beat count with
 ``rst_core_n``, so a cut set is never applied.
 
@@ -224,6 +227,179 @@ After a core reset no send load starts before the first update has
 completed, so the first set sent after a core reset is always that update's
 own, as in release 1.0.
 
+4.2 Loads held by software (release 1.4)
+----------------------------------------
+
+The modem's adaptive modulation control must keep the XPIC filter's taps
+fixed through a modulation switch and then give the filter the engine's
+current set at a time that software chooses. Writing 1 to ``CTRL.FREEZE``
+holds the loads that follow updates while the engine keeps tracking, and
+``SEND`` (section 4.1) sends the current set when it is wanted. Releases
+before 1.4 ignore ``CTRL[4]`` and read it as zero.
+
+``FREEZE`` is a configuration field like ``ENABLE``. It travels to the core
+with the configuration set (section 5.3) and reaches the core in the first
+cycle in which the core holds that set. An update runs from its start to the
+end of its weight update, which is the span in which ``STATUS.BUSY`` is high.
+It uses the ``FREEZE`` of the set that the core holds in the cycle in which it
+starts, the cycle before ``BUSY`` rises, and keeps that value until it ends,
+whatever reaches the core meanwhile. An update that starts with ``FREEZE`` at 1
+is a frozen update.
+
+A frozen update computes exactly as any other update. It writes the same
+weights, hold flags and bank select, counts in ``UPDATES``, and its weight
+update waits for a busy or starting load as in section 4.1. It starts no load
+of its own, so the XPIC filter keeps the last set it was sent. An update that
+starts with ``FREEZE`` at 0 sends its own load as in release 1.1, also when
+``FREEZE`` is set while it runs. Clearing ``FREEZE`` starts no load. The next
+update that starts with ``FREEZE`` at 0 sends its own load, and a ``SEND``
+sends the current set as in section 4.1.
+
+``SEND`` acts as in section 4.1 whatever the value of ``FREEZE``. A frozen
+update has no own load to serve a request, so a request that reaches the core
+during a frozen update, or that a busy load holds back when it starts, is
+served by a send load after it. That load starts one ``clk_core`` cycle later than the update's
+own load would have started with ``FREEZE`` at 0, so its first beat appears on
+``tap_valid`` one cycle later, and it carries the weights that the update
+wrote. The only exception is a pending initialization, which goes first
+(section 4.1).
+
+Every write sets the whole ``CTRL`` register, ``FREEZE`` included. To send a
+set while the loads stay held, software writes ``ENABLE``, ``FREEZE`` and
+``SEND`` together (``0x00000019``). A write of ``ENABLE`` and ``SEND`` alone
+(``0x00000009``) also clears ``FREEZE``, so updates that start after it
+send their own loads again.
+
+``FREEZE`` never cuts, repeats or delays a load. A load that is busy when
+``FREEZE`` reaches the core, also one stalled by ``tap_ready`` low, completes.
+While no load is busy ``tap_valid`` is low and ``tap_ready`` is not used, so
+with ``FREEZE`` at 1 a filter that holds ``tap_ready`` low stalls the engine
+only during a send load.
+
+The update interval target of 320 cycles (plan, section 3) is measured with
+``FREEZE`` at 0, between the starts of the updates' own loads (section 4.1).
+With ``FREEZE`` at 1 the updates complete at the same interval under the
+same workload, measured between the cycles in which ``UPDATES`` counts
+successive updates.
+
+In the tables below, a set with ``FREEZE`` or ``SEND`` acts from the cycle in
+which it reaches the core, and "during an update" means from the cycle in
+which the update starts to the cycle in which its weight update ends, both
+included. The outcome of ``FREEZE`` and ``SEND`` in one set is given below.
+
+==============================================================  ==============================================================
+Case                                                            Outcome
+==============================================================  ==============================================================
+``FREEZE`` at 1 and ``SEND`` between updates                    one send load with the current weights as in section 4.1, and
+                                                                no later update sends a load
+same, in the cycle in which an update starts                    that update is frozen, and the send load starts one cycle
+                                                                after it ends, with its weights
+``FREEZE`` at 1 and ``SEND`` during an update started unfrozen  that update's own load serves the request, one load, and no
+                                                                later update sends a load
+``FREEZE`` at 1 and ``SEND`` during a frozen update             one send load, one cycle after the update ends, with its
+                                                                weights
+``FREEZE`` at 0 and ``SEND`` between updates                    one send load as in section 4.1, and the updates after it send
+                                                                their own loads
+``FREEZE`` at 0 and ``SEND`` during a frozen update             one send load, one cycle after the update ends, with its
+                                                                weights, and the updates after it send their own loads
+==============================================================  ==============================================================
+
+A ``SEND`` that meets a frozen update has the outcomes below.
+
+==============================================================  ==============================================================
+Case                                                            Outcome
+==============================================================  ==============================================================
+``SEND`` during a frozen update, in any of its phases           one send load, one cycle after the update ends, with the
+                                                                weights that the update wrote
+``SEND`` held by a busy load when a frozen update starts        the same, after beat 15 of that load and the weight update
+two or more ``SEND`` during one frozen update                   one send load
+``SEND`` after a frozen update ended                            as between updates in section 4.1, one send load with the
+                                                                current weights
+``SEND`` and ``INIT`` both pending when a frozen update ends    ``INIT`` acts first, and the send load carries the initial
+                                                                weights (all zero)
+==============================================================  ==============================================================
+
+A set with ``FREEZE`` at 1 that reaches the core while a load is busy or
+stalled by ``tap_ready`` low has the outcomes below.
+
+==============================================================  ==============================================================
+Case                                                            Outcome
+==============================================================  ==============================================================
+the stalled load                                                completes when ``tap_ready`` allows, never cut or repeated
+an update that started with ``FREEZE`` at 0                     its weight update waits for beat 15 as in section 4, and its
+                                                                own load follows
+an update that starts after the set                             it is frozen, its weight update waits for beat 15, and it
+                                                                sends no load
+``SEND`` pending, a frozen weight update due when beat 15 goes  the weight update goes first, and one send load follows one
+                                                                cycle after the update ends, with its weights
+``SEND`` pending and no update running                          one send load with the same weights after the stalled load,
+                                                                as in section 4.1
+==============================================================  ==============================================================
+
+``FREEZE`` meets ``INIT`` with the outcomes below. An initialization never
+starts a load by itself.
+
+==============================================================  ==============================================================
+Case                                                            Outcome
+==============================================================  ==============================================================
+``FREEZE`` at 1 and ``INIT`` in one set                         ``INIT`` acts before the next update, and no update after it
+                                                                sends a load, so the filter keeps its taps
+``FREEZE`` at 1, ``INIT`` and ``SEND`` in one set               ``INIT`` acts first, and the send load carries the initial
+                                                                weights (all zero)
+``INIT`` during a frozen update                                 the update ends without a load, then the initialization runs
+``FREEZE`` at 0 and ``INIT`` in one set while frozen            ``INIT`` acts, and the next update sends its own load
+==============================================================  ==============================================================
+
+A ``FREEZE`` written in any phase of an update acts from the next update,
+because the update keeps the value it started with. The outcomes are given
+below.
+
+==============================================================  ==============================================================
+Case                                                            Outcome
+==============================================================  ==============================================================
+``FREEZE`` at 1 during an update started unfrozen               that update sends its own load, and the updates that start
+                                                                after the set send none
+``FREEZE`` at 1 while an update's own load runs                 the load completes
+``FREEZE`` at 0 during a frozen update                          that update ends without a load, no load starts for the
+                                                                change, and the next update sends its own load
+``FREEZE`` in the cycle in which an update starts               that update uses the new value
+==============================================================  ==============================================================
+
+The outcome of each reset while frozen is given below. Section 6.1 gives what
+each reset clears.
+
+==============================================================  ==============================================================
+Case                                                            Outcome
+==============================================================  ==============================================================
+``rst_core_n`` with ``CTRL.FREEZE`` at 1                        a load in progress is abandoned and a send request cleared.
+                                                                The core takes the set that the APB side holds, with
+                                                                ``FREEZE`` at 1, before its first update, so no update after
+                                                                the reset sends a load
+``SEND`` after such a core reset                                it waits for the first update after the reset, and one send
+                                                                load follows one cycle after that update ends, with its
+                                                                weights
+``FREEZE`` and ``SEND``, core reset in the acknowledge window   the set is taken again (section 6.1), the request waits for
+                                                                the first update after the reset, and one send load follows
+                                                                one cycle after that update ends
+``FREEZE`` written while the core is in reset                   taken with the transfer after the reset, so the first update
+                                                                is frozen
+``rst_apb_n`` with ``CTRL.FREEZE`` at 1                         ``CTRL`` returns to ``0x00000001`` and the reset set is sent
+                                                                to the core. An update that started frozen ends without a
+                                                                load, and the first update that starts once the core holds
+                                                                the reset set sends its own load. No load starts for the
+                                                                reset itself, and a send request that the core has taken is
+                                                                kept
+``rst_apb_n`` during the transfer that carries ``FREEZE``       the core takes that set whole or not at all, whichever it saw
+                                                                first, and then the reset set. Every update starts with all
+                                                                fields of one set, never a mixture of two, and either outcome
+                                                                is allowed
+``rst_apb_n`` with ``FREEZE`` written but not yet sent          lost, and the core takes the reset set
+==============================================================  ==============================================================
+
+``FREEZE`` and ``CLEAR`` in one set act independently. With ``CTRL.ENABLE`` at
+0 no update starts, so ``FREEZE`` has no effect, and ``SEND`` sends as in
+section 4.1.
+
 5 Registers
 ===========
 
@@ -249,8 +425,9 @@ writes.
 =======  ===========  ====  ====  ===========  ====================================================
 Address  Register     Dom   Acc   Reset        Fields
 =======  ===========  ====  ====  ===========  ====================================================
-0x000    ID           apb   RO    0x58500101   [31:16] 0x5850, [15:8] major, [7:0] minor version
-0x004    CTRL         apb   RW    0x00000001   [0] ENABLE, [1] INIT (W1), [2] CLEAR (W1), [3] SEND (W1)
+0x000    ID           apb   RO    0x58500104   [31:16] 0x5850, [15:8] major, [7:0] minor version
+0x004    CTRL         apb   RW    0x00000001   [0] ENABLE, [1] INIT (W1), [2] CLEAR (W1), [3] SEND (W1),
+                                               [4] FREEZE
 0x008    FORGET       apb   RW    0x00000294   [12:0] FORGET, G = 2^17 + FORGET
 0x00C    DECIM        apb   RW    0x00000000   [7:0] VALUE, decimation VALUE + 1
 0x010    INIT_SCALE   apb   RW    0x00002000   [14:0] sigma, Q4.12 (2.0)
@@ -267,18 +444,33 @@ Address  Register     Dom   Acc   Reset        Fields
 (0.90000). ``READY`` is high when the core holds a configuration from the APB
 side. ``BUSY`` is high from the start of an update to its weight update.
 ``HELD`` is the OR of the hold flags. ``UPDATES`` counts completed updates
-modulo 2^16, and send loads leave it alone. ``INIT``, ``CLEAR`` and ``SEND``
-read as zero. ``ID`` holds the characters ``XP`` in bits 31 to 16 and the
-release in the low half, so release 1.1 reads ``0x58500101`` and release 1.0
-read ``0x58500100``.
+modulo 2^16, frozen updates included, and send loads leave it alone.
+``INIT``, ``CLEAR`` and ``SEND`` read as zero, and ``ENABLE`` and ``FREEZE``
+read as last written, which the core may not hold yet.
+
+``ID`` holds the characters ``XP`` in bits 31 to 16 and the release in the
+low half. From release 1.3 on the low half comes from one tie cell per bit,
+so that a change in metal alone can set it. The value of each release is
+given below. Releases 1.2 and 1.3 keep the function of release 1.1 and read
+as it does.
+
+=======  ==============  ===========================================
+Release  ``ID``          Function
+=======  ==============  ===========================================
+1.0      ``0x58500100``  adaptation and tap-load
+1.1      ``0x58500101``  ``CTRL.SEND``
+1.2      ``0x58500101``  release 1.1, power recovery
+1.3      ``0x58500101``  release 1.2, spare cells
+1.4      ``0x58500104``  ``CTRL.FREEZE``
+=======  ==============  ===========================================
 
 5.3 Configuration transfer
 --------------------------
 
-The core works on a copy of ``CTRL.ENABLE``, ``FORGET``, ``DECIM`` and
-``INIT_SCALE``. A write to any of them starts a transfer of all four to the
-core, after the transfer in progress if there is one, so the core always
-holds a set that software wrote together. The core takes a new set at any
+The core works on a copy of ``CTRL.ENABLE``, ``CTRL.FREEZE``, ``FORGET``,
+``DECIM`` and ``INIT_SCALE``. A write to any of them starts a transfer of all
+five to the core, after the transfer in progress if there is one, so the
+core always holds a set that software wrote together. The core takes a new set at any
 time and its fields act between updates. An update in progress completes
 with the set it started with, and the next update uses the new one. A new ``DECIM`` takes effect with the next
 decision checked after the set arrives.
@@ -349,7 +541,8 @@ completes normally. Its setup phase falls inside the reset synchronizer, so
 it can take one wait state, also on a configuration register. The first
 sample and decision after a core reset follow section 3.1. The first weight
 set after a core reset is sent after the first completed update, also when
-``SEND`` was written (section 4.1).
+``SEND`` was written (section 4.1). With ``CTRL.FREEZE`` at 1 it is sent only
+by a ``SEND``, after that update (section 4.2).
 
 7 Modes
 =======

@@ -455,12 +455,31 @@ proc scan_source {net} {
   return ""
 }
 
+# Spare flops (XPIC_SPARE_PATTERN, none by default) with their clock pin on
+# a tie cell belong to no chain
+set spare_pattern [expr {[info exists ::env(XPIC_SPARE_PATTERN)] ? $::env(XPIC_SPARE_PATTERN) : ""}]
+set spare_flops 0
 set all_flops {}
 set plain {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$inst findITerm CLK] eq "NULL"} continue
   if {[string match *lgcp* [$master getName]]} continue
+  if {$spare_pattern ne "" && [string match $spare_pattern [$inst getName]]} {
+    set clock_net [[$inst findITerm CLK] getNet]
+    set tied 0
+    if {$clock_net ne "NULL"} {
+      foreach iterm [$clock_net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+    }
+    if {$tied} {
+      incr spare_flops
+      continue
+    }
+  }
   if {[$inst findITerm SCD] eq "NULL"} {
     lappend plain [$inst getName]
   } else {
@@ -502,8 +521,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 set unchained 0
 dict for {name seen} $all_flops { if {!$seen} { incr unchained } }
+set spare_note [expr {$spare_pattern ne "" ? ", $spare_flops spare flops on their tie" : ""}]
 verdict scan_chains [expr {[llength $chain_problems] == 0 && $unchained == 0}] \
-  "lengths $chain_sizes, $unchained flops in no chain [lrange $chain_problems 0 2]"
+  "lengths $chain_sizes, $unchained flops in no chain$spare_note [lrange $chain_problems 0 2]"
 
 # ============================================================================
 # Verdict

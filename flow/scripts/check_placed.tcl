@@ -54,6 +54,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 
 # check_setup prints nothing for a clean design, so every line is a finding.
+# Spare flops (XPIC_SPARE_PATTERN, none by default) hold their clock pins
+# low and are left out of the unclocked count.
+set spare_pattern [expr {[info exists ::env(XPIC_SPARE_PATTERN)] ? $::env(XPIC_SPARE_PATTERN) : ""}]
 foreach {item option} {
   unconstrained_endpoints -unconstrained_endpoints
   unclocked_registers     -no_clock
@@ -65,6 +68,15 @@ foreach {item option} {
 } {
   check_setup -verbose $option > $scratch/$item.rpt
   set lines [report_lines $scratch/$item.rpt]
+  if {$item eq "unclocked_registers" && $spare_pattern ne ""} {
+    set spares [lsearch -all -inline -glob $lines "$spare_pattern/CLK"]
+    set lines  [lsearch -all -inline -not -glob $lines "$spare_pattern/CLK"]
+    if {[llength $lines] == 1 && [regexp {There are ([0-9]+) unclocked} [lindex $lines 0] -> count]
+        && $count == [llength $spares]} {
+      set lines {}
+    }
+    puts "  INFO  spare_clock_pins         [llength $spares] spare flop clock pins, not counted"
+  }
   verdict $item [expr {[llength $lines] == 0}] "[llength $lines] lines [lrange $lines 0 2]"
 }
 
