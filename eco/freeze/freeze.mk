@@ -38,10 +38,9 @@ freeze-synth: freeze-sources
 # ----------------------------------------------------------------------------
 # Function checks
 # ----------------------------------------------------------------------------
-# The release 1.1 bench patch reads the vectors of the release 1.1 copy, so
-# that copy is made as well.
-freeze-bench: freeze-sources eco-resend-sources
+# The release 1.4 bench patch reads the vectors of its own copy.
+freeze-bench: freeze-sources
 	$(SIGNOFF) run $(FREEZE_CONFIG) --only lock,design,bench --out build/signoff/freeze_bench
 
-freeze-mutants: freeze-sources eco-resend-sources
+freeze-mutants: freeze-sources
 	$(SIGNOFF) run $(FREEZE_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/freeze_mutants

@@ -67,9 +67,17 @@ proc require_annotation {} {
   set block [ord::get_db_block]
   set unloaded 0
   set missing {}
+  # The tie nets of spare cells (XPIC_SPARE_PATTERN, none by default) hold a
+  # constant, and extraction leaves some of their abutting pins unconnected.
+  set spare_pattern [expr {[info exists ::env(XPIC_SPARE_PATTERN)] ? $::env(XPIC_SPARE_PATTERN) : ""}]
+  set spares 0
   foreach line [split $text \n] {
     set name [string trim $line]
     if {$name eq "" || [string match "Found *" $name]} {
+      continue
+    }
+    if {$spare_pattern ne "" && [string match $spare_pattern $name]} {
+      incr spares
       continue
     }
     set port [$block findBTerm $name]
@@ -87,6 +95,9 @@ proc require_annotation {} {
     } else {
       lappend missing $name
     }
+  }
+  if {$spare_pattern ne ""} {
+    puts "Spare drivers not counted: $spares"
   }
   puts "Drivers without parasitics: $unloaded without a routed load, [llength $missing] routed"
   if {[llength $missing]} {
