@@ -9,7 +9,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/xpic_rls.toml
 
-.PHONY: all model vectors units bench mutants early signoff signoff-base signoff-run scan-check ci clean
+.PHONY: all model vectors units bench mutants early signoff signoff-releases signoff-base signoff-run scan-check ci clean
 
 all: place
 
@@ -77,15 +77,24 @@ include eco/freeze/freeze.mk
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
-# Every result from committed files: the release 1.0 layout to GDS with its
-# ECO, then three parts side by side, each a full sign-off in both modes and
-# the project's own checks: release 1.0's, release 1.1's on its ECO
-# database, and the release 1.2 layout. The sign-off of release 1.2 follows
-# once the other two have ended, because its bench reads the vectors of the
-# release 1.1 copy of the sources, which signoff-resend writes again. Each
-# part runs every step even when an earlier one failed, and the target fails
-# if any did.
-signoff: eco
+# Releases 1.3 and 1.4 from committed files: the release 1.3 layout with the
+# release 1.1 synthesis that its output trace check reads and the release
+# 1.4 synthesis, then the release 1.3 sign-off beside the release 1.4 ECO
+# and its sign-off. Each part runs every step even when an earlier one
+# failed, and the target fails if any did.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory -k -j 3 spare-final eco-resend-synth freeze-synth || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 spare-signoff-steps freeze-signoff     || status=1; \
+	exit $$status
+
+# Releases 1.0, 1.1 and 1.2: the release 1.0 layout to GDS with its ECO,
+# then three parts side by side, each a full sign-off in both modes and the
+# project's own checks: release 1.0's, release 1.1's on its ECO database,
+# and the release 1.2 layout. The sign-off of release 1.2 follows once the
+# other two have ended, because its bench reads the vectors of the release
+# 1.1 copy of the sources, which signoff-resend writes again.
+signoff-releases: eco
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 3 signoff-base signoff-resend lp-final || status=1; \
 	$(MAKE) --no-print-directory lp-signoff-steps                           || status=1; \

@@ -30,21 +30,21 @@ step() {
   fi
 }
 
-# Releases 1.0 and 1.1 are signed off and their sources frozen, so only the
-# lock is checked for them. Release 1.2 has its own sources and flow
-# settings, and is checked from its sources to global placement.
+# Releases 1.0 to 1.2 are signed off and their sources frozen, so only the
+# lock is checked for them. Release 1.3 is checked from its sources to global
+# placement, and release 1.4, its metal-only change, by its bench, coverage
+# and mutants.
 step lock           signoff lock
 
-# The release 1.2 sources, and the release 1.1 copy whose vectors its bench
-# reads
-step lp_vectors     make lp-vectors
+# The release 1.4 sources, whose vectors its bench reads
+step freeze_sources make freeze-sources
 
 # ----------------------------------------------------------------------------
 # Sign-off bench beside placement
 # ----------------------------------------------------------------------------
-# Placement keeps 4 cores busy for about 14 minutes, so the function checks
-# of release 1.2 run in the background on 5 cores, and their result is
-# collected once placement is done.
+# Placement keeps 8 cores busy, so the function checks of release 1.4 run in
+# the background on 5 cores, and their result is collected once placement is
+# done.
 background_names=()
 background_pids=()
 
@@ -71,16 +71,17 @@ collect() {
   done
 }
 
-background lp_bench signoff run signoff/xpic_rls_lp.toml --only lock,design,bench,coverage,mutants -j 5 --out build/signoff/ci_lp
+background freeze_bench signoff run signoff/xpic_rls_freeze.toml --only lock,design,bench,coverage,mutants -j 5 \
+  --out build/signoff/ci_freeze
 
 # Flow through placement with its checks, then the early sign-off. make
-# lp-place writes the sources again while the bench reads them, which is safe
-# only because lp-sources rewrites no file whose content is unchanged.
-step lp_place       make lp-place
+# spare-place writes the sources again while the bench reads the release 1.4
+# copy, which is a folder of its own.
+step spare_place    make spare-place
 collect
-step lp_early       signoff run signoff/xpic_rls_lp.toml --early build/xpic_rls_lp/placed.odb --out build/signoff/ci_lp_early
-step lp_wrappers    make lp-ref-wrappers
-step lp_reset_x     make lp-reset-x
+step spare_early    signoff run signoff/xpic_rls_spare.toml --early build/xpic_rls_spare/placed.odb --out build/signoff/ci_spare_early
+step spare_wrappers make spare-ref-wrappers
+step spare_reset_x  make spare-reset-x
 
 echo "ci: $passed passed, $failed failed"
 if ((failed)); then

@@ -32,3 +32,34 @@ SPARE_STAGES := sources vectors bench mutants synth floorplan place place-timing
 
 $(addprefix spare-,$(SPARE_STAGES)): spare-%:
 	$(SPARE_LP) lp-$*
+
+# ----------------------------------------------------------------------------
+# Timing fix on the power-recovered layout
+# ----------------------------------------------------------------------------
+# The release 1.0 ECO script runs once more, on the result of the power
+# recovery step, in the variant spare_fix, and its result is the published
+# release 1.3 layout. In run sa the first ECO pass read +0.10 ns of setup on
+# its own estimate and -0.081 ns once its routes were extracted (8 endpoints
+# of u_filter/write_value behind 0.3 ns of clock skew), and the power
+# recovery step repairs hold only. The second pass repairs setup to a margin
+# of 0.20 ns for that loss.
+SPARE_FIX_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/xpic_rls/spare_fix
+SPARE_FIX = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+            FLOW_VARIANT=spare FLOW_OUT=$(SPARE_OUT) FLOW_CONFIG=$(SPARE_DIR)/config.mk \
+            FLOW_CONFIG_FILES="$(SPARE_SETTINGS)" FLOW_CORES=$(SPARE_CORES) \
+            ECO_VARIANT=spare_fix ECO_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/xpic_rls/spare_power \
+            ECO_SOURCE_STAGE=spare-power-done ECO_OUT=$(SPARE_OUT)/fix ECO_SETUP_MARGIN=0.20
+
+.PHONY: spare-timing-fix spare-power-done spare-layout
+
+spare-power-done:
+
+spare-timing-fix: spare-final
+	$(SPARE_FIX) eco
+	$(call publish,$(SPARE_OUT)/fix/final.odb,$(SPARE_OUT)/final.odb)
+	$(call publish,$(SPARE_OUT)/fix/final.gds,$(SPARE_OUT)/final.gds)
+	$(call publish,$(SPARE_OUT)/fix/final.v,$(SPARE_OUT)/final.v)
+	$(call publish,$(SPARE_OUT)/fix/final.sdc,$(SPARE_OUT)/final.sdc)
+
+# The published release 1.3 layout
+spare-layout: spare-timing-fix
