@@ -84,7 +84,7 @@ include eco/freeze/freeze.mk
 # failed, and the target fails if any did.
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -k -j 3 spare-final eco-resend-synth freeze-synth || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 spare-layout eco-resend-synth freeze-synth || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 spare-signoff-steps freeze-signoff     || status=1; \
 	exit $$status
 

@@ -156,7 +156,7 @@ spare-signoff-run:
 # The bench reads the vectors of the release 1.1 copy of the sources, and the
 # output trace comparison its synthesis, so both are made first. Each step
 # runs even when an earlier one failed, and the target fails if any did.
-signoff-spare: spare-final eco-resend-synth
+signoff-spare: spare-layout eco-resend-synth
 	$(MAKE) --no-print-directory spare-signoff-steps
 
 spare-signoff-steps:
