@@ -26,7 +26,7 @@ SPARE_LP = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
            FLOW_CORES=$(SPARE_CORES)
 
 SPARE_STAGES := sources vectors bench mutants synth floorplan place place-timing cts grt route finish \
-                eco clock-balance power-recovery final final-image
+                eco clock-balance power-recovery final
 
 .PHONY: $(addprefix spare-,$(SPARE_STAGES))
 
@@ -63,3 +63,18 @@ spare-timing-fix: spare-final
 
 # The published release 1.3 layout
 spare-layout: spare-timing-fix
+
+# Layout, clock and spare pictures of the published layout
+SPARE_FIX_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SPARE_DIR)/config.mk \
+                 WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=spare_fix NUM_CORES=$(SPARE_CORES)
+SPARE_FIX_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/xpic_rls/spare_fix
+
+.PHONY: spare-final-images
+spare-final-images:
+	set -e; for view in cells clocks spares; do \
+	  $(SPARE_FIX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=image_$$view \
+	    XPIC_STAGE=6_final XPIC_IMAGE_VIEW=$$view; \
+	done
+	cp $(SPARE_FIX_REPORTS)/xpic_rls_6_final.png $(SPARE_OUT)/final.png
+	cp $(SPARE_FIX_REPORTS)/xpic_rls_6_final_clocks.png $(SPARE_OUT)/final_clocks.png
+	cp $(SPARE_FIX_REPORTS)/xpic_rls_6_final_spares.png $(SPARE_OUT)/final_spares.png

@@ -40,8 +40,15 @@ if {$view eq "clocks"} {
   gui::set_display_controls "Shape Types/Routing/*"           visible true
 }
 
+# The spare view (XPIC_IMAGE_VIEW = spares) shows the spare cells and the
+# version field's tie cells in highlight colours over the plain cells
+if {$view eq "spares"} {
+  select -type Inst -name $::env(XPIC_SPARE_PATTERN) -highlight 1
+  select -type Inst -name $::env(XPIC_VERSION_PATTERN) -highlight 3
+}
+
 # Units in highlight colours, so that the floorplan regions show
-set units [expr {$view eq "clocks" ? {} : {
+set units [expr {$view in {clocks spares} ? {} : {
   0 {u_cell\[0\]*}
   1 {u_cell\[1\]*}
   2 {u_vectoring*}
@@ -57,6 +64,6 @@ foreach {group patterns} $units {
 }
 gui::clear_selections
 
-set image [file normalize $::env(REPORTS_DIR)/xpic_rls_$stage[expr {$view eq "clocks" ? "_clocks" : ""}].png]
+set image [file normalize $::env(REPORTS_DIR)/xpic_rls_$stage[expr {$view eq "cells" ? "" : "_$view"}].png]
 save_image -width 1000 $image
 puts "Image $image"
