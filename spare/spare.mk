@@ -42,11 +42,12 @@ $(addprefix spare-,$(SPARE_STAGES)): spare-%:
 # its own estimate and -0.081 ns once its routes were extracted (8 endpoints
 # of u_filter/write_value behind 0.3 ns of clock skew), and the power
 # recovery step repairs hold only. The second pass repairs setup to a margin
-# of 0.20 ns for that loss.
+# of 0.20 ns for that loss, and mends two misses of the first sign-off by
+# name (spare/fix_config.mk).
 SPARE_FIX_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/xpic_rls/spare_fix
 SPARE_FIX = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
-            FLOW_VARIANT=spare FLOW_OUT=$(SPARE_OUT) FLOW_CONFIG=$(SPARE_DIR)/config.mk \
-            FLOW_CONFIG_FILES="$(SPARE_SETTINGS)" FLOW_CORES=$(SPARE_CORES) \
+            FLOW_VARIANT=spare FLOW_OUT=$(SPARE_OUT) FLOW_CONFIG=$(SPARE_DIR)/fix_config.mk \
+            FLOW_CONFIG_FILES="spare/fix_config.mk $(SPARE_SETTINGS)" FLOW_CORES=$(SPARE_CORES) \
             ECO_VARIANT=spare_fix ECO_SOURCE=$(FLOW_WORK)/results/ihp-sg13g2/xpic_rls/spare_power \
             ECO_SOURCE_STAGE=spare-power-done ECO_OUT=$(SPARE_OUT)/fix ECO_SETUP_MARGIN=0.20
 
@@ -65,7 +66,7 @@ spare-timing-fix: spare-final
 spare-layout: spare-timing-fix
 
 # Layout, clock and spare pictures of the published layout
-SPARE_FIX_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SPARE_DIR)/config.mk \
+SPARE_FIX_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(SPARE_DIR)/fix_config.mk \
                  WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=spare_fix NUM_CORES=$(SPARE_CORES)
 SPARE_FIX_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/xpic_rls/spare_fix
 
