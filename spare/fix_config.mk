@@ -1,5 +1,5 @@
 # ============================================================================
-# fix_config.mk : settings of the release 1.3 timing fix pass
+# fix_config.mk : settings of the release 1.3 mend step
 # ============================================================================
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
@@ -9,5 +9,5 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # 300 um. Its extraction also left 12 pins of spare_01_low outside the
 # parasitic network of their net, which the router had joined through a pin
 # shape, so that net is routed again.
-export XPIC_ECO_RESIZE  = u_history/place28974 sg13g2_buf_4
-export XPIC_ECO_REROUTE = spare_01_low
+export XPIC_MEND_RESIZE  = u_history/place28974 sg13g2_buf_4
+export XPIC_MEND_REROUTE = spare_01_low

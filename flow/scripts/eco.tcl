@@ -353,24 +353,6 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 \
   -skip_buffering -skip_buffer_removal -verbose
 
 # ----------------------------------------------------------------------------
-# Named cells
-# ----------------------------------------------------------------------------
-# A last miss that sign-off reads and this session does not is mended by
-# name: each pair of XPIC_ECO_RESIZE (none by default) is an instance and the
-# master that it takes.
-if {[info exists ::env(XPIC_ECO_RESIZE)]} {
-  foreach {name master_name} $::env(XPIC_ECO_RESIZE) {
-    set inst   [$block findInst $name]
-    set master [[ord::get_db] findMaster $master_name]
-    if {$inst eq "NULL" || $master eq "NULL"} {
-      error "eco: XPIC_ECO_RESIZE names $name $master_name, which the database does not hold"
-    }
-    puts "ECO resize: $name [[$inst getMaster] getName] > $master_name"
-    $inst swapMaster $master
-  }
-}
-
-# ----------------------------------------------------------------------------
 # Slew and capacitance
 # ----------------------------------------------------------------------------
 # A cell south of a bank whose loads lie north of it drives a wire round the
@@ -490,16 +472,6 @@ foreach net [$block getNets] {
   }
   set name [$net getName]
   if {![dict exists $original_pins $name] || [dict get $original_pins $name] ne [net_pins $net]} {
-    dict set touched $name $net
-  }
-}
-# Nets named in XPIC_ECO_REROUTE (none by default) are routed again as well
-if {[info exists ::env(XPIC_ECO_REROUTE)]} {
-  foreach name $::env(XPIC_ECO_REROUTE) {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco: XPIC_ECO_REROUTE names $name, which the database does not hold"
-    }
     dict set touched $name $net
   }
 }
