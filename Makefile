@@ -72,6 +72,8 @@ include lp/eco_power.mk
 include spare/spare.mk
 include spare/checks.mk
 include eco/freeze/freeze.mk
+include eco/freeze/eco.mk
+include eco/freeze/checks.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off

@@ -14,6 +14,13 @@ DESIGN=${DESIGN_JSON:-lp/design.json}
 WORK=$(realpath -m "${OUTPUTS_WORK:-build/lp_traces}")
 RUN_SECONDS=${OUTPUTS_RUN_SECONDS:-900}
 JOBS=${OUTPUTS_JOBS:-2}
+# Samples at which the candidate differs on purpose, each PORT=REFERENCE/
+# CANDIDATE in hex (apb_rdata=58500101/58500104). Empty, every sample of
+# every port must be equal.
+ACCEPT=${OUTPUTS_ACCEPT:-}
+# Plusargs that only the candidate's runs of the sign-off bench take, such as
+# the ID that it reads (+id=58500104). Empty, both netlists run alike.
+CANDIDATE_PLUSARGS=${OUTPUTS_CANDIDATE_PLUSARGS:-}
 APB_NS=20.0
 started=$SECONDS
 
@@ -30,6 +37,27 @@ for tool in verilator yosys jq timeout cmp; do
   command -v $tool > /dev/null || abort "FAIL  setup  $tool not found"
 done
 [[ -n ${PDK_ROOT:-} ]] || abort "FAIL  setup  PDK_ROOT is not set"
+
+CORE_PORTS=(tap_valid tap_last tap_data scan_out)
+APB_PORTS=(apb_ready apb_slverr apb_rdata)
+
+# Accepted pairs as DOMAIN:FIELD:PORT:REFERENCE:CANDIDATE, FIELD counted
+# from 1 in a trace line
+ACCEPT_PAIRS=()
+for item in $ACCEPT; do
+  [[ ${item,,} =~ ^([a-z_]+)=([0-9a-fxz]+)/([0-9a-fxz]+)$ ]] ||
+    abort "FAIL  setup  accepted difference '$item' is not PORT=REFERENCE/CANDIDATE"
+  port=${BASH_REMATCH[1]}
+  field=""
+  for index in "${!CORE_PORTS[@]}"; do
+    [[ ${CORE_PORTS[$index]} == "$port" ]] && field=core:$((index + 3))
+  done
+  for index in "${!APB_PORTS[@]}"; do
+    [[ ${APB_PORTS[$index]} == "$port" ]] && field=apb:$((index + 3))
+  done
+  [[ -n $field ]] || abort "FAIL  setup  accepted difference '$item' names no traced port"
+  ACCEPT_PAIRS+=("$field:$port:${BASH_REMATCH[2]}:${BASH_REMATCH[3]}")
+done
 
 missing=0
 for role in reference candidate; do
@@ -198,11 +226,49 @@ ended() {
   fi
 }
 
+# accept RUN: each candidate sample that differs from the reference's only
+# by accepted pairs takes the reference's values. RUN.accepted counts them,
+# a line a pair, and the raw traces stay as RUN.core.raw and RUN.apb.raw.
+accept() {
+  local run=$1 domain trace
+  local prefix=$WORK/$CANDIDATE_NAME/$run
+  rm -f "$prefix.accepted" "$prefix".*.raw
+  [[ ${#ACCEPT_PAIRS[@]} -gt 0 ]] || return 0
+  for domain in core apb; do
+    trace=$prefix.$domain
+    [[ -f $trace && -f $WORK/reference/$run.$domain ]] || continue
+    mv "$trace" "$trace.raw"
+    awk -v domain=$domain -v pairs="${ACCEPT_PAIRS[*]}" -v counts="$prefix.accepted" '
+      BEGIN {
+        for (i = split(pairs, list, " "); i > 0; i--) {
+          split(list[i], pair, ":")
+          if (pair[1] == domain) name[pair[2] SUBSEP pair[4] SUBSEP pair[5]] = pair[3]
+        }
+      }
+      NR == FNR { reference[FNR] = $0; next }
+      $0 != reference[FNR] && split(reference[FNR], want, " ") == NF {
+        keys = ""
+        for (i = 1; i <= NF; i++) {
+          if ($i == want[i]) continue
+          if (!((i SUBSEP want[i] SUBSEP $i) in name)) { keys = ""; break }
+          keys = keys " " i SUBSEP want[i] SUBSEP $i
+        }
+        if (keys != "") {
+          for (i = split(substr(keys, 2), hit, " "); i > 0; i--) {
+            split(hit[i], part, SUBSEP)
+            $(part[1]) = part[2]
+            count[name[hit[i]] " " part[2] "/" part[3]]++
+          }
+        }
+      }
+      { print }
+      END { for (key in count) print key, count[key] >> counts }
+    ' "$WORK/reference/$run.$domain" "$trace.raw" > "$trace"
+  done
+}
+
 # first_difference RUN: cycle, port and both values at the earliest
 # differing sample of either clock
-CORE_PORTS=(tap_valid tap_last tap_data scan_out)
-APB_PORTS=(apb_ready apb_slverr apb_rdata)
-
 first_difference() {
   local run=$1 domain line best="" best_time=""
   for domain in core apb; do
@@ -263,11 +329,16 @@ done | sort -s -k 1,1nr | cut -d ' ' -f 2)
 for index in "${ORDER[@]}"; do
   for role in "$CANDIDATE_NAME" reference; do
     throttle
+    extra=""
+    [[ $role == "$CANDIDATE_NAME" && ${RUN_BENCH[$index]} == signoff ]] && extra=$CANDIDATE_PLUSARGS
     # shellcheck disable=SC2086
-    simulate "$role" "${RUN_BENCH[$index]}" "${RUN_NAMES[$index]}" ${RUN_ARGS[$index]} &
+    simulate "$role" "${RUN_BENCH[$index]}" "${RUN_NAMES[$index]}" ${RUN_ARGS[$index]} $extra &
   done
 done
 wait
+for run in "${RUN_NAMES[@]}"; do
+  accept "$run"
+done
 
 # ----------------------------------------------------------------------------
 # Comparison
@@ -297,7 +368,12 @@ for index in "${!RUN_NAMES[@]}"; do
   else
     core=$(tail -n 1 "$WORK/reference/$run.core" | cut -d ' ' -f 2)
     apb=$(tail -n 1 "$WORK/reference/$run.apb" | cut -d ' ' -f 2)
-    echo "PASS  $run  $((core + apb)) cycles equal (clk_core $core, clk_apb $apb)"
+    accepted=""
+    if [[ -s $WORK/$CANDIDATE_NAME/$run.accepted ]]; then
+      accepted=", accepted $(sort "$WORK/$CANDIDATE_NAME/$run.accepted" |
+        awk '{ printf "%s%s %s in %s samples", (NR > 1 ? ", " : ""), $1, $2, $3 }')"
+    fi
+    echo "PASS  $run  $((core + apb)) cycles equal (clk_core $core, clk_apb $apb)$accepted"
     continue
   fi
   status=1

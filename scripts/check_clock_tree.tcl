@@ -12,6 +12,11 @@ set srams     {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist}
 set max_insertion 2.7
 set max_skew      0.6
 
+# Sinks that a change in metal added, by instance name (spare_*, say), and
+# how many of them clk_core must reach. Empty, none are looked for.
+set new_pattern [expr {[info exists ::env(CLOCK_CHECK_NEW_SINKS)] ? $::env(CLOCK_CHECK_NEW_SINKS) : ""}]
+set new_count   [expr {[info exists ::env(CLOCK_CHECK_NEW_SINK_COUNT)] ? $::env(CLOCK_CHECK_NEW_SINK_COUNT) : ""}]
+
 set liberty [dict create \
   slow [list $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib slow_1p08V_125C] \
   fast [list $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib fast_1p32V_m55C] \
@@ -253,8 +258,18 @@ set register_max [tcl::mathfunc::max {*}$register_late]
 set register_min [tcl::mathfunc::min {*}$register_early]
 set skew         [expr {$register_max - $register_min}]
 
+# New sinks
+set added {}
+if {$new_pattern ne ""} {
+  foreach entry $late {
+    lassign $entry max name
+    if {[string match $new_pattern [get_full_name [sta::Pin_instance [get_pins $name]]]]} { lappend added $entry }
+  }
+}
+set added_ok [expr {$new_count eq "" || [llength $added] == $new_count}]
+
 set passed [expr {$insertion_max <= $max_insertion && $skew <= $max_skew && !$missed && ![llength $unknown]
-                  && [dict get $kinds sram] > 0 && [dict get $kinds flop] > 0}]
+                  && [dict get $kinds sram] > 0 && [dict get $kinds flop] > 0 && $added_ok}]
 
 # ----------------------------------------------------------------------------
 # Report
@@ -272,6 +287,11 @@ foreach entry [lrange $late 0 2] {
 }
 foreach entry [lrange $early 0 2] {
   puts [format "      earliest %.3f ns  %s" {*}$entry]
+}
+if {$new_pattern ne ""} {
+  puts [format "      new sinks %d matching %s%s%s" [llength $added] $new_pattern \
+    [expr {$new_count eq "" ? "" : ", $new_count expected"}] \
+    [join [lmap entry $added {format ", %s %.3f ns" [lindex $entry 1] [lindex $entry 0]}] ""]]
 }
 if {$missed} {
   puts "      $missed clk_core registers are not among the sinks"

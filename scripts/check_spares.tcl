@@ -5,6 +5,9 @@
 set odb      $::env(SPARE_CHECK_ODB)
 set expected [expr {[info exists ::env(SPARE_CHECK_GROUPS)] ? $::env(SPARE_CHECK_GROUPS) : 48}]
 set reach_um [expr {[info exists ::env(SPARE_CHECK_REACH_UM)] ? $::env(SPARE_CHECK_REACH_UM) : 200}]
+# After a change in metal, a spare that drives a load counts as used, and its
+# group stays complete. Off, every spare must still be tied and open.
+set allow_used [expr {[info exists ::env(SPARE_CHECK_ALLOW_USED)] && $::env(SPARE_CHECK_ALLOW_USED) eq "1"}]
 
 # Cells of one group, by the name that follows spare_NN_, with their masters
 set contents {
@@ -62,6 +65,25 @@ proc others_on {net iterm} {
   return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
 }
 
+proc driven {net} {
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return 1 }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return 1 }
+  }
+  return 0
+}
+
+proc tied {net} {
+  if {$net eq "NULL"} { return 0 }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
 # One line a fault, the first few printed
 set faults {}
 proc fault {text} {
@@ -72,6 +94,10 @@ set complete  0
 set statuses  [dict create]
 set untouched 0
 set centres   {}
+set used      [dict create]
+set used_kind [dict create]
+set used_open 0
+set idle      0
 foreach group [lsort -dictionary [dict keys $groups]] {
   set cells    [dict get $groups $group]
   set missing  0
@@ -100,23 +126,48 @@ foreach group [lsort -dictionary [dict keys $groups]] {
       continue
     }
     dict incr statuses [$inst getPlacementStatus]
+    set wiring   {}
+    set floating {}
+    set driving  0
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal]} {
+        if {$low_net eq "NULL" || $net ne $low_net} {
+          lappend wiring "$group: input ${group}_$cell/$pin is not on the group's tielo"
+        }
+        if {![driven $net]} { lappend floating $pin }
+      } elseif {[$iterm isOutputSignal] && $cell ne "tielo"} {
+        if {[others_on $net $iterm] > 0} {
+          lappend wiring "$group: output ${group}_$cell/$pin drives [$net getName]"
+          incr driving
+        }
+      }
+    }
+
+    # Used spare: every input driven, and a flop clocked
+    if {$allow_used && $driving} {
+      dict lappend used $group $cell
+      dict incr used_kind [string map {sg13g2_ ""} $master]
+      if {$master ne $flop_master && ![$inst isDoNotTouch]} { incr used_open }
+      foreach pin $floating {
+        fault "$group: input ${group}_$cell/$pin of a used spare has no driver"
+        incr wrong
+      }
+      if {$master eq $flop_master && [tied [[$inst findITerm CLK] getNet]]} {
+        fault "$group: used flop ${group}_$cell has its clock on a tie cell"
+        incr wrong
+      }
+      continue
+    }
+
     if {$master ne $flop_master && ![$inst isDoNotTouch]} {
       fault "$group: ${group}_$cell is not dont_touch"
       incr untouched
     }
-    foreach iterm [$inst getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {[$iterm isInputSignal]} {
-        if {$low_net eq "NULL" || [$iterm getNet] ne $low_net} {
-          fault "$group: input ${group}_$cell/$pin is not on the group's tielo"
-          incr wrong
-        }
-      } elseif {[$iterm isOutputSignal] && $cell ne "tielo"} {
-        if {[others_on [$iterm getNet] $iterm] > 0} {
-          fault "$group: output ${group}_$cell/$pin drives [[$iterm getNet] getName]"
-          incr wrong
-        }
-      }
+    foreach text $wiring {
+      fault $text
+      incr wrong
     }
   }
 
@@ -143,9 +194,11 @@ foreach group [lsort -dictionary [dict keys $groups]] {
 
   set whole [expr {$missing == 0 && $wrong == 0}]
   if {$whole} { incr complete }
+  if {$whole && ![dict exists $used $group]} { incr idle }
   set kinds [lsort -unique [lmap inst [dict values $cells] {$inst getPlacementStatus}]]
-  puts [format "  %s  %-10s %2d cells at %.1f %.1f um, %s" $group [expr {$whole ? "complete" : "incomplete"}] \
-    [dict size $cells] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [join $kinds ,]]
+  set taken [expr {[dict exists $used $group] ? ", [llength [dict get $used $group]] used" : ""}]
+  puts [format "  %s  %-10s %2d cells at %.1f %.1f um, %s%s" $group [expr {$whole ? "complete" : "incomplete"}] \
+    [dict size $cells] [expr {$x1 / double($dbu)}] [expr {$y1 / double($dbu)}] [join $kinds ,] $taken]
 }
 
 # ----------------------------------------------------------------------------
@@ -209,6 +262,14 @@ puts [format "%s  placement    %d spare cells fixed, %d not (%s)" \
   [expr {$fixed_ok ? "PASS" : "FAIL"}] $fixed $loose [join [lmap {status count} $statuses {string cat $status " " $count}] ", "]]
 puts [format "%s  dont_touch   %d cells without it among the spares that are not flops" \
   [expr {$touch_ok ? "PASS" : "FAIL"}] $untouched]
+if {$allow_used} {
+  set count 0
+  dict for {kind number} $used_kind { incr count $number }
+  puts [format "INFO  used         %d spares in %d groups (%s), %d of them without dont_touch" \
+    $count [dict size $used] [join [lmap {kind number} [lsort -stride 2 $used_kind] {string cat $kind " " $number}] ", "] \
+    $used_open]
+  puts [format "INFO  unused       %d complete groups with no spare used" $idle]
+}
 if {$counted} {
   puts [format "INFO  reach        %d placed logic cells, farthest %.1f um from a group centre (%s), %d beyond %.0f um" \
     $counted $farthest $far_name $beyond $reach_um]

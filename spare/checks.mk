@@ -102,8 +102,10 @@ spare-output-traces:
 # Own checks
 # ----------------------------------------------------------------------------
 # The sign-off bench of release 1.1 reads its vectors from
-# build/xpic_rls_resend/src, so the checks that run it make that copy too.
-spare-own-checks: spare-sources eco-resend-sources
+# build/xpic_rls_resend/src. signoff-spare makes that copy first, and the
+# checks do not make it again, because the release 1.4 checks copy from it
+# at the same time under make signoff.
+spare-own-checks: spare-sources
 	$(SPARE_MAKE) own-checks
 
 spare-scan-check:
@@ -111,7 +113,7 @@ spare-scan-check:
 
 # One sub-make each, since the bench and the trace comparison write the same
 # cell models in their work folder
-spare-ref-checks: spare-sources eco-resend-sources
+spare-ref-checks: spare-sources
 	$(SPARE_MAKE) ref-wrappers
 	$(SPARE_MAKE) reset-x
 	$(SPARE_MAKE) ref-bench
