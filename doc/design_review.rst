@@ -600,3 +600,74 @@ named below are those of the release 1.2 configuration
        left out of the idle data paths.
      - Power breakdown of release 1.1
        (``runs/2026-12-26_power_breakdown_zr.rst``)
+
+5 Releases 1.3 and 1.4
+======================
+
+Section 12 of the customer's plan (spare cells in release 1.3, then
+``CTRL.FREEZE`` in metal only as release 1.4) was reviewed with its six
+findings R10-1 to R10-6. The runs named below are ``sa`` (the release 1.3
+layout, ``runs/2026-12-27_spare_layout_sa.rst``) and ``fa`` (the release 1.4
+ECO, ``runs/2026-12-27_freeze_eco_fa.rst``), and the bench runs are those of
+the release 1.4 configuration (``signoff/xpic_rls_freeze.toml``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R10-1
+     - The step after the ECO and the scan stitching delete buffers and
+       inverters without loads and ignore ``dont_touch``, so each spare group
+       would lose its inverters, ``buf_4`` cells and delay cell.
+     - serious
+     - Both sweeps gained XPIC_KEEP_DONT_TOUCH, off by default and on in
+       ``spare/config.mk``. ``dont_touch`` is set after the grid step,
+       because ``global_connect`` skips ``dont_touch`` cells.
+     - Own spare-group check (``make spare-groups``) on run ``sa``'s final
+       database, 48 complete groups; seen to fail at 47 with one spare
+       removed (``spare/faults/remove_spare.tcl``)
+   * - R10-2
+     - The scan shift check fails on any flop outside a chain, so 96 spare
+       flops would fail it.
+     - serious
+     - The check exempts flops that match ``SCAN_EXEMPT`` (empty by default)
+       and whose clock and reset sit on their group's tie cell. The placed
+       design checks skip the same flops under XPIC_SPARE_PATTERN.
+     - Own scan shift check on runs ``sa`` and ``fa``; seen to fail on an
+       unchained functional flop and on a spare flop clocked by ``clk_core``
+   * - R10-3
+     - The crossing's held payload has no reset. A spare flop on the APB
+       reset for the held ``FREEZE`` fails ``equiv``, and an APB reset
+       during a transfer could split a set.
+     - serious
+     - Each new flop takes its RTL register's reset. The held ``FREEZE`` flop
+       has its reset pin on its group's ``tiehi``.
+     - Sign-off ``equiv`` on run ``fa``; bench run ``freeze`` with an APB
+       reset in each cycle of a transfer that carries ``FREEZE``
+   * - R10-4
+     - The outline check reads the floorplan database, so spares created
+       later would not be counted.
+     - wrong as stated
+     - The groups are created, placed and fixed in the floorplan step
+       (``spare/spares.tcl``), so the floorplan database holds them.
+     - Own outline check on run ``sa``, 52.27% (release 1.2: 51.69%)
+   * - R10-5
+     - A 1.4 patch applied after the 1.1 and 1.3 patches alone would miss
+       the 1.2 operand holds and clock gates.
+     - wrong as stated
+     - The patches apply in the order 1.1, 1.2, 1.3, 1.4
+       (``eco/freeze/freeze.mk``).
+     - Sign-off ``equiv`` and ``rtl`` on run ``fa``; memory and clock-gate
+       table of release 1.4, 72 gates
+   * - R10-6
+     - With only a core copy of ``FREEZE``, a set taken in the middle of an
+       update suppresses that update's own load.
+     - minor
+     - The sequencer keeps an update copy latched when the update starts.
+     - Bench run ``freeze``, with ``FREEZE`` written in each phase of an
+       update

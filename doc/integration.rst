@@ -367,3 +367,44 @@ placement are new, so their order and the test patterns of release 1.1 do
 not apply. The tester takes the chain order from the released netlist. The
 block draws 60.91 mW at the typical corner on the sign-off workload
 (release 1.1: 85.42 mW), of which 12.09 mW is the clock network.
+
+10 Releases 1.3 and 1.4
+=======================
+
+Release 1.3 is release 1.2 laid out again with 48 spare cell groups, inside
+the same outline, with the same pins, pin order, supply straps, clock entry
+and port budgets, so section 9 holds for it except where given here. Its
+views are written by ``make spare-handoff`` into ``build/handoff_spare/``,
+and its LEF and Liberty views are kept in ``views/spare/``. Release 1.4 is a
+change in metal only on the release 1.3 layout. Its views are written by
+``make freeze-handoff`` into ``build/handoff_freeze/`` and kept in
+``views/freeze/``. Both pin orders equal release 1.0's. The top's clock tree
+must be balanced to the views of the release that it takes, because each
+layout has its own tree.
+
+What the modem top sees of the two releases is given below.
+
+=====================  ==============================  ==============================
+Item                   Release 1.3                     Release 1.4
+=====================  ==============================  ==============================
+``ID``                 ``0x58500101``                  ``0x58500104``
+``CTRL[4]``            reads as zero, writes ignored   ``FREEZE``, read and write,
+                                                       reset 0 (interface, 4.2)
+Ports, pin order       as release 1.0                  as release 1.0
+Scan chains            7,881 flops in 8 chains         7,885 flops in 8 chains
+Masks against 1.3                                      Metal1 to Metal4, Via1 to Via3
+=====================  ==============================  ==============================
+
+Software that holds the XPIC filter's taps through a modulation switch
+writes ``CTRL`` with ``ENABLE`` and ``FREEZE`` (``0x00000011``). Updates go
+on and count in ``STATUS.UPDATES``, and no load follows them. Writing
+``0x00000019`` sends the current set while the loads stay held, and a write
+without ``FREEZE`` releases them, so that the next update's own load goes out.
+``CTRL.FREEZE`` reads as last written, which the core may not hold yet. A
+release 1.3 block ignores the field, so software tells the releases apart by
+``ID``.
+
+The spare groups hold 2 scan flops, 4 ``nand2``, 4 ``nor2``, 2 ``inv``, 2
+``mux2``, 2 ``xor2``, 2 ``a21oi``, 2 ``o21ai``, 2 ``buf_4``, a delay cell and
+both tie cells each, with every input tied low and every output open. They
+draw leakage only. Release 1.4 uses 12 gates and 4 flops of them.

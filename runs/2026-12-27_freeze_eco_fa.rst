@@ -1,0 +1,105 @@
+==================================================
+Run fa: release 1.4 in metal only on release 1.3
+==================================================
+
+Run ``fa`` is ``make freeze-final`` at 4 threads on the release 1.3 layout
+of run ``sa`` as it stood at 03:39, after the timing fix and before the mend
+step, and ``signoff run signoff/xpic_rls_freeze.toml`` on its result. The release 1.4 RTL patch (``eco/freeze/rtl.patch``,
+after the patches of releases 1.1, 1.2 and 1.3) was synthesized with the
+release 1.3 settings (``make freeze-synth``), and that netlist is the
+configuration's ``files.synth``.
+
+1 The patch
+===========
+
+Synthesis gives 4 flops more than release 1.3 (7,921 against 7,917). The
+changed registers were found as for release 1.1: a simulation, then a proof
+over the four modules whose RTL changed (``xpic_apb_regs``, ``xpic_cdc``,
+``xpic_rls``, ``xpic_sequencer``). Two registers changed
+(``u_apb_regs/apb_rdata[4]_reg`` and ``u_sequencer/load_start_reg``) and
+four are new.
+
+=================================  ==========  ================================  ==================
+Register                           Clock       Reset                             Spare
+=================================  ==========  ================================  ==================
+``u_apb_regs/cfg_freeze_reg``      clk_apb     APB reset                         ``spare_40_sdff1``
+``u_cdc/hold_freeze_reg``          clk_apb     none: ``RESET_B`` on the group's  ``spare_08_sdff1``
+                                               ``tiehi``
+``u_cdc/core_cfg_freeze_reg``      clk_core    core reset                        ``spare_08_sdff0``
+``u_sequencer/update_freeze_reg``  clk_core    core reset                        ``spare_45_sdff0``
+=================================  ==========  ================================  ==================
+
+The new logic was mapped to the spares' functions: 12 gates (4 ``mux2``,
+3 ``nand2``, 2 ``a21oi``, 2 ``inv``, 1 ``nor2``) in groups 08, 40, 42 and
+45, next to the APB registers, the crossing and the sequencer. A proof in
+the ECO step showed the next state of the 6 patched registers equal to the
+synthesis before routing. Each new flop takes its clock from the leaf
+buffer of a neighbouring register of the same clock, and joins its domain's
+chain in metal. Version bits 0 and 2 moved to the other tie: the loads of
+bit 0 now hang on the ``tielo`` of bit 2, and those of bit 2 on the
+``tiehi`` of bit 0.
+
+2 Routing and masks
+===================
+
+Only the changed nets were routed, with TopVia1 and TopMetal1 held, in
+rounds of the detailed router on the changed nets and on the held nets that
+blocked them.
+
+The router needed 4 rounds, and 53 nets were spliced into the layout, 3
+of them held nets released because they ran over a spare's open pin.
+
+The GDS files of releases 1.3 and 1.4 were compared layer by layer
+(``eco/freeze/mask_diff.py``).
+
+============  ================  ============
+Layer         XOR polygons      XOR area
+============  ================  ============
+Metal1        9                 0.146 um2
+Via1          232               2.623 um2
+Metal2        3,072             403.003 um2
+Via2          451               16.281 um2
+Metal3        859               527.083 um2
+Via3          46                1.661 um2
+Metal4        70                117.591 um2
+============  ================  ============
+
+The other 27 layers are equal, among them every base layer, Via4, Metal5,
+TopVia1 and TopMetal1, so the change needs new Metal1 to Metal4 masks and
+their vias.
+
+3 Timing
+========
+
+The ECO's own timing on extracted parasitics is release 1.3's at every
+corner in both modes (setup +0.167 ns at slow, hold +0.055 ns at fast in
+``func``; +25.693 and +0.055 ns in ``shift``). The patch's own paths have
+more slack: 5.112 ns of setup at slow (``u_tapload/fetch_valid_reg``) and
+0.200 ns of hold at fast (``u_apb_regs/apb_rdata[4]_reg/SCD``).
+
+4 Sign-off
+==========
+
+The sign-off run on this database ended SIGNOFF FAIL. Besides the two misses
+that it took over from the release 1.3 layout before the mend step (the
+slew at ``u_history/u_ram0`` ``A_DIN[8]`` and the parasitics of
+``spare_01_low``), it failed three items of the ECO itself:
+
+- ``routing``: 12 Metal2 spacing violations between spliced nets and their
+  neighbours, for example ``clknet_5_21__leaf_clk_apb`` against
+  ``u_history/_0341_`` at (139.680, 409.707) um, all in the west end of the
+  middle band where the patch lies.
+- ``drc``: 9 markers of M2.b (Metal2 space 0.21 um) at the same places.
+- ``electrical``: 3 drivers over the fanout limit of 8 with 9 loads
+  (``place26862/X``, ``u_cdc/place25971/X``), because the new flops' resets
+  were hung on existing reset buffers.
+
+``equiv``, ``rtl``, ``frozen`` (base layers, pins, pin order and outline,
+with TopVia1 and TopMetal1 held), ``crossings``, the bench, ``gatesim``,
+``lvs``, ``slack`` and ``goals`` passed. It read setup +0.167 ns at slow, hold
++0.055 ns at fast and 60.51 mW, with 0 cells removed, resized or moved and 53
+nets routed again. ``cells_added`` read 1: the group ``tiehi`` that holds the
+reset of the held ``FREEZE`` flop went from no connected pin to one. The ECO
+scripts were being changed for the spacing and fanout misses, and the ECO
+was being run again on the mended release 1.3 layout, when this record was
+written. Release 1.4 is not signed off.
