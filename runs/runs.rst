@@ -69,6 +69,18 @@ lpb         sign-off of release   +0.113          0             +0.048 (fast)   
 ac          make signoff of       +0.050/+0.055/  0             +0.030/+0.030/  0         0              sign-off,
             1.0, 1.1 and 1.2      +0.113                        +0.048 (fast)                            extracted
             (commit 7c9f72d)
+lpc         make signoff-lp from  +0.113          0             +0.048 (fast)   0         0              sign-off,
+            an empty build                                                                               extracted
+            folder (commit
+            e5986ec)
+sa          release 1.3 with      +0.167          0             +0.055 (fast)   0         0              sign-off,
+            spares, after timing                                                                         extracted
+            fix and mend
+            (commit 024895f)
+fa          release 1.4 in metal  +0.167          0             +0.055 (fast)             12 (Metal2     sign-off,
+            only on sa before                                                                spacing)      extracted
+            its mend (scripts
+            before 725332e)
 lc          clock tree, trial     -0.111 (slow)   -0.37         -0.049 (fast)                            placement RC
             on z's placement
             (lp/config.mk,
@@ -120,6 +132,9 @@ releases, SIGNOFF PASS for each).
 release 1.2 on run z's placement).
 ``2026-12-26_lp_eco_power_trial.rst`` (runs zp1 to zp3, release 1.2's
 post-route downsizing tried on run z's layout).
+``2026-12-27_lp_clean_lpc.rst`` (release 1.2 from an empty build folder),
+``2026-12-27_spare_layout_sa.rst`` (release 1.3) and
+``2026-12-27_freeze_eco_fa.rst`` (release 1.4).
 
 Records of the earlier runs: ``2026-12-24_synth_first.rst`` (base and the rotation cell count),
 ``2026-12-24_place_base.rst`` (base, run2), ``2026-12-24_place_booth.rst``
