@@ -2,7 +2,65 @@
 Fernier-XPIC RLS engine: release notes
 =======================================
 
-1 Release 1.2
+1 Release 1.4
+=============
+
+Release 1.4 of ``xpic_rls`` adds ``CTRL[4] FREEZE``, with which software
+holds the loads that follow updates while the engine keeps tracking, and
+sends the current set with ``SEND`` when it is wanted (interface, section
+4.2). ``ID`` reads ``0x58500104``. Every other function is release 1.3's.
+With ``FREEZE`` at 0 its outputs are release 1.3's in every cycle.
+
+Release 1.4 is a change in metal only on the release 1.3 layout (run fa,
+``runs/2026-12-27_freeze_eco_fa.rst``). No cell was added, removed, moved or
+resized, and the filler cells are unchanged. The new logic takes 12 gates
+and 4 flops of the spare groups (4 ``mux2``, 3 ``nand2``, 2 ``a21oi``, 2
+``inv``, 1 ``nor2`` and 4 ``sdfrbpq_1``), and two version bits move to the
+other tie. The held copy of ``FREEZE`` in the crossing has no reset, as the
+other held payload flops, so its flop's reset pin sits on its group's
+``tiehi``.
+
+Release 1.4 is not signed off. Its first sign-off, on the release 1.3
+layout before that release's mend step, failed 12 Metal2 spacing violations
+of the spliced routes and 3 drivers with 9 loads against the fanout limit of
+8, and passed ``equiv``, ``frozen``, the bench and LVS. The ECO scripts were
+changed for both, and the ECO was being run again on the mended release 1.3
+layout when this release was written up. The bench, with a run for every
+rule of interface section 4.2, passes its 12 runs, with coverage and both
+mutant bars held.
+
+The release contains the RTL, bench and vector patches in ``eco/freeze/``,
+the ECO scripts there, the LEF and Liberty views in ``views/freeze/`` and the
+sign-off configuration ``signoff/xpic_rls_freeze.toml``.
+
+2 Release 1.3
+=============
+
+Release 1.3 of ``xpic_rls`` is the tape-out base: the release 1.2 function
+laid out again with 48 spare cell groups and a version field of 16 tie cells
+(plan, section 12). ``ID`` reads ``0x58500101``, as in releases 1.1 and 1.2.
+Each group holds 2 scan flops, 4 ``nand2``, 4 ``nor2``, 2 ``inv``, 2
+``mux2``, 2 ``xor2``, 2 ``a21oi``, 2 ``o21ai``, 2 ``buf_4``, a delay cell and
+both tie cells, with every input tied low and every output open. The groups
+lie on a grid that leaves no placed cell more than 200 um from one, except
+30 port cells at the south edge of the clock entry (up to 248 um), and at
+half its pitch over the APB registers, crossing, sequencer and tap-load
+control. No group lies in an SRAM halo or in the clock entry's keep-out.
+
+Release 1.3 is the layout of run sa (``runs/2026-12-27_spare_layout_sa.rst``).
+Its sign-off on the mended layout had passed 28 checks, with DRC still
+running, when this release was written up, so it is not yet signed off.
+Every own check passed, among them 48 complete spare groups, the outline at
+52.27%, the clock tree (2.603 ns of insertion with the late derate, 0.483 ns
+of skew at slow) and the scan shift with the 96 spare flops exempt.
+
+The release contains the RTL patch ``spare/rtl.patch``, the settings and
+steps of ``spare/``, the memory and clock-gate table
+``doc/memory_map_spare.rst``, the LEF and Liberty views in ``views/spare/``
+with the pin order, equal to release 1.0's, and the sign-off configuration
+``signoff/xpic_rls_spare.toml``.
+
+3 Release 1.2
 =============
 
 Release 1.2 of ``xpic_rls`` is the release 1.1 function, ``CTRL[3] SEND``
@@ -32,7 +90,7 @@ sources, the settings and steps of ``lp/``, the memory and clock gate table
 the pin order in ``views/lp/xpic_rls_pins.rst``, equal to release 1.0's,
 and the sign-off configuration ``signoff/xpic_rls_lp.toml``.
 
-2 Power by group
+4 Power by group
 ================
 
 The sign-off's power of releases 1.1 and 1.2 by group is listed below, in
@@ -57,7 +115,7 @@ cost 0.16 mW of the clock group against run lpa, which had no balance. The
 split of the clock and flop gains between tree sizing and gating rests on
 the groups of these runs and is not measured by a run for each change.
 
-3 Targets and results
+5 Targets and results
 =====================
 
 The targets against run lpb's measurements are listed below.
@@ -86,7 +144,7 @@ are estimates from the kit's Liberty views of the SRAMs. The insertion
 delay is 0.29 ns longer than release 1.1's, within the limit, so a
 top-level tree must allow for the latency of ``views/lp/``.
 
-4 Release 1.1
+6 Release 1.1
 =============
 
 Release 1.1 of ``xpic_rls`` adds ``CTRL[3] SEND``. Writing it asks for the
@@ -116,7 +174,7 @@ LEF and Liberty views in ``views/resend/`` with the pin order in
 sign-off configuration ``signoff/xpic_rls_resend.toml``. The constraints are
 those of release 1.0.
 
-5 The ECO
+7 The ECO
 =========
 
 The ECO's size is given below. The names of the added cells start with
@@ -140,7 +198,7 @@ Scan chains                    chain 1 with 1,103 flops (3 more), chain 7
 Wire                           4.474 m (4.464 m in release 1.0)
 =============================  ==============================================
 
-6 Targets and results
+8 Targets and results
 =====================
 
 The targets against run zr's measurements are listed below, beside release
@@ -168,17 +226,17 @@ Mutants caught                   85% all, 70% control             96.7%, 80%    
 Hold is the same in both modes. Figures at the SRAM pins are estimates
 from the kit's Liberty views of the SRAMs, as in release 1.0.
 
-7 Open items
+9 Open items
 ============
 
-The open items of release 1.0 (section 11) stand. The trace comparison
+The open items of release 1.0 (section 13) stand. The trace comparison
 against the sky130 reference runs the release 1.0 trace bench on the
 patched RTL, which writes no ``SEND``, so ``SEND`` is covered by the
 sign-off bench and its gate-level runs, not by the trace comparison. The
 five mutants that survive the release 1.1 draw are those of release 1.0.
 
-8 Release 1.0
-=============
+10 Release 1.0
+==============
 
 Release 1.0 of ``xpic_rls`` is the layout of run z, built by ``make
 signoff`` from a clean checkout and signed by ``signoff run
@@ -196,8 +254,8 @@ netlist with scan, the SPEF and the SDC of the hand-off (``make handoff``,
 ``doc/integration.rst``). No ECO has been asked for at this release, so
 ``eco/`` is absent.
 
-9 Changes since run x
-=====================
+11 Changes since run x
+======================
 
 The changes that run z brings over the previous full run are listed below.
 
@@ -219,7 +277,7 @@ Saturation testbench run           negative clamp of ``f`` reached, mutants
                                    96.7% over all modules
 =================================  ==============================================
 
-10 Targets and results
+12 Targets and results
 ======================
 
 The targets of the statement of work and the locked limits are listed
@@ -251,7 +309,7 @@ are estimates from those views. The IR drop holds every TopMetal1 pin at the
 supply voltage, and the chip grid's share of the limit is given in the
 integration notes.
 
-11 Open items
+13 Open items
 =============
 
 ``signoff/pending`` holds one row, which is the project's own and not a

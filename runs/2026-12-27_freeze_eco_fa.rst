@@ -66,7 +66,8 @@ Metal4        70                117.591 um2
 
 The other 27 layers are equal, among them every base layer, Via4, Metal5,
 TopVia1 and TopMetal1, so the change needs new Metal1 to Metal4 masks and
-their vias.
+their vias. The picture of the patch is ``runs/freeze_patch.png`` (used
+spares highlighted, changed nets in cyan).
 
 3 Timing
 ========

@@ -8,23 +8,52 @@ by column rotations on two rotation cells, and sends 32 complex 16-bit weights
 to the XPIC filter after every update. This repository holds the second-source
 port to IHP SG13G2 at 117.5 MHz, with a sky130 reference build of the same RTL.
 
-![Routed layout, run z](runs/final.png)
+![Release 1.3 layout with its spare groups, run sa](runs/spare_final_spares.png)
 
-**Status: releases 1.0, 1.1 and 1.2 signed off, all three by one `make
-signoff` (run ac).**
-One `make signoff` at commit 7c9f72d (run ac,
-`runs/2026-12-26_signoff_ac.rst`) ended SIGNOFF PASS for all three
-configurations: `signoff/xpic_rls.toml` with 31 checks,
+**Status: releases 1.0, 1.1 and 1.2 signed off; release 1.3 laid out with every own check passing and its sign-off's DRC still running; release 1.4 built in metal only and not signed off.**
+
+Release 1.3 is the tape-out base: release 1.2 laid out again with 48 spare
+cell groups and a version field of 16 tie cells that metal alone can set
+(plan, section 12). Release 1.4 adds `CTRL.FREEZE` (interface, section 4.2)
+as a change in metal only on the release 1.3 layout, made of spare cells.
+
+Release 1.3 is the layout of run sa (`runs/2026-12-27_spare_layout_sa.rst`),
+built by `make spare-layout` at 8 threads with a second ECO pass and a mend
+step after the release 1.2 flow. Its sign-off on the mended layout had
+passed 28 checks, with DRC, goals and record still to come, at landing, so
+it is not yet signed off. Its own checks all passed: 48
+complete spare groups, the outline at 52.27%, the clock tree (2.603 ns of
+insertion with the late derate and 0.483 ns of skew at slow), scan shift
+through 7,881 flops with the 96 spare flops exempt, and the release 1.2
+checks. Pictures: `runs/spare_final.png`, `runs/spare_final_clocks.png` and
+`runs/spare_final_spares.png`.
+
+Release 1.4 is built by `make freeze-final` in metal only on release 1.3
+(run fa, `runs/2026-12-27_freeze_eco_fa.rst`): 12 spare gates and 4 spare
+flops, two version bits moved to the other tie, no cell added, removed,
+moved or resized, and the masks from Metal1 to Metal4 with their vias
+changed (`runs/freeze_patch.png`). **It is not signed off.** Its sign-off on the layout before the
+release 1.3 mend step failed 12 Metal2 spacing violations of the spliced
+routes and 3 drivers at 9 loads against 8, and passed `equiv`, `frozen`,
+the bench and LVS. The ECO was being run again on the mended release 1.3
+layout with changed routing and reset wiring at landing. Its bench,
+coverage and mutants pass in CI.
+
+`make signoff` from an empty build folder, which builds and signs off
+both releases, has not run.
+
+Release 1.2 was built again from an empty build folder by `make
+signoff-lp` at commit e5986ec (run lpc, `runs/2026-12-27_lp_clean_lpc.rst`):
+SIGNOFF PASS with 31 checks, and its final netlist and database identical
+byte for byte to run lpb's.
+
+Releases 1.0, 1.1 and 1.2 were signed off by one `make signoff` at commit
+7c9f72d (run ac, `runs/2026-12-26_signoff_ac.rst`), now `make
+signoff-releases`: SIGNOFF PASS for `signoff/xpic_rls.toml` with 31 checks,
 `signoff/xpic_rls_resend.toml` with 32 and `signoff/xpic_rls_lp.toml` with
-31. Every own check of all three passed, `record` and `rebuilt` passed on
-each, and the figures are those of runs z, zr and lpb. It took 185 min at 4
-threads in a build folder that held the stages of runs ab and lpb, and kept
-those whose inputs had not changed. The release 1.0 ECO ran again, since
-its script had gained two settings for release 1.2, and wrote run z's final
-netlist byte for byte. `make signoff` from an empty build folder at that
-commit has not run (an estimated 6.5 hours at 4 threads, from the stage
-times of runs ab, lpa and lpb); run ab did so for
-releases 1.0 and 1.1 at commit 165125f.
+31, with every own check passing. The flow scripts that they read have
+since gained settings whose defaults keep their behaviour (section Open
+items), and `make signoff-releases` has not run since.
 
 Release 1.2 lays the release 1.1 function out again for power (plan,
 section 10). Its sign-off at commit 719c2be (run lpb,
@@ -76,7 +105,10 @@ Release 1.0 figures come from run z, release 1.1 figures from run zr and
 release 1.2 figures from run lpb: the full sign-off run of each
 configuration (`--record`), and their own checks (`make own-checks`, `make
 scan-check`, `make ref-checks`, `make resend-own-checks`, `make
-lp-own-checks`).
+lp-own-checks`). The figures of releases 1.3 and 1.4 are in their run
+records (`runs/2026-12-27_spare_layout_sa.rst`,
+`runs/2026-12-27_freeze_eco_fa.rst`); the table gains their columns once
+their sign-off runs have ended.
 
 | Target | Specification | Release 1.0, run z | Release 1.1, run zr | Release 1.2, run lpb | Check |
 |---|---|---|---|---|---|
@@ -133,7 +165,8 @@ packages and stops on a missing tool.
 | `make finish` | detailed routing, fill, final report and GDS of the routed design |
 | `make eco` (or `make final`) | on the routed database with extracted parasitics at slow, typical and fast: clock pins with detour edges moved to nearby buffers, a buffer for clock pins with slow edges, setup repair by sizing, slew and capacitance repair, hold repair, incremental routing; published as `build/xpic_rls/final.*` |
 | `make handoff` | GDS, LEF, netlist, Liberty by mode and corner, SPEF at maximum and minimum RC and SDC by mode into `build/handoff/`, each read back |
-| `make signoff` | `make eco`, then side by side `make signoff-base` (`make handoff`, the full `signoff run` in both modes, `make own-checks` for clock tree, outline, TopMetal2 and vectoring cycles, `make scan-check` and `make ref-checks`), `make signoff-resend` and `make lp-final`, then the release 1.2 sign-off steps of `make signoff-lp` |
+| `make signoff` | releases 1.3 and 1.4 from committed files: `make spare-layout`, the release 1.1 and 1.4 syntheses, then side by side `make spare-signoff-steps` and `make freeze-signoff` |
+| `make signoff-releases` | releases 1.0, 1.1 and 1.2 as run ac did: `make eco`, then side by side `make signoff-base` (`make handoff`, the full `signoff run` in both modes, `make own-checks`, `make scan-check` and `make ref-checks`), `make signoff-resend` and `make lp-final`, then the release 1.2 sign-off steps of `make signoff-lp` |
 | `make eco-resend` | release 1.1 on the release 1.0 layout: the patched sources, their synthesis, the proof of the changed registers, their cones and the ECO (`eco/resend/`, plan section 9); published as `build/xpic_rls_resend/final.*` |
 | `make signoff-resend` | release 1.1 alone: `make eco-resend`, `make resend-handoff`, `make resend-signoff-run` and `make resend-own-checks` |
 | `make resend-handoff` | the hand-off views of the ECO database into `build/handoff_resend/`, each read back, and its pin order compared with `doc/pin_order.inc` |
@@ -156,30 +189,28 @@ packages and stops on a missing tool.
 | `make lp-own-checks` | the own checks of release 1.0 on the release 1.2 database, floorplan and sources, with the pin order and the output trace comparison against the release 1.1 synthesis, into `build/xpic_rls_lp/own_checks.txt` |
 | `make lp-memory-map`, `make lp-ref-memory-map` | `doc/memory_map_lp.rst` from both release 1.2 netlists, and its check |
 | `signoff run signoff/xpic_rls_lp.toml --release` | the same for release 1.2, with the faults planted in its database and sources |
+| `make spare-sources`, `make spare-synth`, `make spare-place` ... `make spare-final` | every `lp-*` stage of release 1.2 on the release 1.3 sources (patches of releases 1.1, 1.2 and 1.3) with `spare/config.mk`, in the ORFS variant `spare` at 8 threads, published in `build/xpic_rls_spare/` |
+| `make spare-timing-fix`, `make spare-mend` (or `make spare-layout`) | a second pass of the ECO script on the power-recovered layout with a setup margin of 0.20 ns (variant `spare_fix`), then the cells and nets named in `spare/fix_config.mk` sized and routed again (variant `spare_mend`); published as `build/xpic_rls_spare/final.*` |
+| `make spare-final-images` | layout, clock and spare-group pictures of the release 1.3 layout |
+| `make signoff-spare` | release 1.3 alone: `make spare-layout` and the release 1.1 synthesis, then `make spare-handoff`, `make spare-signoff-run` and `make spare-own-checks` (the release 1.2 own checks and the spare-group count) |
+| `make freeze-sources`, `make freeze-synth`, `make freeze-bench`, `make freeze-mutants` | the release 1.4 sources (patches of releases 1.1, 1.2, 1.3 and 1.4), their synthesis with the release 1.3 settings, and the sign-off function checks of `signoff/xpic_rls_freeze.toml` |
+| `make freeze-eco` (or `make freeze-final`) | the metal-only ECO on the release 1.3 layout (`eco/freeze/`): changed registers proved, their logic mapped to spare cells, the version bits moved to the other tie, changed nets routed with TopVia1 and TopMetal1 held; published as `build/xpic_rls_freeze/final.*` with the mask comparison |
+| `make freeze-signoff` | release 1.4 alone: `make freeze-final`, `make freeze-handoff`, `make freeze-signoff-run` and `make freeze-own-checks` |
+| `signoff run signoff/xpic_rls_spare.toml --release`, `signoff run signoff/xpic_rls_freeze.toml --release` | the release bars of releases 1.3 and 1.4, with the own checks' faults planted in their databases and sources |
 | `make ci` | the checks of every landing (`.ci/run`) |
 
-The test command of continuous integration is `make ci`. Releases 1.0 and
-1.1 are signed off and their sources frozen, so CI checks only the lock for
-them and runs release 1.2 from its sources to global placement. It writes the
-release 1.2 sources with the release 1.1 copy whose vectors the bench reads
-(`make lp-vectors`), runs the sign-off function checks of
-`signoff/xpic_rls_lp.toml` (lock, design, bench, coverage, mutants) in the
-background on 5 cores while `make lp-place` runs on 4 with its placed checks,
-then the early sign-off on the release 1.2 placed database and the wrapper
-and four-state reset checks of the release 1.2 sources. On a clean checkout
-at commit 50096ad with an empty home folder, on an otherwise idle machine,
-it printed `ci: 7 passed, 0 failed` in 14 min 0 s (placement 797 s,
-function checks within it). At commit c858c04, beside a sign-off run, it
-printed `ci: 7 passed, 0 failed` in 14 min 34 s (placement 833 s, function
-checks within it). At commit 08b6de4 it took 13 min 52 s (placement
-789 s). On a clean checkout
-at commit f667106, with the release 1.2 RTL patch, an empty home folder and
-the whole run held to 3 cores of a shared machine (`taskset`), it printed
-`ci: 7 passed, 0 failed` in 20 min 5 s (placement 1,120 s, function checks
-536 s within it, early sign-off 83 s). Before the RTL patch, at commits
-0f2f1ec and 5669416, it took 21 min 22 s and 23 min 2 s on the same 3 cores.
-On an otherwise idle machine the placement alone took 822 s at 4 cores in
-the release 1.1 CI, which ended in 16 min 2 s at commit 18f35b9.
+The test command of continuous integration is `make ci`. Releases 1.0 to
+1.2 are signed off and their sources frozen, so CI checks only the lock for
+them. It writes the release 1.4 sources (`make freeze-sources`), runs the
+sign-off function checks of `signoff/xpic_rls_freeze.toml` (lock, design,
+bench, coverage, mutants) in the background on 5 cores while `make
+spare-place` runs the release 1.3 flow to global and detailed placement on 8
+with its placed checks, then the early sign-off on the release 1.3 placed
+database and the wrapper and four-state reset checks of the release 1.3
+sources. On a clean checkout at commit 33db2f9 with an empty home folder,
+beside two sign-off runs and an ECO on the same machine, it printed `ci: 7
+passed, 0 failed` in 21 min 23 s (placement 1,237 s at 8 threads, function
+checks 540 s within it). It has not been timed on an idle machine.
 `build/` may be a link to a folder outside the checkout.
 
 ## RTL freeze
@@ -234,10 +265,41 @@ run reached.
 The specification is `doc/plan.rst` (arithmetic, schedule, units, floorplan)
 with `doc/interface.rst` (ports, registers, decision rules, resets). The review
 table is `doc/design_review.rst`, the integration notes `doc/integration.rst`,
-and the memory and clock gate map `doc/memory_map.rst`, with that of release
-1.2 in `doc/memory_map_lp.rst`. Run records are in `runs/`.
+and the memory and clock gate map `doc/memory_map.rst`, with those of
+releases 1.2, 1.3 and 1.4 in `doc/memory_map_lp.rst`,
+`doc/memory_map_spare.rst` and `doc/memory_map_freeze.rst`. The release
+notes are `doc/release_notes.rst`. Run records are in `runs/`.
 
 ## Open items
+
+Releases 1.3 and 1.4 leave these items open:
+
+- Release 1.4 is not signed off. `signoff/pending` holds the misses of its
+  first sign-off (run fa): 12 Metal2 spacing violations of the spliced ECO
+  routes with their 9 DRC markers, 3 reset drivers at 9 loads against the
+  fanout limit of 8, two misses taken over from the release 1.3 layout
+  before its mend step, and the missing `runs/signoff.csv` rows. `views/freeze/` has not been written, and no
+  release run (`--release`) of either new configuration has run.
+- `make signoff` from an empty build folder (releases 1.3 and 1.4) has not
+  run, so the 5-hour aim is not shown. Run sa's stages took about 3 h at 8
+  threads on a loaded machine, with the sign-off about 1 h.
+- The flow scripts that releases 1.0 to 1.2 read gained settings whose
+  defaults keep their behaviour (`scan_replace.tcl`, `scan_stitch.tcl`,
+  `check_placed.tcl`, `check_floorplan.tcl`, `parasitics.tcl`,
+  `save_image.tcl`, `lp/eco_power.tcl`). `parasitics.tcl` and
+  `lp/eco_power.tcl` are hashed into the keys of the ECO stages, so `make
+  signoff-releases` will run those stages again; it has not run since these
+  changes.
+- 30 port buffers and scan-out gates at the south edge lie 200 to 240 um
+  from the nearest spare group, inside the clock entry's keep-out.
+- The release 1.4 bench holds 12 runs, the sign-off's limit, so it drops
+  the second seed of the stall run to make room for the `freeze` run.
+- The crossing reloads its held payload flops at every `clk_apb` edge while
+  the APB reset is low. If the core captures a set in the same few
+  nanoseconds, a mix of fields is possible on silicon, which no RTL
+  simulation shows. This holds for every release and is not changed by a
+  metal-only release.
+
 
 `signoff/pending` holds one row, the project's own target that every cell
 of a rotation unit lies inside its region. Run z places 90.70% and 88.96%
