@@ -48,9 +48,10 @@ half its pitch over the APB registers, crossing, sequencer and tap-load
 control. No group lies in an SRAM halo or in the clock entry's keep-out.
 
 Release 1.3 is the layout of run sa (``runs/2026-12-27_spare_layout_sa.rst``).
-Its sign-off on the mended layout had passed 28 checks, with DRC still
-running, when this release was written up, so it is not yet signed off.
-Every own check passed, among them 48 complete spare groups, the outline at
+``signoff run signoff/xpic_rls_spare.toml --record`` at commit 37bb1fc
+ended SIGNOFF PASS with 30 checks: setup +0.167 ns at slow, hold +0.055 ns
+at fast and 60.50 mW, under the goal of 68.3 mW. The release run
+(``--release``) has not run. Every own check passed, among them 48 complete spare groups, the outline at
 52.27%, the clock tree (2.603 ns of insertion with the late derate, 0.483 ns
 of skew at slow) and the scan shift with the 96 spare flops exempt.
 

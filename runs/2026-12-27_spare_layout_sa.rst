@@ -96,15 +96,28 @@ The first sign-off of the fixed layout failed two items, which the mend step
 3 Sign-off
 ==========
 
-The sign-off of the mended layout (``signoff run
-signoff/xpic_rls_spare.toml --record``, started at 05:25) had passed 28
-checks when this record was written, among them ``equiv``, ``rtl``,
-``electrical``, ``parasitics``, ``slack``, ``routing``, ``lvs``, ``power``,
-``mutants`` and ``rebuilt``, and its DRC was still running, with ``goals``
-and ``record`` to follow. Release 1.3 is therefore not yet signed off. An
-earlier sign-off of the fixed layout, before the mend step, failed
-``electrical`` and ``parasitics`` as described above and ``rebuilt``, since
-the views were not yet committed. It was stopped in its DRC.
+``signoff run signoff/xpic_rls_spare.toml --record`` on the mended layout,
+at commit 37bb1fc, ended ``SIGNOFF PASS xpic_rls_spare: 30 passed; not
+applicable: frozen, levels, faults, record`` in 56 min, 52 of them in DRC,
+and wrote the 15 figures of release 1.3 to ``runs/signoff.csv``. An earlier
+sign-off of the fixed layout, before the mend step, failed ``electrical``
+and ``parasitics`` as described above and ``rebuilt``, since the views were
+not yet committed. It was stopped in its DRC.
+
+==========================  ==================  ==================
+Figure                      Release 1.2 (lpb)   Release 1.3 (sa)
+==========================  ==================  ==================
+Setup, slow, func           +0.113 ns           +0.167 ns
+Hold, fast, func            +0.048 ns           +0.055 ns
+Power                       60.91 mW            60.50 mW
+Clock skew (sign-off)       0.478 ns            0.483 ns
+Clock pin slew              130 ps              119 ps
+Wire                        4.39 m              4.38 m
+IR drop                     0.083%              0.070%
+Synthesized cells           66,571              66,589
+==========================  ==================  ==================
+
+The release run (``--release``) has not run.
 
 Every own check of ``make spare-own-checks`` passed on the mended layout:
 views, pin order (325 pins, equal to release 1.0's), clock tree (insertion

@@ -43,3 +43,18 @@ xpic_rls_resend,setup_slack_ns,0.054796
 xpic_rls_resend,synth_cells,68130
 xpic_rls_resend,timed_endpoints,40828
 xpic_rls_resend,wire_length_um,4.47391e+06
+xpic_rls_spare,bench_send_update_cycles,291
+xpic_rls_spare,bench_update_cycles,291
+xpic_rls_spare,cell_area_um2,1.31463e+06
+xpic_rls_spare,core_area_um2,3.01213e+06
+xpic_rls_spare,die_area_um2,3.08936e+06
+xpic_rls_spare,excepted_endpoints,8034
+xpic_rls_spare,exceptions,13
+xpic_rls_spare,hold_slack_ns,0.055191
+xpic_rls_spare,max_delays_ns,68.51
+xpic_rls_spare,period_ns,8.51
+xpic_rls_spare,power_mw,60.4952
+xpic_rls_spare,setup_slack_ns,0.166913
+xpic_rls_spare,synth_cells,66589
+xpic_rls_spare,timed_endpoints,40856
+xpic_rls_spare,wire_length_um,4.37821e+06

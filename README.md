@@ -10,7 +10,7 @@ port to IHP SG13G2 at 117.5 MHz, with a sky130 reference build of the same RTL.
 
 ![Release 1.3 layout with its spare groups, run sa](runs/spare_final_spares.png)
 
-**Status: releases 1.0, 1.1 and 1.2 signed off; release 1.3 laid out with every own check passing and its sign-off's DRC still running; release 1.4 built in metal only and not signed off.**
+**Status: releases 1.0, 1.1, 1.2 and 1.3 signed off; release 1.4 built in metal only and not signed off.**
 
 Release 1.3 is the tape-out base: release 1.2 laid out again with 48 spare
 cell groups and a version field of 16 tie cells that metal alone can set
@@ -19,9 +19,11 @@ as a change in metal only on the release 1.3 layout, made of spare cells.
 
 Release 1.3 is the layout of run sa (`runs/2026-12-27_spare_layout_sa.rst`),
 built by `make spare-layout` at 8 threads with a second ECO pass and a mend
-step after the release 1.2 flow. Its sign-off on the mended layout had
-passed 28 checks, with DRC, goals and record still to come, at landing, so
-it is not yet signed off. Its own checks all passed: 48
+step after the release 1.2 flow. `signoff run
+signoff/xpic_rls_spare.toml --record` on it, at commit 37bb1fc, ended
+`SIGNOFF PASS xpic_rls_spare: 30 passed` (setup +0.167 ns at slow, hold
++0.055 ns at fast, 60.50 mW against the goal of 68.3 mW). Its release run
+(`--release`) has not run. Its own checks all passed: 48
 complete spare groups, the outline at 52.27%, the clock tree (2.603 ns of
 insertion with the late derate and 0.483 ns of skew at slow), scan shift
 through 7,881 flops with the 96 spare flops exempt, and the release 1.2
@@ -105,40 +107,41 @@ Release 1.0 figures come from run z, release 1.1 figures from run zr and
 release 1.2 figures from run lpb: the full sign-off run of each
 configuration (`--record`), and their own checks (`make own-checks`, `make
 scan-check`, `make ref-checks`, `make resend-own-checks`, `make
-lp-own-checks`). The figures of releases 1.3 and 1.4 are in their run
-records (`runs/2026-12-27_spare_layout_sa.rst`,
-`runs/2026-12-27_freeze_eco_fa.rst`); the table gains their columns once
-their sign-off runs have ended.
+lp-own-checks`). Release 1.3 figures come from run sa's sign-off of its
+mended layout at commit 37bb1fc and `make spare-own-checks`, and release 1.4
+figures from run fa's sign-off, on the release 1.3 layout before its mend
+step, with the own checks of the same database; that sign-off failed
+routing, DRC and fanout (bold below).
 
-| Target | Specification | Release 1.0, run z | Release 1.1, run zr | Release 1.2, run lpb | Check |
-|---|---|---|---|---|---|
-| Update interval, two cells | at most 320 cycles | 291 cycles | 291 cycles, also with `SEND` in every cycle | 291 cycles, also with `SEND` | sign-off bench |
-| Vectoring step | at most 11 cycles a column | 9 cycles | 9 cycles | 9 cycles | `scripts/check_vectoring_cycles.sh` |
-| Synthesized cells | about 33,000 (netlist ceiling 99,000) | 68,018 in all, 64,584 logic cells | 68,130 in all, 64,688 logic cells | 66,571 in all, 62,888 logic cells | sign-off `size` |
-| Starting utilization, aspect | 52%, 1.5:1 | 52.19%, 1.4991 (core 2124.96 x 1417.50 um) | unchanged (sign-off `frozen`: outline kept) | 51.69%, 1.4991 (same core) | `scripts/check_outline.tcl` |
-| Setup, slow / typical / fast, func | slack at least 0 | +0.050 / +2.179 / +2.940 ns | +0.055 / +2.177 / +2.940 ns | +0.113 / +2.159 / +2.842 ns | sign-off |
-| Setup, slow / typical / fast, shift | slack at least 0 | +25.807 / +27.420 / +28.292 ns | +25.709 / +27.330 / +28.223 ns | +25.801 / +27.336 / +28.219 ns | sign-off |
-| Hold, slow / typical / fast, func | slack at least 0 | +0.219 / +0.125 / +0.030 ns | +0.219 / +0.125 / +0.030 ns | +0.142 / +0.084 / +0.048 ns | sign-off |
-| Hold, slow / typical / fast, shift | slack at least 0 | +0.219 / +0.125 / +0.030 ns | +0.219 / +0.125 / +0.030 ns | +0.142 / +0.084 / +0.048 ns | sign-off |
-| Core clock insertion, slow | at most 2.7 ns | 1.733 to 2.203 ns, 2.313 ns with the late derate | 1.734 to 2.203 ns, 2.313 ns with the late derate | 1.999 to 2.477 ns, 2.601 ns with the late derate | `scripts/check_clock_tree.tcl` |
-| Core clock skew, slow | at most 0.6 ns | 0.470 ns over flops and SRAMs (typical 0.343, fast 0.276) | 0.469 ns (typical 0.343, fast 0.276) | 0.478 ns (typical 0.358, fast 0.294) | `scripts/check_clock_tree.tcl` |
-| Clock pin slew | at most 150 ps | 123 ps | 123 ps | 130 ps | sign-off `clocks` |
-| Scan shift, 8 chains | every bit through | 7,875 flops, 0 mismatches | 7,881 flops, 0 mismatches | 7,881 flops, 0 mismatches | `scripts/scan_shift_check.sh` |
-| TopMetal2 shapes | none | none | none | none | `scripts/check_topmetal2.py` |
-| Routing violations | none | none (4.46 m of wire) | none (4.47 m of wire) | none (4.39 m of wire) | sign-off |
-| LVS | clean | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes | sign-off |
-| DRC | clean | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | sign-off |
-| Static IR drop | 3% per rail | 0.096% (1.15 mV), TopMetal1 pins as ideal supplies | 0.096% (1.15 mV) | 0.083% (1.00 mV) | sign-off |
-| Power | recorded | 85.36 mW, from the testbench activity without glitches | 85.42 mW | 60.91 mW (goal at most 68.3 mW) | sign-off |
-| Line and branch coverage | 90% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | sign-off |
-| Mutants caught | 85% all, 70% control | 96.7% / 80% | 96.7% / 80% | 90.0% / 80% | sign-off |
-| sky130 reference, 80 MHz | synthesizes, passes the bench | 51,228 cells, all 12 runs pass | 51,433 cells, all 12 runs of the release 1.1 bench pass | all 12 runs of the bench pass | `make ref-checks` |
-| sky130 and IHP traces | identical | 25,998 cycles identical | 25,998 cycles identical | 25,998 cycles identical; outputs equal to the release 1.1 synthesis in 13 runs | `make ref-checks` |
-| Four-state reset | no unknown control output | 854 core and 362 APB cycles | 854 core and 362 APB cycles | 854 core and 362 APB cycles | `make ref-checks` |
-| Memory and clock gate map | every memory and gate, both kits | 6 memories, 58 gates, both netlists agree | 6 memories, 58 gates, both netlists agree | 6 memories, 72 gates, both netlists agree | `make ref-memory-map` |
-| Pin order | unchanged from release 1.0 | | 325 pins, equal to release 1.0 | 325 pins, equal to release 1.0 | `make resend-handoff`, sign-off `frozen` |
-| ECO cells added, removed, resized | at most 150, 20 (own goals) | | 102, 9, 0 |  | sign-off `frozen`, `goals` |
-| ECO nets rerouted | at most 300 (own goal) | | 213 |  | sign-off `frozen`, `goals` |
+| Target | Specification | Release 1.0, run z | Release 1.1, run zr | Release 1.2, run lpb | Release 1.3, run sa | Release 1.4, run fa | Check |
+|---|---|---|---|---|---|---|---|
+| Update interval, two cells | at most 320 cycles | 291 cycles | 291 cycles, also with `SEND` in every cycle | 291 cycles, also with `SEND` | 291 cycles, also with `SEND` | 291 cycles, also with `SEND`, and with `FREEZE` at 1 | sign-off bench |
+| Vectoring step | at most 11 cycles a column | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | `scripts/check_vectoring_cycles.sh` |
+| Synthesized cells | about 33,000 (netlist ceiling 99,000) | 68,018 in all, 64,584 logic cells | 68,130 in all, 64,688 logic cells | 66,571 in all, 62,888 logic cells | 66,589 in all, 62,889 logic cells | 66,480 in all, 62,779 logic cells | sign-off `size` |
+| Starting utilization, aspect | 52%, 1.5:1 | 52.19%, 1.4991 (core 2124.96 x 1417.50 um) | unchanged (sign-off `frozen`: outline kept) | 51.69%, 1.4991 (same core) | 52.27%, 1.4991 (same core, 48 spare groups) | release 1.3's (sign-off `frozen`: base layers kept) | `scripts/check_outline.tcl` |
+| Setup, slow / typical / fast, func | slack at least 0 | +0.050 / +2.179 / +2.940 ns | +0.055 / +2.177 / +2.940 ns | +0.113 / +2.159 / +2.842 ns | +0.167 / +1.957 / +2.744 ns | +0.167 / +1.957 / +2.744 ns | sign-off |
+| Setup, slow / typical / fast, shift | slack at least 0 | +25.807 / +27.420 / +28.292 ns | +25.709 / +27.330 / +28.223 ns | +25.801 / +27.336 / +28.219 ns | +25.691 / +27.247 / +28.171 ns | +25.691 / +27.247 / +28.171 ns | sign-off |
+| Hold, slow / typical / fast, func | slack at least 0 | +0.219 / +0.125 / +0.030 ns | +0.219 / +0.125 / +0.030 ns | +0.142 / +0.084 / +0.048 ns | +0.188 / +0.117 / +0.055 ns | +0.188 / +0.117 / +0.055 ns | sign-off |
+| Hold, slow / typical / fast, shift | slack at least 0 | +0.219 / +0.125 / +0.030 ns | +0.219 / +0.125 / +0.030 ns | +0.142 / +0.084 / +0.048 ns | +0.188 / +0.117 / +0.055 ns | +0.188 / +0.117 / +0.055 ns | sign-off |
+| Core clock insertion, slow | at most 2.7 ns | 1.733 to 2.203 ns, 2.313 ns with the late derate | 1.734 to 2.203 ns, 2.313 ns with the late derate | 1.999 to 2.477 ns, 2.601 ns with the late derate | 1.997 to 2.479 ns, 2.603 ns with the late derate | 2.603 ns with the late derate, 2 new sinks | `scripts/check_clock_tree.tcl` |
+| Core clock skew, slow | at most 0.6 ns | 0.470 ns over flops and SRAMs (typical 0.343, fast 0.276) | 0.469 ns (typical 0.343, fast 0.276) | 0.478 ns (typical 0.358, fast 0.294) | 0.483 ns (typical 0.357, fast 0.290) | 0.483 ns | `scripts/check_clock_tree.tcl` |
+| Clock pin slew | at most 150 ps | 123 ps | 123 ps | 130 ps | 119 ps | 119 ps | sign-off `clocks` |
+| Scan shift, 8 chains | every bit through | 7,875 flops, 0 mismatches | 7,881 flops, 0 mismatches | 7,881 flops, 0 mismatches | 7,881 flops, 0 mismatches, 96 spare flops exempt | 7,885 flops, 0 mismatches, 92 spare flops exempt | `scripts/scan_shift_check.sh` |
+| TopMetal2 shapes | none | none | none | none | none | none | `scripts/check_topmetal2.py` |
+| Routing violations | none | none (4.46 m of wire) | none (4.47 m of wire) | none (4.39 m of wire) | none (4.38 m of wire) | **12 Metal2 spacing** (open) | sign-off |
+| LVS | clean | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes | sign-off |
+| DRC | clean | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | **9 M2.b markers** (open) | sign-off |
+| Static IR drop | 3% per rail | 0.096% (1.15 mV), TopMetal1 pins as ideal supplies | 0.096% (1.15 mV) | 0.083% (1.00 mV) | 0.070% (0.84 mV) | 0.070% (0.84 mV) | sign-off |
+| Power | recorded | 85.36 mW, from the testbench activity without glitches | 85.42 mW | 60.91 mW (goal at most 68.3 mW) | 60.50 mW (goal at most 68.3 mW) | 60.51 mW | sign-off |
+| Line and branch coverage | 90% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | sign-off |
+| Mutants caught | 85% all, 70% control | 96.7% / 80% | 96.7% / 80% | 90.0% / 80% | 90.0% / 80% | 90.0% / 80% | sign-off |
+| sky130 reference, 80 MHz | synthesizes, passes the bench | 51,228 cells, all 12 runs pass | 51,433 cells, all 12 runs of the release 1.1 bench pass | all 12 runs of the bench pass | all 12 runs of the bench pass | 11 of 12 runs before the bench fix of commit 37365d1 (not run after it) | `make ref-checks` |
+| sky130 and IHP traces | identical | 25,998 cycles identical | 25,998 cycles identical | 25,998 cycles identical; outputs equal to the release 1.1 synthesis in 13 runs | 25,998 cycles identical; outputs equal to the release 1.1 synthesis in 13 runs | identical; outputs equal to the release 1.1 synthesis in 13 runs, ID reads aside | `make ref-checks` |
+| Four-state reset | no unknown control output | 854 core and 362 APB cycles | 854 core and 362 APB cycles | 854 core and 362 APB cycles | 854 core and 362 APB cycles | 854 core and 362 APB cycles | `make ref-checks` |
+| Memory and clock gate map | every memory and gate, both kits | 6 memories, 58 gates, both netlists agree | 6 memories, 58 gates, both netlists agree | 6 memories, 72 gates, both netlists agree | 6 memories, 72 gates, version field 0x0101, both netlists agree | 6 memories, 72 gates, version field 0x0104, both netlists agree | `make ref-memory-map` |
+| Pin order | unchanged from release 1.0 | | 325 pins, equal to release 1.0 | 325 pins, equal to release 1.0 | 325 pins, equal to release 1.0 | 325 pins, equal to release 1.0 | `make resend-handoff`, sign-off `frozen` |
+| ECO cells added, removed, resized | at most 150, 20 (own goals) | | 102, 9, 0 |  |  | no cell added, removed, resized or moved; 12 spare gates and 4 spare flops used | sign-off `frozen`, `goals` |
+| ECO nets rerouted | at most 300 (own goal) | | 213 |  |  | 53 | sign-off `frozen`, `goals` |
 
 Timing through the SRAMs rests on the kit's Liberty views of them (slow,
 typical and fast), and LVS takes them as black boxes, so figures at the SRAM
