@@ -392,7 +392,7 @@ Item                   Release 1.3                     Release 1.4
                                                        reset 0 (interface, 4.2)
 Ports, pin order       as release 1.0                  as release 1.0
 Scan chains            7,881 flops in 8 chains         7,885 flops in 8 chains
-Masks against 1.3                                      Metal1 to Metal4, Via1 to Via3
+Masks against 1.3                                      Metal1 to Metal5, Via1 to Via4
 =====================  ==============================  ==============================
 
 Software that holds the XPIC filter's taps through a modulation switch

@@ -23,9 +23,10 @@ other held payload flops, so its flop's reset pin sits on its group's
 Release 1.4 is not signed off. Its first sign-off, on the release 1.3
 layout before that release's mend step, failed 12 Metal2 spacing violations
 of the spliced routes and 3 drivers with 9 loads against the fanout limit of
-8, and passed ``equiv``, ``frozen``, the bench and LVS. The ECO scripts were
-changed for both, and the ECO was being run again on the mended release 1.3
-layout when this release was written up. The bench, with a run for every
+8. The ECO run again on the mended layout with changed routing and wiring
+(run fb) passed every check of its sign-off except ``rebuilt`` and
+``record``. The views were not yet written, and the run had no ``--record``.
+The bench, with a run for every
 rule of interface section 4.2, passes its 12 runs, with coverage and both
 mutant bars held.
 

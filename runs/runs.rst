@@ -81,6 +81,8 @@ fa          release 1.4 in metal  +0.167          0             +0.055 (fast)   
             only on sa before                                                                spacing)      extracted
             its mend (scripts
             before 725332e)
+fb          release 1.4 in metal  +0.167          0             +0.055 (fast)             0              sign-off,
+            only on mended sa                                                                             extracted
 lc          clock tree, trial     -0.111 (slow)   -0.37         -0.049 (fast)                            placement RC
             on z's placement
             (lp/config.mk,

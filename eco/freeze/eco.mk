@@ -25,6 +25,9 @@ FREEZE_MAY_DIFFER   = Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5
 # Each round routes the changed nets and the held nets that blocked them in
 # the rounds before. The last round gets the full iteration count.
 FREEZE_ROUTE_ROUNDS ?= 4
+# Held nets within this margin (um) of a changed net's pins are checked by
+# the router as FIXED nets, the rest are special.
+FREEZE_WINDOW_MARGIN ?= 20
 FREEZE_ROUTE_ITERATIONS ?= 10
 FREEZE_ROUTE_LAST_ITERATIONS ?= 64
 
@@ -54,7 +57,8 @@ FREEZE_ECO_KEY    = $(FREEZE_OUT)/eco.key
 freeze-eco: spare-layout freeze-synth
 	set -o pipefail; \
 	{ sha256sum $(FREEZE_ECO_INPUTS) | cut -d' ' -f1 && \
-	  echo $(ECO_CORNERS) $(FREEZE_ROUTE_ROUNDS) $(FREEZE_ROUTE_ITERATIONS) $(FREEZE_ROUTE_LAST_ITERATIONS) $(FREEZE_CORES); \
+	  echo $(ECO_CORNERS) $(FREEZE_ROUTE_ROUNDS) $(FREEZE_ROUTE_ITERATIONS) $(FREEZE_ROUTE_LAST_ITERATIONS) \
+	    $(FREEZE_WINDOW_MARGIN) $(FREEZE_CORES); \
 	} | sha256sum | cut -d' ' -f1 > $(FREEZE_ECO_KEY).new
 	if cmp -s $(FREEZE_ECO_KEY).new $(FREEZE_ECO_KEY) && [ -s $(FREEZE_OUT)/final.odb ]; then \
 	  echo "ECO kept: inputs unchanged since the published result ($$(cat $(FREEZE_ECO_KEY)))"; \
@@ -104,7 +108,8 @@ freeze-eco-run:
 	    XPIC_FREEZE_NETS=$(FREEZE_ECO_WORK)/changed_nets.txt XPIC_FREEZE_WIRES=$(FREEZE_ECO_WORK)/wires.tcl \
 	    XPIC_FREEZE_RELEASED=$(FREEZE_ECO_WORK)/released_nets.txt XPIC_FREEZE_ROUTE_STATUS=$(FREEZE_ECO_WORK)/route_status \
 	    XPIC_FREEZE_HELD_LAYERS="$(FREEZE_HELD_LAYERS)" XPIC_FREEZE_ROUTE_LAYERS=$(FREEZE_ROUTE_LAYERS) \
-	    XPIC_FREEZE_ROUND=$$round XPIC_FREEZE_ROUTE_ITERATIONS=$$iterations); \
+	    XPIC_FREEZE_WINDOW_MARGIN=$(FREEZE_WINDOW_MARGIN) XPIC_FREEZE_ROUND=$$round \
+	    XPIC_FREEZE_ROUTE_ITERATIONS=$$iterations); \
 	  grep -qx done $(FREEZE_ECO_WORK)/route_status && break; \
 	done; \
 	grep -qx done $(FREEZE_ECO_WORK)/route_status || { echo "ECO: routing not clean after $(FREEZE_ROUTE_ROUNDS) rounds"; exit 1; }

@@ -352,7 +352,8 @@ foreach line $clock_log {
 # ----------------------------------------------------------------------------
 # A new flop goes into the chain of the nearest scan flop of its clock root,
 # just ahead of it: it takes that flop's scan input and scan enable, and
-# feeds its scan input. Flops whose scan nets have held wires are passed.
+# feeds its scan input. Flops whose scan nets have held wires, or whose scan
+# enable net has no room for one more load, are passed.
 set scan_log {}
 foreach flop $new_flops {
   lassign $flop inst register sibling
@@ -368,6 +369,7 @@ foreach flop $new_flops {
     set enable  [[$other findITerm SCE] getNet]
     if {$scan_in eq "NULL" || $enable eq "NULL"} continue
     if {[dict exists $held_nets [$scan_in getName]] || [dict exists $held_nets [$enable getName]]} continue
+    if {[llength [$enable getITerms]] - 1 >= $fanout_limit} continue
     lassign [$other getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$best eq "" || $distance < [lindex $best 0]} {
@@ -417,6 +419,18 @@ foreach name $used {
   }
 }
 
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {[dict exists $original_pins $name] && [dict get $original_pins $name] eq [net_pins $net]} continue
+  set driver [net_driver $net]
+  if {$driver ne "NULL" && [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+  set count [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+  if {$count > $fanout_limit} {
+    error "ECO: changed net $name drives $count loads, over the limit of $fanout_limit"
+  }
+}
+
 # ----------------------------------------------------------------------------
 # Changed nets
 # ----------------------------------------------------------------------------
@@ -449,4 +463,14 @@ foreach name [lsort $used] {
 }
 
 write_db $::env(XPIC_FREEZE_PATCHED).odb
+
+# The routing session reads the DEF, in which every other routed net is
+# FIXED, so that the router checks the new wires against them and keeps them
+set fixed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+  $net setWireType FIXED
+  incr fixed
+}
 write_def $::env(XPIC_FREEZE_PATCHED).def
+puts "ECO: $fixed routed nets written as FIXED for the routing session"

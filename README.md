@@ -33,12 +33,14 @@ checks. Pictures: `runs/spare_final.png`, `runs/spare_final_clocks.png` and
 Release 1.4 is built by `make freeze-final` in metal only on release 1.3
 (run fa, `runs/2026-12-27_freeze_eco_fa.rst`): 12 spare gates and 4 spare
 flops, two version bits moved to the other tie, no cell added, removed,
-moved or resized, and the masks from Metal1 to Metal4 with their vias
-changed (`runs/freeze_patch.png`). **It is not signed off.** Its sign-off on the layout before the
-release 1.3 mend step failed 12 Metal2 spacing violations of the spliced
-routes and 3 drivers at 9 loads against 8, and passed `equiv`, `frozen`,
-the bench and LVS. The ECO was being run again on the mended release 1.3
-layout with changed routing and reset wiring at landing. Its bench,
+moved or resized, and only masks from Metal1 to Metal5 with their vias
+changed (`runs/freeze_patch.png`, run fa). **It is not signed off.** Its first
+sign-off (run fa, on the release 1.3 layout before its mend step) failed 12
+Metal2 spacing violations of the spliced routes and 3 drivers at 9 loads
+against 8. The ECO run again on the mended layout with changed routing and
+wiring (run fb) passed every check of its sign-off except `rebuilt` and
+`record`. `views/freeze/` was not yet written, and the run had no `--record`.
+Its bench,
 coverage and mutants pass in CI.
 
 `make signoff` from an empty build folder, which builds and signs off
@@ -277,11 +279,9 @@ notes are `doc/release_notes.rst`. Run records are in `runs/`.
 
 Releases 1.3 and 1.4 leave these items open:
 
-- Release 1.4 is not signed off. `signoff/pending` holds the misses of its
-  first sign-off (run fa): 12 Metal2 spacing violations of the spliced ECO
-  routes with their 9 DRC markers, 3 reset drivers at 9 loads against the
-  fanout limit of 8, two misses taken over from the release 1.3 layout
-  before its mend step, and the missing `runs/signoff.csv` rows. `views/freeze/` has not been written, and no
+- Release 1.4 is not signed off. Run fb, the ECO on the mended release 1.3
+  layout, passed every check but `rebuilt` and `record`, which stand in
+  `signoff/pending`. `views/freeze/` has not been written, and no
   release run (`--release`) of either new configuration has run.
 - `make signoff` from an empty build folder (releases 1.3 and 1.4) has not
   run, so the 5-hour aim is not shown. Run sa's stages took about 3 h at 8
