@@ -9,7 +9,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/xpic_rls.toml
 
-.PHONY: all model vectors units bench mutants early signoff signoff-releases signoff-base signoff-run scan-check ci clean
+.PHONY: all model vectors units bench mutants early signoff signoff-releases spare-layout-serial lp-final-serial signoff-base signoff-run scan-check ci clean
 
 all: place
 
@@ -86,7 +86,7 @@ include eco/freeze/checks.mk
 # failed, and the target fails if any did.
 signoff:
 	status=0; \
-	$(MAKE) --no-print-directory -k -j 3 spare-layout eco-resend-synth freeze-synth || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 spare-layout-serial eco-resend-synth freeze-synth || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 spare-signoff-steps freeze-signoff     || status=1; \
 	exit $$status
 
@@ -98,9 +98,21 @@ signoff:
 # 1.1 copy of the sources, which signoff-resend writes again.
 signoff-releases: eco
 	status=0; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-base signoff-resend lp-final || status=1; \
-	$(MAKE) --no-print-directory lp-signoff-steps                           || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-base signoff-resend lp-final-serial || status=1; \
+	$(MAKE) --no-print-directory lp-signoff-steps                                  || status=1; \
 	exit $$status
+
+# ORFS makes 2_floorplan.sdc from 2_1_floorplan.sdc, which only the step
+# that writes 2_1_floorplan.odb writes, and which has no rule of its own. A
+# parallel make that reaches 2_floorplan.sdc before that step has run stops
+# with "No rule to make target ... 2_1_floorplan.sdc". Each layout that runs
+# beside other work therefore runs in a serial sub-make; its tools keep
+# their own thread counts.
+spare-layout-serial:
+	$(MAKE) --no-print-directory -j 1 spare-layout
+
+lp-final-serial:
+	$(MAKE) --no-print-directory -j 1 lp-final
 
 signoff-base:
 	status=0; \

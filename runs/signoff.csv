@@ -13,6 +13,22 @@ xpic_rls,setup_slack_ns,0.049731
 xpic_rls,synth_cells,68018
 xpic_rls,timed_endpoints,40794
 xpic_rls,wire_length_um,4.4636e+06
+xpic_rls_freeze,bench_freeze_update_cycles,291
+xpic_rls_freeze,bench_send_update_cycles,291
+xpic_rls_freeze,bench_update_cycles,291
+xpic_rls_freeze,cell_area_um2,1.31463e+06
+xpic_rls_freeze,core_area_um2,3.01213e+06
+xpic_rls_freeze,die_area_um2,3.08936e+06
+xpic_rls_freeze,excepted_endpoints,8044
+xpic_rls_freeze,exceptions,13
+xpic_rls_freeze,hold_slack_ns,0.055191
+xpic_rls_freeze,max_delays_ns,68.51
+xpic_rls_freeze,period_ns,8.51
+xpic_rls_freeze,power_mw,60.5139
+xpic_rls_freeze,setup_slack_ns,0.166913
+xpic_rls_freeze,synth_cells,66480
+xpic_rls_freeze,timed_endpoints,40878
+xpic_rls_freeze,wire_length_um,4.38015e+06
 xpic_rls_lp,bench_send_update_cycles,291
 xpic_rls_lp,bench_update_cycles,291
 xpic_rls_lp,cell_area_um2,1.29907e+06
