@@ -607,9 +607,11 @@ named below are those of the release 1.2 configuration
 Section 12 of the customer's plan (spare cells in release 1.3, then
 ``CTRL.FREEZE`` in metal only as release 1.4) was reviewed with its six
 findings R10-1 to R10-6. The runs named below are ``sa`` (the release 1.3
-layout, ``runs/2026-12-27_spare_layout_sa.rst``) and ``fa`` (the release 1.4
-ECO, ``runs/2026-12-27_freeze_eco_fa.rst``), and the bench runs are those of
-the release 1.4 configuration (``signoff/xpic_rls_freeze.toml``).
+layout, ``runs/2026-12-27_spare_layout_sa.rst``) and ``fb`` (the release 1.4
+ECO on the mended release 1.3 layout, ``runs/2026-12-27_freeze_eco_fa.rst``),
+and the bench runs are those of the release 1.4 configuration
+(``signoff/xpic_rls_freeze.toml``). The planted faults named below are those
+of the release runs of both configurations, each of which the check failed.
 
 .. list-table::
    :header-rows: 1
@@ -638,8 +640,9 @@ the release 1.4 configuration (``signoff/xpic_rls_freeze.toml``).
      - The check exempts flops that match ``SCAN_EXEMPT`` (empty by default)
        and whose clock and reset sit on their group's tie cell. The placed
        design checks skip the same flops under XPIC_SPARE_PATTERN.
-     - Own scan shift check on runs ``sa`` and ``fa``; seen to fail on an
+     - Own scan shift check on runs ``sa`` and ``fb``; seen to fail on an
        unchained functional flop and on a spare flop clocked by ``clk_core``
+       (release 1.3), and on an unchained new flop (release 1.4)
    * - R10-3
      - The crossing's held payload has no reset. A spare flop on the APB
        reset for the held ``FREEZE`` fails ``equiv``, and an APB reset
@@ -647,7 +650,7 @@ the release 1.4 configuration (``signoff/xpic_rls_freeze.toml``).
      - serious
      - Each new flop takes its RTL register's reset. The held ``FREEZE`` flop
        has its reset pin on its group's ``tiehi``.
-     - Sign-off ``equiv`` on run ``fa``; bench run ``freeze`` with an APB
+     - Sign-off ``equiv`` on run ``fb``; bench run ``freeze`` with an APB
        reset in each cycle of a transfer that carries ``FREEZE``
    * - R10-4
      - The outline check reads the floorplan database, so spares created
@@ -662,7 +665,7 @@ the release 1.4 configuration (``signoff/xpic_rls_freeze.toml``).
      - wrong as stated
      - The patches apply in the order 1.1, 1.2, 1.3, 1.4
        (``eco/freeze/freeze.mk``).
-     - Sign-off ``equiv`` and ``rtl`` on run ``fa``; memory and clock-gate
+     - Sign-off ``equiv`` and ``rtl`` on run ``fb``; memory and clock-gate
        table of release 1.4, 72 gates
    * - R10-6
      - With only a core copy of ``FREEZE``, a set taken in the middle of an

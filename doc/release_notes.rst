@@ -11,24 +11,30 @@ sends the current set with ``SEND`` when it is wanted (interface, section
 4.2). ``ID`` reads ``0x58500104``. Every other function is release 1.3's.
 With ``FREEZE`` at 0 its outputs are release 1.3's in every cycle.
 
-Release 1.4 is a change in metal only on the release 1.3 layout (run fa,
+Release 1.4 is a change in metal only on the release 1.3 layout (run fb,
 ``runs/2026-12-27_freeze_eco_fa.rst``). No cell was added, removed, moved or
 resized, and the filler cells are unchanged. The new logic takes 12 gates
 and 4 flops of the spare groups (4 ``mux2``, 3 ``nand2``, 2 ``a21oi``, 2
 ``inv``, 1 ``nor2`` and 4 ``sdfrbpq_1``), and two version bits move to the
 other tie. The held copy of ``FREEZE`` in the crossing has no reset, as the
 other held payload flops, so its flop's reset pin sits on its group's
-``tiehi``.
+``tiehi``. 53 nets were routed again, and the masks from Metal1 to Metal5
+with Via1 to Via4 change; every base layer, TopVia1 and TopMetal1 are
+release 1.3's.
 
-Release 1.4 is not signed off. Its first sign-off, on the release 1.3
-layout before that release's mend step, failed 12 Metal2 spacing violations
-of the spliced routes and 3 drivers with 9 loads against the fanout limit of
-8. The ECO run again on the mended layout with changed routing and wiring
-(run fb) passed every check of its sign-off except ``rebuilt`` and
-``record``. The views were not yet written, and the run had no ``--record``.
-The bench, with a run for every
-rule of interface section 4.2, passes its 12 runs, with coverage and both
-mutant bars held.
+``signoff run signoff/xpic_rls_freeze.toml --record`` at commit 1783bff
+ended SIGNOFF PASS with 31 checks: setup +0.167 ns at slow, hold +0.055 ns
+at fast and 60.51 mW, under the goal of 68.3 mW, with the frozen base
+layers, pins, pin order, outline, TopVia1 and TopMetal1 unchanged. The
+release run (``--release``) at commit 8962761 ended SIGNOFF PASS with 33
+checks, all 20 planted faults of the own checks caught and record passing
+18 of 18. The first ECO (run fa), on the release 1.3 layout before that
+release's mend step, had failed 12 Metal2 spacing violations of the spliced
+routes and 3 drivers with 9 loads against the fanout limit of 8; run fb
+holds the nets near the changed pins as routed wires and leaves out nets
+that already have 8 loads. The bench, with a run for every rule of
+interface section 4.2, passes its 12 runs, with coverage and both mutant
+bars held.
 
 The release contains the RTL, bench and vector patches in ``eco/freeze/``,
 the ECO scripts there, the LEF and Liberty views in ``views/freeze/`` and the
@@ -52,7 +58,9 @@ Release 1.3 is the layout of run sa (``runs/2026-12-27_spare_layout_sa.rst``).
 ``signoff run signoff/xpic_rls_spare.toml --record`` at commit 37bb1fc
 ended SIGNOFF PASS with 30 checks: setup +0.167 ns at slow, hold +0.055 ns
 at fast and 60.50 mW, under the goal of 68.3 mW. The release run
-(``--release``) has not run. Every own check passed, among them 48 complete spare groups, the outline at
+(``--release``) at commit 1783bff ended SIGNOFF PASS with 32 checks, all 17
+planted faults of the own checks caught and record passing 17 of 17. Every
+own check passed, among them 48 complete spare groups, the outline at
 52.27%, the clock tree (2.603 ns of insertion with the late derate, 0.483 ns
 of skew at slow) and the scan shift with the 96 spare flops exempt.
 

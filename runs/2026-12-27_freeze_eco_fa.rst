@@ -142,3 +142,72 @@ SIGNOFF FAIL. ``drc`` (862 rules), ``routing``, ``electrical``,
 
 Release 1.4 is not signed off until a run with committed views and
 ``--record`` passes.
+
+6 Run fb signed off
+===================
+
+At commit 1783bff, ``make freeze-handoff`` wrote the views of run ``fb``'s
+database in 4 min, with its 19 view checks and the pin order comparison
+passing, and ``make freeze-handoff-commit`` copied them to
+``views/freeze/``. ``signoff run signoff/xpic_rls_freeze.toml --record -j
+3`` on the same database then ended ``SIGNOFF PASS xpic_rls_freeze: 31
+passed`` in 94 min, beside the release 1.3 release run and the start of run
+``sb``, and wrote its 16 figures to ``runs/signoff.csv``.
+
+============================  ==============================================
+Check                         Run fb, commit 1783bff
+============================  ==============================================
+``frozen``                    6 of 6: base layers, pins, pin order, outline,
+                              TopVia1 and TopMetal1 unchanged
+``goals``                     291 cycles; 0 cells removed, resized or moved;
+                              53 nets routed again (at most 100); 60.514 mW
+                              (at most 68.3)
+``slack``                     setup +0.167 ns at slow, hold +0.055 ns at
+                              fast
+``routing``                   0 violations, 0 opens, 0 shorts, 4.380 m of
+                              wire
+``drc``                       862 rules, clean; SRAMs as black boxes,
+                              density not checked
+``clocks``                    7,891 clock pins; pin slew 119.18 ps at
+                              typical
+``ir``                        0.070% (0.843 mV) on VSS, TopMetal1 pins as
+                              ideal supplies
+``coverage``                  lines 100%, branches 99.683% (629 of 631)
+``mutants``                   90% (27 of 30), control 80% (16 of 20)
+``faults``, ``record``        not applicable: faults are planted only at a
+                              release, and the figures were written
+============================  ==============================================
+
+``frozen`` counted 1 cell added, the group ``tiehi`` whose output now
+holds the reset of the held ``FREEZE`` flop, and no goal bounds that count.
+
+The ECO is reproduced by its make target. ``make freeze-eco-run`` in a
+separate clone at commit e3a9a20, with copies of run ``sa``'s published
+release 1.3 results and the release 1.4 synthesis, took 72 min at 4 threads
+beside other runs. Its ``final.odb``, ``final.v``, patch report, net list
+and timing reports are identical byte for byte to run ``fb``'s. Its GDS
+differs only in the dates of its library and cell records, and the mask
+report only in the paths of its header.
+
+``signoff run signoff/xpic_rls_freeze.toml --release -j 3`` at commit
+8962761, on the same database with the figures above in
+``runs/signoff.csv``, ended ``SIGNOFF PASS xpic_rls_freeze: 33 passed`` in
+73 min. Each of the 20 planted faults failed its own check, among them a
+spare cell removed (47 of 48 groups), a spare input off its group's
+``tielo``, a new flop off its chain, a functional flop off its chain, the
+two new clock sinks cut from the tree, the version field read from the
+wrong tie in sky130, and an output inverted or a version bit changed in
+the output trace comparison. ``record`` passed 18 of 18.
+
+``make freeze-own-checks`` on run ``fb``'s database at commit 8962761 took
+42 min and passed all 14 checks: the views and pin order, the clock tree
+(1.997 to 2.479 ns of insertion at slow, 2.603 ns with the late derate,
+0.483 ns of skew, and the 2 new ``clk_core`` sinks at 2.170 and 2.321 ns),
+the outline (52.27%), TopMetal2, 9 vectoring cycles a column, the scan shift
+(7,885 flops on 8 chains, 0 mismatches, 92 spare flops exempt), 48 complete
+spare groups, the wrappers, the four-state reset (854 core and 362 APB
+cycles), all 12 runs of the release 1.4 bench on the sky130 netlist,
+25,998 trace cycles identical, the memory and clock-gate table with the
+version field, and the output traces equal to the release 1.1 synthesis in
+13 runs, with the ``ID`` reads (``0x58500101`` against ``0x58500104``) the
+only samples accepted as different.

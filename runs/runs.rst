@@ -83,6 +83,14 @@ fa          release 1.4 in metal  +0.167          0             +0.055 (fast)   
             before 725332e)
 fb          release 1.4 in metal  +0.167          0             +0.055 (fast)             0              sign-off,
             only on mended sa                                                                             extracted
+            (commit e3a9a20;
+            signed off at
+            1783bff)
+sb          make signoff of 1.3                                                                            layout as sa
+            and 1.4 from an                                                                               (running)
+            empty build folder
+            (commit 1783bff;
+            layout as sa)
 lc          clock tree, trial     -0.111 (slow)   -0.37         -0.049 (fast)                            placement RC
             on z's placement
             (lp/config.mk,
@@ -135,8 +143,10 @@ release 1.2 on run z's placement).
 ``2026-12-26_lp_eco_power_trial.rst`` (runs zp1 to zp3, release 1.2's
 post-route downsizing tried on run z's layout).
 ``2026-12-27_lp_clean_lpc.rst`` (release 1.2 from an empty build folder),
-``2026-12-27_spare_layout_sa.rst`` (release 1.3) and
-``2026-12-27_freeze_eco_fa.rst`` (release 1.4).
+``2026-12-27_spare_layout_sa.rst`` (release 1.3),
+``2026-12-27_freeze_eco_fa.rst`` (release 1.4, runs fa and fb) and
+``2026-12-27_signoff_sb.rst`` (run sb, both releases from an empty build
+folder).
 
 Records of the earlier runs: ``2026-12-24_synth_first.rst`` (base and the rotation cell count),
 ``2026-12-24_place_base.rst`` (base, run2), ``2026-12-24_place_booth.rst``

@@ -10,7 +10,7 @@ port to IHP SG13G2 at 117.5 MHz, with a sky130 reference build of the same RTL.
 
 ![Release 1.3 layout with its spare groups, run sa](runs/spare_final_spares.png)
 
-**Status: releases 1.0, 1.1, 1.2 and 1.3 signed off; release 1.4 built in metal only and not signed off.**
+**Status: releases 1.0 to 1.4 signed off. One `make signoff` of releases 1.3 and 1.4 from an empty build folder has not yet ended SIGNOFF PASS (run sb, below).**
 
 Release 1.3 is the tape-out base: release 1.2 laid out again with 48 spare
 cell groups and a version field of 16 tie cells that metal alone can set
@@ -22,29 +22,43 @@ built by `make spare-layout` at 8 threads with a second ECO pass and a mend
 step after the release 1.2 flow. `signoff run
 signoff/xpic_rls_spare.toml --record` on it, at commit 37bb1fc, ended
 `SIGNOFF PASS xpic_rls_spare: 30 passed` (setup +0.167 ns at slow, hold
-+0.055 ns at fast, 60.50 mW against the goal of 68.3 mW). Its release run
-(`--release`) has not run. Its own checks all passed: 48
-complete spare groups, the outline at 52.27%, the clock tree (2.603 ns of
-insertion with the late derate and 0.483 ns of skew at slow), scan shift
-through 7,881 flops with the 96 spare flops exempt, and the release 1.2
-checks. Pictures: `runs/spare_final.png`, `runs/spare_final_clocks.png` and
++0.055 ns at fast, 60.50 mW against the goal of 68.3 mW). Its release run,
+`signoff run signoff/xpic_rls_spare.toml --release` at commit 1783bff,
+ended `SIGNOFF PASS xpic_rls_spare: 32 passed` in 83 min, with all 17
+planted faults of the own checks caught and record passing 17 of 17. Its
+own checks all passed: 48 complete spare groups, the outline at 52.27%, the
+clock tree (2.603 ns of insertion with the late derate and 0.483 ns of skew
+at slow), scan shift through 7,881 flops with the 96 spare flops exempt,
+and the release 1.2 checks. Pictures of the mended layout:
+`runs/spare_final.png`, `runs/spare_final_clocks.png` and
 `runs/spare_final_spares.png`.
 
-Release 1.4 is built by `make freeze-final` in metal only on release 1.3
-(run fa, `runs/2026-12-27_freeze_eco_fa.rst`): 12 spare gates and 4 spare
-flops, two version bits moved to the other tie, no cell added, removed,
-moved or resized, and only masks from Metal1 to Metal5 with their vias
-changed (`runs/freeze_patch.png`, run fa). **It is not signed off.** Its first
-sign-off (run fa, on the release 1.3 layout before its mend step) failed 12
-Metal2 spacing violations of the spliced routes and 3 drivers at 9 loads
-against 8. The ECO run again on the mended layout with changed routing and
-wiring (run fb) passed every check of its sign-off except `rebuilt` and
-`record`. `views/freeze/` was not yet written, and the run had no `--record`.
-Its bench,
-coverage and mutants pass in CI.
+Release 1.4 is run fb (`runs/2026-12-27_freeze_eco_fa.rst`, sections 5 and
+6): `make freeze-final` at 4 threads in metal only on the mended release
+1.3 layout, with 12 spare gates and 4 spare flops, two version bits moved to
+the other tie, no cell removed, moved or resized, 53 nets routed again and
+only the masks from Metal1 to Metal5 with their vias changed
+(`runs/freeze_patch.png`). `signoff run signoff/xpic_rls_freeze.toml
+--record` at commit 1783bff ended `SIGNOFF PASS xpic_rls_freeze: 31 passed`
+(setup +0.167 ns, hold +0.055 ns, 60.51 mW, base layers, pins, pin order,
+outline, TopVia1 and TopMetal1 unchanged). Its release run at commit 8962761
+ended `SIGNOFF PASS xpic_rls_freeze: 33 passed` in 73 min, with all 20
+planted faults caught and record passing 18 of 18. The ECO made again by
+`make freeze-eco-run` in a separate clone gave the same database and
+netlist byte for byte. Its first ECO, run fa on the layout before the mend
+step, failed Metal2 spacing and fanout; run fb's scripts fixed both.
 
-`make signoff` from an empty build folder, which builds and signs off
-both releases, has not run.
+Run sb (`runs/2026-12-27_signoff_sb.rst`) is `make signoff` at commit
+1783bff in a clean clone with an empty linked build folder and an empty
+home folder. Its first part stopped after 3 min: under the parallel make,
+ORFS's floorplan rule looked for `2_1_floorplan.sdc` before the step that
+writes it had run. Commit 8962761 runs that layout in a serial sub-make;
+the fault was reproduced with `make -j 3 spare-layout` and is gone with the
+fix, up to placement. The rest of run sb went on: the release 1.4 branch
+built the release 1.3 layout in 187 min, and its `final.odb`, `final.v` and
+`final.sdc` are identical byte for byte to run sa's (the GDS apart from its
+dates). The release 1.3 sign-off steps, which had run before the layout
+existed, were started again by hand on it, and were still running, with the release 1.4 ECO and sign-off of the make, when this was written.
 
 Release 1.2 was built again from an empty build folder by `make
 signoff-lp` at commit e5986ec (run lpc, `runs/2026-12-27_lp_clean_lpc.rst`):
@@ -57,7 +71,10 @@ signoff-releases`: SIGNOFF PASS for `signoff/xpic_rls.toml` with 31 checks,
 `signoff/xpic_rls_resend.toml` with 32 and `signoff/xpic_rls_lp.toml` with
 31, with every own check passing. The flow scripts that they read have
 since gained settings whose defaults keep their behaviour (section Open
-items), and `make signoff-releases` has not run since.
+items). `make signoff-releases` has not ended since: a run at commit 8962761
+in the project's working build folder, whose release 1.0 stages were older
+than their sources and ran again from synthesis, was still in its release
+1.0 flow when this was written.
 
 Release 1.2 lays the release 1.1 function out again for power (plan,
 section 10). Its sign-off at commit 719c2be (run lpb,
@@ -111,11 +128,10 @@ configuration (`--record`), and their own checks (`make own-checks`, `make
 scan-check`, `make ref-checks`, `make resend-own-checks`, `make
 lp-own-checks`). Release 1.3 figures come from run sa's sign-off of its
 mended layout at commit 37bb1fc and `make spare-own-checks`, and release 1.4
-figures from run fa's sign-off, on the release 1.3 layout before its mend
-step, with the own checks of the same database; that sign-off failed
-routing, DRC and fanout (bold below).
+figures from run fb's sign-off at commit 1783bff (`--record`) and `make
+freeze-own-checks` on the same database at commit 8962761.
 
-| Target | Specification | Release 1.0, run z | Release 1.1, run zr | Release 1.2, run lpb | Release 1.3, run sa | Release 1.4, run fa | Check |
+| Target | Specification | Release 1.0, run z | Release 1.1, run zr | Release 1.2, run lpb | Release 1.3, run sa | Release 1.4, run fb | Check |
 |---|---|---|---|---|---|---|---|
 | Update interval, two cells | at most 320 cycles | 291 cycles | 291 cycles, also with `SEND` in every cycle | 291 cycles, also with `SEND` | 291 cycles, also with `SEND` | 291 cycles, also with `SEND`, and with `FREEZE` at 1 | sign-off bench |
 | Vectoring step | at most 11 cycles a column | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | `scripts/check_vectoring_cycles.sh` |
@@ -125,24 +141,24 @@ routing, DRC and fanout (bold below).
 | Setup, slow / typical / fast, shift | slack at least 0 | +25.807 / +27.420 / +28.292 ns | +25.709 / +27.330 / +28.223 ns | +25.801 / +27.336 / +28.219 ns | +25.691 / +27.247 / +28.171 ns | +25.691 / +27.247 / +28.171 ns | sign-off |
 | Hold, slow / typical / fast, func | slack at least 0 | +0.219 / +0.125 / +0.030 ns | +0.219 / +0.125 / +0.030 ns | +0.142 / +0.084 / +0.048 ns | +0.188 / +0.117 / +0.055 ns | +0.188 / +0.117 / +0.055 ns | sign-off |
 | Hold, slow / typical / fast, shift | slack at least 0 | +0.219 / +0.125 / +0.030 ns | +0.219 / +0.125 / +0.030 ns | +0.142 / +0.084 / +0.048 ns | +0.188 / +0.117 / +0.055 ns | +0.188 / +0.117 / +0.055 ns | sign-off |
-| Core clock insertion, slow | at most 2.7 ns | 1.733 to 2.203 ns, 2.313 ns with the late derate | 1.734 to 2.203 ns, 2.313 ns with the late derate | 1.999 to 2.477 ns, 2.601 ns with the late derate | 1.997 to 2.479 ns, 2.603 ns with the late derate | 2.603 ns with the late derate, 2 new sinks | `scripts/check_clock_tree.tcl` |
-| Core clock skew, slow | at most 0.6 ns | 0.470 ns over flops and SRAMs (typical 0.343, fast 0.276) | 0.469 ns (typical 0.343, fast 0.276) | 0.478 ns (typical 0.358, fast 0.294) | 0.483 ns (typical 0.357, fast 0.290) | 0.483 ns | `scripts/check_clock_tree.tcl` |
+| Core clock insertion, slow | at most 2.7 ns | 1.733 to 2.203 ns, 2.313 ns with the late derate | 1.734 to 2.203 ns, 2.313 ns with the late derate | 1.999 to 2.477 ns, 2.601 ns with the late derate | 1.997 to 2.479 ns, 2.603 ns with the late derate | 1.997 to 2.479 ns, 2.603 ns with the late derate; 2 new sinks at 2.170 and 2.321 ns | `scripts/check_clock_tree.tcl` |
+| Core clock skew, slow | at most 0.6 ns | 0.470 ns over flops and SRAMs (typical 0.343, fast 0.276) | 0.469 ns (typical 0.343, fast 0.276) | 0.478 ns (typical 0.358, fast 0.294) | 0.483 ns (typical 0.357, fast 0.290) | 0.483 ns (typical 0.357, fast 0.290) | `scripts/check_clock_tree.tcl` |
 | Clock pin slew | at most 150 ps | 123 ps | 123 ps | 130 ps | 119 ps | 119 ps | sign-off `clocks` |
 | Scan shift, 8 chains | every bit through | 7,875 flops, 0 mismatches | 7,881 flops, 0 mismatches | 7,881 flops, 0 mismatches | 7,881 flops, 0 mismatches, 96 spare flops exempt | 7,885 flops, 0 mismatches, 92 spare flops exempt | `scripts/scan_shift_check.sh` |
 | TopMetal2 shapes | none | none | none | none | none | none | `scripts/check_topmetal2.py` |
-| Routing violations | none | none (4.46 m of wire) | none (4.47 m of wire) | none (4.39 m of wire) | none (4.38 m of wire) | **12 Metal2 spacing** (open) | sign-off |
+| Routing violations | none | none (4.46 m of wire) | none (4.47 m of wire) | none (4.39 m of wire) | none (4.38 m of wire) | none (4.38 m of wire) | sign-off |
 | LVS | clean | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes | sign-off |
-| DRC | clean | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | **9 M2.b markers** (open) | sign-off |
+| DRC | clean | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | sign-off |
 | Static IR drop | 3% per rail | 0.096% (1.15 mV), TopMetal1 pins as ideal supplies | 0.096% (1.15 mV) | 0.083% (1.00 mV) | 0.070% (0.84 mV) | 0.070% (0.84 mV) | sign-off |
 | Power | recorded | 85.36 mW, from the testbench activity without glitches | 85.42 mW | 60.91 mW (goal at most 68.3 mW) | 60.50 mW (goal at most 68.3 mW) | 60.51 mW | sign-off |
 | Line and branch coverage | 90% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | sign-off |
 | Mutants caught | 85% all, 70% control | 96.7% / 80% | 96.7% / 80% | 90.0% / 80% | 90.0% / 80% | 90.0% / 80% | sign-off |
-| sky130 reference, 80 MHz | synthesizes, passes the bench | 51,228 cells, all 12 runs pass | 51,433 cells, all 12 runs of the release 1.1 bench pass | all 12 runs of the bench pass | all 12 runs of the bench pass | 11 of 12 runs before the bench fix of commit 37365d1 (not run after it) | `make ref-checks` |
+| sky130 reference, 80 MHz | synthesizes, passes the bench | 51,228 cells, all 12 runs pass | 51,433 cells, all 12 runs of the release 1.1 bench pass | all 12 runs of the bench pass | all 12 runs of the bench pass | all 12 runs of the release 1.4 bench pass, `freeze` included | `make ref-checks` |
 | sky130 and IHP traces | identical | 25,998 cycles identical | 25,998 cycles identical | 25,998 cycles identical; outputs equal to the release 1.1 synthesis in 13 runs | 25,998 cycles identical; outputs equal to the release 1.1 synthesis in 13 runs | identical; outputs equal to the release 1.1 synthesis in 13 runs, ID reads aside | `make ref-checks` |
 | Four-state reset | no unknown control output | 854 core and 362 APB cycles | 854 core and 362 APB cycles | 854 core and 362 APB cycles | 854 core and 362 APB cycles | 854 core and 362 APB cycles | `make ref-checks` |
 | Memory and clock gate map | every memory and gate, both kits | 6 memories, 58 gates, both netlists agree | 6 memories, 58 gates, both netlists agree | 6 memories, 72 gates, both netlists agree | 6 memories, 72 gates, version field 0x0101, both netlists agree | 6 memories, 72 gates, version field 0x0104, both netlists agree | `make ref-memory-map` |
 | Pin order | unchanged from release 1.0 | | 325 pins, equal to release 1.0 | 325 pins, equal to release 1.0 | 325 pins, equal to release 1.0 | 325 pins, equal to release 1.0 | `make resend-handoff`, sign-off `frozen` |
-| ECO cells added, removed, resized | at most 150, 20 (own goals) | | 102, 9, 0 |  |  | no cell added, removed, resized or moved; 12 spare gates and 4 spare flops used | sign-off `frozen`, `goals` |
+| ECO cells added, removed, resized | at most 150, 20 (own goals) | | 102, 9, 0 |  |  | no cell removed, resized or moved; 12 spare gates and 4 spare flops used; sign-off `frozen` counts 1 cell added, the group `tiehi` that now holds the held `FREEZE` flop's reset | sign-off `frozen`, `goals` |
 | ECO nets rerouted | at most 300 (own goal) | | 213 |  |  | 53 | sign-off `frozen`, `goals` |
 
 Timing through the SRAMs rests on the kit's Liberty views of them (slow,
@@ -170,8 +186,8 @@ packages and stops on a missing tool.
 | `make finish` | detailed routing, fill, final report and GDS of the routed design |
 | `make eco` (or `make final`) | on the routed database with extracted parasitics at slow, typical and fast: clock pins with detour edges moved to nearby buffers, a buffer for clock pins with slow edges, setup repair by sizing, slew and capacitance repair, hold repair, incremental routing; published as `build/xpic_rls/final.*` |
 | `make handoff` | GDS, LEF, netlist, Liberty by mode and corner, SPEF at maximum and minimum RC and SDC by mode into `build/handoff/`, each read back |
-| `make signoff` | releases 1.3 and 1.4 from committed files: `make spare-layout`, the release 1.1 and 1.4 syntheses, then side by side `make spare-signoff-steps` and `make freeze-signoff` |
-| `make signoff-releases` | releases 1.0, 1.1 and 1.2 as run ac did: `make eco`, then side by side `make signoff-base` (`make handoff`, the full `signoff run` in both modes, `make own-checks`, `make scan-check` and `make ref-checks`), `make signoff-resend` and `make lp-final`, then the release 1.2 sign-off steps of `make signoff-lp` |
+| `make signoff` | releases 1.3 and 1.4 from committed files: `make spare-layout` in a serial sub-make beside the release 1.1 and 1.4 syntheses, then side by side `make spare-signoff-steps` and `make freeze-signoff` |
+| `make signoff-releases` | releases 1.0, 1.1 and 1.2 as run ac did: `make eco`, then side by side `make signoff-base` (`make handoff`, the full `signoff run` in both modes, `make own-checks`, `make scan-check` and `make ref-checks`), `make signoff-resend` and `make lp-final` (in a serial sub-make), then the release 1.2 sign-off steps of `make signoff-lp` |
 | `make eco-resend` | release 1.1 on the release 1.0 layout: the patched sources, their synthesis, the proof of the changed registers, their cones and the ECO (`eco/resend/`, plan section 9); published as `build/xpic_rls_resend/final.*` |
 | `make signoff-resend` | release 1.1 alone: `make eco-resend`, `make resend-handoff`, `make resend-signoff-run` and `make resend-own-checks` |
 | `make resend-handoff` | the hand-off views of the ECO database into `build/handoff_resend/`, each read back, and its pin order compared with `doc/pin_order.inc` |
@@ -279,21 +295,21 @@ notes are `doc/release_notes.rst`. Run records are in `runs/`.
 
 Releases 1.3 and 1.4 leave these items open:
 
-- Release 1.4 is not signed off. Run fb, the ECO on the mended release 1.3
-  layout, passed every check but `rebuilt` and `record`, which stand in
-  `signoff/pending`. `views/freeze/` has not been written, and no
-  release run (`--release`) of either new configuration has run.
-- `make signoff` from an empty build folder (releases 1.3 and 1.4) has not
-  run, so the 5-hour aim is not shown. Run sa's stages took about 3 h at 8
-  threads on a loaded machine, with the sign-off about 1 h.
-- The flow scripts that releases 1.0 to 1.2 read gained settings whose
-  defaults keep their behaviour (`scan_replace.tcl`, `scan_stitch.tcl`,
-  `check_placed.tcl`, `check_floorplan.tcl`, `parasitics.tcl`,
-  `save_image.tcl`, `lp/eco_power.tcl`). `parasitics.tcl` and
-  `lp/eco_power.tcl` are hashed into the keys of the ECO stages, so `make
-  signoff-releases` will run those stages again; it has not run since these
-  changes.
-- 30 port buffers and scan-out gates at the south edge lie 200 to 240 um
+- One `make signoff` from an empty build folder has not ended SIGNOFF PASS
+  for both releases. Run sb, at commit 1783bff, stopped in its first part
+  at ORFS's floorplan rule under the parallel make (fixed in commit
+  8962761, not yet run whole); its other part built the release 1.3 layout
+  identical to run sa's in 187 min, and the release 1.3 sign-off steps were
+  started again by hand on it (`runs/2026-12-27_signoff_sb.rst`).
+- `make signoff-releases` has not ended since the flow scripts that
+  releases 1.0 to 1.2 read gained settings whose defaults keep their
+  behaviour (`scan_replace.tcl`, `scan_stitch.tcl`, `check_placed.tcl`,
+  `check_floorplan.tcl`, `parasitics.tcl`, `save_image.tcl`,
+  `lp/eco_power.tcl`). `parasitics.tcl` and `lp/eco_power.tcl` are hashed
+  into the keys of the ECO stages, so those stages run again; in the
+  working build folder the release 1.0 stages also run again from
+  synthesis, because their results are older than their sources.
+- 30 port buffers and scan-out gates at the south edge lie 200 to 248 um
   from the nearest spare group, inside the clock entry's keep-out.
 - The release 1.4 bench holds 12 runs, the sign-off's limit, so it drops
   the second seed of the stall run to make room for the `freeze` run.
