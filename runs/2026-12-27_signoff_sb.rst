@@ -74,7 +74,7 @@ only in the source paths of its attributes.
 
 ``make spare-signoff-steps SIGNOFF_ARGS=--record`` was then started by hand
 in the same clone, with the same empty home folder, at 11:27, beside the
-release 1.4 ECO of the make. SPARE_STEPS
+release 1.4 ECO of the make. It was still running when this was written.
 
 The release 1.4 ECO of the make started at 11:27 on this layout, and was
 still running when this was written.
