@@ -74,14 +74,36 @@ only in the source paths of its attributes.
 
 ``make spare-signoff-steps SIGNOFF_ARGS=--record`` was then started by hand
 in the same clone, with the same empty home folder, at 11:27, beside the
-release 1.4 ECO of the make. It was still running when this was written.
+release 1.4 ECO of the make. Its ``signoff run
+signoff/xpic_rls_spare.toml --record`` ended ``SIGNOFF PASS xpic_rls_spare:
+30 passed`` at 12:25, 54 min after it started, with ``rebuilt`` passing 7
+of 7 against the committed ``views/spare/``, and wrote the figures that run
+``sa`` had recorded: ``runs/signoff.csv`` in the clone was unchanged. Its
+``make spare-own-checks`` then passed all 14 checks, with the same lines as
+run ``sa``'s apart from run times, and the steps ended with status 0 at
+12:57, after 90 min.
 
-The release 1.4 ECO of the make started at 11:27 on this layout, and was
-still running when this was written.
+The release 1.4 ECO of the make (``make freeze-eco``) ran from 11:27 to
+12:31 on this layout. Its ``final.odb``, ``final.v`` and ``final.sdc``,
+the patch report, the list of nets routed again and the timing reports
+are identical byte for byte to run ``fb``'s. The make then wrote the
+release 1.4 views (``rebuilt`` 7 of 7 against the committed
+``views/freeze/``), and its ``signoff run signoff/xpic_rls_freeze.toml
+--record`` ended ``SIGNOFF PASS xpic_rls_freeze: 31 passed`` at 13:33,
+about 57 min after it started. The 16 figures that it wrote are those that
+run ``fb`` recorded at commit 8962761. The release 1.4 own checks of the
+make (``make freeze-own-checks``) were running when this record was
+written; the same checks on run ``fb``'s identical database passed all 14
+at commit 8962761.
 
 3 What is open
 ==============
 
 One ``make signoff`` at commit 8962761 or later, from an empty build folder
 and unbroken, has not run. Run ``sb`` shows each of its stages from empty,
-with the release 1.3 sign-off steps started by hand.
+with the release 1.3 sign-off steps started by hand: both sign-off runs
+ended SIGNOFF PASS, the release 1.3 own checks passed, and every published
+layout equals runs ``sa`` and ``fb``. Run ``sb`` took 187 min to the
+release 1.3 layout and 313 min to the end of the release 1.4 sign-off
+(08:20 to 13:33) on a machine shared with other runs, against the aim of
+about 5 hours for the whole target, own checks included.

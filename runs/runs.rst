@@ -86,8 +86,8 @@ fb          release 1.4 in metal  +0.167          0             +0.055 (fast)   
             (commit e3a9a20;
             signed off at
             1783bff)
-sb          make signoff of 1.3                                                                            layout as sa
-            and 1.4 from an                                                                               (running)
+sb          make signoff of 1.3   +0.167          0             +0.055 (fast)             0              sign-off,
+            and 1.4 from an                                                                               extracted
             empty build folder
             (commit 1783bff;
             layout as sa)

@@ -10,7 +10,7 @@ port to IHP SG13G2 at 117.5 MHz, with a sky130 reference build of the same RTL.
 
 ![Release 1.3 layout with its spare groups, run sa](runs/spare_final_spares.png)
 
-**Status: releases 1.0 to 1.4 signed off. One `make signoff` of releases 1.3 and 1.4 from an empty build folder has not yet ended SIGNOFF PASS (run sb, below).**
+**Status: releases 1.0 to 1.4 signed off. One unbroken `make signoff` of releases 1.3 and 1.4 from an empty build folder has not yet run: run sb built and signed off both from empty, with one part started again by hand (below).**
 
 Release 1.3 is the tape-out base: release 1.2 laid out again with 48 spare
 cell groups and a version field of 16 tie cells that metal alone can set
@@ -43,7 +43,13 @@ only the masks from Metal1 to Metal5 with their vias changed
 (setup +0.167 ns, hold +0.055 ns, 60.51 mW, base layers, pins, pin order,
 outline, TopVia1 and TopMetal1 unchanged). Its release run at commit 8962761
 ended `SIGNOFF PASS xpic_rls_freeze: 33 passed` in 73 min, with all 20
-planted faults caught and record passing 18 of 18. The ECO made again by
+planted faults caught and record passing 18 of 18. Its 14 own checks
+(`make freeze-own-checks` at commit 8962761) all passed: the clock tree
+with its 2 new `clk_core` sinks at 2.170 and 2.321 ns, scan shift through
+7,885 flops with 92 spare flops exempt, 48 complete spare groups, all 12
+runs of the release 1.4 bench on the sky130 netlist, and the output traces
+equal to the release 1.1 synthesis apart from the `ID` reads. The ECO made
+again by
 `make freeze-eco-run` in a separate clone gave the same database and
 netlist byte for byte. Its first ECO, run fa on the layout before the mend
 step, failed Metal2 spacing and fanout; run fb's scripts fixed both.
@@ -58,7 +64,13 @@ fix, up to placement. The rest of run sb went on: the release 1.4 branch
 built the release 1.3 layout in 187 min, and its `final.odb`, `final.v` and
 `final.sdc` are identical byte for byte to run sa's (the GDS apart from its
 dates). The release 1.3 sign-off steps, which had run before the layout
-existed, were started again by hand on it, and were still running, with the release 1.4 ECO and sign-off of the make, when this was written.
+existed, were started again by hand on it: `SIGNOFF PASS xpic_rls_spare:
+30 passed`, with `rebuilt` passing against the committed views and the
+figures equal to run sa's, and all 14 own checks passing. The release 1.4
+ECO of the make gave a database and netlist identical byte for byte to run
+fb's, and its sign-off ended `SIGNOFF PASS xpic_rls_freeze: 31 passed` at
+13:33, 313 min after the start; its own checks were still running when
+this was written.
 
 Release 1.2 was built again from an empty build folder by `make
 signoff-lp` at commit e5986ec (run lpc, `runs/2026-12-27_lp_clean_lpc.rst`):
@@ -71,10 +83,12 @@ signoff-releases`: SIGNOFF PASS for `signoff/xpic_rls.toml` with 31 checks,
 `signoff/xpic_rls_resend.toml` with 32 and `signoff/xpic_rls_lp.toml` with
 31, with every own check passing. The flow scripts that they read have
 since gained settings whose defaults keep their behaviour (section Open
-items). `make signoff-releases` has not ended since: a run at commit 8962761
-in the project's working build folder, whose release 1.0 stages were older
-than their sources and ran again from synthesis, was still in its release
-1.0 flow when this was written.
+items). `make signoff-releases` has not ended since. A run at commit
+8962761 in the project's working build folder, at lower priority, rebuilt
+the release 1.0 layout and ECO from synthesis, because those results were
+older than their sources; its hand-off LEF and Liberty views are identical
+to the committed release 1.0 views. It was still in the release 1.0 and 1.1
+sign-off and the release 1.2 layout when this was written.
 
 Release 1.2 lays the release 1.1 function out again for power (plan,
 section 10). Its sign-off at commit 719c2be (run lpb,
@@ -299,8 +313,9 @@ Releases 1.3 and 1.4 leave these items open:
   for both releases. Run sb, at commit 1783bff, stopped in its first part
   at ORFS's floorplan rule under the parallel make (fixed in commit
   8962761, not yet run whole); its other part built the release 1.3 layout
-  identical to run sa's in 187 min, and the release 1.3 sign-off steps were
-  started again by hand on it (`runs/2026-12-27_signoff_sb.rst`).
+  identical to run sa's in 187 min and the release 1.4 ECO identical to run
+  fb's, and both sign-off runs ended SIGNOFF PASS, the release 1.3 steps
+  started again by hand (`runs/2026-12-27_signoff_sb.rst`).
 - `make signoff-releases` has not ended since the flow scripts that
   releases 1.0 to 1.2 read gained settings whose defaults keep their
   behaviour (`scan_replace.tcl`, `scan_stitch.tcl`, `check_placed.tcl`,
