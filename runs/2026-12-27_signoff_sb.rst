@@ -92,9 +92,9 @@ release 1.4 views (``rebuilt`` 7 of 7 against the committed
 --record`` ended ``SIGNOFF PASS xpic_rls_freeze: 31 passed`` at 13:33,
 about 57 min after it started. The 16 figures that it wrote are those that
 run ``fb`` recorded at commit 8962761. The release 1.4 own checks of the
-make (``make freeze-own-checks``) were running when this record was
-written; the same checks on run ``fb``'s identical database passed all 14
-at commit 8962761.
+make (``make freeze-own-checks``) were stopped unfinished at 13:45, and
+with them the make; the same checks on run ``fb``'s identical database
+passed all 14 at commit 8962761.
 
 3 What is open
 ==============

@@ -69,8 +69,8 @@ existed, were started again by hand on it: `SIGNOFF PASS xpic_rls_spare:
 figures equal to run sa's, and all 14 own checks passing. The release 1.4
 ECO of the make gave a database and netlist identical byte for byte to run
 fb's, and its sign-off ended `SIGNOFF PASS xpic_rls_freeze: 31 passed` at
-13:33, 313 min after the start; its own checks were still running when
-this was written.
+13:33, 313 min after the start. Its own checks were stopped unfinished at
+13:45, so that nothing else ran beside the landing's CI.
 
 Release 1.2 was built again from an empty build folder by `make
 signoff-lp` at commit e5986ec (run lpc, `runs/2026-12-27_lp_clean_lpc.rst`):
@@ -87,8 +87,9 @@ items). `make signoff-releases` has not ended since. A run at commit
 8962761 in the project's working build folder, at lower priority, rebuilt
 the release 1.0 layout and ECO from synthesis, because those results were
 older than their sources; its hand-off LEF and Liberty views are identical
-to the committed release 1.0 views. It was still in the release 1.0 and 1.1
-sign-off and the release 1.2 layout when this was written.
+to the committed release 1.0 views. It was stopped at 13:45, in the
+release 1.0 and 1.1 sign-off runs and the release 1.2 placement, so that
+nothing else ran beside the landing's CI.
 
 Release 1.2 lays the release 1.1 function out again for power (plan,
 section 10). Its sign-off at commit 719c2be (run lpb,
