@@ -34,7 +34,10 @@ routes and 3 drivers with 9 loads against the fanout limit of 8; run fb
 holds the nets near the changed pins as routed wires and leaves out nets
 that already have 8 loads. The bench, with a run for every rule of
 interface section 4.2, passes its 12 runs, with coverage and both mutant
-bars held.
+bars held. One ``make signoff`` from an empty build folder at commit
+7794607 (run sc, ``runs/2026-12-27_signoff_sc.rst``) built this release
+again with a database and netlist identical byte for byte to run fb's, and
+ended SIGNOFF PASS with 31 checks and all 14 own checks passing.
 
 The release contains the RTL, bench and vector patches in ``eco/freeze/``,
 the ECO scripts there, the LEF and Liberty views in ``views/freeze/`` and the
@@ -62,7 +65,11 @@ at fast and 60.50 mW, under the goal of 68.3 mW. The release run
 planted faults of the own checks caught and record passing 17 of 17. Every
 own check passed, among them 48 complete spare groups, the outline at
 52.27%, the clock tree (2.603 ns of insertion with the late derate, 0.483 ns
-of skew at slow) and the scan shift with the 96 spare flops exempt.
+of skew at slow) and the scan shift with the 96 spare flops exempt. One
+``make signoff`` from an empty build folder at commit 7794607 (run sc,
+``runs/2026-12-27_signoff_sc.rst``) built this layout again in 144 min,
+identical byte for byte to run sa's, and ended SIGNOFF PASS with 30 checks
+and all 14 own checks passing.
 
 The release contains the RTL patch ``spare/rtl.patch``, the settings and
 steps of ``spare/``, the memory and clock-gate table
@@ -92,7 +99,9 @@ were caught, and record passed with 17 of 17 figures. One ``make signoff``
 of all three releases at commit 7c9f72d (run ac,
 ``runs/2026-12-26_signoff_ac.rst``) ended SIGNOFF PASS for all three
 configurations, with every own check passing and this release's figures
-unchanged.
+unchanged, and so did ``make signoff-releases`` at commit 7794607 (run ad,
+``runs/2026-12-27_signoff_sc.rst``, section 2), whose release 1.2 netlist
+and database are identical to run lpb's.
 
 The release contains the RTL patch ``lp/rtl.patch`` on the release 1.1
 sources, the settings and steps of ``lp/``, the memory and clock gate table

@@ -91,6 +91,15 @@ sb          make signoff of 1.3   +0.167          0             +0.055 (fast)   
             empty build folder
             (commit 1783bff;
             layout as sa)
+sc          make signoff of 1.3   +0.167          0             +0.055 (fast)             0              sign-off,
+            and 1.4 from an                                                                               extracted
+            empty build folder,
+            unbroken (commit
+            7794607; as sa, fb)
+ad          make signoff-         +0.050/+0.055/  0             +0.030/+0.030/  0         0              sign-off,
+            releases of 1.0 to    +0.113                        +0.048 (fast)                            extracted
+            1.2 (commit 7794607;
+            as ac)
 lc          clock tree, trial     -0.111 (slow)   -0.37         -0.049 (fast)                            placement RC
             on z's placement
             (lp/config.mk,
@@ -144,9 +153,11 @@ release 1.2 on run z's placement).
 post-route downsizing tried on run z's layout).
 ``2026-12-27_lp_clean_lpc.rst`` (release 1.2 from an empty build folder),
 ``2026-12-27_spare_layout_sa.rst`` (release 1.3),
-``2026-12-27_freeze_eco_fa.rst`` (release 1.4, runs fa and fb) and
+``2026-12-27_freeze_eco_fa.rst`` (release 1.4, runs fa and fb),
 ``2026-12-27_signoff_sb.rst`` (run sb, both releases from an empty build
-folder).
+folder) and ``2026-12-27_signoff_sc.rst`` (run sc, one unbroken ``make
+signoff`` of releases 1.3 and 1.4 from an empty build folder, and run ad,
+``make signoff-releases``).
 
 Records of the earlier runs: ``2026-12-24_synth_first.rst`` (base and the rotation cell count),
 ``2026-12-24_place_base.rst`` (base, run2), ``2026-12-24_place_booth.rst``

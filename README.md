@@ -10,7 +10,7 @@ port to IHP SG13G2 at 117.5 MHz, with a sky130 reference build of the same RTL.
 
 ![Release 1.3 layout with its spare groups, run sa](runs/spare_final_spares.png)
 
-**Status: releases 1.0 to 1.4 signed off. One unbroken `make signoff` of releases 1.3 and 1.4 from an empty build folder has not yet run: run sb built and signed off both from empty, with one part started again by hand (below).**
+**Status: releases 1.0 to 1.4 signed off. One `make signoff` from an empty build folder (run sc, commit 7794607) built and signed off releases 1.3 and 1.4 in 272 min with every own check passing, and `make signoff-releases` (run ad) signed off releases 1.0 to 1.2 again (below).**
 
 Release 1.3 is the tape-out base: release 1.2 laid out again with 48 spare
 cell groups and a version field of 16 tie cells that metal alone can set
@@ -54,6 +54,18 @@ again by
 netlist byte for byte. Its first ECO, run fa on the layout before the mend
 step, failed Metal2 spacing and fanout; run fb's scripts fixed both.
 
+Run sc (`runs/2026-12-27_signoff_sc.rst`) is `make signoff
+SIGNOFF_ARGS=--record` at commit 7794607 in a clean clone with an empty
+linked build folder and an empty home folder, at the default thread counts
+(8 for release 1.3, 4 for release 1.4). It ended with status 0 after 272
+min: the release 1.3 layout in 144 min, `SIGNOFF PASS xpic_rls_spare: 30
+passed` and `SIGNOFF PASS xpic_rls_freeze: 31 passed`, `rebuilt` passing
+against the committed views of both, and all 14 own checks of each release
+passing. Both published databases and netlists are identical byte for byte
+to runs sa and fb, and `runs/signoff.csv` was unchanged by the two
+`--record` runs. It shared the machine with run ad at `nice -n 19`; its
+time on an idle machine was not measured.
+
 Run sb (`runs/2026-12-27_signoff_sb.rst`) is `make signoff` at commit
 1783bff in a clean clone with an empty linked build folder and an empty
 home folder. Its first part stopped after 3 min: under the parallel make,
@@ -82,14 +94,18 @@ Releases 1.0, 1.1 and 1.2 were signed off by one `make signoff` at commit
 signoff-releases`: SIGNOFF PASS for `signoff/xpic_rls.toml` with 31 checks,
 `signoff/xpic_rls_resend.toml` with 32 and `signoff/xpic_rls_lp.toml` with
 31, with every own check passing. The flow scripts that they read have
-since gained settings whose defaults keep their behaviour (section Open
-items). `make signoff-releases` has not ended since. A run at commit
-8962761 in the project's working build folder, at lower priority, rebuilt
-the release 1.0 layout and ECO from synthesis, because those results were
-older than their sources; its hand-off LEF and Liberty views are identical
-to the committed release 1.0 views. It was stopped at 13:45, in the
-release 1.0 and 1.1 sign-off runs and the release 1.2 placement, so that
-nothing else ran beside the landing's CI.
+since gained settings whose defaults keep their behaviour (`scan_replace.tcl`,
+`scan_stitch.tcl`, `check_placed.tcl`, `check_floorplan.tcl`,
+`parasitics.tcl`, `save_image.tcl`, `lp/eco_power.tcl`). With them, `make
+signoff-releases` at commit 7794607 (run ad, `runs/2026-12-27_signoff_sc.rst`,
+section 2) ended with status 0 in the project's working build folder, at
+4 threads and `nice -n 19`: `SIGNOFF PASS` for `xpic_rls` (31 checks),
+`xpic_rls_resend` (32) and `xpic_rls_lp` (31), with `rebuilt` and `record`
+passing on each and every own check passing. It kept the stages of an
+earlier, stopped run of the same inputs: the release 1.0 layout and ECO
+rebuilt from synthesis, and the release 1.2 stages to global routing. The
+release 1.2 netlist and database it published are identical to runs lpb
+and lpc.
 
 Release 1.2 lays the release 1.1 function out again for power (plan,
 section 10). Its sign-off at commit 719c2be (run lpb,
@@ -201,7 +217,7 @@ packages and stops on a missing tool.
 | `make finish` | detailed routing, fill, final report and GDS of the routed design |
 | `make eco` (or `make final`) | on the routed database with extracted parasitics at slow, typical and fast: clock pins with detour edges moved to nearby buffers, a buffer for clock pins with slow edges, setup repair by sizing, slew and capacitance repair, hold repair, incremental routing; published as `build/xpic_rls/final.*` |
 | `make handoff` | GDS, LEF, netlist, Liberty by mode and corner, SPEF at maximum and minimum RC and SDC by mode into `build/handoff/`, each read back |
-| `make signoff` | releases 1.3 and 1.4 from committed files: `make spare-layout` in a serial sub-make beside the release 1.1 and 1.4 syntheses, then side by side `make spare-signoff-steps` and `make freeze-signoff` |
+| `make signoff` | releases 1.3 and 1.4 from committed files: `make spare-layout` in a serial sub-make beside the release 1.1 and 1.4 syntheses, then side by side `make spare-signoff-steps` and `make freeze-signoff` (run sc: 272 min from an empty build folder) |
 | `make signoff-releases` | releases 1.0, 1.1 and 1.2 as run ac did: `make eco`, then side by side `make signoff-base` (`make handoff`, the full `signoff run` in both modes, `make own-checks`, `make scan-check` and `make ref-checks`), `make signoff-resend` and `make lp-final` (in a serial sub-make), then the release 1.2 sign-off steps of `make signoff-lp` |
 | `make eco-resend` | release 1.1 on the release 1.0 layout: the patched sources, their synthesis, the proof of the changed registers, their cones and the ECO (`eco/resend/`, plan section 9); published as `build/xpic_rls_resend/final.*` |
 | `make signoff-resend` | release 1.1 alone: `make eco-resend`, `make resend-handoff`, `make resend-signoff-run` and `make resend-own-checks` |
@@ -310,21 +326,10 @@ notes are `doc/release_notes.rst`. Run records are in `runs/`.
 
 Releases 1.3 and 1.4 leave these items open:
 
-- One `make signoff` from an empty build folder has not ended SIGNOFF PASS
-  for both releases. Run sb, at commit 1783bff, stopped in its first part
-  at ORFS's floorplan rule under the parallel make (fixed in commit
-  8962761, not yet run whole); its other part built the release 1.3 layout
-  identical to run sa's in 187 min and the release 1.4 ECO identical to run
-  fb's, and both sign-off runs ended SIGNOFF PASS, the release 1.3 steps
-  started again by hand (`runs/2026-12-27_signoff_sb.rst`).
-- `make signoff-releases` has not ended since the flow scripts that
-  releases 1.0 to 1.2 read gained settings whose defaults keep their
-  behaviour (`scan_replace.tcl`, `scan_stitch.tcl`, `check_placed.tcl`,
-  `check_floorplan.tcl`, `parasitics.tcl`, `save_image.tcl`,
-  `lp/eco_power.tcl`). `parasitics.tcl` and `lp/eco_power.tcl` are hashed
-  into the keys of the ECO stages, so those stages run again; in the
-  working build folder the release 1.0 stages also run again from
-  synthesis, because their results are older than their sources.
+- The time of `make signoff` on an idle machine was not measured: run sc
+  took 272 min beside `make signoff-releases` at `nice -n 19`. The time of
+  `make signoff-releases` from an empty build folder was not measured
+  either: run ad kept stages of an earlier, stopped run.
 - 30 port buffers and scan-out gates at the south edge lie 200 to 248 um
   from the nearest spare group, inside the clock entry's keep-out.
 - The release 1.4 bench holds 12 runs, the sign-off's limit, so it drops
