@@ -259,10 +259,9 @@ bench, coverage, mutants) in the background on 5 cores while `make
 spare-place` runs the release 1.3 flow to global and detailed placement on 8
 with its placed checks, then the early sign-off on the release 1.3 placed
 database and the wrapper and four-state reset checks of the release 1.3
-sources. On a clean checkout at commit 33db2f9 with an empty home folder,
-beside two sign-off runs and an ECO on the same machine, it printed `ci: 7
-passed, 0 failed` in 21 min 23 s (placement 1,237 s at 8 threads, function
-checks 540 s within it). It has not been timed on an idle machine.
+sources. On a clean checkout at commit d92aeab with an empty home folder,
+on an otherwise idle machine, it printed `ci: 7 passed, 0 failed` in 12 min
+46 s (placement 725 s at 8 threads, function checks 273 s within it).
 `build/` may be a link to a folder outside the checkout.
 
 ## RTL freeze
