@@ -10,7 +10,8 @@ modem's slicer, adapts 32 complex weights by RLS, and sends each new weight
 set to the XPIC filter. Software configures it and reads its status and
 weights over APB3. From release 1.1 on it can ask for the current weight
 set to be sent again (section 4.1), and from release 1.4 on it can hold the
-loads that follow updates (section 4.2). The arithmetic of an update is
+loads that follow updates (section 4.2). Release 1.5 is the release 1.4
+function in a speed grade for a ``clk_core`` of 125 MHz (section 8). The arithmetic of an update is
 given in section 2 of the plan (*Fernier-XPIC RLS adaptation engine: plan*),
 and the reference model in ``model/`` computes the same bits.
 
@@ -462,6 +463,7 @@ Release  ``ID``          Function
 1.2      ``0x58500101``  release 1.1, power recovery
 1.3      ``0x58500101``  release 1.2, spare cells
 1.4      ``0x58500104``  ``CTRL.FREEZE``
+1.5      ``0x58500105``  release 1.4 at 125 MHz, held payload through an APB reset
 =======  ==============  ===========================================
 
 5.3 Configuration transfer
@@ -521,7 +523,8 @@ both together               Both sides start from reset values, and the core tak
 
 The core shows its reset to the APB side from the fall of ``rst_core_n`` until
 two ``clk_core`` cycles after its release, at least 51 ns with the minimum
-reset, which is longer than two ``clk_apb`` cycles, so the APB side always
+reset at 117.5 MHz and 48 ns at 125 MHz, which is longer than two
+``clk_apb`` cycles, so the APB side always
 sees a core reset. Reads of core registers can return ``apb_slverr`` for up
 to 3 ``clk_apb`` cycles after a core reset ends. If a core reset falls after
 the core took a transfer but before the APB side saw the acknowledge, the
@@ -532,6 +535,18 @@ gives the outcome for ``SEND``).
 A reset of either domain never lets the other capture a mixture of old and
 new bits. The payload of each crossing is held in flops that the functional
 reset does not clear, and only the handshake is reset.
+
+A held payload does not change from its request until its acknowledge, also
+through an APB reset. No configuration transfer starts while the APB side is
+in reset, that is while ``rst_apb_n`` is low and until its reset
+synchronizer releases the APB side. An update that starts while the APB
+side is in reset therefore works with the set that the core held before it
+or with the set that was in flight when the reset came, never with the
+reset set. The reset set reaches the core with the transfer that follows
+the reset. This rule holds from release 1.5 on. Releases 1.0 to 1.4 load
+the configuration payload at every ``clk_apb`` edge while ``rst_apb_n`` is
+low, so a core that captures a set in flight during an APB reset can take
+the reset set instead, or a mixture of fields on silicon.
 
 6.2 First access after a reset
 ------------------------------
@@ -560,3 +575,18 @@ shift       1            1          scan shift through 8 chains at 25 MHz
 In ``scan_mode`` the flops take their resets straight from the reset ports,
 so a shift never resets a flop. Chains 0 to 6 hold the ``clk_core`` flops and
 chain 7 the ``clk_apb`` flops. ``scan_out`` is low in functional operation.
+
+8 Speed grades
+==============
+
+Release 1.5 runs ``clk_core`` at up to 125 MHz (8.0 ns) at the slow corner.
+Releases 1.0 to 1.4 run it at up to 117.5 MHz (8.51 ns). ``clk_apb`` stays at
+50 MHz and asynchronous to ``clk_core`` in every release. The port budgets
+are given in nanoseconds (plan, section 8) and are the same in both grades.
+Release 1.5 has the ports, pin order and outline of release 1.0, so a top
+that holds release 1.4 changes only its timing views.
+
+Every latency at the ports of release 1.5, in ``clk_core`` cycles, equals
+that of release 1.4, and so does the update interval of the workload run
+(291 cycles, against the limit of 320).
+

@@ -5,7 +5,12 @@
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
-create_clock -name clk_core -period 8.51 [get_ports clk_core]
+# The core period is 8.51 ns unless XPIC_CORE_PERIOD names another grade
+set core_period 8.51
+if {[info exists ::env(XPIC_CORE_PERIOD)]} {
+  set core_period $::env(XPIC_CORE_PERIOD)
+}
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_apb  -period 20.0 [get_ports clk_apb]
 
 # ----------------------------------------------------------------------------
@@ -28,6 +33,6 @@ set dec_delay        4.25
 set tap_delay        3.8
 set apb_delay        8.0
 
-set reset_core_bound 8.51
+set reset_core_bound $core_period
 set reset_apb_bound  20.0
-set crossing_bound   8.51
+set crossing_bound   $core_period
