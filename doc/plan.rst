@@ -1020,3 +1020,60 @@ includes the same locked limits, names the release 1.2 design, bench and
 faults, and holds the own goal ``power_mw`` at most 68.3, measured as for
 releases 1.0 and 1.1. ``make signoff-lp`` builds and signs off release 1.2
 alone, and ``make signoff`` signs off all three releases.
+
+11 Release 1.5: 125 MHz grade
+=============================
+
+Release 1.5 is the release 1.4 function (``SEND`` and ``FREEZE``) with
+``clk_core`` at 125 MHz (8.0 ns) at the slow corner, laid out again in the
+outline, pins and pin order of release 1.0, so that a top that holds
+release 1.4 changes only its timing views. ``clk_apb`` stays at 50 MHz.
+
+11.1 What stays
+---------------
+
+The outline and die, the pins and their order (325 pins), the SRAM places,
+the floorplan of section 7.3, the supply grid, the clock tree method of
+release 1.2 (section 10.2), the 48 spare groups of release 1.3, scan in
+eight chains, both modes and every target of release 1.4 stay. The
+starting utilization stays within 52 +- 0.5% of the fixed core, so the
+release 1.5 synthesis may hold between about 1,049,000 and 1,079,000 um2 of
+standard cells with its spare groups. The port budgets stay in nanoseconds
+(section 8).
+
+The update must take at most 320 cycles (section 3.1), and release 1.4
+takes 291 cycles in the workload run, with 9 cycles a vectoring column
+against the limit of 11. The 16 vectoring steps run in series, so one cycle
+added to each column costs 16 of the 29 cycles left, while a stage in the
+factor product or the weight update costs about one. A pipeline stage that
+release 1.5 needs is therefore put off the per-column recurrence where it
+can be, and adds at most one cycle a column. Every latency that moves is
+stated in the interface specification, section 8.
+
+11.2 What changes
+-----------------
+
+The sources are the release 1.4 sources with two patches in ``fast/``,
+applied in this order:
+
+==================  ==========================================================
+Patch               Change
+==================  ==========================================================
+``rtl_erratum``     No configuration transfer starts while the APB side is in
+                    reset, so a held payload does not change from its request
+                    until its acknowledge (interface, section 6.1). ``ID``
+                    reads ``0x58500105``, and the tie cells of the version
+                    field read ``0x0105``.
+``rtl_timing``      Pipeline changes for 8.0 ns, each citing the path that it
+                    fixes, bit-exact against the model. Not needed so far.
+==================  ==========================================================
+
+The constraint files take the core period from ``XPIC_CORE_PERIOD``, whose
+default keeps 8.51 ns, and the crossing bound and the core reset bound
+follow it. Release 1.5 sets it to 8.0 in its flow settings
+(``fast/config.mk``) and in its sign-off configuration. Its flow
+constraints (``fast/constraints``) add one exception to the common ones.
+The scan enable reaches the ``clk_apb`` flops under the crossing bound in
+the flow, where it is left free so that shift paths get hold repair, and at
+8.0 ns that bound is shorter than its input delay and tree. Both sign-off
+modes hold it by case analysis, so the flow leaves the path out.
