@@ -55,8 +55,10 @@ below zero), and all 19 are product registers of the rotation cells.
 =============
 
 The worst path of each unit after the tree is given below with the clock
-arrival at its launch and capture registers. Data is the delay from the
-launch register's clock pin to the capture register's input.
+arrival at its launch register (late, with the 1.05 derate) and at its
+capture register (early, with the 0.95 derate), as the setup check takes
+them. Data is the delay from the launch register's clock pin to the
+capture register's input.
 
 =============  ======  ======  =======  =====  ===========================================================
 Unit           Slack   Launch  Capture  Data   Path
@@ -70,16 +72,19 @@ u_history      0.089   2.699   2.261    6.956  SRAM 0 ``A_DOUT[45]`` to ``rdata[
 u_tapload      0.200   6.420   2.320    3.098  ``tap_ready`` to ``fetch_beat[4]_reg``
 =============  ======  ======  =======  =====  ===========================================================
 
-In every unit the capture register is clocked 0.22 to 0.44 ns before the
-launch register. The operand registers of the rotation cells' and the
-vectoring unit's multipliers sit behind their clock gates (for example
-``u_cell[0].u_cell/u_operand_gate``), four tree levels below the gate, and
-reach 2.55 to 2.68 ns. The product registers are free-running and the
-resize step of release 1.2 leaves their leaves at 2.13 to 2.40 ns, because
-it sizes buffers down only as far as the latest sink and the slew limit
-allow. The multiplier paths themselves take 7.1 to 7.3 ns, so they fit in
-8.0 ns less the uncertainty and setup once launch and capture arrive
-together.
+In every unit the capture arrival is 0.22 to 0.44 ns below the launch
+arrival. Most of that is the derate on the unshared part of the two clock
+paths. The free-running registers hang on their own tree, which parts from
+the tree of the clock gates right after the clock entry, so the common
+path credits only about 0.05 ns. On ``operand_y2[3]_reg`` to
+``multiply2[37]_reg`` in cell 1 both registers arrive at 2.55 and 2.50 ns
+without derates, and the derates cost 0.25 ns. On ``operand_y3[12]_reg``
+to ``multiply3[39]_reg`` in cell 0 the capture register is also 0.19 ns
+early without derates. The operand registers of the multipliers sit behind
+their clock gates (for example ``u_cell[0].u_cell/u_operand_gate``), four
+tree levels below the gate, and reach 2.43 to 2.55 ns without derates, so
+they are among the latest sinks, and the latest sink allowed is 2.7 ns with
+the late derate. The multiplier paths themselves take 7.1 to 7.3 ns.
 
 4 SRAM read paths
 =================
@@ -100,19 +105,30 @@ SRAM                               Slack   Path
 The 512x64 takes 6.795 ns from clock to output with the late derate, so
 0.955 ns of the period is left for the capture multiplexer, the
 uncertainty and the flop's setup (0.321 ns). Its clock arrives at 2.699 ns
-and its capture flops' at 2.261 ns, which costs 0.44 ns here too. The
+(late) and its capture flops' at 2.261 ns (early). The
 64x64 banks keep more than 1.2 ns.
 
 5 What follows
 ==============
 
-The paths fit 8.0 ns once their clocks are placed for them. The first
-changes are therefore in the flow, not the RTL: clock arrivals that favour
-the worst launch and capture pairs within the 0.6 ns skew limit (the
-product registers, the history capture flops and the weight registers
-later, the SRAM clocks earlier), and the ECO margins of release 1.3. The
-global route has not been run on this placement at the time of this
-record.
+Placement meets 8.0 ns, and the tree takes 0.14 ns of it, mostly as the
+derate on clock paths that share little. A later clock for the capture
+registers has at most 0.08 ns of room below the 2.7 ns insertion limit, so
+clock latencies can recover little of it. A trial script that delays the
+clocks of registers short of 0.15 ns by buffer stages, kept within 2.65 ns
+with the late derate, found 643 such endpoints on this database and could
+move 7 clock pins, and is not used. The changes are argued from
+these paths in order of cost: the flow's own repair kept on the paths that
+sign-off times (the scan enable's path into the ``clk_apb`` flops under the
+crossing bound, which only the flow times, was the worst path of the
+global route's repair at -0.231 ns in a later trial on this placement),
+synthesis effort
+on the multipliers of the rotation cells and the vectoring unit, and the
+ECO margins of release 1.3.
 
-Not run here: global routing, detailed routing and the ECO at 8.0 ns, the
-hold corners, and any pipeline change.
+The global route of this placement was started once to judge the flow at
+8.0 ns. It read -0.971 ns before its repair (1,216 endpoints), against
+-0.891 ns for release 1.3 at 8.51 ns (run sa), and its repair stood at
+-0.231 ns on the scan enable's path into ``u_apb_regs/cfg_enable_reg/SCE``
+when it was stopped. Not run here: detailed routing, the ECO, the hold
+corners and any pipeline change.
