@@ -55,7 +55,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=stall",
+      "+test=stall +second_seed=2",
       "+test=config",
       "+test=resets",
       "+test=reset_min",
