@@ -9,7 +9,8 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/xpic_rls.toml
 
-.PHONY: all model vectors units bench mutants early signoff signoff-releases spare-layout-serial lp-final-serial signoff-base signoff-run scan-check ci clean
+.PHONY: all model vectors units bench mutants early signoff signoff-spare-freeze signoff-releases spare-layout-serial \
+        fast-layout-serial lp-final-serial signoff-base signoff-run scan-check ci clean
 
 all: place
 
@@ -80,17 +81,28 @@ include eco/freeze/checks.mk
 # ----------------------------------------------------------------------------
 
 include fast/fast.mk
+include fast/checks.mk
+include fast/traces.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # ----------------------------------------------------------------------------
 
+# Release 1.5 from committed files: its layout beside the synthesis of the
+# release 1.4 sources with the erratum patch, which its output comparison
+# reads, then its views, sign-off and own checks. Each part runs every step
+# even when an earlier one failed, and the target fails if any did.
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory -k -j 2 fast-layout-serial fast-base-synth || status=1; \
+	$(MAKE) --no-print-directory fast-signoff-steps                         || status=1; \
+	exit $$status
+
 # Releases 1.3 and 1.4 from committed files: the release 1.3 layout with the
 # release 1.1 synthesis that its output trace check reads and the release
 # 1.4 synthesis, then the release 1.3 sign-off beside the release 1.4 ECO
-# and its sign-off. Each part runs every step even when an earlier one
-# failed, and the target fails if any did.
-signoff:
+# and its sign-off.
+signoff-spare-freeze:
 	status=0; \
 	$(MAKE) --no-print-directory -k -j 3 spare-layout-serial eco-resend-synth freeze-synth || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 spare-signoff-steps freeze-signoff     || status=1; \
@@ -116,6 +128,9 @@ signoff-releases: eco
 # their own thread counts.
 spare-layout-serial:
 	$(MAKE) --no-print-directory -j 1 spare-layout
+
+fast-layout-serial:
+	$(MAKE) --no-print-directory -j 1 fast-layout
 
 lp-final-serial:
 	$(MAKE) --no-print-directory -j 1 lp-final

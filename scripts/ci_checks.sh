@@ -30,19 +30,18 @@ step() {
   fi
 }
 
-# Releases 1.0 to 1.2 are signed off and their sources frozen, so only the
-# lock is checked for them. Release 1.3 is checked from its sources to global
-# placement, and release 1.4, its metal-only change, by its bench, coverage
-# and mutants.
+# Releases 1.0 to 1.4 are signed off and their sources frozen, so only the
+# lock is checked for them. Release 1.5 is checked by its bench, coverage and
+# mutants, and from its sources to global placement at 8.0 ns.
 step lock           signoff lock
 
-# The release 1.4 sources, whose vectors its bench reads
-step freeze_sources make freeze-sources
+# The release 1.5 sources, whose vectors its bench reads
+step fast_sources   make fast-sources
 
 # ----------------------------------------------------------------------------
 # Sign-off bench beside placement
 # ----------------------------------------------------------------------------
-# Placement keeps 8 cores busy, so the function checks of release 1.4 run in
+# Placement keeps 8 cores busy, so the function checks of release 1.5 run in
 # the background on 5 cores, and their result is collected once placement is
 # done.
 background_names=()
@@ -71,17 +70,16 @@ collect() {
   done
 }
 
-background freeze_bench signoff run signoff/xpic_rls_freeze.toml --only lock,design,bench,coverage,mutants -j 5 \
-  --out build/signoff/ci_freeze
+background fast_bench signoff run signoff/xpic_rls_fast.toml --only lock,design,bench,coverage,mutants -j 5 \
+  --out build/signoff/ci_fast
 
-# Flow through placement with its checks, then the early sign-off. make
-# spare-place writes the sources again while the bench reads the release 1.4
-# copy, which is a folder of its own.
-step spare_place    make spare-place
+# Flow through placement with its checks, then the early sign-off. The bench
+# reads the same copy of the sources, which make fast-place leaves as it is.
+step fast_place     make fast-place
 collect
-step spare_early    signoff run signoff/xpic_rls_spare.toml --early build/xpic_rls_spare/placed.odb --out build/signoff/ci_spare_early
-step spare_wrappers make spare-ref-wrappers
-step spare_reset_x  make spare-reset-x
+step fast_early     signoff run signoff/xpic_rls_fast.toml --early build/xpic_rls_fast/placed.odb --out build/signoff/ci_fast_early
+step fast_wrappers  make fast-ref-wrappers
+step fast_reset_x   make fast-reset-x
 
 echo "ci: $passed passed, $failed failed"
 if ((failed)); then
