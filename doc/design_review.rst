@@ -674,3 +674,102 @@ of the release runs of both configurations, each of which the check failed.
      - The sequencer keeps an update copy latched when the update starts.
      - Bench run ``freeze``, with ``FREEZE`` written in each phase of an
        update
+
+6 Release 1.5
+=============
+
+Section 13 of the customer's plan (the release 1.4 function at 125 MHz in a
+new layout, with the fix of the crossing erratum) was reviewed with its
+seven findings R11-1 to R11-7. The bench runs named below are those of the
+release 1.5 configuration (``signoff/xpic_rls_fast.toml``), and the runs
+are recorded in ``runs/``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 10 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R11-1
+     - In release 1.4 the crossing keeps launching while ``rst_apb_n`` is
+       low, so the held flops take the reset set at every APB edge. At an
+       offset where the reset falls after the core's first synchronizer
+       stage has the request, release 1.4 takes the reset set and sends the
+       update's own load, while release 1.5 keeps the written set
+       (``FREEZE`` at 1) and sends none. A comparison with the release 1.4
+       synthesis then fails on a missing load.
+     - serious
+     - The erratum fix and the ``ID`` are a patch of their own
+       (``fast/rtl_erratum.patch``), and the output comparison is made
+       against a synthesis of the release 1.4 sources with that patch alone
+       (``make fast-base-synth``), so only the timing patch differs.
+     - Output comparison (``make fast-output-traces``), which prints the
+       bench's outcome counts of the freeze run for both netlists
+   * - R11-2
+     - The bench may not look inside the design, and an assertion on the
+       APB-side handshake would pass on the faulty release 1.4 crossing.
+     - serious
+     - The fix is stated as an outcome at the ports (interface, section
+       6.1). The freeze run asserts it in its APB reset sweep, which runs
+       once in each phase of ``clk_apb`` against ``clk_core``, because at
+       8.0 ns the release 1.4 crossing takes the reset set in one phase
+       only.
+     - Bench run ``freeze``, 16 of 16 items at 125 MHz; the release 1.4
+       crossing (``fast/faults/cdc_reload_in_apb_reset.patch``) fails it
+       at 6 and 7 cycles into a transfer
+   * - R11-3
+     - The release 1.4 bench expects ``ID`` 0x58500104, the release 1.4
+       own checks expect two new ``spare_*`` clock sinks, and the release
+       1.4 memory map holds 0x0104.
+     - wrong as stated
+     - A release 1.5 bench patch after the 1.1 and 1.4 patches, a release
+       1.5 design description, the own checks with release 1.3's settings
+       (``fast/checks.mk``), and a release 1.5 memory and clock-gate table
+       (``doc/memory_map_fast.rst``, 0x0105 in both kits).
+     - ``bench``, ``coverage`` and ``mutants`` of the release 1.5
+       configuration; ``make fast-ref-checks``; own checks on the release
+       1.5 layout
+   * - R11-4
+     - A comparison of every output in order breaks on APB polling, since
+       a stage that moves an update's end by one cycle changes the number
+       of ``STATUS`` polls.
+     - serious
+     - Tap-load sets are compared in order at any cycle, and on APB only
+       the reads that the bench acts on, with repeated polls of one value
+       taken as one (``fast/compare_transfers.py``). A one-cycle shift also
+       moves the phase between the clocks, so later sweep points of the
+       bench can take the other outcome that the specification allows. A
+       differing group of sets is accepted only where the sets agree again
+       after it and the ports show such a race, and every accepted group is
+       listed.
+     - ``make fast-output-traces-selftest``: passes with the weight write
+       one cycle late (``fast/faults/weight_write_late.patch``), fails on
+       a dropped load (``fast/faults/own_load_dropped.patch``) and on a
+       missing netlist
+   * - R11-5
+     - With only ``target_ns`` at 8.0, the bench and the power workload
+       would stay at 117.5 MHz.
+     - minor
+     - ``fast/design.json`` sets both ``period_ns`` and ``target_ns`` of
+       ``clk_core`` to 8.0.
+     - ``bench`` of the release 1.5 configuration (291 cycles an update at
+       8.0 ns); ``power_mw`` of its sign-off run
+   * - R11-6
+     - The crossing bound and the core reset bound were written as 8.51 ns,
+       so a setting for the period alone leaves both above an 8.0 ns period.
+     - minor
+     - Both follow ``XPIC_CORE_PERIOD`` in ``xpic_rls_func.sdc``, whose
+       default keeps 8.51 ns.
+     - Sign-off ``sdc`` of the release 1.5 configuration
+   * - R11-7
+     - Holding each rotation cell inside its region is the region placement
+       of runs q to s, which overflowed global routing or stopped the
+       placer.
+     - minor
+     - Not tried again. The paths at 8.0 ns (run ``ga``) fail inside the
+       multipliers of the rotation cells and the vectoring unit, not
+       between units.
+     - Run records ``ga`` and later
