@@ -73,3 +73,19 @@ fast-paths:
 	  $(FAST_ORFS) FLOW_VARIANT=$(FAST_VARIANT) run RUN_SCRIPT=$(FAST_DIR)/report_paths.tcl \
 	    RUN_LOG_NAME_STEM=paths_$$stage XPIC_STAGE=$$stage; \
 	done
+
+# ----------------------------------------------------------------------------
+# Pictures of the published layout
+# ----------------------------------------------------------------------------
+FAST_FIX_ORFS    = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(FAST_DIR)/config.mk \
+                   WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FAST_VARIANT)_fix NUM_CORES=$(FAST_CORES)
+FAST_FIX_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/xpic_rls/$(FAST_VARIANT)_fix
+
+.PHONY: fast-final-images
+fast-final-images:
+	set -e; for view in cells clocks; do \
+	  $(FAST_FIX_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/scripts/save_image.tcl RUN_LOG_NAME_STEM=image_$$view \
+	    XPIC_STAGE=6_final XPIC_IMAGE_VIEW=$$view; \
+	done
+	cp $(FAST_FIX_REPORTS)/xpic_rls_6_final.png $(FAST_OUT)/final.png
+	cp $(FAST_FIX_REPORTS)/xpic_rls_6_final_clocks.png $(FAST_OUT)/final_clocks.png

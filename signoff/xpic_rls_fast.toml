@@ -253,11 +253,22 @@ needs   = ["build/xpic_rls_fast/synth.v", "build/ref_fast/xpic_rls_sky130.v"]
 release = true
 
 # ---------------------------------------------------------------------------
-# Faults of the output comparison and the bench
+# Fault of the output comparison
 # ---------------------------------------------------------------------------
-# The output comparison against the release 1.4 synthesis with the erratum
-# patch alone, and the release 1.4 reload of the held payload, which the
-# bench must fail, follow here.
+# The comparison against the release 1.4 synthesis with the erratum patch
+# alone, with one output of the layout netlist inverted. Its self-test
+# (make fast-output-traces-selftest) adds a one-cycle shift, which must pass,
+# and a dropped load. The release 1.4 reload of the held payload is a fault
+# of the bench, not of an own check, and is kept as
+# fast/faults/cdc_reload_in_apb_reset.patch.
+
+[[fault]]
+name    = "outputs_tap_data_inverted"
+build   = "bash lp/faults/invert_output.sh build/xpic_rls_fast/final.v build/xpic_rls_fast/final.v.new && mv build/xpic_rls_fast/final.v.new build/xpic_rls_fast/final.v"
+command = "make fast-output-traces"
+says    = "FAIL  workload  set 1 of"
+needs   = ["build/xpic_rls_fast/final.v", "build/xpic_rls_fast_base/synth.v"]
+release = true
 
 # ---------------------------------------------------------------------------
 # Hand-off views kept in the repository
