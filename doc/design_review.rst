@@ -707,7 +707,8 @@ are recorded in ``runs/``.
        against a synthesis of the release 1.4 sources with that patch alone
        (``make fast-base-synth``), so only the timing patch differs.
      - Output comparison (``make fast-output-traces``), which prints the
-       bench's outcome counts of the freeze run for both netlists
+       bench's outcome counts of the freeze run for both netlists; passes on
+       run ``gb``'s netlist
    * - R11-2
      - The bench may not look inside the design, and an assertion on the
        APB-side handshake would pass on the faulty release 1.4 crossing.
@@ -756,14 +757,16 @@ are recorded in ``runs/``.
      - ``fast/design.json`` sets both ``period_ns`` and ``target_ns`` of
        ``clk_core`` to 8.0.
      - ``bench`` of the release 1.5 configuration (291 cycles an update at
-       8.0 ns); ``power_mw`` of its sign-off run
+       8.0 ns); ``power_mw`` of its sign-off run, 64.33 mW (run ``gb``)
    * - R11-6
      - The crossing bound and the core reset bound were written as 8.51 ns,
        so a setting for the period alone leaves both above an 8.0 ns period.
      - minor
      - Both follow ``XPIC_CORE_PERIOD`` in ``xpic_rls_func.sdc``, whose
        default keeps 8.51 ns.
-     - Sign-off ``sdc`` of the release 1.5 configuration
+     - Sign-off ``sdc`` of the release 1.5 configuration (run ``gb``);
+       ``signoff run --only sdc,slack,record`` on the published databases
+       of releases 1.0 to 1.4, each with its recorded figures
    * - R11-7
      - Holding each rotation cell inside its region is the region placement
        of runs q to s, which overflowed global routing or stopped the

@@ -408,3 +408,60 @@ The spare groups hold 2 scan flops, 4 ``nand2``, 4 ``nor2``, 2 ``inv``, 2
 ``mux2``, 2 ``xor2``, 2 ``a21oi``, 2 ``o21ai``, 2 ``buf_4``, a delay cell and
 both tie cells each, with every input tied low and every output open. They
 draw leakage only. Release 1.4 uses 12 gates and 4 flops of them.
+
+11 Release 1.5
+==============
+
+Release 1.5 is the release 1.4 function laid out again for a ``clk_core`` of
+125 MHz (8.0 ns) at the slow corner, inside the same outline, with the same
+pins, pin order, supply straps, clock entry and port budgets in
+nanoseconds, so section 10 holds for it except where given here. A top that
+holds release 1.4 changes only its timing views. The views are written by
+``make fast-handoff`` into ``build/handoff_fast/``, and the LEF, Liberty and
+pin order are kept in ``views/fast/``. The functional SDC of the views
+creates ``clk_core`` at 8.0 ns, and ``make fast-handoff`` fails if it does
+not. The pin order equals release 1.0's.
+
+What the modem top sees of release 1.5 against release 1.4 is given below.
+
+=====================  ==============================  ==============================
+Item                   Release 1.4                     Release 1.5
+=====================  ==============================  ==============================
+``clk_core``           117.5 MHz (8.51 ns)             125 MHz (8.0 ns)
+``ID``                 ``0x58500104``                  ``0x58500105``
+Latencies in cycles                                    unchanged, 291 cycles an update
+Port budgets           section 4                       section 4, the same nanoseconds
+APB reset during a     the core can take the reset     the core keeps the set before
+configuration          set (erratum)                   or the set in flight
+transfer                                               (interface, section 6.1)
+Scan chains            7,885 flops in 8 chains         7,885 flops in 8 chains, new
+                                                       order
+Masks                  Metal1 to Metal5 against 1.3    every mask is new
+=====================  ==============================  ==============================
+
+No pipeline stage was added, so every latency at the ports, in ``clk_core``
+cycles, is release 1.4's (interface, section 8). The input and output
+budgets keep their nanoseconds, so each leaves 0.51 ns less inside the
+block than at 117.5 MHz.
+
+The core clock tree is new, so the insertion delays differ from sections
+9 and 10. They are given below from the ``func`` timing models of run
+``gb`` (rising edge, ideal edge at the clock pin, no derate). The top's
+clock tree must be balanced to these views.
+
+==========  ==========  =============  =============  ==========
+Clock       Corner      Minimum (ns)   Maximum (ns)   Spread (ns)
+==========  ==========  =============  =============  ==========
+clk_core    slow        1.679          2.214          0.534
+clk_core    typical     1.074          1.471          0.397
+clk_core    fast        0.722          1.038          0.316
+clk_apb     slow        0.407          0.421          0.014
+clk_apb     typical     0.264          0.276          0.012
+clk_apb     fast        0.183          0.195          0.012
+==========  ==========  =============  =============  ==========
+
+The scan chains hold 7,885 scan flops, the 4 flops of ``FREEZE`` among them,
+and the 96 flops of the spare groups stay off the chains as in release 1.3.
+The order is new, and the tester takes it from the released netlist. The
+block draws 64.33 mW at the typical corner on the sign-off workload at
+125 MHz (run ``gb``), of which 12.09 mW is the clock network.

@@ -2,7 +2,54 @@
 Fernier-XPIC RLS engine: release notes
 =======================================
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5 of ``xpic_rls`` is the 125 MHz grade of release 1.4: the same
+function (``SEND`` and ``FREEZE``) with ``clk_core`` at 8.0 ns at the slow
+corner, laid out again in the outline, pins and pin order of release 1.0,
+so that a top that holds release 1.4 changes only its timing views. ``ID``
+reads ``0x58500105``. It also fixes the erratum of the crossing: no
+configuration transfer starts while the APB side is in reset, so an update
+that starts during an APB reset works with the set before it or with the
+set in flight, never with the reset set (interface, section 6.1). No
+pipeline stage was needed, so every latency in cycles is release 1.4's.
+
+The timing changes against the release 1.3 flow and what each gained are
+given below. The figures are setup slack at the slow corner.
+
+==========================================  ==============================================
+Change                                      Gain
+==========================================  ==============================================
+``XPIC_CORE_PERIOD`` at 8.0 in the flow     the flow and ABC aim at 8.0 ns; placement
+and ABC's delay target at 8,000 ps          meets it (+0.01 ns, run ``ga``)
+Flow constraints of release 1.5 leave out   the global route's repair no longer stops on
+the scan enable's path into ``clk_apb``     that path (-0.231 ns in run ``ga``'s trial);
+flops, which no sign-off mode times         it ended at -0.177 ns on real paths (run gb)
+ECO, power recovery and timing fix of       routed -0.659 ns, after the ECO +0.004 ns,
+release 1.3, unchanged                      published +0.056 ns (run ``gb``)
+==========================================  ==============================================
+
+Run ``gb`` (``runs/2026-12-27_fast_layout_gb.rst``) is the layout: ``make
+fast-layout`` at 8 threads with the release 1.3 flow at 8.0 ns, then a mend
+step that sized the two ``buf_1`` drivers of history SRAM 0's ``A_DIN[20]``
+and ``A_DIN[15]`` to ``buf_4``, because sign-off read their slew above the
+SRAM's limit of 0.5952 ns. ``signoff run signoff/xpic_rls_fast.toml
+--record`` at commit 9641f2a ended SIGNOFF PASS with 30 checks: setup
++0.056 ns at slow on the read path of history SRAM 0, hold +0.060 ns at
+fast, and 64.33 mW at 125 MHz, under the goal of 72.6 mW. All 15 own checks
+passed, with the output comparison against a synthesis of the release 1.4
+sources and the erratum patch alone among them. The bench, with the new
+``ID``, the erratum outcome asserted in both clock phases of the freeze
+run's APB reset sweep and both seeds of the stall run, passes its 12 runs
+at 125 MHz, with coverage and both mutant bars held. The release 1.4
+crossing fails that assertion at 6 and 7 cycles into a transfer.
+
+The release contains the erratum patch, the bench patch and the flow
+settings in ``fast/``, the LEF and Liberty views in ``views/fast/`` and the
+sign-off configuration ``signoff/xpic_rls_fast.toml``.
+
+2 Release 1.4
 =============
 
 Release 1.4 of ``xpic_rls`` adds ``CTRL[4] FREEZE``, with which software
@@ -43,7 +90,7 @@ The release contains the RTL, bench and vector patches in ``eco/freeze/``,
 the ECO scripts there, the LEF and Liberty views in ``views/freeze/`` and the
 sign-off configuration ``signoff/xpic_rls_freeze.toml``.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 of ``xpic_rls`` is the tape-out base: the release 1.2 function
@@ -77,7 +124,7 @@ steps of ``spare/``, the memory and clock-gate table
 with the pin order, equal to release 1.0's, and the sign-off configuration
 ``signoff/xpic_rls_spare.toml``.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 of ``xpic_rls`` is the release 1.1 function, ``CTRL[3] SEND``
@@ -109,7 +156,7 @@ sources, the settings and steps of ``lp/``, the memory and clock gate table
 the pin order in ``views/lp/xpic_rls_pins.rst``, equal to release 1.0's,
 and the sign-off configuration ``signoff/xpic_rls_lp.toml``.
 
-4 Power by group
+5 Power by group
 ================
 
 The sign-off's power of releases 1.1 and 1.2 by group is listed below, in
@@ -134,7 +181,7 @@ cost 0.16 mW of the clock group against run lpa, which had no balance. The
 split of the clock and flop gains between tree sizing and gating rests on
 the groups of these runs and is not measured by a run for each change.
 
-5 Targets and results
+6 Targets and results
 =====================
 
 The targets against run lpb's measurements are listed below.
@@ -163,7 +210,7 @@ are estimates from the kit's Liberty views of the SRAMs. The insertion
 delay is 0.29 ns longer than release 1.1's, within the limit, so a
 top-level tree must allow for the latency of ``views/lp/``.
 
-6 Release 1.1
+7 Release 1.1
 =============
 
 Release 1.1 of ``xpic_rls`` adds ``CTRL[3] SEND``. Writing it asks for the
@@ -193,7 +240,7 @@ LEF and Liberty views in ``views/resend/`` with the pin order in
 sign-off configuration ``signoff/xpic_rls_resend.toml``. The constraints are
 those of release 1.0.
 
-7 The ECO
+8 The ECO
 =========
 
 The ECO's size is given below. The names of the added cells start with
@@ -217,7 +264,7 @@ Scan chains                    chain 1 with 1,103 flops (3 more), chain 7
 Wire                           4.474 m (4.464 m in release 1.0)
 =============================  ==============================================
 
-8 Targets and results
+9 Targets and results
 =====================
 
 The targets against run zr's measurements are listed below, beside release
@@ -245,16 +292,16 @@ Mutants caught                   85% all, 70% control             96.7%, 80%    
 Hold is the same in both modes. Figures at the SRAM pins are estimates
 from the kit's Liberty views of the SRAMs, as in release 1.0.
 
-9 Open items
-============
+10 Open items
+=============
 
-The open items of release 1.0 (section 13) stand. The trace comparison
+The open items of release 1.0 (section 14) stand. The trace comparison
 against the sky130 reference runs the release 1.0 trace bench on the
 patched RTL, which writes no ``SEND``, so ``SEND`` is covered by the
 sign-off bench and its gate-level runs, not by the trace comparison. The
 five mutants that survive the release 1.1 draw are those of release 1.0.
 
-10 Release 1.0
+11 Release 1.0
 ==============
 
 Release 1.0 of ``xpic_rls`` is the layout of run z, built by ``make
@@ -273,7 +320,7 @@ netlist with scan, the SPEF and the SDC of the hand-off (``make handoff``,
 ``doc/integration.rst``). No ECO has been asked for at this release, so
 ``eco/`` is absent.
 
-11 Changes since run x
+12 Changes since run x
 ======================
 
 The changes that run z brings over the previous full run are listed below.
@@ -296,7 +343,7 @@ Saturation testbench run           negative clamp of ``f`` reached, mutants
                                    96.7% over all modules
 =================================  ==============================================
 
-12 Targets and results
+13 Targets and results
 ======================
 
 The targets of the statement of work and the locked limits are listed
@@ -328,7 +375,7 @@ are estimates from those views. The IR drop holds every TopMetal1 pin at the
 supply voltage, and the chip grid's share of the limit is given in the
 integration notes.
 
-13 Open items
+14 Open items
 =============
 
 ``signoff/pending`` holds one row, which is the project's own and not a

@@ -113,6 +113,23 @@ zp2         power recovery on z,  +0.012          0             +0.032 (fast)   
 zp3         power recovery on z,  +0.092          0             +0.032 (fast)             0              ECO timing,
             guard on cells                                                                               extracted
             (commit 8b1bf8b)
+ga          clock tree, release   -0.13           not read                                               placement RC
+            1.4 sources at
+            8.0 ns (commit
+            832a8ad, without
+            the erratum patch)
+gb          release 1.5 at        +0.056          0             +0.060 (fast)   0         0              sign-off,
+            8.0 ns, mended                                                                               extracted
+            (commit 9641f2a)
+fast_s7     clock tree, ABC at    -0.15           not read                                               placement RC
+            7,000 ps on cells
+            and vectoring
+fast_m      global route, setup   -0.218          -3.5                          0                        global route
+            margin 0.2 at the
+            tree
+fast_b      detailed placement,   +0.11           0                                                      placement RC
+            corner RC scales,
+            0.6 ns slew limit
 ==========  ====================  ==============  ============  ==============  ========  =============  ==============
 
 Run ``j``'s final database holds 88,569 instances besides fill and tap cells,
@@ -155,9 +172,12 @@ post-route downsizing tried on run z's layout).
 ``2026-12-27_spare_layout_sa.rst`` (release 1.3),
 ``2026-12-27_freeze_eco_fa.rst`` (release 1.4, runs fa and fb),
 ``2026-12-27_signoff_sb.rst`` (run sb, both releases from an empty build
-folder) and ``2026-12-27_signoff_sc.rst`` (run sc, one unbroken ``make
+folder), ``2026-12-27_signoff_sc.rst`` (run sc, one unbroken ``make
 signoff`` of releases 1.3 and 1.4 from an empty build folder, and run ad,
-``make signoff-releases``).
+``make signoff-releases``), ``2026-12-27_fast_paths_ga.rst`` (run ga, the
+paths of the release 1.4 sources at 8.0 ns) and
+``2026-12-27_fast_layout_gb.rst`` (run gb, release 1.5, with the trials
+``fast_s7``, ``fast_m`` and ``fast_b``).
 
 Records of the earlier runs: ``2026-12-24_synth_first.rst`` (base and the rotation cell count),
 ``2026-12-24_place_base.rst`` (base, run2), ``2026-12-24_place_booth.rst``

@@ -6,11 +6,31 @@ radio. It keeps four complex 12-bit sample streams 512 symbols deep, forms the
 16-tap joint regressor for each decision, updates a 136-entry inverse-QR factor
 by column rotations on two rotation cells, and sends 32 complex 16-bit weights
 to the XPIC filter after every update. This repository holds the second-source
-port to IHP SG13G2 at 117.5 MHz, with a sky130 reference build of the same RTL.
+port to IHP SG13G2 at 117.5 MHz, its 125 MHz grade (release 1.5), and a
+sky130 reference build of the same RTL.
 
-![Release 1.3 layout with its spare groups, run sa](runs/spare_final_spares.png)
+![Release 1.5 layout, run gb](runs/fast_final.png)
 
-**Status: releases 1.0 to 1.4 signed off. One `make signoff` from an empty build folder (run sc, commit 7794607) built and signed off releases 1.3 and 1.4 in 272 min with every own check passing, and `make signoff-releases` (run ad) signed off releases 1.0 to 1.2 again (below).**
+**Status: releases 1.0 to 1.4 signed off at 117.5 MHz, and release 1.5 signed off at 125 MHz (run gb: SIGNOFF PASS xpic_rls_fast with 30 checks at commit 9641f2a, every own check passing). One `make signoff` of release 1.5 from an empty build folder has not run (open items).**
+
+Release 1.5 is the 125 MHz grade of release 1.4: the same function with
+`clk_core` at 8.0 ns at the slow corner, laid out again in the outline,
+pins and pin order of release 1.0, and the fix of the crossing erratum
+(interface, sections 6.1 and 8; plan, section 11). `ID` reads
+`0x58500105`, and every latency in cycles is release 1.4's. Its layout is
+run gb (`runs/2026-12-27_fast_layout_gb.rst`): `make fast-layout` at 8
+threads, the release 1.3 flow at 8.0 ns with the flow constraints of
+`fast/constraints/`, then a mend step that sized two drivers of SRAM inputs
+for their slew limit. `signoff run signoff/xpic_rls_fast.toml --record` on
+it, at commit 9641f2a, ended `SIGNOFF PASS xpic_rls_fast: 30 passed`: setup
++0.056 ns at slow, hold +0.060 ns at fast, 64.33 mW at 125 MHz against the
+goal of 72.6 mW. All 15 own checks passed (`make fast-own-checks`), the
+output comparison with the release 1.4 sources and the erratum patch alone
+among them. The paths at 8.0 ns that decided the flow are in run ga
+(`runs/2026-12-27_fast_paths_ga.rst`), and the pictures are
+`runs/fast_final.png` and `runs/fast_final_clocks.png`.
+
+The releases at 117.5 MHz are described below.
 
 Release 1.3 is the tape-out base: release 1.2 laid out again with 48 spare
 cell groups and a version field of 16 tie cells that metal alone can set
@@ -153,6 +173,8 @@ allowed for it.
 
 ## Targets and results
 
+Release 1.5 figures come from run gb's sign-off at commit 9641f2a
+(`--record`) and `make fast-own-checks` on the same database and sources.
 Release 1.0 figures come from run z, release 1.1 figures from run zr and
 release 1.2 figures from run lpb: the full sign-off run of each
 configuration (`--record`), and their own checks (`make own-checks`, `make
@@ -162,35 +184,35 @@ mended layout at commit 37bb1fc and `make spare-own-checks`, and release 1.4
 figures from run fb's sign-off at commit 1783bff (`--record`) and `make
 freeze-own-checks` on the same database at commit 8962761.
 
-| Target | Specification | Release 1.0, run z | Release 1.1, run zr | Release 1.2, run lpb | Release 1.3, run sa | Release 1.4, run fb | Check |
-|---|---|---|---|---|---|---|---|
-| Update interval, two cells | at most 320 cycles | 291 cycles | 291 cycles, also with `SEND` in every cycle | 291 cycles, also with `SEND` | 291 cycles, also with `SEND` | 291 cycles, also with `SEND`, and with `FREEZE` at 1 | sign-off bench |
-| Vectoring step | at most 11 cycles a column | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | `scripts/check_vectoring_cycles.sh` |
-| Synthesized cells | about 33,000 (netlist ceiling 99,000) | 68,018 in all, 64,584 logic cells | 68,130 in all, 64,688 logic cells | 66,571 in all, 62,888 logic cells | 66,589 in all, 62,889 logic cells | 66,480 in all, 62,779 logic cells | sign-off `size` |
-| Starting utilization, aspect | 52%, 1.5:1 | 52.19%, 1.4991 (core 2124.96 x 1417.50 um) | unchanged (sign-off `frozen`: outline kept) | 51.69%, 1.4991 (same core) | 52.27%, 1.4991 (same core, 48 spare groups) | release 1.3's (sign-off `frozen`: base layers kept) | `scripts/check_outline.tcl` |
-| Setup, slow / typical / fast, func | slack at least 0 | +0.050 / +2.179 / +2.940 ns | +0.055 / +2.177 / +2.940 ns | +0.113 / +2.159 / +2.842 ns | +0.167 / +1.957 / +2.744 ns | +0.167 / +1.957 / +2.744 ns | sign-off |
-| Setup, slow / typical / fast, shift | slack at least 0 | +25.807 / +27.420 / +28.292 ns | +25.709 / +27.330 / +28.223 ns | +25.801 / +27.336 / +28.219 ns | +25.691 / +27.247 / +28.171 ns | +25.691 / +27.247 / +28.171 ns | sign-off |
-| Hold, slow / typical / fast, func | slack at least 0 | +0.219 / +0.125 / +0.030 ns | +0.219 / +0.125 / +0.030 ns | +0.142 / +0.084 / +0.048 ns | +0.188 / +0.117 / +0.055 ns | +0.188 / +0.117 / +0.055 ns | sign-off |
-| Hold, slow / typical / fast, shift | slack at least 0 | +0.219 / +0.125 / +0.030 ns | +0.219 / +0.125 / +0.030 ns | +0.142 / +0.084 / +0.048 ns | +0.188 / +0.117 / +0.055 ns | +0.188 / +0.117 / +0.055 ns | sign-off |
-| Core clock insertion, slow | at most 2.7 ns | 1.733 to 2.203 ns, 2.313 ns with the late derate | 1.734 to 2.203 ns, 2.313 ns with the late derate | 1.999 to 2.477 ns, 2.601 ns with the late derate | 1.997 to 2.479 ns, 2.603 ns with the late derate | 1.997 to 2.479 ns, 2.603 ns with the late derate; 2 new sinks at 2.170 and 2.321 ns | `scripts/check_clock_tree.tcl` |
-| Core clock skew, slow | at most 0.6 ns | 0.470 ns over flops and SRAMs (typical 0.343, fast 0.276) | 0.469 ns (typical 0.343, fast 0.276) | 0.478 ns (typical 0.358, fast 0.294) | 0.483 ns (typical 0.357, fast 0.290) | 0.483 ns (typical 0.357, fast 0.290) | `scripts/check_clock_tree.tcl` |
-| Clock pin slew | at most 150 ps | 123 ps | 123 ps | 130 ps | 119 ps | 119 ps | sign-off `clocks` |
-| Scan shift, 8 chains | every bit through | 7,875 flops, 0 mismatches | 7,881 flops, 0 mismatches | 7,881 flops, 0 mismatches | 7,881 flops, 0 mismatches, 96 spare flops exempt | 7,885 flops, 0 mismatches, 92 spare flops exempt | `scripts/scan_shift_check.sh` |
-| TopMetal2 shapes | none | none | none | none | none | none | `scripts/check_topmetal2.py` |
-| Routing violations | none | none (4.46 m of wire) | none (4.47 m of wire) | none (4.39 m of wire) | none (4.38 m of wire) | none (4.38 m of wire) | sign-off |
-| LVS | clean | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes | sign-off |
-| DRC | clean | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | sign-off |
-| Static IR drop | 3% per rail | 0.096% (1.15 mV), TopMetal1 pins as ideal supplies | 0.096% (1.15 mV) | 0.083% (1.00 mV) | 0.070% (0.84 mV) | 0.070% (0.84 mV) | sign-off |
-| Power | recorded | 85.36 mW, from the testbench activity without glitches | 85.42 mW | 60.91 mW (goal at most 68.3 mW) | 60.50 mW (goal at most 68.3 mW) | 60.51 mW | sign-off |
-| Line and branch coverage | 90% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | sign-off |
-| Mutants caught | 85% all, 70% control | 96.7% / 80% | 96.7% / 80% | 90.0% / 80% | 90.0% / 80% | 90.0% / 80% | sign-off |
-| sky130 reference, 80 MHz | synthesizes, passes the bench | 51,228 cells, all 12 runs pass | 51,433 cells, all 12 runs of the release 1.1 bench pass | all 12 runs of the bench pass | all 12 runs of the bench pass | all 12 runs of the release 1.4 bench pass, `freeze` included | `make ref-checks` |
-| sky130 and IHP traces | identical | 25,998 cycles identical | 25,998 cycles identical | 25,998 cycles identical; outputs equal to the release 1.1 synthesis in 13 runs | 25,998 cycles identical; outputs equal to the release 1.1 synthesis in 13 runs | identical; outputs equal to the release 1.1 synthesis in 13 runs, ID reads aside | `make ref-checks` |
-| Four-state reset | no unknown control output | 854 core and 362 APB cycles | 854 core and 362 APB cycles | 854 core and 362 APB cycles | 854 core and 362 APB cycles | 854 core and 362 APB cycles | `make ref-checks` |
-| Memory and clock gate map | every memory and gate, both kits | 6 memories, 58 gates, both netlists agree | 6 memories, 58 gates, both netlists agree | 6 memories, 72 gates, both netlists agree | 6 memories, 72 gates, version field 0x0101, both netlists agree | 6 memories, 72 gates, version field 0x0104, both netlists agree | `make ref-memory-map` |
-| Pin order | unchanged from release 1.0 | | 325 pins, equal to release 1.0 | 325 pins, equal to release 1.0 | 325 pins, equal to release 1.0 | 325 pins, equal to release 1.0 | `make resend-handoff`, sign-off `frozen` |
-| ECO cells added, removed, resized | at most 150, 20 (own goals) | | 102, 9, 0 |  |  | no cell removed, resized or moved; 12 spare gates and 4 spare flops used; sign-off `frozen` counts 1 cell added, the group `tiehi` that now holds the held `FREEZE` flop's reset | sign-off `frozen`, `goals` |
-| ECO nets rerouted | at most 300 (own goal) | | 213 |  |  | 53 | sign-off `frozen`, `goals` |
+| Target | Specification | Release 1.0, run z | Release 1.1, run zr | Release 1.2, run lpb | Release 1.3, run sa | Release 1.4, run fb | Release 1.5 (125 MHz), run gb | Check |
+|---|---|---|---|---|---|---|---|---|
+| Update interval, two cells | at most 320 cycles | 291 cycles | 291 cycles, also with `SEND` in every cycle | 291 cycles, also with `SEND` | 291 cycles, also with `SEND` | 291 cycles, also with `SEND`, and with `FREEZE` at 1 | 291 cycles at 8.0 ns, also with `SEND`, and with `FREEZE` at 1 | sign-off bench |
+| Vectoring step | at most 11 cycles a column | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | `scripts/check_vectoring_cycles.sh` |
+| Synthesized cells | about 33,000 (netlist ceiling 99,000) | 68,018 in all, 64,584 logic cells | 68,130 in all, 64,688 logic cells | 66,571 in all, 62,888 logic cells | 66,589 in all, 62,889 logic cells | 66,480 in all, 62,779 logic cells | 66,916 in all, 63,198 logic cells | sign-off `size` |
+| Starting utilization, aspect | 52%, 1.5:1 | 52.19%, 1.4991 (core 2124.96 x 1417.50 um) | unchanged (sign-off `frozen`: outline kept) | 51.69%, 1.4991 (same core) | 52.27%, 1.4991 (same core, 48 spare groups) | release 1.3's (sign-off `frozen`: base layers kept) | 52.32%, 1.4991 (same core, 48 spare groups) | `scripts/check_outline.tcl` |
+| Setup, slow / typical / fast, func | slack at least 0 | +0.050 / +2.179 / +2.940 ns | +0.055 / +2.177 / +2.940 ns | +0.113 / +2.159 / +2.842 ns | +0.167 / +1.957 / +2.744 ns | +0.167 / +1.957 / +2.744 ns | +0.056 / +1.576 / +2.301 ns at 8.0 ns | sign-off |
+| Setup, slow / typical / fast, shift | slack at least 0 | +25.807 / +27.420 / +28.292 ns | +25.709 / +27.330 / +28.223 ns | +25.801 / +27.336 / +28.219 ns | +25.691 / +27.247 / +28.171 ns | +25.691 / +27.247 / +28.171 ns | +25.769 / +27.367 / +28.255 ns | sign-off |
+| Hold, slow / typical / fast, func | slack at least 0 | +0.219 / +0.125 / +0.030 ns | +0.219 / +0.125 / +0.030 ns | +0.142 / +0.084 / +0.048 ns | +0.188 / +0.117 / +0.055 ns | +0.188 / +0.117 / +0.055 ns | +0.144 / +0.093 / +0.060 ns | sign-off |
+| Hold, slow / typical / fast, shift | slack at least 0 | +0.219 / +0.125 / +0.030 ns | +0.219 / +0.125 / +0.030 ns | +0.142 / +0.084 / +0.048 ns | +0.188 / +0.117 / +0.055 ns | +0.188 / +0.117 / +0.055 ns | +0.144 / +0.093 / +0.060 ns | sign-off |
+| Core clock insertion, slow | at most 2.7 ns | 1.733 to 2.203 ns, 2.313 ns with the late derate | 1.734 to 2.203 ns, 2.313 ns with the late derate | 1.999 to 2.477 ns, 2.601 ns with the late derate | 1.997 to 2.479 ns, 2.603 ns with the late derate | 1.997 to 2.479 ns, 2.603 ns with the late derate; 2 new sinks at 2.170 and 2.321 ns | 1.905 to 2.439 ns, 2.561 ns with the late derate | `scripts/check_clock_tree.tcl` |
+| Core clock skew, slow | at most 0.6 ns | 0.470 ns over flops and SRAMs (typical 0.343, fast 0.276) | 0.469 ns (typical 0.343, fast 0.276) | 0.478 ns (typical 0.358, fast 0.294) | 0.483 ns (typical 0.357, fast 0.290) | 0.483 ns (typical 0.357, fast 0.290) | 0.534 ns (typical 0.397, fast 0.316) | `scripts/check_clock_tree.tcl` |
+| Clock pin slew | at most 150 ps | 123 ps | 123 ps | 130 ps | 119 ps | 119 ps | 139 ps | sign-off `clocks` |
+| Scan shift, 8 chains | every bit through | 7,875 flops, 0 mismatches | 7,881 flops, 0 mismatches | 7,881 flops, 0 mismatches | 7,881 flops, 0 mismatches, 96 spare flops exempt | 7,885 flops, 0 mismatches, 92 spare flops exempt | 7,885 flops, 0 mismatches, 96 spare flops exempt | `scripts/scan_shift_check.sh` |
+| TopMetal2 shapes | none | none | none | none | none | none | none | `scripts/check_topmetal2.py` |
+| Routing violations | none | none (4.46 m of wire) | none (4.47 m of wire) | none (4.39 m of wire) | none (4.38 m of wire) | none (4.38 m of wire) | none (4.43 m of wire) | sign-off |
+| LVS | clean | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes | sign-off |
+| DRC | clean | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | sign-off |
+| Static IR drop | 3% per rail | 0.096% (1.15 mV), TopMetal1 pins as ideal supplies | 0.096% (1.15 mV) | 0.083% (1.00 mV) | 0.070% (0.84 mV) | 0.070% (0.84 mV) | 0.076% (0.91 mV) | sign-off |
+| Power | recorded | 85.36 mW, from the testbench activity without glitches | 85.42 mW | 60.91 mW (goal at most 68.3 mW) | 60.50 mW (goal at most 68.3 mW) | 60.51 mW | 64.33 mW at 125 MHz (goal at most 72.6 mW) | sign-off |
+| Line and branch coverage | 90% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | sign-off |
+| Mutants caught | 85% all, 70% control | 96.7% / 80% | 96.7% / 80% | 90.0% / 80% | 90.0% / 80% | 90.0% / 80% | 90.0% / 80% | sign-off |
+| sky130 reference, 80 MHz | synthesizes, passes the bench | 51,228 cells, all 12 runs pass | 51,433 cells, all 12 runs of the release 1.1 bench pass | all 12 runs of the bench pass | all 12 runs of the bench pass | all 12 runs of the release 1.4 bench pass, `freeze` included | all 12 runs of the release 1.5 bench pass | `make ref-checks` |
+| sky130 and IHP traces | identical | 25,998 cycles identical | 25,998 cycles identical | 25,998 cycles identical; outputs equal to the release 1.1 synthesis in 13 runs | 25,998 cycles identical; outputs equal to the release 1.1 synthesis in 13 runs | identical; outputs equal to the release 1.1 synthesis in 13 runs, ID reads aside | 25,998 cycles identical; tap-load sets and acted-on reads equal to the erratum-only synthesis in 12 runs | `make ref-checks` |
+| Four-state reset | no unknown control output | 854 core and 362 APB cycles | 854 core and 362 APB cycles | 854 core and 362 APB cycles | 854 core and 362 APB cycles | 854 core and 362 APB cycles | 854 core and 362 APB cycles | `make ref-checks` |
+| Memory and clock gate map | every memory and gate, both kits | 6 memories, 58 gates, both netlists agree | 6 memories, 58 gates, both netlists agree | 6 memories, 72 gates, both netlists agree | 6 memories, 72 gates, version field 0x0101, both netlists agree | 6 memories, 72 gates, version field 0x0104, both netlists agree | 6 memories, 72 gates, version field 0x0105, both netlists agree | `make ref-memory-map` |
+| Pin order | unchanged from release 1.0 | | 325 pins, equal to release 1.0 | 325 pins, equal to release 1.0 | 325 pins, equal to release 1.0 | 325 pins, equal to release 1.0 | 325 pins, equal to release 1.0 | `make resend-handoff`, sign-off `frozen` |
+| ECO cells added, removed, resized | at most 150, 20 (own goals) | | 102, 9, 0 |  |  | no cell removed, resized or moved; 12 spare gates and 4 spare flops used; sign-off `frozen` counts 1 cell added, the group `tiehi` that now holds the held `FREEZE` flop's reset | | sign-off `frozen`, `goals` |
+| ECO nets rerouted | at most 300 (own goal) | | 213 |  |  | 53 | | sign-off `frozen`, `goals` |
 
 Timing through the SRAMs rests on the kit's Liberty views of them (slow,
 typical and fast), and LVS takes them as black boxes, so figures at the SRAM
@@ -217,7 +239,8 @@ packages and stops on a missing tool.
 | `make finish` | detailed routing, fill, final report and GDS of the routed design |
 | `make eco` (or `make final`) | on the routed database with extracted parasitics at slow, typical and fast: clock pins with detour edges moved to nearby buffers, a buffer for clock pins with slow edges, setup repair by sizing, slew and capacitance repair, hold repair, incremental routing; published as `build/xpic_rls/final.*` |
 | `make handoff` | GDS, LEF, netlist, Liberty by mode and corner, SPEF at maximum and minimum RC and SDC by mode into `build/handoff/`, each read back |
-| `make signoff` | releases 1.3 and 1.4 from committed files: `make spare-layout` in a serial sub-make beside the release 1.1 and 1.4 syntheses, then side by side `make spare-signoff-steps` and `make freeze-signoff` (run sc: 272 min from an empty build folder) |
+| `make signoff` | release 1.5 from committed files: `make fast-layout` in a serial sub-make beside `make fast-base-synth`, then `make fast-signoff-steps` (`make fast-handoff`, `make fast-signoff-run`, `make fast-own-checks`) |
+| `make signoff-spare-freeze` | releases 1.3 and 1.4 as run sc did: `make spare-layout` in a serial sub-make beside the release 1.1 and 1.4 syntheses, then side by side `make spare-signoff-steps` and `make freeze-signoff` (run sc: 272 min from an empty build folder) |
 | `make signoff-releases` | releases 1.0, 1.1 and 1.2 as run ac did: `make eco`, then side by side `make signoff-base` (`make handoff`, the full `signoff run` in both modes, `make own-checks`, `make scan-check` and `make ref-checks`), `make signoff-resend` and `make lp-final` (in a serial sub-make), then the release 1.2 sign-off steps of `make signoff-lp` |
 | `make eco-resend` | release 1.1 on the release 1.0 layout: the patched sources, their synthesis, the proof of the changed registers, their cones and the ECO (`eco/resend/`, plan section 9); published as `build/xpic_rls_resend/final.*` |
 | `make signoff-resend` | release 1.1 alone: `make eco-resend`, `make resend-handoff`, `make resend-signoff-run` and `make resend-own-checks` |
@@ -249,19 +272,28 @@ packages and stops on a missing tool.
 | `make freeze-eco` (or `make freeze-final`) | the metal-only ECO on the release 1.3 layout (`eco/freeze/`): changed registers proved, their logic mapped to spare cells, the version bits moved to the other tie, changed nets routed with TopVia1 and TopMetal1 held; published as `build/xpic_rls_freeze/final.*` with the mask comparison |
 | `make freeze-signoff` | release 1.4 alone: `make freeze-final`, `make freeze-handoff`, `make freeze-signoff-run` and `make freeze-own-checks` |
 | `signoff run signoff/xpic_rls_spare.toml --release`, `signoff run signoff/xpic_rls_freeze.toml --release` | the release bars of releases 1.3 and 1.4, with the own checks' faults planted in their databases and sources |
+| `make fast-sources`, `make fast-synth`, `make fast-place` ... `make fast-final` | every `lp-*` stage of release 1.2 on the release 1.5 sources (patches of releases 1.1 to 1.4, then `fast/rtl_erratum.patch` and the bench patch) with `fast/config.mk` (core period 8.0 ns, flow constraints of `fast/constraints/`), in the ORFS variant `fast` at 8 threads, published in `build/xpic_rls_fast/` |
+| `make fast-paths` | setup endpoints of each unit in slack bands, the worst paths of each unit with their clock arrivals, and the SRAM read paths, at slow after placement and after the tree (`fast/report_paths.tcl`) |
+| `make fast-timing-fix`, `make fast-mend` (or `make fast-layout`) | the second ECO pass with a setup margin of 0.20 ns (variant `fast_fix`), then the cells named in `fast/fix_config.mk` sized and routed again (variant `fast_mend`); published as `build/xpic_rls_fast/final.*` |
+| `make fast-handoff`, `make fast-handoff-commit` | the release 1.5 views into `build/handoff_fast/`, with the pin order compared with release 1.0's and the core period of the functional SDC checked; their LEF, Liberty and pin order into `views/fast/` |
+| `make fast-own-checks` | the own checks of release 1.3 on the release 1.5 database and sources, with the output comparison, into `build/xpic_rls_fast/own_checks.txt` |
+| `make fast-base-synth`, `make fast-output-traces`, `make fast-output-traces-selftest` | the synthesis of the release 1.4 sources with the erratum patch alone; the comparison of the release 1.5 netlist's tap-load sets and acted-on reads against it (`fast/compare_transfers.py`); its self-test with a one-cycle shift, a dropped load and a missing netlist |
+| `make fast-memory-map`, `make fast-ref-memory-map` | `doc/memory_map_fast.rst` from both release 1.5 netlists, and its check |
+| `make fast-final-images` | the layout and clock pictures of the release 1.5 layout |
+| `signoff run signoff/xpic_rls_fast.toml --release` | the release bars of release 1.5, with the own checks' faults planted in its database and sources |
 | `make ci` | the checks of every landing (`.ci/run`) |
 
 The test command of continuous integration is `make ci`. Releases 1.0 to
-1.2 are signed off and their sources frozen, so CI checks only the lock for
-them. It writes the release 1.4 sources (`make freeze-sources`), runs the
-sign-off function checks of `signoff/xpic_rls_freeze.toml` (lock, design,
+1.4 are signed off and their sources frozen, so CI checks only the lock for
+them. It writes the release 1.5 sources (`make fast-sources`), runs the
+sign-off function checks of `signoff/xpic_rls_fast.toml` (lock, design,
 bench, coverage, mutants) in the background on 5 cores while `make
-spare-place` runs the release 1.3 flow to global and detailed placement on 8
-with its placed checks, then the early sign-off on the release 1.3 placed
-database and the wrapper and four-state reset checks of the release 1.3
-sources. On a clean checkout at commit d92aeab with an empty home folder,
-on an otherwise idle machine, it printed `ci: 7 passed, 0 failed` in 12 min
-46 s (placement 725 s at 8 threads, function checks 273 s within it).
+fast-place` runs the release 1.5 flow at 8.0 ns to global and detailed
+placement on 8 with its placed checks, then the early sign-off on the
+release 1.5 placed database and the wrapper and four-state reset checks of
+the release 1.5 sources. On a clean checkout at commit 1b78137 with an
+empty home folder it printed `ci: 7 passed, 0 failed` in 14 min 9 s, on a
+machine that also ran a layout and two sign-off runs.
 `build/` may be a link to a folder outside the checkout.
 
 ## RTL freeze
@@ -317,27 +349,55 @@ The specification is `doc/plan.rst` (arithmetic, schedule, units, floorplan)
 with `doc/interface.rst` (ports, registers, decision rules, resets). The review
 table is `doc/design_review.rst`, the integration notes `doc/integration.rst`,
 and the memory and clock gate map `doc/memory_map.rst`, with those of
-releases 1.2, 1.3 and 1.4 in `doc/memory_map_lp.rst`,
-`doc/memory_map_spare.rst` and `doc/memory_map_freeze.rst`. The release
+releases 1.2 to 1.5 in `doc/memory_map_lp.rst`,
+`doc/memory_map_spare.rst`, `doc/memory_map_freeze.rst` and
+`doc/memory_map_fast.rst`. The release
 notes are `doc/release_notes.rst`. Run records are in `runs/`.
 
 ## Open items
 
+Release 1.5 leaves these items open:
+
+- One `make signoff` from an empty build folder has not run for release
+  1.5. Run gb built its layout with `make fast-layout` in the project's
+  working build folder (126 min at 8 threads, beside other runs), and its
+  mend step, sign-off and own checks were started by hand after it. The
+  5-hour aim is therefore not shown.
+- The output comparison with the erratum-only synthesis compares tap-load
+  sets in order at any cycle, and it accepts a differing group of sets
+  where the sets agree again after it and the ports show a race that the
+  specification leaves free (interface, sections 5.3 and 6.1). A one-cycle
+  shift of the weight write moves the phase between the two clocks, so
+  later sweep points of the bench take the other allowed outcome, and an
+  exact comparison cannot pass it. Its self-test shows that a real fault
+  inside such a window can pass, and the bench then catches it. On run gb's
+  netlist no set was accepted after a race.
+- 31 placed cells lie 200 to 261 um from the centre of a spare group
+  (release 1.3: 30 port cells up to 248 um).
+- The timing margin is small: +0.056 ns of setup at slow, on the read path
+  of history SRAM 0, whose clock-to-output takes 6.8 ns of the 8.0 ns
+  period with the late derate.
+- Releases 1.0 to 1.4 keep the crossing erratum that release 1.5 fixes:
+  their held payload flops load at every `clk_apb` edge while the APB reset
+  is low, so a core that captures a set in flight can take the reset set,
+  or a mixture of fields on silicon.
+- The constraint files now take the core period from a setting. On the
+  published databases of releases 1.0 to 1.4, `signoff run --only
+  sdc,slack,record` passed with the same figures; their full sign-off runs
+  and views were not run again.
+
 Releases 1.3 and 1.4 leave these items open:
 
-- The time of `make signoff` on an idle machine was not measured: run sc
-  took 272 min beside `make signoff-releases` at `nice -n 19`. The time of
-  `make signoff-releases` from an empty build folder was not measured
-  either: run ad kept stages of an earlier, stopped run.
+- The time of `make signoff-spare-freeze` (formerly `make signoff`) on an
+  idle machine was not measured: run sc took 272 min beside `make
+  signoff-releases` at `nice -n 19`. The time of `make signoff-releases`
+  from an empty build folder was not measured either: run ad kept stages of
+  an earlier, stopped run.
 - 30 port buffers and scan-out gates at the south edge lie 200 to 248 um
   from the nearest spare group, inside the clock entry's keep-out.
 - The release 1.4 bench holds 12 runs, the sign-off's limit, so it drops
-  the second seed of the stall run to make room for the `freeze` run.
-- The crossing reloads its held payload flops at every `clk_apb` edge while
-  the APB reset is low. If the core captures a set in the same few
-  nanoseconds, a mix of fields is possible on silicon, which no RTL
-  simulation shows. This holds for every release and is not changed by a
-  metal-only release.
+  the second seed of the stall run to make room for the `freeze` run. The
+  release 1.5 bench runs both seeds in its stall run.
 
 
 `signoff/pending` holds one row, the project's own target that every cell
