@@ -43,7 +43,11 @@ sources and the erratum patch alone among them. The bench, with the new
 ``ID``, the erratum outcome asserted in both clock phases of the freeze
 run's APB reset sweep and both seeds of the stall run, passes its 12 runs
 at 125 MHz, with coverage and both mutant bars held. The release 1.4
-crossing fails that assertion at 6 and 7 cycles into a transfer.
+crossing fails that assertion at 6 and 7 cycles into a transfer. The
+release run (``--release``) at commit e0f0cc6 ended SIGNOFF PASS with 32
+checks, all 17 planted faults of the own checks caught and record passing
+18 of 18. One ``make signoff`` of this release from an empty build folder
+has not run.
 
 The release contains the erratum patch, the bench patch and the flow
 settings in ``fast/``, the LEF and Liberty views in ``views/fast/`` and the

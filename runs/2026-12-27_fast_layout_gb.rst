@@ -161,4 +161,14 @@ Others                 views, view period, pin order, TopMetal2, vectoring
                        cycles (9), wrappers, four-state reset
 =====================  ===========================================================
 
+``signoff run signoff/xpic_rls_fast.toml --release`` at commit e0f0cc6,
+with the figures that the run above recorded, ended ``SIGNOFF PASS
+xpic_rls_fast: 32 passed`` in 27 min. All 17 planted faults of the own
+checks were caught (the 16 of release 1.3 on the release 1.5 database and
+sources, and the output comparison with ``tap_data[0]`` of the layout
+netlist inverted, which printed ``FAIL  workload  set 1 of``), and
+``record`` passed 18 of 18. In that run ``drc`` left out the kit's extra
+rules, as it does for a release of over 10,000 cells; the ``--record`` run
+above ran them.
+
 Not run on this layout: one ``make signoff`` from an empty build folder.

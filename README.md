@@ -11,7 +11,7 @@ sky130 reference build of the same RTL.
 
 ![Release 1.5 layout, run gb](runs/fast_final.png)
 
-**Status: releases 1.0 to 1.4 signed off at 117.5 MHz, and release 1.5 signed off at 125 MHz (run gb: SIGNOFF PASS xpic_rls_fast with 30 checks at commit 9641f2a, every own check passing). One `make signoff` of release 1.5 from an empty build folder has not run (open items).**
+**Status: releases 1.0 to 1.4 signed off at 117.5 MHz, and release 1.5 signed off at 125 MHz (run gb: SIGNOFF PASS xpic_rls_fast with 30 checks at commit 9641f2a and its release run with 32 checks at commit e0f0cc6, every own check passing). One `make signoff` of release 1.5 from an empty build folder has not run (open items).**
 
 Release 1.5 is the 125 MHz grade of release 1.4: the same function with
 `clk_core` at 8.0 ns at the slow corner, laid out again in the outline,
@@ -26,7 +26,10 @@ it, at commit 9641f2a, ended `SIGNOFF PASS xpic_rls_fast: 30 passed`: setup
 +0.056 ns at slow, hold +0.060 ns at fast, 64.33 mW at 125 MHz against the
 goal of 72.6 mW. All 15 own checks passed (`make fast-own-checks`), the
 output comparison with the release 1.4 sources and the erratum patch alone
-among them. The paths at 8.0 ns that decided the flow are in run ga
+among them. Its release run, `signoff run signoff/xpic_rls_fast.toml
+--release` at commit e0f0cc6, ended `SIGNOFF PASS xpic_rls_fast: 32
+passed` in 27 min, with all 17 planted faults of the own checks caught and
+record passing 18 of 18. The paths at 8.0 ns that decided the flow are in run ga
 (`runs/2026-12-27_fast_paths_ga.rst`), and the pictures are
 `runs/fast_final.png` and `runs/fast_final_clocks.png`.
 
