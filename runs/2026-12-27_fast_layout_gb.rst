@@ -171,4 +171,19 @@ netlist inverted, which printed ``FAIL  workload  set 1 of``), and
 rules, as it does for a release of over 10,000 cells; the ``--record`` run
 above ran them.
 
-Not run on this layout: one ``make signoff`` from an empty build folder.
+4 Run sd: make signoff from an empty build folder, stopped
+==========================================================
+
+Run ``sd`` is ``make signoff`` at commit a686f30 in a clean clone with an
+empty linked build folder and an empty home folder, on a machine that ran
+nothing else, started at 23:58. It reached the clock tree step at 00:13,
+the global route at 00:21, the end of detailed routing at 00:51, the end
+of the clock balance at 01:03 and the ECO at 01:06. Its databases after the
+tree, after routing (``6_final.odb``) and after the clock balance are
+identical byte for byte to run ``gb``'s, and its global route repair ended
+at -0.177 ns with 90 endpoints, as in run ``gb``. It was stopped in the
+ECO at 01:08, so that the landing's checks run on an idle machine. The
+ECO, power recovery, timing fix and mend steps of run ``gb`` took about 60
+min beside other work, and its sign-off 48 min and own checks 16 min, so a
+whole ``make signoff`` is estimated at about 3 hours at 8 threads. That
+estimate is not a measurement.

@@ -130,6 +130,10 @@ fast_m      global route, setup   -0.218          -3.5                          
 fast_b      detailed placement,   +0.11           0                                                      placement RC
             corner RC scales,
             0.6 ns slew limit
+sd          make signoff from     -0.658          -5.976        -0.236 (slow)   0         0              ECO timing,
+            empty, stopped in                                                                            extracted
+            the ECO (commit
+            a686f30; as gb)
 ==========  ====================  ==============  ============  ==============  ========  =============  ==============
 
 Run ``j``'s final database holds 88,569 instances besides fill and tap cells,

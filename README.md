@@ -363,11 +363,14 @@ notes are `doc/release_notes.rst`. Run records are in `runs/`.
 
 Release 1.5 leaves these items open:
 
-- One `make signoff` from an empty build folder has not run for release
-  1.5. Run gb built its layout with `make fast-layout` in the project's
-  working build folder (126 min at 8 threads, beside other runs), and its
-  mend step, sign-off and own checks were started by hand after it. The
-  5-hour aim is therefore not shown.
+- One `make signoff` from an empty build folder has not run to its end for
+  release 1.5. Run gb built its layout with `make fast-layout` in the
+  project's working build folder (126 min at 8 threads, beside other runs),
+  and its mend step, sign-off and own checks were started by hand after it.
+  Run sd, `make signoff` at commit a686f30 from an empty build folder,
+  reproduced run gb's routed and clock-balanced databases byte for byte in
+  65 min and was stopped in the ECO (`runs/2026-12-27_fast_layout_gb.rst`,
+  section 4). The 5-hour aim is therefore estimated, not shown.
 - The output comparison with the erratum-only synthesis compares tap-load
   sets in order at any cycle, and it accepts a differing group of sets
   where the sets agree again after it and the ports show a race that the
