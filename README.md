@@ -294,11 +294,10 @@ bench, coverage, mutants) in the background on 5 cores while `make
 fast-place` runs the release 1.5 flow at 8.0 ns to global and detailed
 placement on 8 with its placed checks, then the early sign-off on the
 release 1.5 placed database and the wrapper and four-state reset checks of
-the release 1.5 sources. On a clean checkout at commit 9539ac2 with an
-empty home folder it printed `ci: 7 passed, 0 failed` in 18 min 2 s
-(placement 1,043 s at 8 threads, function checks 574 s within it), on a
-machine that also ran the release 1.5 release run. Its time on an idle
-machine was not measured.
+the release 1.5 sources. On a clean checkout at commit 4c5dcf0 with an
+empty home folder, on an otherwise idle machine, it printed `ci: 7 passed,
+0 failed` in 12 min 28 s (placement 711 s at 8 threads, function checks
+288 s within it).
 `build/` may be a link to a folder outside the checkout.
 
 ## RTL freeze
