@@ -250,11 +250,11 @@ section 7.4) (R6-1 to R6-6). Each finding is listed below.
        (59.8% north, 60.4% middle), and the west zone is planned at 65%.
      - Region densities in the placed-design check
    * - R4-7
-     - The plan rejects one rotation cell for needing 482 cycles against a
+     - The plan rejects one rotation cell for needing 483 cycles against a
        limit of 320, but the statement of work accepts one cell at about 460
        cycles.
      - wrong as stated
-     - Two cells are the planned count. One cell needs 482 cycles, more than
+     - Two cells are the planned count. One cell needs 483 cycles, more than
        the 460 allowed for it (plan, section 7.1).
      - Sign-off bench (291 cycles with two cells)
    * - R5-1

@@ -123,7 +123,8 @@ centers from the die's lower left corner.
 ----------
 
 ``clk_core`` and ``clk_apb`` are asynchronous to each other in every mode and
-enter at the southwest corner. Their periods are given below.
+enter at the southwest corner. Their periods are given below. In func mode
+``clk_core`` runs at 50 MHz or faster.
 
 ==========  =============  =============
 Mode        clk_core       clk_apb

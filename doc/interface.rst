@@ -107,7 +107,8 @@ checked in the order below, and the first rule that applies decides.
 No.  Condition                                                   Outcome
 ===  ==========================================================  ======================
 1    adaptation disabled (``CTRL.ENABLE`` = 0) or no config yet  ignored, no count
-2    fewer than 385 sample sets written since the core reset     dropped, ``DROP_WARMUP``
+2    fewer than 385 sample sets written since the core reset,    dropped, ``DROP_WARMUP``
+     counting a set written at the same edge
 3    not the decision selected by decimation                     ignored, no count
 4    ``L`` > 384                                                 dropped, ``DROP_LATE``
 5    regressor register busy (fetch or a waiting regressor)      dropped, ``DROP_FULL``
@@ -121,7 +122,9 @@ last selected one. A decision is selected when the counter is at least
 ``DECIM.VALUE``, and the counter then restarts at zero. The first decision
 after a core reset that passes rules 1 and 2 is selected. A new
 ``DECIM.VALUE`` applies from the next decision checked. ``CLEAR``, ``INIT`` and
-``ENABLE`` leave the counter alone.
+``ENABLE`` leave the counter alone. Releases 1.0 to 1.4 select a decision
+when the counter is zero and compare it with ``DECIM.VALUE`` only as it
+advances, so a new value acts one decision late there.
 
 An accepted decision starts a fetch of the four history words per SRAM at
 ``dec_tag``, ``dec_tag - 1``, ``dec_tag - 2`` and ``dec_tag - 3``, in cycles in
@@ -206,8 +209,10 @@ two or more ``SEND`` before a load starts                       one load
 ``SEND`` while a load is busy or stalled by ``tap_ready`` low   it waits, then one send load with the same weights
 same, with a weight update due when beat 15 is taken            the weight update goes first, and its own load serves
                                                                 the request, one load
-``SEND`` and ``INIT`` in one set                                ``INIT`` acts first, and the send load carries the
-                                                                initial weights (all zero)
+``SEND`` and ``INIT`` in one set, between updates or during a   ``INIT`` acts first, and the send load carries the
+frozen update                                                   initial weights (all zero)
+``SEND`` and ``INIT`` in one set during an update started       its own load serves ``SEND``, then ``INIT`` acts, and no
+unfrozen                                                        load of the initial weights follows
 ``SEND`` and ``CLEAR`` in one set                               both act, independently
 ``SEND`` with ``CTRL.ENABLE`` = 0                               a send load, if an update has completed since the core
                                                                 reset
@@ -345,8 +350,10 @@ Case                                                            Outcome
 ==============================================================  ==============================================================
 ``FREEZE`` at 1 and ``INIT`` in one set                         ``INIT`` acts before the next update, and no update after it
                                                                 sends a load, so the filter keeps its taps
-``FREEZE`` at 1, ``INIT`` and ``SEND`` in one set               ``INIT`` acts first, and the send load carries the initial
-                                                                weights (all zero)
+``FREEZE`` at 1, ``INIT`` and ``SEND`` in one set, between      ``INIT`` acts first, and the send load carries the initial
+updates or during a frozen update                               weights (all zero)
+same, during an update started unfrozen                         its own load serves ``SEND``, then ``INIT`` acts, and no load
+                                                                of the initial weights follows
 ``INIT`` during a frozen update                                 the update ends without a load, then the initialization runs
 ``FREEZE`` at 0 and ``INIT`` in one set while frozen            ``INIT`` acts, and the next update sends its own load
 ==============================================================  ==============================================================
@@ -399,7 +406,8 @@ Case                                                            Outcome
 
 ``FREEZE`` and ``CLEAR`` in one set act independently. With ``CTRL.ENABLE`` at
 0 no update starts, so ``FREEZE`` has no effect, and ``SEND`` sends as in
-section 4.1.
+section 4.1. A regressor accepted before ``ENABLE`` reaches 0 is kept for the
+first update after ``ENABLE`` returns to 1.
 
 5 Registers
 ===========
@@ -411,11 +419,13 @@ Registers are 32 bits wide at word addresses. Configuration registers
 (``CTRL`` to ``INIT_SCALE``) live in ``clk_apb`` and complete with no wait
 state. Status and weight registers live in ``clk_core`` and are read through a
 crossing, so a read completes with ``apb_ready`` low for 4 to 8 ``clk_apb``
-cycles. An access to an unmapped or unaligned address (``apb_addr[1:0]``
-not zero), a write to a read-only register and a read of a ``clk_core``
-register while the core is in reset complete with ``apb_slverr`` high, read
-as zero and change nothing. Such a read completes within 2 cycles. Byte
-strobes are not supported, so every write sets the whole register.
+cycles at the func periods (section 8). An access to an unmapped or
+unaligned address (``apb_addr[1:0]`` not zero), a write to a read-only
+register and a read of a ``clk_core`` register while the core is in reset
+complete with ``apb_slverr`` high, read as zero and change nothing. An
+erroneous access completes with no wait state, and a read of a core register
+while the core is in reset with at most 2. Byte strobes are not supported, so
+every write sets the whole register.
 
 5.2 Register map
 ----------------
@@ -426,7 +436,7 @@ writes.
 =======  ===========  ====  ====  ===========  ====================================================
 Address  Register     Dom   Acc   Reset        Fields
 =======  ===========  ====  ====  ===========  ====================================================
-0x000    ID           apb   RO    0x58500104   [31:16] 0x5850, [15:8] major, [7:0] minor version
+0x000    ID           apb   RO    0x58500105   [31:16] 0x5850, [15:8] major, [7:0] minor version
 0x004    CTRL         apb   RW    0x00000001   [0] ENABLE, [1] INIT (W1), [2] CLEAR (W1), [3] SEND (W1),
                                                [4] FREEZE
 0x008    FORGET       apb   RW    0x00000294   [12:0] FORGET, G = 2^17 + FORGET
@@ -480,9 +490,12 @@ decision checked after the set arrives.
 ``INIT``, ``CLEAR`` and ``SEND`` travel with the next transfer and act once
 when it arrives. Two writes of one command before that transfer starts act
 once. ``INIT`` reinitializes the factor, the weights and the hold flags
-before the next update (plan, section 2.7). ``CLEAR`` zeroes the three drop
-counters, ``OVERRUN`` and ``UPDATES``, and wins over an increment in the same
-cycle. Until the core holds a set, it takes no decision.
+before the next update (plan, section 2.7). An initialization uses the
+``INIT_SCALE`` that the core holds when it starts. ``CLEAR`` zeroes the three
+drop counters, ``OVERRUN`` and ``UPDATES``, and wins over an increment in the
+same cycle. A sample set counts in ``OVERRUN`` at its own edge, and a decision
+that rule 2, 4 or 5 drops counts two ``clk_core`` cycles after its edge. Until
+the core holds a set, it takes no decision.
 
 5.4 Reads of core registers
 ---------------------------
@@ -491,7 +504,9 @@ A read of a core register captures the value in one ``clk_core`` cycle and
 returns it. A weight read during a weight update returns that weight either
 from before or from after the update, whole, and which of the two is free.
 A set of 32 reads may mix two updates. To read a consistent set, software
-reads ``STATUS.UPDATES`` before and after and repeats when it changed.
+reads ``STATUS.UPDATES`` before and after and repeats when it changed. At the
+full update rate 34 reads take longer than an update, so software clears
+``CTRL.ENABLE`` for the reads and sets it again after them.
 
 6 Resets
 ========
@@ -508,11 +523,13 @@ reset. The outcome of each reset is given below.
 Event                       Outcome
 ==========================  ==========================================================
 ``rst_core_n`` alone        History, factor, weights, counters and flags are cleared.
-                            The core requests the configuration again and takes
-                            the set that the APB side holds. A tap-load in progress
-                            is abandoned and a send request is cleared. A pending
-                            core register read completes with ``apb_slverr`` high
-                            once the APB side sees the reset.
+                            The core takes the set that the APB side holds, with
+                            every write made during the reset. A tap-load in progress
+                            is abandoned and a send request is cleared. A core
+                            register read in flight when ``rst_core_n`` falls
+                            completes with the value captured before the reset or
+                            with ``apb_slverr`` high and zero data, and which of the
+                            two is free.
 ``rst_apb_n`` alone         Configuration registers return to their reset values and
                             are sent to the core, which takes them between updates.
                             The core keeps running, and an APB access cut by the reset
@@ -523,14 +540,26 @@ both together               Both sides start from reset values, and the core tak
 
 The core shows its reset to the APB side from the fall of ``rst_core_n`` until
 two ``clk_core`` cycles after its release, at least 51 ns with the minimum
-reset at 117.5 MHz and 48 ns at 125 MHz, which is longer than two
-``clk_apb`` cycles, so the APB side always
-sees a core reset. Reads of core registers can return ``apb_slverr`` for up
-to 3 ``clk_apb`` cycles after a core reset ends. If a core reset falls after
-the core took a transfer but before the APB side saw the acknowledge, the
-core takes the same set again, and an ``INIT``, ``CLEAR`` or ``SEND`` in it
-acts a second time on state that the reset has already cleared (section 4.1
-gives the outcome for ``SEND``).
+reset at 117.5 MHz and 48 ns at 125 MHz, which is longer than two ``clk_apb``
+cycles, so the APB side always sees a core reset. A read whose setup phase is
+sampled within 3 ``clk_apb`` cycles after ``rst_core_n`` rises can complete
+with ``apb_slverr``, at the func periods.
+
+No configuration transfer starts while the APB side sees the core in reset.
+A transfer that the core has not acknowledged when the APB side sees the reset
+is withdrawn, and its ``INIT``, ``CLEAR`` and ``SEND`` wait for the next
+transfer. The first set that the core takes after the reset is therefore
+launched after the release, and it holds every write that completed while
+``rst_core_n`` was low. A write that completes within 5 ``clk_apb`` cycles
+after ``rst_core_n`` rises reaches the core with that set or with the next, at
+the func periods. If a core reset falls after the core took a transfer but
+before the APB side saw the acknowledge, the set is sent again, and an
+``INIT``, ``CLEAR`` or ``SEND`` in it acts a second time on state that the
+reset has already cleared (section 4.1 gives the outcome for ``SEND``).
+These rules hold from release 1.5 on. Releases 1.0 to 1.4 launch a transfer
+as soon as the APB side sees the core reset, so the core first takes the set
+held at that moment, and a write made during the reset reaches it with the
+next transfer.
 
 A reset of either domain never lets the other capture a mixture of old and
 new bits. The payload of each crossing is held in flops that the functional
@@ -551,9 +580,9 @@ the reset set instead, or a mixture of fields on silicon.
 6.2 First access after a reset
 ------------------------------
 
-An APB access in the first ``clk_apb`` cycle after ``rst_apb_n`` is released
-completes normally. Its setup phase falls inside the reset synchronizer, so
-it can take one wait state, also on a configuration register. The first
+An access whose setup phase is sampled at the first or second ``clk_apb``
+edge after ``rst_apb_n`` rises completes normally with up to two wait states,
+also on a configuration register. The first
 sample and decision after a core reset follow section 3.1. The first weight
 set after a core reset is sent after the first completed update, also when
 ``SEND`` was written (section 4.1). With ``CTRL.FREEZE`` at 1 it is sent only
@@ -586,7 +615,34 @@ are given in nanoseconds (plan, section 8) and are the same in both grades.
 Release 1.5 has the ports, pin order and outline of release 1.0, so a top
 that holds release 1.4 changes only its timing views.
 
-Every latency at the ports of release 1.5, in ``clk_core`` cycles, equals
-that of release 1.4, and so does the update interval of the workload run
-(291 cycles, against the limit of 320).
+In func mode ``clk_core`` runs at 50 MHz or faster, so that the minimum
+resets and the handshakes that they clear span the cycles that plan section
+6.2 counts. The func periods are 8.0 ns (release 1.5) or 8.51 ns for
+``clk_core`` and 20 ns for ``clk_apb``, and every figure given in ``clk_apb``
+cycles holds at them.
+
+The latencies at the ports are given below, with no update running, no load
+busy and ``tap_ready`` high. Edge D is the ``clk_core`` edge at which an
+accepted decision is taken, and edge S ends the cycle in which its update
+starts. The configuration latency counts from the ``clk_apb`` edge at which
+the write completes to the first ``clk_core`` edge at which the core holds
+the set. These latencies and the update interval of the workload run (291
+cycles, against the limit of 320) are those of release 1.4 as well.
+
+===============================================  ==============================================
+Event                                            Latency
+===============================================  ==============================================
+update starts, ``STATUS.BUSY`` rises at edge S   S = D + 11 or D + 12, as the sample sets
+                                                 written during the fetch allow
+the 32 weights change                            one a cycle, at edges S + 258 to S + 289
+``tap_valid`` rises for beat 0 of the            at edge S + 293
+update's own load
+configuration set held, no transfer in progress  at most 3 ``clk_apb`` cycles
+configuration set held, one transfer in          at most 11 ``clk_apb`` cycles
+progress
+===============================================  ==============================================
+
+A ``WEIGHT`` read captures its value in one ``clk_core`` cycle, so a read
+captured before edge S + 258 returns the weight from before the update and
+one captured after edge S + 289 the weight from after it.
 

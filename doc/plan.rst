@@ -508,7 +508,8 @@ and their hold checks cut. No clock group is used.
 Each reset is asserted asynchronously and released through ``xpic_reset_sync``
 (two flops) in its own clock. Each must be held low for at least 4 cycles of
 its own clock, which covers the two synchronizer flops, the handshake flops of
-its side and the 2-cycle settling of the other side's synchronizers. In
+its side and the 2-cycle settling of the other side's synchronizers with
+``clk_core`` at 50 MHz or faster (interface specification, section 8). In
 ``scan_mode`` the flops take their resets straight from the ports, so a shift
 never resets a flop. The outcome of each reset alone and of both together is
 given in the interface specification, section 6.
@@ -534,7 +535,7 @@ buffers and ties and 1,063,957 um2 of standard cells (synthesis that keeps
 every register, ``runs/2026-12-25_rtl_registers.rst``). Two cells are the
 planned count, and the limit of 320 cycles an update holds for them (291
 cycles). One cell would come nearer the first estimate of 33,000 cells, but
-it needs 482 cycles, more than the 460 that the statement of work allows
+it needs 483 cycles, more than the 460 that the statement of work allows
 for one cell. After scan, the clock tree
 and repair, the first routed layout (run ``j``) held 1,416,898 um2 of
 standard cells, 1.33 times the synthesized area.
@@ -1053,8 +1054,8 @@ stated in the interface specification, section 8.
 11.2 What changes
 -----------------
 
-The sources are the release 1.4 sources with two patches in ``fast/``,
-applied in this order:
+The sources are the release 1.4 sources with the patches below, from
+``fast/``, applied in this order:
 
 ==================  ==========================================================
 Patch               Change
@@ -1064,6 +1065,15 @@ Patch               Change
                     until its acknowledge (interface, section 6.1). ``ID``
                     reads ``0x58500105``, and the tie cells of the version
                     field read ``0x0105``.
+``rtl_rules``       A decision is selected when the decimation count is at
+                    least the ``DECIM`` of that decision, and the count starts
+                    at its maximum after a core reset (interface, section
+                    3.2). A configuration request that the core has not
+                    acknowledged when the APB side sees a core reset is
+                    withdrawn, no transfer starts until the core runs again,
+                    and after a reset the core takes a set only from a
+                    request that it has first seen low (interface, section
+                    6.1).
 ``rtl_timing``      Pipeline changes for 8.0 ns, each citing the path that it
                     fixes, bit-exact against the model. Not needed so far.
 ==================  ==========================================================

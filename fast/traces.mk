@@ -1,16 +1,17 @@
 # ============================================================================
-# traces.mk : release 1.5 outputs against the erratum-only synthesis
+# traces.mk : release 1.5 outputs against its synthesis without timing patch
 # ============================================================================
 
 # ----------------------------------------------------------------------------
-# Reference: release 1.4 with the erratum patch alone
+# Reference: release 1.5 without its timing patch
 # ----------------------------------------------------------------------------
-# The patches of releases 1.1 to 1.4 and fast/rtl_erratum.patch, without the
-# timing patch, so that the comparison sees what the timing patch changes
-# and nothing else. Synthesis takes the release 1.5 settings at 8.0 ns.
+# The patches of releases 1.1 to 1.4 and the function patches of release 1.5
+# (fast/rtl_erratum.patch, fast/rtl_rules.patch), without the timing patch,
+# so that the comparison sees what the timing patch changes and nothing
+# else. Synthesis takes the release 1.5 settings at 8.0 ns.
 FAST_BASE_OUT     ?= $(CURDIR)/build/xpic_rls_fast_base
 FAST_BASE_SRC      = $(FAST_BASE_OUT)/src
-FAST_BASE_PATCHES  = $(FREEZE_PATCHES) $(FAST_DIR)/rtl_erratum.patch
+FAST_BASE_PATCHES  = $(FREEZE_PATCHES) $(FAST_DIR)/rtl_erratum.patch $(FAST_DIR)/rtl_rules.patch
 FAST_BASE_VARIANT  = fast_base_synth
 FAST_BASE_RESULTS  = $(FLOW_WORK)/results/ihp-sg13g2/xpic_rls/$(FAST_BASE_VARIANT)
 FAST_BASE_RTL      = $(sort $(wildcard $(FAST_BASE_SRC)/rtl/*.sv)) $(sort $(wildcard $(FAST_BASE_SRC)/rtl/ihp/*.sv))

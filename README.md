@@ -171,7 +171,7 @@ placer's result (plan section 7.3). It is not a check of the sign-off.
 
 The block is about twice the size that the statement of work estimated
 (`runs/2026-12-24_synth_first.rst`). Two rotation cells are the planned
-count, and one cell would need 482 cycles an update, more than the 460
+count, and one cell would need 483 cycles an update, more than the 460
 allowed for it.
 
 ## Targets and results
