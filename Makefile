@@ -83,6 +83,7 @@ include eco/freeze/checks.mk
 include fast/fast.mk
 include fast/checks.mk
 include fast/traces.mk
+include fast/units.mk
 
 # ----------------------------------------------------------------------------
 # Continuous integration and sign-off

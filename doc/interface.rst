@@ -552,10 +552,16 @@ transfer. The first set that the core takes after the reset is therefore
 launched after the release, and it holds every write that completed while
 ``rst_core_n`` was low. A write that completes within 5 ``clk_apb`` cycles
 after ``rst_core_n`` rises reaches the core with that set or with the next, at
-the func periods. If a core reset falls after the core took a transfer but
-before the APB side saw the acknowledge, the set is sent again, and an
-``INIT``, ``CLEAR`` or ``SEND`` in it acts a second time on state that the
-reset has already cleared (section 4.1 gives the outcome for ``SEND``).
+the func periods. The core acknowledges a set one ``clk_core`` cycle after
+it takes it, once its ``INIT``, ``CLEAR`` and ``SEND`` are registered. If a
+core reset falls after the core took a set but before the APB side samples
+the acknowledge, the set is sent again, and an ``INIT``, ``CLEAR`` or
+``SEND`` in it acts a second time on state that the reset has already
+cleared (section 4.1 gives the outcome for ``SEND``). A reset that falls
+later than one ``clk_core`` cycle after the core took the set can meet
+either outcome, since the APB side samples the acknowledge at its next
+``clk_apb`` edge, and from one ``clk_apb`` cycle later the set is not sent
+again. Every command acts at least once in either case.
 These rules hold from release 1.5 on. Releases 1.0 to 1.4 launch a transfer
 as soon as the APB side sees the core reset, so the core first takes the set
 held at that moment, and a write made during the reset reaches it with the
