@@ -644,7 +644,7 @@ the 32 weights change                            one a cycle, at edges S + 258 t
 ``tap_valid`` rises for beat 0 of the            at edge S + 293
 update's own load
 configuration set held, no transfer in progress  at most 3 ``clk_apb`` cycles
-configuration set held, one transfer in          at most 11 ``clk_apb`` cycles
+configuration set held, one transfer in          at most 12 ``clk_apb`` cycles
 progress
 ===============================================  ==============================================
 
