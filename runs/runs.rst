@@ -134,6 +134,10 @@ sd          make signoff from     -0.658          -5.976        -0.236 (slow)   
             empty, stopped in                                                                            extracted
             the ECO (commit
             a686f30; as gb)
+lb          make fast-layout at   -0.355          -31.524       +0.030 (fast)                            mend timing,
+            68424a7 (sources                                                                             extracted
+            with rtl_rules),
+            not signed off
 ==========  ====================  ==============  ============  ==============  ========  =============  ==============
 
 Run ``j``'s final database holds 88,569 instances besides fill and tap cells,
@@ -181,7 +185,8 @@ signoff`` of releases 1.3 and 1.4 from an empty build folder, and run ad,
 ``make signoff-releases``), ``2026-12-27_fast_paths_ga.rst`` (run ga, the
 paths of the release 1.4 sources at 8.0 ns) and
 ``2026-12-27_fast_layout_gb.rst`` (run gb, release 1.5, with the trials
-``fast_s7``, ``fast_m`` and ``fast_b``).
+``fast_s7``, ``fast_m`` and ``fast_b``), ``2026-12-28_fast_layout_lb.rst``
+(run lb, release 1.5 sources with ``fast/rtl_rules.patch``).
 
 Records of the earlier runs: ``2026-12-24_synth_first.rst`` (base and the rotation cell count),
 ``2026-12-24_place_base.rst`` (base, run2), ``2026-12-24_place_booth.rst``
