@@ -41,7 +41,7 @@ in the rotation cells' multipliers).
 3 Diagnosis and what is open
 ============================
 
-The change adds four flops and a few gates to the crossing and history
+The change adds two flops and a few gates to the crossing and history
 units, yet the placement of the rotation cells moved and the tree started
 0.10 ns worse than run ga, with rotation cell 1 carrying most endpoints
 below zero. The routed database then started 0.14 ns worse than run gb's,

@@ -11,7 +11,7 @@ sky130 reference build of the same RTL.
 
 ![Release 1.5 layout, run gb](runs/fast_final.png)
 
-**Status: releases 1.0 to 1.4 signed off at 117.5 MHz, and release 1.5 signed off at 125 MHz (run gb: SIGNOFF PASS xpic_rls_fast with 30 checks at commit 9641f2a and its release run with 32 checks at commit e0f0cc6, every own check passing). One `make signoff` of release 1.5 from an empty build folder has not run (open items).**
+**Status: releases 1.0 to 1.4 signed off at 117.5 MHz. Release 1.5 (125 MHz) was signed off at run gb (commit 9641f2a, SIGNOFF PASS xpic_rls_fast with 30 checks; release run at e0f0cc6), but its sources have since changed (`fast/rtl_rules.patch`), and the layout of the present sources (run lb) is not signed off: -0.355 ns of setup at slow after the timing fix (open items).**
 
 Release 1.5 is the 125 MHz grade of release 1.4: the same function with
 `clk_core` at 8.0 ns at the slow corner, laid out again in the outline,
@@ -32,6 +32,18 @@ passed` in 27 min, with all 17 planted faults of the own checks caught and
 record passing 18 of 18. The paths at 8.0 ns that decided the flow are in run ga
 (`runs/2026-12-27_fast_paths_ga.rst`), and the pictures are
 `runs/fast_final.png` and `runs/fast_final_clocks.png`.
+
+The present release 1.5 sources add `fast/rtl_rules.patch`: a decision is
+selected when the decimation count is at least the `DECIM` of that decision
+(interface, section 3.2), and every configuration write made during a core
+reset is in the first set that the core takes after it (interface, section
+6.1). Run gb's layout, figures and views are of the sources before that
+patch, at commit 9641f2a, where `make fast-layout` still rebuilds them. The
+layout of the present sources, run lb (`runs/2026-12-28_fast_layout_lb.rst`,
+`make fast-layout-serial` at commit 68424a7), ended at -0.355 ns of setup at
+slow and +0.030 ns of hold at fast after the timing fix, and no sign-off was
+run on it. With the patch the release 1.5 bench passes 16 of 16 items, and
+`make fast-units` runs the unit benches on the release 1.5 sources.
 
 The releases at 117.5 MHz are described below.
 
@@ -361,6 +373,20 @@ notes are `doc/release_notes.rst`. Run records are in `runs/`.
 ## Open items
 
 Release 1.5 leaves these items open:
+
+- The present sources (with `fast/rtl_rules.patch`) are not signed off. Run
+  lb's layout misses setup by 0.355 ns at slow after the ECO, power recovery
+  and timing fix (run gb: +0.056 ns), and its sign-off, own checks, output
+  comparison and sky130 reference checks were not run. The targets column of
+  release 1.5 below is run gb's, of the sources before the patch.
+- The bench of release 1.5 has no test yet of the two rules that the patch
+  mends (a new `DECIM` applied from the next decision checked, and writes
+  made during a core reset in the first set). The unit benches have them:
+  `make fast-units` passes the history unit's decimation cases and fails 19
+  command-repeat cases of the crossing unit, whose check still takes a core
+  reset up to 20 ns after the capture as unseen by the APB side, which
+  interface 6.1 now allows either way. Coverage and mutants of the bench were
+  not run on the patched sources outside CI.
 
 - One `make signoff` from an empty build folder has not run to its end for
   release 1.5. Run gb built its layout with `make fast-layout` in the
