@@ -49,7 +49,16 @@ checks, all 17 planted faults of the own checks caught and record passing
 18 of 18. One ``make signoff`` of this release from an empty build folder
 has not run.
 
-The release contains the erratum patch, the bench patch and the flow
+The sources now also carry ``fast/rtl_rules.patch``, which mends two rules
+of the interface specification: a new ``DECIM`` applies from the next
+decision checked (section 3.2), and every configuration write made during a
+core reset reaches the core with the first set that it takes after the
+reset (section 6.1). The layout of these sources (run ``lb``,
+``runs/2026-12-28_fast_layout_lb.rst``) misses setup by 0.355 ns at slow and
+is not signed off, so the figures above are those of the sources before the
+patch.
+
+The release contains the erratum and rules patches, the bench patch and the flow
 settings in ``fast/``, the LEF and Liberty views in ``views/fast/`` and the
 sign-off configuration ``signoff/xpic_rls_fast.toml``.
 
