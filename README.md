@@ -382,11 +382,12 @@ Release 1.5 leaves these items open:
 - The bench of release 1.5 has no test yet of the two rules that the patch
   mends (a new `DECIM` applied from the next decision checked, and writes
   made during a core reset in the first set). The unit benches have them:
-  `make fast-units` passes the history unit's decimation cases and fails 19
-  command-repeat cases of the crossing unit, whose check still takes a core
-  reset up to 20 ns after the capture as unseen by the APB side, which
-  interface 6.1 now allows either way. Coverage and mutants of the bench were
-  not run on the patched sources outside CI.
+  `make fast-units` passes all seven units on the release 1.5 sources, the
+  crossing unit with a command-repeat check on the windows of interface 6.1.
+  That check fails on four planted faults of the crossing, and one planted
+  change survives it (a withdrawal that ignores the acknowledge, which zero-
+  delay simulation cannot tell apart). The clk_apb period is exercised at
+  20 ns only.
 
 - One `make signoff` from an empty build folder has not run to its end for
   release 1.5. Run gb built its layout with `make fast-layout` in the
