@@ -8,3 +8,16 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # instance and master.
 export XPIC_MEND_RESIZE  =
 export XPIC_MEND_REROUTE =
+
+# Every setup miss of the fixed layout ran through one NAND2 of the gain
+# update in rotation cell 1, which drives 0.20 pF of wire to a buffer 120 um
+# south (0.77 ns at slow, with a 0.99 ns edge into that buffer). The NAND2 is
+# the kit's largest, and the repair on the routed design does not buffer, so
+# a buffer beside it takes the wire.
+export XPIC_MEND_BUFFER  = u_cell[1].u_cell/_26798_ sg13g2_buf_8
+
+# The same paths start at a row register whose leaf clock arrives 0.55 ns
+# after the gain registers that capture them, while its own input has 6.97 ns
+# of slack. Its clock pin moves to a tree net 85 um away that arrives 0.33 ns
+# earlier, with no SRAM in between and seven loads with it.
+export XPIC_MEND_CONNECT = u_cell[1].u_cell/s7_row[0]_reg/CLK clknet_7_77_0_clk_core_regs

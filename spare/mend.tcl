@@ -1,5 +1,5 @@
 # ============================================================================
-# mend.tcl : named cells sized and named nets routed again
+# mend.tcl : named cells and pins mended, their nets rerouted
 # ============================================================================
 
 source $::env(XPIC_SCRIPTS)/parasitics.tcl
@@ -36,9 +36,82 @@ foreach {name master_name} $::env(XPIC_MEND_RESIZE) {
   lappend resized $inst
 }
 
+# ----------------------------------------------------------------------------
+# Buffers
+# ----------------------------------------------------------------------------
+# Each pair of XPIC_MEND_BUFFER is an instance and the master of a buffer
+# that is placed beside it and takes every load of its output. The names are
+# given without the escapes of the database.
+proc find_instance {block name} {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    return $inst
+  }
+  foreach inst [$block getInsts] {
+    if {[string map {\\ ""} [$inst getName]] eq $name} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
+set buffers {}
+set buffer_pairs [expr {[info exists ::env(XPIC_MEND_BUFFER)] ? $::env(XPIC_MEND_BUFFER) : ""}]
+foreach {name master_name} $buffer_pairs {
+  set inst   [find_instance $block $name]
+  set master [[ord::get_db] findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "mend: $name $master_name is not in the database"
+  }
+  set outputs [lsearch -all -inline -not [lmap iterm [$inst getITerms] {
+    expr {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" ? $iterm : ""}
+  }] ""]
+  set output [lindex $outputs 0]
+  if {[llength $outputs] != 1 || [llength [[$output getNet] getBTerms]]} {
+    error "mend: $name has no single output net without ports"
+  }
+  set net    [$output getNet]
+  set index  [llength $buffers]
+  set buffer [odb::dbInst_create $block $master mend_buffer_$index]
+  set branch [odb::dbNet_create $block mend_buffer_net_$index]
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $output} {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $branch
+  $buffer setLocation {*}[$inst getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "Mend buffer: $master_name after $name on [$net getName], [llength [$branch getITerms]] pins on [$branch getName]"
+  lappend buffers $buffer
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+# Each pair of XPIC_MEND_CONNECT is an instance pin and the net that it
+# moves to. Both nets are routed again.
+set moved_nets {}
+set connect_pairs [expr {[info exists ::env(XPIC_MEND_CONNECT)] ? $::env(XPIC_MEND_CONNECT) : ""}]
+foreach {pin_name net_name} $connect_pairs {
+  set inst  [find_instance $block [file dirname $pin_name]]
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin_name]]}]
+  set net   [$block findNet $net_name]
+  if {$iterm eq "NULL" || $net eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "mend: $pin_name $net_name is not in the database"
+  }
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+  puts "Mend pin: $pin_name from [$old_net getName] to $net_name"
+  lappend moved_nets $old_net $net
+}
+
 set held {}
 foreach inst [$block getInsts] {
-  if {$inst ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
+  if {$inst ni $resized && $inst ni $buffers && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -53,13 +126,16 @@ check_placement -verbose
 # Nets
 # ----------------------------------------------------------------------------
 set touched {}
-foreach inst $resized {
+foreach inst [concat $resized $buffers] {
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $moved_nets {
+  dict set touched [$net getName] $net
 }
 foreach name $::env(XPIC_MEND_REROUTE) {
   set net [$block findNet $name]
