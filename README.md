@@ -287,12 +287,12 @@ packages and stops on a missing tool.
 | `make freeze-eco` (or `make freeze-final`) | the metal-only ECO on the release 1.3 layout (`eco/freeze/`): changed registers proved, their logic mapped to spare cells, the version bits moved to the other tie, changed nets routed with TopVia1 and TopMetal1 held; published as `build/xpic_rls_freeze/final.*` with the mask comparison |
 | `make freeze-signoff` | release 1.4 alone: `make freeze-final`, `make freeze-handoff`, `make freeze-signoff-run` and `make freeze-own-checks` |
 | `signoff run signoff/xpic_rls_spare.toml --release`, `signoff run signoff/xpic_rls_freeze.toml --release` | the release bars of releases 1.3 and 1.4, with the own checks' faults planted in their databases and sources |
-| `make fast-sources`, `make fast-synth`, `make fast-place` ... `make fast-final` | every `lp-*` stage of release 1.2 on the release 1.5 sources (patches of releases 1.1 to 1.4, then `fast/rtl_erratum.patch` and the bench patch) with `fast/config.mk` (core period 8.0 ns, flow constraints of `fast/constraints/`), in the ORFS variant `fast` at 8 threads, published in `build/xpic_rls_fast/` |
+| `make fast-sources`, `make fast-synth`, `make fast-place` ... `make fast-final` | every `lp-*` stage of release 1.2 on the release 1.5 sources (patches of releases 1.1 to 1.4, then `fast/rtl_erratum.patch`, `fast/rtl_rules.patch` and the bench patch) with `fast/config.mk` (core period 8.0 ns, flow constraints of `fast/constraints/`), in the ORFS variant `fast` at 8 threads, published in `build/xpic_rls_fast/` |
 | `make fast-paths` | setup endpoints of each unit in slack bands, the worst paths of each unit with their clock arrivals, and the SRAM read paths, at slow after placement and after the tree (`fast/report_paths.tcl`) |
-| `make fast-timing-fix`, `make fast-mend` (or `make fast-layout`) | the second ECO pass with a setup margin of 0.20 ns (variant `fast_fix`), then the cells named in `fast/fix_config.mk` sized and routed again (variant `fast_mend`); published as `build/xpic_rls_fast/final.*` |
+| `make fast-timing-fix`, `make fast-mend` (or `make fast-layout`) | the second ECO pass with a setup margin of 0.20 ns (variant `fast_fix`), then the cells named in `fast/fix_config.mk` sized or buffered and the pins named there moved, with their nets routed again (variant `fast_mend`); published as `build/xpic_rls_fast/final.*` |
 | `make fast-handoff`, `make fast-handoff-commit` | the release 1.5 views into `build/handoff_fast/`, with the pin order compared with release 1.0's and the core period of the functional SDC checked; their LEF, Liberty and pin order into `views/fast/` |
 | `make fast-own-checks` | the own checks of release 1.3 on the release 1.5 database and sources, with the output comparison, into `build/xpic_rls_fast/own_checks.txt` |
-| `make fast-base-synth`, `make fast-output-traces`, `make fast-output-traces-selftest` | the synthesis of the release 1.4 sources with the erratum patch alone; the comparison of the release 1.5 netlist's tap-load sets and acted-on reads against it (`fast/compare_transfers.py`); its self-test with a one-cycle shift, a dropped load and a missing netlist |
+| `make fast-base-synth`, `make fast-output-traces`, `make fast-output-traces-selftest` | the synthesis of the release 1.4 sources with the erratum and rules patches alone; the comparison of the release 1.5 netlist's tap-load sets and acted-on reads against it (`fast/compare_transfers.py`); its self-test with a one-cycle shift, a dropped load and a missing netlist |
 | `make fast-memory-map`, `make fast-ref-memory-map` | `doc/memory_map_fast.rst` from both release 1.5 netlists, and its check |
 | `make fast-final-images` | the layout and clock pictures of the release 1.5 layout |
 | `signoff run signoff/xpic_rls_fast.toml --release` | the release bars of release 1.5, with the own checks' faults planted in its database and sources |
