@@ -4,9 +4,11 @@
 
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
-# Cells that sign-off reads over a limit on the fixed layout, as pairs of
-# instance and master.
-export XPIC_MEND_RESIZE  =
+# Sign-off read the slew at history SRAM 0's A_ADDR[0] at 0.617 ns at slow,
+# above the SRAM's own limit of 0.5952 ns. Its driver, a buf_2 that also
+# feeds the address buffer of SRAM 1, is sized up (pairs of instance and
+# master).
+export XPIC_MEND_RESIZE  = u_history/place29598 sg13g2_buf_4
 export XPIC_MEND_REROUTE =
 
 # Every setup miss of the fixed layout ran through one NAND2 of the gain
