@@ -7,9 +7,11 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 # Sign-off read the slew at history SRAM 0's A_ADDR[0] at 0.617 ns at slow,
 # above the SRAM's own limit of 0.5952 ns. Its driver, a buf_2 that also
 # feeds the address buffer of SRAM 1, is sized up (pairs of instance and
-# master).
+# master). Its extraction also left spare_33_low, a tie net of a spare
+# group, without a full parasitic network, as with spare_01_low of release
+# 1.3, so that net is routed again.
 export XPIC_MEND_RESIZE  = u_history/place29598 sg13g2_buf_4
-export XPIC_MEND_REROUTE =
+export XPIC_MEND_REROUTE = spare_33_low
 
 # Every setup miss of the fixed layout ran through one NAND2 of the gain
 # update in rotation cell 1, which drives 0.20 pF of wire to a buffer 120 um
