@@ -680,7 +680,9 @@ of the release runs of both configurations, each of which the check failed.
 
 Section 13 of the customer's plan (the release 1.4 function at 125 MHz in a
 new layout, with the fix of the crossing erratum) was reviewed with its
-seven findings R11-1 to R11-7. The bench runs named below are those of the
+seven findings R11-1 to R11-7. Findings R11-8 and R11-9 are faults of the
+release 1.5 sources against the interface specification, found on them
+after run ``gb`` and mended by ``fast/rtl_rules.patch``. The bench runs named below are those of the
 release 1.5 configuration (``signoff/xpic_rls_fast.toml``), and the runs
 are recorded in ``runs/``.
 
@@ -704,11 +706,12 @@ are recorded in ``runs/``.
      - serious
      - The erratum fix and the ``ID`` are a patch of their own
        (``fast/rtl_erratum.patch``), and the output comparison is made
-       against a synthesis of the release 1.4 sources with that patch alone
-       (``make fast-base-synth``), so only the timing patch differs.
+       against a synthesis of the release 1.4 sources with that patch and
+       the rules patch of R11-8 and R11-9 alone (``make fast-base-synth``),
+       so only the timing patch differs.
      - Output comparison (``make fast-output-traces``), which prints the
        bench's outcome counts of the freeze run for both netlists; passes on
-       run ``gb``'s netlist
+       the netlists of runs ``gb`` and ``lm``
    * - R11-2
      - The bench may not look inside the design, and an assertion on the
        APB-side handshake would pass on the faulty release 1.4 crossing.
@@ -776,3 +779,33 @@ are recorded in ``runs/``.
        multipliers of the rotation cells and the vectoring unit, not
        between units.
      - Run records ``ga`` and later
+   * - R11-8
+     - A new ``DECIM`` acts one decision late. The history unit selects a
+       decision when its count is zero and compares the count with the
+       ``DECIM`` that the decision carries only as it advances, so that
+       value decides the next decision, not this one (interface, sections
+       3.2 and 5.3).
+     - serious
+     - A decision is selected when the count is at least its own
+       ``DECIM``, the count restarts at zero on selection, and it starts at
+       its maximum at a core reset, so the first decision after the reset
+       is selected.
+     - Bench run ``config``: ``DECIM`` 0 to 7, 7 to 1 with the count at 2,
+       and an APB reset with the count at 2, each as a string of
+       ``DROP_LATE`` counts; fails without the patch
+   * - R11-9
+     - A write that completes while ``rst_core_n`` is low reaches the core
+       one transfer after an older set, which the first initialization and
+       rules 1 and 3 of section 3.2 then use for about 20 core cycles. The
+       crossing launched the set it held when it saw the core reset, and
+       the request stayed high through the reset (interface, section 6.1;
+       plan, section 2.7).
+     - serious
+     - A request still unacknowledged when the core is seen in reset is
+       withdrawn and its commands wait again, and after a core reset the
+       core takes a set only from a request that it first saw low. A
+       request left high is acknowledged without its set. The acknowledge
+       follows the command flags by one cycle.
+     - Bench run ``resets``: ``ENABLE``, ``INIT_SCALE`` and ``DECIM``
+       written in a core reset at four points; fails without the patch.
+       Unit bench of the crossing (``make fast-units``)

@@ -53,10 +53,15 @@ The sources now also carry ``fast/rtl_rules.patch``, which mends two rules
 of the interface specification: a new ``DECIM`` applies from the next
 decision checked (section 3.2), and every configuration write made during a
 core reset reaches the core with the first set that it takes after the
-reset (section 6.1). The layout of these sources (run ``lb``,
-``runs/2026-12-28_fast_layout_lb.rst``) misses setup by 0.355 ns at slow and
-is not signed off, so the figures above are those of the sources before the
-patch.
+reset (section 6.1). The bench tests both rules in its ``config`` and
+``resets`` runs. The layout of these sources is run ``lm``
+(``runs/2026-12-28_fast_layout_lm.rst``), the flow of run ``gb`` with a mend
+step that buffers one gain-update driver of rotation cell 1 and moves one
+row register's clock pin to an earlier tree net (setup -0.355 ns before it,
++0.017 ns after it, at slow on the flow's extraction). Its clock tree misses
+the insertion and skew limits at slow (2.833 ns with the late derate and
+0.717 ns), so it is not signed off, and the figures above are those of the
+sources before the patch.
 
 The release contains the erratum and rules patches, the bench patch and the flow
 settings in ``fast/``, the LEF and Liberty views in ``views/fast/`` and the

@@ -138,6 +138,13 @@ lb          make fast-layout at   -0.355          -31.524       +0.030 (fast)   
             68424a7 (sources                                                                             extracted
             with rtl_rules),
             not signed off
+lm          make fast-layout at   +0.017          0             +0.030 (fast)   0         0              mend timing,
+            02e2948 with the                                                                             extracted
+            mend step, mended
+            again at 5fed968;
+            clock tree check
+            fails, not signed
+            off
 ==========  ====================  ==============  ============  ==============  ========  =============  ==============
 
 Run ``j``'s final database holds 88,569 instances besides fill and tap cells,
@@ -186,7 +193,9 @@ signoff`` of releases 1.3 and 1.4 from an empty build folder, and run ad,
 paths of the release 1.4 sources at 8.0 ns) and
 ``2026-12-27_fast_layout_gb.rst`` (run gb, release 1.5, with the trials
 ``fast_s7``, ``fast_m`` and ``fast_b``), ``2026-12-28_fast_layout_lb.rst``
-(run lb, release 1.5 sources with ``fast/rtl_rules.patch``).
+(run lb, release 1.5 sources with ``fast/rtl_rules.patch``) and
+``2026-12-28_fast_layout_lm.rst`` (run lm, the same layout with the mend
+step, its sign-off and own checks).
 
 Records of the earlier runs: ``2026-12-24_synth_first.rst`` (base and the rotation cell count),
 ``2026-12-24_place_base.rst`` (base, run2), ``2026-12-24_place_booth.rst``

@@ -9,41 +9,55 @@ to the XPIC filter after every update. This repository holds the second-source
 port to IHP SG13G2 at 117.5 MHz, its 125 MHz grade (release 1.5), and a
 sky130 reference build of the same RTL.
 
-![Release 1.5 layout, run gb](runs/fast_final.png)
+![Release 1.5 layout of the present sources, run lm, not signed off](runs/fast_final.png)
 
-**Status: releases 1.0 to 1.4 signed off at 117.5 MHz. Release 1.5 (125 MHz) was signed off at run gb (commit 9641f2a, SIGNOFF PASS xpic_rls_fast with 30 checks; release run at e0f0cc6), but its sources have since changed (`fast/rtl_rules.patch`), and the layout of the present sources (run lb) is not signed off: -0.355 ns of setup at slow after the timing fix (open items).**
+**Status: releases 1.0 to 1.4 signed off at 117.5 MHz. Release 1.5 (125 MHz) was signed off at run gb (commit 9641f2a, SIGNOFF PASS xpic_rls_fast with 30 checks; release run at e0f0cc6), but its sources have since changed (`fast/rtl_rules.patch`). The layout of the present sources, run lm, meets setup and hold after its mend step and passes the `signoff` checks (`SIGNOFF PASS xpic_rls_fast: 29 passed`: setup +0.017 ns at slow, hold +0.030 ns at fast, 64.90 mW), but it fails the own clock tree check at slow (insertion 2.833 ns against 2.7 ns, skew 0.717 ns against 0.6 ns), so it is not signed off and has no release run (open items).**
 
 Release 1.5 is the 125 MHz grade of release 1.4: the same function with
 `clk_core` at 8.0 ns at the slow corner, laid out again in the outline,
-pins and pin order of release 1.0, and the fix of the crossing erratum
-(interface, sections 6.1 and 8; plan, section 11). `ID` reads
-`0x58500105`, and every latency in cycles is release 1.4's. Its layout is
-run gb (`runs/2026-12-27_fast_layout_gb.rst`): `make fast-layout` at 8
-threads, the release 1.3 flow at 8.0 ns with the flow constraints of
-`fast/constraints/`, then a mend step that sized two drivers of SRAM inputs
-for their slew limit. `signoff run signoff/xpic_rls_fast.toml --record` on
-it, at commit 9641f2a, ended `SIGNOFF PASS xpic_rls_fast: 30 passed`: setup
-+0.056 ns at slow, hold +0.060 ns at fast, 64.33 mW at 125 MHz against the
-goal of 72.6 mW. All 15 own checks passed (`make fast-own-checks`), the
-output comparison with the release 1.4 sources and the erratum patch alone
-among them. Its release run, `signoff run signoff/xpic_rls_fast.toml
---release` at commit e0f0cc6, ended `SIGNOFF PASS xpic_rls_fast: 32
-passed` in 27 min, with all 17 planted faults of the own checks caught and
-record passing 18 of 18. The paths at 8.0 ns that decided the flow are in run ga
-(`runs/2026-12-27_fast_paths_ga.rst`), and the pictures are
-`runs/fast_final.png` and `runs/fast_final_clocks.png`.
-
-The present release 1.5 sources add `fast/rtl_rules.patch`: a decision is
-selected when the decimation count is at least the `DECIM` of that decision
-(interface, section 3.2), and every configuration write made during a core
-reset is in the first set that the core takes after it (interface, section
-6.1). Run gb's layout, figures and views are of the sources before that
-patch, at commit 9641f2a, where `make fast-layout` still rebuilds them. The
-layout of the present sources, run lb (`runs/2026-12-28_fast_layout_lb.rst`,
-`make fast-layout-serial` at commit 68424a7), ended at -0.355 ns of setup at
-slow and +0.030 ns of hold at fast after the timing fix, and no sign-off was
-run on it. With the patch the release 1.5 bench passes 16 of 16 items, and
+pins and pin order of release 1.0. It fixes the crossing erratum
+(interface, sections 6.1 and 8; plan, section 11) and two rules of the
+interface specification (`fast/rtl_rules.patch`): a decision is selected
+when the decimation count is at least the `DECIM` of that decision
+(section 3.2), and every configuration write made during a core reset is
+in the first set that the core takes after it (section 6.1). `ID` reads
+`0x58500105`, and every latency in cycles is release 1.4's. The release 1.5
+bench passes its 12 runs with tests of both rules in the `config` and
+`resets` runs, which fail on the sources without the rules patch, and
 `make fast-units` runs the unit benches on the release 1.5 sources.
+
+The layout of the present sources is run lm
+(`runs/2026-12-28_fast_layout_lm.rst`): `make fast-layout` at 8 threads,
+the release 1.3 flow at 8.0 ns with the flow constraints of
+`fast/constraints/`, then a mend step (`fast/fix_config.mk`) that buffers
+one gain-update driver of rotation cell 1, moves the clock pin of one of
+its row registers to an earlier tree net, sizes the driver of one SRAM
+address pin for its slew limit and routes one spare tie net again.
+`signoff run signoff/xpic_rls_fast.toml --record` on it, at commit
+4d278bb, ended `SIGNOFF PASS xpic_rls_fast: 29 passed` in 63 min: setup
++0.017 ns at slow, hold +0.030 ns at fast, 64.90 mW at 125 MHz against the
+goal of 72.6 mW. That run was made in a clone outside the project folder,
+where the lock check does not apply. `signoff run --only lock` on the same
+configuration passes in the project folder. `make fast-own-checks` on the
+same database passed 14 of its 15 checks, among them the sky130 reference build (all 12
+runs of the bench at 80 MHz, traces identical over 25,998 cycles) and the
+output comparison (all 12 runs, no set accepted after a race). The clock tree check fails at slow, where
+93 registers that the tree balance left late, 90 of the tap-load unit and 3 of the filter's load register,
+arrive at up to 2.698 ns (2.833 ns with the late derate), behind one long
+branch of the tree. Run lm's figures were therefore not recorded
+in `runs/signoff.csv`, and no release run was made.
+
+Run gb (`runs/2026-12-27_fast_layout_gb.rst`) is the signed-off layout of
+the sources before the rules patch, at commit 9641f2a, where `make
+fast-layout` still rebuilds it with its own mend list. `signoff run
+signoff/xpic_rls_fast.toml --record` on it ended `SIGNOFF PASS
+xpic_rls_fast: 30 passed`: setup +0.056 ns at slow, hold +0.060 ns at fast,
+64.33 mW at 125 MHz against the goal of 72.6 mW. All 15 own checks passed,
+and its release run at commit e0f0cc6 ended `SIGNOFF PASS xpic_rls_fast: 32
+passed`. The targets column of release 1.5 below is run gb's. The paths at
+8.0 ns that decided the flow are in run ga
+(`runs/2026-12-27_fast_paths_ga.rst`), and the pictures
+`runs/fast_final.png` and `runs/fast_final_clocks.png` are run lm's.
 
 The releases at 117.5 MHz are described below.
 
@@ -359,6 +373,21 @@ The saturation run (`+test=saturation`) was added for the sixth survivor of
 that draw, the negative clamp of `f` in the vectoring unit, which no earlier
 run reached.
 
+The draw of the release 1.5 sources with the rules patch (`signoff run
+signoff/xpic_rls_fast.toml --only lock,design,bench,coverage,mutants` at
+commit 7e312b2) leaves seven survivors. Six survived earlier draws: 23, 102, 105, 106 and
+107 above, numbered 23, 103, 106, 107 and 108 in this draw, and 4 of the
+release 1.2 draw (below). The new one, 101, holds `cfg_stale` of the crossing at 0. That
+term acknowledges a request that is already high when the core leaves
+reset, which happens only when the APB side missed the core reset. The
+core shows its reset to the APB side for at least 48 ns, more than two
+`clk_apb` cycles, so a reset of the minimum width (interface, section 6.1)
+is always seen. A scratch simulation of the whole block, not kept in the
+repository, stalled the crossing with the mutant only for `rst_core_n`
+pulses of 2 ns or less at 8.0 ns, and never at the legal width over 240
+offsets. The bench cannot test a reset that the specification does not
+allow, so 101 is listed as equivalent under that rule.
+
 ## Documents
 
 The specification is `doc/plan.rst` (arithmetic, schedule, units, floorplan)
@@ -374,47 +403,62 @@ notes are `doc/release_notes.rst`. Run records are in `runs/`.
 
 Release 1.5 leaves these items open:
 
-- The present sources (with `fast/rtl_rules.patch`) are not signed off. Run
-  lb's layout misses setup by 0.355 ns at slow after the ECO, power recovery
-  and timing fix (run gb: +0.056 ns), and its sign-off, own checks, output
-  comparison and sky130 reference checks were not run. The targets column of
-  release 1.5 below is run gb's, of the sources before the patch.
-- The bench of release 1.5 has no test yet of the two rules that the patch
-  mends (a new `DECIM` applied from the next decision checked, and writes
-  made during a core reset in the first set). The unit benches have them:
-  `make fast-units` passes all seven units on the release 1.5 sources, the
-  crossing unit with a command-repeat check on the windows of interface 6.1.
-  That check fails on four planted faults of the crossing, and one planted
-  change survives it (a withdrawal that ignores the acknowledge, which zero-
-  delay simulation cannot tell apart). The clk_apb period is exercised at
-  20 ns only.
-
+- The present sources are not signed off. Run lm's own clock tree check
+  fails at slow: insertion 1.982 to 2.698 ns, 2.833 ns with the late derate
+  (limit 2.7 ns), and skew 0.717 ns (limit 0.6 ns); typical and fast pass.
+  The routed tree read 0.890 ns of skew, and the tree balance left 93
+  sinks late, 90 of them in the tap-load unit. Their branch runs from
+  `clkbuf_7_119_0_clk_core_regs` over 0.350 pF of wire to five leaf
+  buffers 170 to 240 um south, which arrive with a 0.479 ns edge, 0.224 ns
+  after their driver. The ECO's log warned of it in runs lb and lm (skew
+  0.727 ns against its estimate target of 0.55 ns), but no clock tree check
+  was run before the sign-off of run lm. A mend of that branch, the
+  sign-off, the own checks and the release run are the next work. The
+  targets column of release 1.5 below is run gb's, of the sources before
+  the patch.
+- The setup margin is +0.017 ns at slow, and it rests on the mend step.
+  The timing fix ended at -0.355 ns with 151 endpoints in rotation cell 1's
+  gain update, and a buffer and one clock pin move, named by instance in
+  `fast/fix_config.mk`, closed it (`runs/2026-12-28_fast_layout_lm.rst`).
+  Those names belong to run lm's netlist. A change to any layout input, or
+  another thread count, renames the cells, and the mend step then stops
+  with `mend: ... is not in the database` rather than pass a layout that it
+  did not mend.
+- The unit bench of the crossing checks command repeats on the windows of
+  interface 6.1 and fails on four planted faults of the crossing, but one
+  planted change survives it (a withdrawal that ignores the acknowledge,
+  which zero-delay simulation cannot tell apart). The clk_apb period is
+  exercised at 20 ns only.
+- Mutant 101 of the release 1.5 draw (`cfg_stale` of the crossing held at
+  0) survives, and is listed as equivalent under the reset-width rule in
+  the section on surviving mutants. With a core reset shorter than that
+  rule allows, which the APB side can miss, the crossing acknowledges the
+  withdrawn set as stale without queuing its `INIT`, `CLEAR` or `SEND`
+  again. That was read from the RTL and not simulated.
 - One `make signoff` from an empty build folder has not run to its end for
-  release 1.5. Run gb built its layout with `make fast-layout` in the
-  project's working build folder (126 min at 8 threads, beside other runs),
-  and its mend step, sign-off and own checks were started by hand after it.
-  Run sd, `make signoff` at commit a686f30 from an empty build folder,
-  reproduced run gb's routed and clock-balanced databases byte for byte in
-  65 min and was stopped in the ECO (`runs/2026-12-27_fast_layout_gb.rst`,
-  section 4). The 5-hour aim is therefore estimated, not shown.
-- The output comparison with the erratum-only synthesis compares tap-load
-  sets in order at any cycle, and it accepts a differing group of sets
-  where the sets agree again after it and the ports show a race that the
-  specification leaves free (interface, sections 5.3 and 6.1). A one-cycle
-  shift of the weight write moves the phase between the two clocks, so
-  later sweep points of the bench take the other allowed outcome, and an
-  exact comparison cannot pass it. Its self-test shows that a real fault
-  inside such a window can pass, and the bench then catches it. On run gb's
-  netlist no set was accepted after a race.
-- 31 placed cells lie 200 to 261 um from the centre of a spare group
-  (release 1.3: 30 port cells up to 248 um).
-- The timing margin is small: +0.056 ns of setup at slow, on the read path
-  of history SRAM 0, whose clock-to-output takes 6.8 ns of the 8.0 ns
-  period with the late derate.
-- Releases 1.0 to 1.4 keep the crossing erratum that release 1.5 fixes:
-  their held payload flops load at every `clk_apb` edge while the APB reset
-  is low, so a core that captures a set in flight can take the reset set,
-  or a mixture of fields on silicon.
+  release 1.5. Run lm built the layout with `make fast-layout-serial` in a
+  clean clone with an empty build folder (184 min at 8 threads), and its
+  hand-off, sign-off and own checks were started by hand after it. The
+  5-hour aim is therefore estimated, not shown.
+- The output comparison with the synthesis without the timing patch
+  compares tap-load sets in order at any cycle, and it accepts a differing
+  group of sets where the sets agree again after it and the ports show a
+  race that the specification leaves free (interface, sections 5.3 and
+  6.1). A one-cycle shift of the weight write moves the phase between the
+  two clocks, so later sweep points of the bench take the other allowed
+  outcome, and an exact comparison cannot pass it. Its self-test shows that
+  a real fault inside such a window can pass, and the bench then catches
+  it. On run lm's netlist no set was accepted after a race.
+- 43 placed cells of run lm lie 200 to 239 um from the centre of a spare
+  group, the farthest a port buffer (run gb: 31, up to 261 um).
+- Releases 1.0 to 1.4 keep the crossing erratum and the two rule faults
+  that release 1.5 fixes. Their held payload flops load at every `clk_apb`
+  edge while the APB reset is low, so a core that captures a set in flight
+  can take the reset set, or a mixture of fields on silicon. Their history
+  unit and crossing launch are those that the rules patch mends, so a new
+  `DECIM` acts one decision late there, and a write made during a core
+  reset reaches the core one transfer after an older set. That was read
+  from their sources and patches, and not simulated on those releases.
 - The constraint files now take the core period from a setting. On the
   published databases of releases 1.0 to 1.4, `signoff run --only
   sdc,slack,record` passed with the same figures; their full sign-off runs
