@@ -23,7 +23,7 @@ global_route -start_incremental
 # Cells
 # ----------------------------------------------------------------------------
 # Each pair of XPIC_MEND_RESIZE is an instance and the master that it takes.
-# Only the resized cells may move in legalization.
+# Only the resized, added and moved cells move in legalization.
 set resized {}
 foreach {name master_name} $::env(XPIC_MEND_RESIZE) {
   set inst   [$block findInst $name]
@@ -109,9 +109,29 @@ foreach {pin_name net_name} $connect_pairs {
   lappend moved_nets $old_net $net
 }
 
+# ----------------------------------------------------------------------------
+# Moves
+# ----------------------------------------------------------------------------
+# Each triple of XPIC_MEND_MOVE is an instance and the point in microns that
+# it moves to; legalization then puts it on the nearest free site. Its nets
+# are routed again.
+set moved {}
+set move_triples [expr {[info exists ::env(XPIC_MEND_MOVE)] ? $::env(XPIC_MEND_MOVE) : ""}]
+foreach {name x y} $move_triples {
+  set inst [find_instance $block $name]
+  if {$inst eq "NULL" || ![string is double -strict $x] || ![string is double -strict $y]} {
+    error "mend: move $name $x $y names no instance and point"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  puts "Mend move: $name to $x $y"
+  lappend moved $inst
+}
+
 set held {}
 foreach inst [$block getInsts] {
-  if {$inst ni $resized && $inst ni $buffers && [$inst getPlacementStatus] eq "PLACED"} {
+  if {$inst ni $resized && $inst ni $buffers && $inst ni $moved && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend held $inst
   }
@@ -126,7 +146,7 @@ check_placement -verbose
 # Nets
 # ----------------------------------------------------------------------------
 set touched {}
-foreach inst [concat $resized $buffers] {
+foreach inst [concat $resized $buffers $moved] {
   foreach pin [$inst getITerms] {
     set net [$pin getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
