@@ -638,8 +638,9 @@ cycles, against the limit of 320) are those of release 1.4 as well.
 ===============================================  ==============================================
 Event                                            Latency
 ===============================================  ==============================================
-update starts, ``STATUS.BUSY`` rises at edge S   S = D + 11 or D + 12, as the sample sets
-                                                 written during the fetch allow
+update starts, ``STATUS.BUSY`` rises at edge S   S = D + 8 to D + 12, as the sample sets
+                                                 written during the fetch allow (D + 11 or
+                                                 D + 12 with one set every two cycles)
 the 32 weights change                            one a cycle, at edges S + 258 to S + 289
 ``tap_valid`` rises for beat 0 of the            at edge S + 293
 update's own load
