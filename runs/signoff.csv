@@ -16,19 +16,19 @@ xpic_rls,wire_length_um,4.4636e+06
 xpic_rls_fast,bench_freeze_update_cycles,291
 xpic_rls_fast,bench_send_update_cycles,291
 xpic_rls_fast,bench_update_cycles,291
-xpic_rls_fast,cell_area_um2,1.32631e+06
+xpic_rls_fast,cell_area_um2,1.33207e+06
 xpic_rls_fast,core_area_um2,3.01213e+06
 xpic_rls_fast,die_area_um2,3.08936e+06
-xpic_rls_fast,excepted_endpoints,8024
+xpic_rls_fast,excepted_endpoints,8030
 xpic_rls_fast,exceptions,13
-xpic_rls_fast,hold_slack_ns,0.060066
+xpic_rls_fast,hold_slack_ns,0.029869
 xpic_rls_fast,max_delays_ns,68
 xpic_rls_fast,period_ns,8
-xpic_rls_fast,power_mw,64.3281
-xpic_rls_fast,setup_slack_ns,0.055738
-xpic_rls_fast,synth_cells,66916
-xpic_rls_fast,timed_endpoints,40868
-xpic_rls_fast,wire_length_um,4.43294e+06
+xpic_rls_fast,power_mw,64.803
+xpic_rls_fast,setup_slack_ns,0.032355
+xpic_rls_fast,synth_cells,66458
+xpic_rls_fast,timed_endpoints,40881
+xpic_rls_fast,wire_length_um,4.43538e+06
 xpic_rls_freeze,bench_freeze_update_cycles,291
 xpic_rls_freeze,bench_send_update_cycles,291
 xpic_rls_freeze,bench_update_cycles,291
