@@ -435,7 +435,13 @@ Port budgets           section 4                       section 4, the same nanos
 APB reset during a     the core can take the reset     the core keeps the set before
 configuration          set (erratum)                   or the set in flight
 transfer                                               (interface, section 6.1)
-Scan chains            7,885 flops in 8 chains         7,885 flops in 8 chains, new
+A new ``DECIM``        the first decision checked      applies from the next decision
+                       after the set arrives is        checked (interface, section
+                       selected by the old value       3.2)
+A write made during a  reaches the core one set after  is in the first set that the
+core reset             the first set, which the first  core takes after the reset
+                       initialization uses             (interface, section 6.1)
+Scan chains            7,885 flops in 8 chains         7,887 flops in 8 chains, new
                                                        order
 Masks                  Metal1 to Metal5 against 1.3    every mask is new
 =====================  ==============================  ==============================
@@ -447,22 +453,23 @@ block than at 117.5 MHz.
 
 The core clock tree is new, so the insertion delays differ from sections
 9 and 10. They are given below from the ``func`` timing models of run
-``gb`` (rising edge, ideal edge at the clock pin, no derate). The top's
-clock tree must be balanced to these views.
+``ln``, which are the views that release 1.5 holds in ``views/fast/``
+(rising edge, ideal edge at the clock pin, no derate). The top's clock
+tree must be balanced to these views.
 
 ==========  ==========  =============  =============  ==========
 Clock       Corner      Minimum (ns)   Maximum (ns)   Spread (ns)
 ==========  ==========  =============  =============  ==========
-clk_core    slow        1.679          2.214          0.534
-clk_core    typical     1.074          1.471          0.397
-clk_core    fast        0.722          1.038          0.316
-clk_apb     slow        0.407          0.421          0.014
-clk_apb     typical     0.264          0.276          0.012
-clk_apb     fast        0.183          0.195          0.012
+clk_core    slow        1.765          2.252          0.487
+clk_core    typical     1.154          1.476          0.322
+clk_core    fast        0.800          1.049          0.249
+clk_apb     slow        0.419          0.439          0.020
+clk_apb     typical     0.269          0.289          0.020
+clk_apb     fast        0.185          0.205          0.020
 ==========  ==========  =============  =============  ==========
 
-The scan chains hold 7,885 scan flops, the 4 flops of ``FREEZE`` among them,
+The scan chains hold 7,887 scan flops, the 4 flops of ``FREEZE`` among them,
 and the 96 flops of the spare groups stay off the chains as in release 1.3.
 The order is new, and the tester takes it from the released netlist. The
-block draws 64.33 mW at the typical corner on the sign-off workload at
-125 MHz (run ``gb``), of which 12.09 mW is the clock network.
+block draws 64.80 mW at the typical corner on the sign-off workload at
+125 MHz (run ``ln``), of which 12.59 mW is the clock network.
