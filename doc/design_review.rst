@@ -681,8 +681,8 @@ of the release runs of both configurations, each of which the check failed.
 Section 13 of the customer's plan (the release 1.4 function at 125 MHz in a
 new layout, with the fix of the crossing erratum) was reviewed with its
 seven findings R11-1 to R11-7. Findings R11-8 and R11-9 are faults of the
-release 1.5 sources against the interface specification, found on them
-after run ``gb`` and mended by ``fast/rtl_rules.patch``. The bench runs named below are those of the
+release 1.5 sources against the interface specification, mended by
+``fast/rtl_rules.patch``. The bench runs named below are those of the
 release 1.5 configuration (``signoff/xpic_rls_fast.toml``), and the runs
 are recorded in ``runs/``.
 
@@ -711,7 +711,7 @@ are recorded in ``runs/``.
        so only the timing patch differs.
      - Output comparison (``make fast-output-traces``), which prints the
        bench's outcome counts of the freeze run for both netlists; passes on
-       the netlists of runs ``gb`` and ``lm``
+       the netlist of run ``ln``
    * - R11-2
      - The bench may not look inside the design, and an assertion on the
        APB-side handshake would pass on the faulty release 1.4 crossing.
@@ -760,14 +760,14 @@ are recorded in ``runs/``.
      - ``fast/design.json`` sets both ``period_ns`` and ``target_ns`` of
        ``clk_core`` to 8.0.
      - ``bench`` of the release 1.5 configuration (291 cycles an update at
-       8.0 ns); ``power_mw`` of its sign-off run, 64.33 mW (run ``gb``)
+       8.0 ns); ``power_mw`` of its sign-off run, 64.80 mW (run ``ln``)
    * - R11-6
      - The crossing bound and the core reset bound were written as 8.51 ns,
        so a setting for the period alone leaves both above an 8.0 ns period.
      - minor
      - Both follow ``XPIC_CORE_PERIOD`` in ``xpic_rls_func.sdc``, whose
        default keeps 8.51 ns.
-     - Sign-off ``sdc`` of the release 1.5 configuration (run ``gb``);
+     - Sign-off ``sdc`` of the release 1.5 configuration (run ``ln``);
        ``signoff run --only sdc,slack,record`` on the published databases
        of releases 1.0 to 1.4, each with its recorded figures
    * - R11-7

@@ -145,6 +145,12 @@ lm          make fast-layout at   +0.017          0             +0.030 (fast)   
             clock tree check
             fails, not signed
             off
+ln          mend step of lm at    +0.032          0             +0.030 (fast)   0         0              mend timing,
+            90ffb8b, one tree                                                                            extracted;
+            buffer moved below                                                                           sign-off
+            an SRAM; SIGNOFF                                                                             +0.032 /
+            PASS, clock tree                                                                             +0.030
+            check passes
 ==========  ====================  ==============  ============  ==============  ========  =============  ==============
 
 Run ``j``'s final database holds 88,569 instances besides fill and tap cells,
@@ -195,7 +201,9 @@ paths of the release 1.4 sources at 8.0 ns) and
 ``fast_s7``, ``fast_m`` and ``fast_b``), ``2026-12-28_fast_layout_lb.rst``
 (run lb, release 1.5 sources with ``fast/rtl_rules.patch``) and
 ``2026-12-28_fast_layout_lm.rst`` (run lm, the same layout with the mend
-step, its sign-off and own checks).
+step, its sign-off and own checks) and ``2026-12-28_fast_mend_ln.rst``
+(run ln, the mend step again with one tree buffer moved, the release 1.5
+layout, with its sign-off and own checks).
 
 Records of the earlier runs: ``2026-12-24_synth_first.rst`` (base and the rotation cell count),
 ``2026-12-24_place_base.rst`` (base, run2), ``2026-12-24_place_booth.rst``
