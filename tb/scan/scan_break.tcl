@@ -17,12 +17,16 @@ link_design xpic_rls
 
 set block [ord::get_db_block]
 
-# First flop of chain 3, the one whose scan data comes from scan_in[3]
+# First flop of chain 3, the one whose scan data comes from scan_in[3],
+# through any string of buffers and delay cells (hold repair can put a
+# delay cell before the port buffer)
 set input_net [[$block findBTerm "scan_in\[3\]"] getNet]
 set chain_nets [list $input_net]
-foreach iterm [$input_net getITerms] {
-  if {[regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
-    lappend chain_nets [[[$iterm getInst] findITerm X] getNet]
+for {set index 0} {$index < [llength $chain_nets] && $index < 16} {incr index} {
+  foreach iterm [[lindex $chain_nets $index] getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend chain_nets [[[$iterm getInst] findITerm X] getNet]
+    }
   }
 }
 set victim ""
