@@ -9,11 +9,26 @@ Release 1.5 of ``xpic_rls`` is the 125 MHz grade of release 1.4: the same
 function (``SEND`` and ``FREEZE``) with ``clk_core`` at 8.0 ns at the slow
 corner, laid out again in the outline, pins and pin order of release 1.0,
 so that a top that holds release 1.4 changes only its timing views. ``ID``
-reads ``0x58500105``. It also fixes the erratum of the crossing: no
-configuration transfer starts while the APB side is in reset, so an update
-that starts during an APB reset works with the set before it or with the
-set in flight, never with the reset set (interface, section 6.1). No
-pipeline stage was needed, so every latency in cycles is release 1.4's.
+reads ``0x58500105``. No pipeline stage was needed, so every latency in
+cycles is release 1.4's. Against release 1.4 it changes three behaviours
+at the ports:
+
+- No configuration transfer starts while the APB side is in reset, so an
+  update that starts during an APB reset works with the set before it or
+  with the set in flight, never with the reset set (the crossing erratum;
+  interface, section 6.1).
+- A new ``DECIM`` applies from the next decision checked: a decision is
+  selected when the decimation count is at least the ``DECIM`` of that
+  decision (interface, section 3.2).
+- Every configuration write made during a core reset is in the first set
+  that the core takes after the reset, so the first initialization and the
+  decision rules use the values last written (interface, section 6.1).
+
+The bench asserts the erratum outcome in both clock phases of the freeze
+run's APB reset sweep, and tests both rules in its ``config`` and
+``resets`` runs. It passes its 12 runs at 125 MHz on the release 1.5
+sources; the release 1.4 crossing fails the freeze run, and the sources
+without the rules patch fail the ``config`` and ``resets`` runs.
 
 The timing changes against the release 1.3 flow and what each gained are
 given below. The figures are setup slack at the slow corner.
@@ -24,44 +39,30 @@ Change                                      Gain
 ``XPIC_CORE_PERIOD`` at 8.0 in the flow     the flow and ABC aim at 8.0 ns; placement
 and ABC's delay target at 8,000 ps          meets it (+0.01 ns, run ``ga``)
 Flow constraints of release 1.5 leave out   the global route's repair no longer stops on
-the scan enable's path into ``clk_apb``     that path (-0.231 ns in run ``ga``'s trial);
-flops, which no sign-off mode times         it ended at -0.177 ns on real paths (run gb)
-ECO, power recovery and timing fix of       routed -0.659 ns, after the ECO +0.004 ns,
-release 1.3, unchanged                      published +0.056 ns (run ``gb``)
+the scan enable's path into ``clk_apb``     that path (-0.231 ns in run ``ga``'s trial)
+flops, which no sign-off mode times
+ECO, power recovery and timing fix of       routed -0.800 ns, after the timing fix
+release 1.3, unchanged                      -0.355 ns (run ``lm``)
+Mend step: a buffer on one gain-update      +0.032 ns (run ``ln``), and the clock tree
+driver, one row register's clock pin on     within its limits at slow (2.593 ns with the
+an earlier tree net, and one tree buffer    late derate, skew 0.488 ns, against 2.833
+moved below an SRAM to its leaves           and 0.717 ns without the move)
 ==========================================  ==============================================
 
-Run ``gb`` (``runs/2026-12-27_fast_layout_gb.rst``) is the layout: ``make
-fast-layout`` at 8 threads with the release 1.3 flow at 8.0 ns, then a mend
-step that sized the two ``buf_1`` drivers of history SRAM 0's ``A_DIN[20]``
-and ``A_DIN[15]`` to ``buf_4``, because sign-off read their slew above the
-SRAM's limit of 0.5952 ns. ``signoff run signoff/xpic_rls_fast.toml
---record`` at commit 9641f2a ended SIGNOFF PASS with 30 checks: setup
-+0.056 ns at slow on the read path of history SRAM 0, hold +0.060 ns at
-fast, and 64.33 mW at 125 MHz, under the goal of 72.6 mW. All 15 own checks
-passed, with the output comparison against a synthesis of the release 1.4
-sources and the erratum patch alone among them. The bench, with the new
-``ID``, the erratum outcome asserted in both clock phases of the freeze
-run's APB reset sweep and both seeds of the stall run, passes its 12 runs
-at 125 MHz, with coverage and both mutant bars held. The release 1.4
-crossing fails that assertion at 6 and 7 cycles into a transfer. The
-release run (``--release``) at commit e0f0cc6 ended SIGNOFF PASS with 32
-checks, all 17 planted faults of the own checks caught and record passing
-18 of 18. One ``make signoff`` of this release from an empty build folder
-has not run.
-
-The sources now also carry ``fast/rtl_rules.patch``, which mends two rules
-of the interface specification: a new ``DECIM`` applies from the next
-decision checked (section 3.2), and every configuration write made during a
-core reset reaches the core with the first set that it takes after the
-reset (section 6.1). The bench tests both rules in its ``config`` and
-``resets`` runs. The layout of these sources is run ``lm``
-(``runs/2026-12-28_fast_layout_lm.rst``), the flow of run ``gb`` with a mend
-step that buffers one gain-update driver of rotation cell 1 and moves one
-row register's clock pin to an earlier tree net (setup -0.355 ns before it,
-+0.017 ns after it, at slow on the flow's extraction). Its clock tree misses
-the insertion and skew limits at slow (2.833 ns with the late derate and
-0.717 ns), so it is not signed off, and the figures above are those of the
-sources before the patch.
+The layout is run ``ln`` (``runs/2026-12-28_fast_mend_ln.rst``, with the
+stages before the mend in ``runs/2026-12-28_fast_layout_lm.rst``): ``make
+fast-layout`` at 8 threads with the release 1.3 flow at 8.0 ns, then the
+mend step of ``fast/fix_config.mk``, which also sizes the driver of history
+SRAM 0's ``A_ADDR[0]`` for the SRAM's slew limit. ``signoff run
+signoff/xpic_rls_fast.toml --record`` at commit 968f17a ended SIGNOFF PASS
+with 29 checks: setup +0.032 ns at slow, hold +0.030 ns at fast, and
+64.80 mW at 125 MHz, under the goal of 72.6 mW. All 15 own checks passed,
+among them the clock tree, the sky130 reference build and the output
+comparison against a synthesis of the release 1.4 sources with the erratum
+and rules patches alone. The release run
+(``--release``) at commit e0a2c27 ended SIGNOFF PASS with 31 checks, all 17
+planted faults of the own checks caught and record passing 18 of 18. One
+``make signoff`` of this release from an empty build folder has not run.
 
 The release contains the erratum and rules patches, the bench patch and the flow
 settings in ``fast/``, the LEF and Liberty views in ``views/fast/`` and the

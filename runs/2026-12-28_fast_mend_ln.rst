@@ -132,3 +132,23 @@ Others                 views, view period, pin order, TopMetal2, vectoring
 =====================  ===========================================================
 
 The clock tree check's excerpt is ``runs/excerpts/fast_clock_tree_ln.txt``.
+
+6 Release run
+=============
+
+``signoff run signoff/xpic_rls_fast.toml --release`` at bcfb9b2, in the
+same clone, ended ``SIGNOFF FAIL``: 15 of 17 planted faults passed, and the
+builds of ``scan_enable_tied_low`` and ``scan_data_from_next_chain`` failed
+with ``Scan break: no flop found behind scan_in[3]``. Hold repair had put a
+delay cell (``hold38380``) before the port buffer of ``scan_in[3]``, and
+``tb/scan/scan_break.tcl`` followed only one buffer from the port. It now
+follows a string of buffers and delay cells (commit e0a2c27), and both
+faults build on run ``ln``'s netlist, at ``u_history/decision_data[21]_reg``.
+
+The release run at e0a2c27 then ended ``SIGNOFF PASS xpic_rls_fast: 31
+passed; not applicable: lock, frozen, levels`` in 40 min, with ``faults``
+17 of 17 and ``record`` 18 of 18. ``signoff run --only lock`` passes in
+the project folder.
+
+``.ci/run`` on a clean clone of e0a2c27 with an empty home folder printed
+``ci: 7 passed, 0 failed`` in 24 min 7 s, beside the release run.

@@ -9,9 +9,9 @@ to the XPIC filter after every update. This repository holds the second-source
 port to IHP SG13G2 at 117.5 MHz, its 125 MHz grade (release 1.5), and a
 sky130 reference build of the same RTL.
 
-![Release 1.5 layout of the present sources, run lm, not signed off](runs/fast_final.png)
+![Release 1.5 layout, run ln](runs/fast_final.png)
 
-**Status: releases 1.0 to 1.4 signed off at 117.5 MHz. Release 1.5 (125 MHz) was signed off at run gb (commit 9641f2a, SIGNOFF PASS xpic_rls_fast with 30 checks; release run at e0f0cc6), but its sources have since changed (`fast/rtl_rules.patch`). The layout of the present sources, run lm, meets setup and hold after its mend step and passes the `signoff` checks (`SIGNOFF PASS xpic_rls_fast: 29 passed`: setup +0.017 ns at slow, hold +0.030 ns at fast, 64.90 mW), but it fails the own clock tree check at slow (insertion 2.833 ns against 2.7 ns, skew 0.717 ns against 0.6 ns), so it is not signed off and has no release run (open items).**
+**Status: releases 1.0 to 1.4 signed off at 117.5 MHz, and release 1.5 (125 MHz) signed off on run ln: `SIGNOFF PASS xpic_rls_fast: 29 passed` at commit 968f17a (setup +0.032 ns at slow, hold +0.030 ns at fast, 64.80 mW), all 15 own checks passing. Its release run (`--release`) at commit e0a2c27 ended `SIGNOFF PASS xpic_rls_fast: 31 passed`, with all 17 planted faults caught.**
 
 Release 1.5 is the 125 MHz grade of release 1.4: the same function with
 `clk_core` at 8.0 ns at the slow corner, laid out again in the outline,
@@ -26,38 +26,37 @@ bench passes its 12 runs with tests of both rules in the `config` and
 `resets` runs, which fail on the sources without the rules patch, and
 `make fast-units` runs the unit benches on the release 1.5 sources.
 
-The layout of the present sources is run lm
-(`runs/2026-12-28_fast_layout_lm.rst`): `make fast-layout` at 8 threads,
-the release 1.3 flow at 8.0 ns with the flow constraints of
-`fast/constraints/`, then a mend step (`fast/fix_config.mk`) that buffers
-one gain-update driver of rotation cell 1, moves the clock pin of one of
-its row registers to an earlier tree net, sizes the driver of one SRAM
-address pin for its slew limit and routes one spare tie net again.
-`signoff run signoff/xpic_rls_fast.toml --record` on it, at commit
-4d278bb, ended `SIGNOFF PASS xpic_rls_fast: 29 passed` in 63 min: setup
-+0.017 ns at slow, hold +0.030 ns at fast, 64.90 mW at 125 MHz against the
-goal of 72.6 mW. That run was made in a clone outside the project folder,
-where the lock check does not apply. `signoff run --only lock` on the same
-configuration passes in the project folder. `make fast-own-checks` on the
-same database passed 14 of its 15 checks, among them the sky130 reference build (all 12
-runs of the bench at 80 MHz, traces identical over 25,998 cycles) and the
-output comparison (all 12 runs, no set accepted after a race). The clock tree check fails at slow, where
-93 registers that the tree balance left late, 90 of the tap-load unit and 3 of the filter's load register,
-arrive at up to 2.698 ns (2.833 ns with the late derate), behind one long
-branch of the tree. Run lm's figures were therefore not recorded
-in `runs/signoff.csv`, and no release run was made.
-
-Run gb (`runs/2026-12-27_fast_layout_gb.rst`) is the signed-off layout of
-the sources before the rules patch, at commit 9641f2a, where `make
-fast-layout` still rebuilds it with its own mend list. `signoff run
-signoff/xpic_rls_fast.toml --record` on it ended `SIGNOFF PASS
-xpic_rls_fast: 30 passed`: setup +0.056 ns at slow, hold +0.060 ns at fast,
-64.33 mW at 125 MHz against the goal of 72.6 mW. All 15 own checks passed,
-and its release run at commit e0f0cc6 ended `SIGNOFF PASS xpic_rls_fast: 32
-passed`. The targets column of release 1.5 below is run gb's. The paths at
-8.0 ns that decided the flow are in run ga
+The release 1.5 layout is run ln (`runs/2026-12-28_fast_mend_ln.rst`, with
+the stages before the mend in `runs/2026-12-28_fast_layout_lm.rst`):
+`make fast-layout` at 8 threads, the release 1.3 flow at 8.0 ns with the
+flow constraints of `fast/constraints/`, then a mend step
+(`fast/fix_config.mk`). The mend buffers one gain-update driver of rotation
+cell 1 and moves the clock pin of one of its row registers to an earlier
+tree net. It sizes the driver of one SRAM address pin for its slew limit
+and routes one spare tie net again. It also moves the tree buffer of eight
+tap-load leaves below the bank A SRAM of rotation cell 1, whose nets had
+run around the SRAM. `signoff run signoff/xpic_rls_fast.toml --record` on
+it, at commit 968f17a, ended `SIGNOFF PASS xpic_rls_fast: 29 passed` in 45
+min: setup +0.032 ns at slow, hold +0.030 ns at fast, 64.80 mW at 125 MHz
+against the goal of 72.6 mW. That run was made in a clone outside the
+project folder, where the lock check does not apply. `signoff run --only
+lock` on the same configuration passes in the project folder. `make
+fast-own-checks` on the same database passed all 15 checks. Among them are
+the clock tree (1.982 to 2.469 ns at slow, 2.593 ns with the late derate,
+skew 0.488 ns), the sky130 reference build (all 12 runs of the bench at 80
+MHz, traces identical over 25,998 cycles) and the output comparison (all 12
+runs, no set accepted after a race). `signoff run
+signoff/xpic_rls_fast.toml --release` at commit e0a2c27, in the same
+clone, ended `SIGNOFF PASS xpic_rls_fast: 31 passed` in 40 min, with all
+17 planted faults of the own checks caught and record passing 18 of 18.
+The targets column of release 1.5
+below is run ln's, the paths at 8.0 ns that decided the flow are in run ga
 (`runs/2026-12-27_fast_paths_ga.rst`), and the pictures
-`runs/fast_final.png` and `runs/fast_final_clocks.png` are run lm's.
+`runs/fast_final.png` and `runs/fast_final_clocks.png` are run ln's. The
+layout of the sources before the rules patch, run gb
+(`runs/2026-12-27_fast_layout_gb.rst`), is rebuilt by `make fast-layout`
+at commit 9641f2a with the mend list of that commit; the present flow does
+not need it.
 
 The releases at 117.5 MHz are described below.
 
@@ -202,7 +201,7 @@ allowed for it.
 
 ## Targets and results
 
-Release 1.5 figures come from run gb's sign-off at commit 9641f2a
+Release 1.5 figures come from run ln's sign-off at commit 968f17a
 (`--record`) and `make fast-own-checks` on the same database and sources.
 Release 1.0 figures come from run z, release 1.1 figures from run zr and
 release 1.2 figures from run lpb: the full sign-off run of each
@@ -213,30 +212,30 @@ mended layout at commit 37bb1fc and `make spare-own-checks`, and release 1.4
 figures from run fb's sign-off at commit 1783bff (`--record`) and `make
 freeze-own-checks` on the same database at commit 8962761.
 
-| Target | Specification | Release 1.0, run z | Release 1.1, run zr | Release 1.2, run lpb | Release 1.3, run sa | Release 1.4, run fb | Release 1.5 (125 MHz), run gb | Check |
+| Target | Specification | Release 1.0, run z | Release 1.1, run zr | Release 1.2, run lpb | Release 1.3, run sa | Release 1.4, run fb | Release 1.5 (125 MHz), run ln | Check |
 |---|---|---|---|---|---|---|---|---|
 | Update interval, two cells | at most 320 cycles | 291 cycles | 291 cycles, also with `SEND` in every cycle | 291 cycles, also with `SEND` | 291 cycles, also with `SEND` | 291 cycles, also with `SEND`, and with `FREEZE` at 1 | 291 cycles at 8.0 ns, also with `SEND`, and with `FREEZE` at 1 | sign-off bench |
 | Vectoring step | at most 11 cycles a column | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | 9 cycles | `scripts/check_vectoring_cycles.sh` |
-| Synthesized cells | about 33,000 (netlist ceiling 99,000) | 68,018 in all, 64,584 logic cells | 68,130 in all, 64,688 logic cells | 66,571 in all, 62,888 logic cells | 66,589 in all, 62,889 logic cells | 66,480 in all, 62,779 logic cells | 66,916 in all, 63,198 logic cells | sign-off `size` |
-| Starting utilization, aspect | 52%, 1.5:1 | 52.19%, 1.4991 (core 2124.96 x 1417.50 um) | unchanged (sign-off `frozen`: outline kept) | 51.69%, 1.4991 (same core) | 52.27%, 1.4991 (same core, 48 spare groups) | release 1.3's (sign-off `frozen`: base layers kept) | 52.32%, 1.4991 (same core, 48 spare groups) | `scripts/check_outline.tcl` |
-| Setup, slow / typical / fast, func | slack at least 0 | +0.050 / +2.179 / +2.940 ns | +0.055 / +2.177 / +2.940 ns | +0.113 / +2.159 / +2.842 ns | +0.167 / +1.957 / +2.744 ns | +0.167 / +1.957 / +2.744 ns | +0.056 / +1.576 / +2.301 ns at 8.0 ns | sign-off |
-| Setup, slow / typical / fast, shift | slack at least 0 | +25.807 / +27.420 / +28.292 ns | +25.709 / +27.330 / +28.223 ns | +25.801 / +27.336 / +28.219 ns | +25.691 / +27.247 / +28.171 ns | +25.691 / +27.247 / +28.171 ns | +25.769 / +27.367 / +28.255 ns | sign-off |
-| Hold, slow / typical / fast, func | slack at least 0 | +0.219 / +0.125 / +0.030 ns | +0.219 / +0.125 / +0.030 ns | +0.142 / +0.084 / +0.048 ns | +0.188 / +0.117 / +0.055 ns | +0.188 / +0.117 / +0.055 ns | +0.144 / +0.093 / +0.060 ns | sign-off |
-| Hold, slow / typical / fast, shift | slack at least 0 | +0.219 / +0.125 / +0.030 ns | +0.219 / +0.125 / +0.030 ns | +0.142 / +0.084 / +0.048 ns | +0.188 / +0.117 / +0.055 ns | +0.188 / +0.117 / +0.055 ns | +0.144 / +0.093 / +0.060 ns | sign-off |
-| Core clock insertion, slow | at most 2.7 ns | 1.733 to 2.203 ns, 2.313 ns with the late derate | 1.734 to 2.203 ns, 2.313 ns with the late derate | 1.999 to 2.477 ns, 2.601 ns with the late derate | 1.997 to 2.479 ns, 2.603 ns with the late derate | 1.997 to 2.479 ns, 2.603 ns with the late derate; 2 new sinks at 2.170 and 2.321 ns | 1.905 to 2.439 ns, 2.561 ns with the late derate | `scripts/check_clock_tree.tcl` |
-| Core clock skew, slow | at most 0.6 ns | 0.470 ns over flops and SRAMs (typical 0.343, fast 0.276) | 0.469 ns (typical 0.343, fast 0.276) | 0.478 ns (typical 0.358, fast 0.294) | 0.483 ns (typical 0.357, fast 0.290) | 0.483 ns (typical 0.357, fast 0.290) | 0.534 ns (typical 0.397, fast 0.316) | `scripts/check_clock_tree.tcl` |
-| Clock pin slew | at most 150 ps | 123 ps | 123 ps | 130 ps | 119 ps | 119 ps | 139 ps | sign-off `clocks` |
-| Scan shift, 8 chains | every bit through | 7,875 flops, 0 mismatches | 7,881 flops, 0 mismatches | 7,881 flops, 0 mismatches | 7,881 flops, 0 mismatches, 96 spare flops exempt | 7,885 flops, 0 mismatches, 92 spare flops exempt | 7,885 flops, 0 mismatches, 96 spare flops exempt | `scripts/scan_shift_check.sh` |
+| Synthesized cells | about 33,000 (netlist ceiling 99,000) | 68,018 in all, 64,584 logic cells | 68,130 in all, 64,688 logic cells | 66,571 in all, 62,888 logic cells | 66,589 in all, 62,889 logic cells | 66,480 in all, 62,779 logic cells | 66,458 in all, 62,791 logic cells | sign-off `size` |
+| Starting utilization, aspect | 52%, 1.5:1 | 52.19%, 1.4991 (core 2124.96 x 1417.50 um) | unchanged (sign-off `frozen`: outline kept) | 51.69%, 1.4991 (same core) | 52.27%, 1.4991 (same core, 48 spare groups) | release 1.3's (sign-off `frozen`: base layers kept) | 52.24%, 1.4991 (same core, 48 spare groups) | `scripts/check_outline.tcl` |
+| Setup, slow / typical / fast, func | slack at least 0 | +0.050 / +2.179 / +2.940 ns | +0.055 / +2.177 / +2.940 ns | +0.113 / +2.159 / +2.842 ns | +0.167 / +1.957 / +2.744 ns | +0.167 / +1.957 / +2.744 ns | +0.032 / +1.583 / +2.412 ns at 8.0 ns | sign-off |
+| Setup, slow / typical / fast, shift | slack at least 0 | +25.807 / +27.420 / +28.292 ns | +25.709 / +27.330 / +28.223 ns | +25.801 / +27.336 / +28.219 ns | +25.691 / +27.247 / +28.171 ns | +25.691 / +27.247 / +28.171 ns | +25.808 / +27.369 / +28.244 ns | sign-off |
+| Hold, slow / typical / fast, func | slack at least 0 | +0.219 / +0.125 / +0.030 ns | +0.219 / +0.125 / +0.030 ns | +0.142 / +0.084 / +0.048 ns | +0.188 / +0.117 / +0.055 ns | +0.188 / +0.117 / +0.055 ns | +0.186 / +0.122 / +0.030 ns | sign-off |
+| Hold, slow / typical / fast, shift | slack at least 0 | +0.219 / +0.125 / +0.030 ns | +0.219 / +0.125 / +0.030 ns | +0.142 / +0.084 / +0.048 ns | +0.188 / +0.117 / +0.055 ns | +0.188 / +0.117 / +0.055 ns | +0.186 / +0.122 / +0.030 ns | sign-off |
+| Core clock insertion, slow | at most 2.7 ns | 1.733 to 2.203 ns, 2.313 ns with the late derate | 1.734 to 2.203 ns, 2.313 ns with the late derate | 1.999 to 2.477 ns, 2.601 ns with the late derate | 1.997 to 2.479 ns, 2.603 ns with the late derate | 1.997 to 2.479 ns, 2.603 ns with the late derate; 2 new sinks at 2.170 and 2.321 ns | 1.982 to 2.469 ns, 2.593 ns with the late derate | `scripts/check_clock_tree.tcl` |
+| Core clock skew, slow | at most 0.6 ns | 0.470 ns over flops and SRAMs (typical 0.343, fast 0.276) | 0.469 ns (typical 0.343, fast 0.276) | 0.478 ns (typical 0.358, fast 0.294) | 0.483 ns (typical 0.357, fast 0.290) | 0.483 ns (typical 0.357, fast 0.290) | 0.488 ns (typical 0.323, fast 0.249) | `scripts/check_clock_tree.tcl` |
+| Clock pin slew | at most 150 ps | 123 ps | 123 ps | 130 ps | 119 ps | 119 ps | 130 ps | sign-off `clocks` |
+| Scan shift, 8 chains | every bit through | 7,875 flops, 0 mismatches | 7,881 flops, 0 mismatches | 7,881 flops, 0 mismatches | 7,881 flops, 0 mismatches, 96 spare flops exempt | 7,885 flops, 0 mismatches, 92 spare flops exempt | 7,887 flops, 0 mismatches, 96 spare flops exempt | `scripts/scan_shift_check.sh` |
 | TopMetal2 shapes | none | none | none | none | none | none | none | `scripts/check_topmetal2.py` |
-| Routing violations | none | none (4.46 m of wire) | none (4.47 m of wire) | none (4.39 m of wire) | none (4.38 m of wire) | none (4.38 m of wire) | none (4.43 m of wire) | sign-off |
+| Routing violations | none | none (4.46 m of wire) | none (4.47 m of wire) | none (4.39 m of wire) | none (4.38 m of wire) | none (4.38 m of wire) | none (4.44 m of wire) | sign-off |
 | LVS | clean | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes | clean, SRAMs as black boxes | sign-off |
 | DRC | clean | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | clean, SRAMs as black boxes, density not checked | sign-off |
-| Static IR drop | 3% per rail | 0.096% (1.15 mV), TopMetal1 pins as ideal supplies | 0.096% (1.15 mV) | 0.083% (1.00 mV) | 0.070% (0.84 mV) | 0.070% (0.84 mV) | 0.076% (0.91 mV) | sign-off |
-| Power | recorded | 85.36 mW, from the testbench activity without glitches | 85.42 mW | 60.91 mW (goal at most 68.3 mW) | 60.50 mW (goal at most 68.3 mW) | 60.51 mW | 64.33 mW at 125 MHz (goal at most 72.6 mW) | sign-off |
+| Static IR drop | 3% per rail | 0.096% (1.15 mV), TopMetal1 pins as ideal supplies | 0.096% (1.15 mV) | 0.083% (1.00 mV) | 0.070% (0.84 mV) | 0.070% (0.84 mV) | 0.067% (0.80 mV) | sign-off |
+| Power | recorded | 85.36 mW, from the testbench activity without glitches | 85.42 mW | 60.91 mW (goal at most 68.3 mW) | 60.50 mW (goal at most 68.3 mW) | 60.51 mW | 64.80 mW at 125 MHz (goal at most 72.6 mW) | sign-off |
 | Line and branch coverage | 90% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | 100% and 99.7% | sign-off |
-| Mutants caught | 85% all, 70% control | 96.7% / 80% | 96.7% / 80% | 90.0% / 80% | 90.0% / 80% | 90.0% / 80% | 90.0% / 80% | sign-off |
+| Mutants caught | 85% all, 70% control | 96.7% / 80% | 96.7% / 80% | 90.0% / 80% | 90.0% / 80% | 90.0% / 80% | 93.3% / 75% | sign-off |
 | sky130 reference, 80 MHz | synthesizes, passes the bench | 51,228 cells, all 12 runs pass | 51,433 cells, all 12 runs of the release 1.1 bench pass | all 12 runs of the bench pass | all 12 runs of the bench pass | all 12 runs of the release 1.4 bench pass, `freeze` included | all 12 runs of the release 1.5 bench pass | `make ref-checks` |
-| sky130 and IHP traces | identical | 25,998 cycles identical | 25,998 cycles identical | 25,998 cycles identical; outputs equal to the release 1.1 synthesis in 13 runs | 25,998 cycles identical; outputs equal to the release 1.1 synthesis in 13 runs | identical; outputs equal to the release 1.1 synthesis in 13 runs, ID reads aside | 25,998 cycles identical; tap-load sets and acted-on reads equal to the erratum-only synthesis in 12 runs | `make ref-checks` |
+| sky130 and IHP traces | identical | 25,998 cycles identical | 25,998 cycles identical | 25,998 cycles identical; outputs equal to the release 1.1 synthesis in 13 runs | 25,998 cycles identical; outputs equal to the release 1.1 synthesis in 13 runs | identical; outputs equal to the release 1.1 synthesis in 13 runs, ID reads aside | 25,998 cycles identical; tap-load sets and acted-on reads equal to the synthesis without the timing patch in 12 runs | `make ref-checks` |
 | Four-state reset | no unknown control output | 854 core and 362 APB cycles | 854 core and 362 APB cycles | 854 core and 362 APB cycles | 854 core and 362 APB cycles | 854 core and 362 APB cycles | 854 core and 362 APB cycles | `make ref-checks` |
 | Memory and clock gate map | every memory and gate, both kits | 6 memories, 58 gates, both netlists agree | 6 memories, 58 gates, both netlists agree | 6 memories, 72 gates, both netlists agree | 6 memories, 72 gates, version field 0x0101, both netlists agree | 6 memories, 72 gates, version field 0x0104, both netlists agree | 6 memories, 72 gates, version field 0x0105, both netlists agree | `make ref-memory-map` |
 | Pin order | unchanged from release 1.0 | | 325 pins, equal to release 1.0 | 325 pins, equal to release 1.0 | 325 pins, equal to release 1.0 | 325 pins, equal to release 1.0 | 325 pins, equal to release 1.0 | `make resend-handoff`, sign-off `frozen` |
@@ -303,7 +302,7 @@ packages and stops on a missing tool.
 | `signoff run signoff/xpic_rls_spare.toml --release`, `signoff run signoff/xpic_rls_freeze.toml --release` | the release bars of releases 1.3 and 1.4, with the own checks' faults planted in their databases and sources |
 | `make fast-sources`, `make fast-synth`, `make fast-place` ... `make fast-final` | every `lp-*` stage of release 1.2 on the release 1.5 sources (patches of releases 1.1 to 1.4, then `fast/rtl_erratum.patch`, `fast/rtl_rules.patch` and the bench patch) with `fast/config.mk` (core period 8.0 ns, flow constraints of `fast/constraints/`), in the ORFS variant `fast` at 8 threads, published in `build/xpic_rls_fast/` |
 | `make fast-paths` | setup endpoints of each unit in slack bands, the worst paths of each unit with their clock arrivals, and the SRAM read paths, at slow after placement and after the tree (`fast/report_paths.tcl`) |
-| `make fast-timing-fix`, `make fast-mend` (or `make fast-layout`) | the second ECO pass with a setup margin of 0.20 ns (variant `fast_fix`), then the cells named in `fast/fix_config.mk` sized or buffered and the pins named there moved, with their nets routed again (variant `fast_mend`); published as `build/xpic_rls_fast/final.*` |
+| `make fast-timing-fix`, `make fast-mend` (or `make fast-layout`) | the second ECO pass with a setup margin of 0.20 ns (variant `fast_fix`), then the cells named in `fast/fix_config.mk` sized, buffered or moved and the pins named there moved to other nets, with their nets routed again (variant `fast_mend`); published as `build/xpic_rls_fast/final.*` |
 | `make fast-handoff`, `make fast-handoff-commit` | the release 1.5 views into `build/handoff_fast/`, with the pin order compared with release 1.0's and the core period of the functional SDC checked; their LEF, Liberty and pin order into `views/fast/` |
 | `make fast-own-checks` | the own checks of release 1.3 on the release 1.5 database and sources, with the output comparison, into `build/xpic_rls_fast/own_checks.txt` |
 | `make fast-base-synth`, `make fast-output-traces`, `make fast-output-traces-selftest` | the synthesis of the release 1.4 sources with the erratum and rules patches alone; the comparison of the release 1.5 netlist's tap-load sets and acted-on reads against it (`fast/compare_transfers.py`); its self-test with a one-cycle shift, a dropped load and a missing netlist |
@@ -403,27 +402,22 @@ notes are `doc/release_notes.rst`. Run records are in `runs/`.
 
 Release 1.5 leaves these items open:
 
-- The present sources are not signed off. Run lm's own clock tree check
-  fails at slow: insertion 1.982 to 2.698 ns, 2.833 ns with the late derate
-  (limit 2.7 ns), and skew 0.717 ns (limit 0.6 ns); typical and fast pass.
-  The routed tree read 0.890 ns of skew, and the tree balance left 93
-  sinks late, 90 of them in the tap-load unit. Their branch runs from
-  `clkbuf_7_119_0_clk_core_regs` over 0.350 pF of wire to five leaf
-  buffers 170 to 240 um south, which arrive with a 0.479 ns edge, 0.224 ns
-  after their driver. The ECO's log warned of it in runs lb and lm (skew
-  0.727 ns against its estimate target of 0.55 ns), but no clock tree check
-  was run before the sign-off of run lm. A mend of that branch, the
-  sign-off, the own checks and the release run are the next work. The
-  targets column of release 1.5 below is run gb's, of the sources before
-  the patch.
-- The setup margin is +0.017 ns at slow, and it rests on the mend step.
+- The setup margin is +0.032 ns at slow, and it rests on the mend step.
   The timing fix ended at -0.355 ns with 151 endpoints in rotation cell 1's
   gain update, and a buffer and one clock pin move, named by instance in
   `fast/fix_config.mk`, closed it (`runs/2026-12-28_fast_layout_lm.rst`).
-  Those names belong to run lm's netlist. A change to any layout input, or
-  another thread count, renames the cells, and the mend step then stops
-  with `mend: ... is not in the database` rather than pass a layout that it
-  did not mend.
+  The clock tree limits at slow rest on the mend's move of one tree buffer
+  below an SRAM (`runs/2026-12-28_fast_mend_ln.rst`): without it the
+  tap-load registers clock at up to 2.698 ns, 2.833 ns with the late
+  derate, and the skew is 0.717 ns. The tree balance step does not see
+  that case, since its limit of 1.98 to 2.48 ns was left unmet on those
+  registers with only a warning in its log. The names in the mend list
+  belong to the netlist that `make fast-layout` builds at 8 threads. A
+  change to any layout input, or another thread count, renames the cells,
+  and the mend step then stops with `mend: ... is not in the database`
+  rather than pass a layout that it did not mend.
+- The hold margin at fast is +0.030 ns, on the scan input of a rotation
+  cell 0 register in func mode, as in run lm.
 - The unit bench of the crossing checks command repeats on the windows of
   interface 6.1 and fails on four planted faults of the crossing, but one
   planted change survives it (a withdrawal that ignores the acknowledge,
@@ -436,10 +430,20 @@ Release 1.5 leaves these items open:
   withdrawn set as stale without queuing its `INIT`, `CLEAR` or `SEND`
   again. That was read from the RTL and not simulated.
 - One `make signoff` from an empty build folder has not run to its end for
-  release 1.5. Run lm built the layout with `make fast-layout-serial` in a
-  clean clone with an empty build folder (184 min at 8 threads), and its
-  hand-off, sign-off and own checks were started by hand after it. The
-  5-hour aim is therefore estimated, not shown.
+  release 1.5. Run lm built the layout up to the mend with `make
+  fast-layout-serial` in a clean clone with an empty build folder (184 min
+  at 8 threads), run ln made the mend step again in that build folder (12
+  min), and the hand-off, sign-off and own checks were started by hand
+  after it. The 5-hour aim is therefore estimated, not shown.
+- The locked testbench equals the project's `tb/xpic_rls_tb.sv`, and the
+  release 1.5 bench (that file with the release patches) passes all 12
+  runs on the sources with the rules patch. No line of the locked
+  testbench that the release 1.5 bench keeps fails on the new rules, but
+  the locked testbench and the locked test vectors were not read line by
+  line for the old behaviour of `DECIM` or of writes during a core reset.
+  The release 1.5 bench reads its own patched copy of the vectors, whose
+  config, resets and stall cases differ from the locked ones through the
+  release 1.1 vector patch.
 - The output comparison with the synthesis without the timing patch
   compares tap-load sets in order at any cycle, and it accepts a differing
   group of sets where the sets agree again after it and the ports show a
@@ -448,9 +452,9 @@ Release 1.5 leaves these items open:
   two clocks, so later sweep points of the bench take the other allowed
   outcome, and an exact comparison cannot pass it. Its self-test shows that
   a real fault inside such a window can pass, and the bench then catches
-  it. On run lm's netlist no set was accepted after a race.
-- 43 placed cells of run lm lie 200 to 239 um from the centre of a spare
-  group, the farthest a port buffer (run gb: 31, up to 261 um).
+  it. On run ln's netlist no set was accepted after a race.
+- 43 placed cells of run ln lie 200 to 239 um from the centre of a spare
+  group, the farthest a port buffer.
 - Releases 1.0 to 1.4 keep the crossing erratum and the two rule faults
   that release 1.5 fixes. Their held payload flops load at every `clk_apb`
   edge while the APB reset is low, so a core that captures a set in flight
